@@ -1,0 +1,135 @@
+============================
+Sorrel-BPE Design Review
+============================
+
+1 Result
+========
+
+The architecture of the block was checked before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Items DR-1 to DR-12 come from that review. Items R2-1 to R2-6
+come from a second review of the revised architecture, which looked again at resets,
+configuration changes and error cases. Every fix is part of the Sorrel-BPE
+Specification.
+
+A serious item gives a wrong result, a lost transfer or a missed limit in
+operation that the block must support. A moderate item breaks a stated rule
+or figure without corrupting data. The table lists every item with the test or
+run that covers it. Bench items name the run of the top-level testbench.
+
+======  =========  ======================================  ======================================  ===============================
+Item    Severity   Failing case                            Fix or reason                           Covered by
+======  =========  ======================================  ======================================  ===============================
+DR-1    serious    The stage clock gates and the slot-end  Valid bits travel with the data and     Bench ``test=band``
+                   start followed symbol edges. PRB 272    enable each stage's clock gate. The
+                   of a second symbol was still in the     slot end starts on the last
+                   lane, power and accumulator stages      accumulator write.
+                   when the next symbol began, so its 64
+                   code energies were lost in every
+                   full-band slot.
+DR-2    serious    At I = Q = -32,768 with a = b = -1, aI  The descrambled sample has 18 bits.     Bench ``test=band``
+                   + bQ is +65,536. It wrapped in 17 bits  The despread sum keeps 20 bits, since
+                   and showed energy in an empty code.     6 x 65,536 < 2\ :sup:`19`.
+DR-3    moderate   A head instance has all eight words     The 6-cycle bound applies per west      Bench ``test=head``
+                   ready at once and one output, so its    word. The head sends port p at own
+                   port 7 word left 8 cycles after the     list ready + 1 + p.
+                   list was ready, beyond a 6-cycle merge
+                   bound read per list.
+DR-4    serious    With a release synchronizer on          hresetn is synchronous to hclk,         Bench ``test=ahb``
+                   hresetn, a write in the first cycle     without a synchronizer, and is timed
+                   after release was answered OKAY and     like the AHB-Lite inputs.
+                   lost, because the register file was
+                   still in reset when its address phase
+                   was sampled.
+DR-5    serious    A second APPLY, or a fabric reset,      APPLY while a request is pending is     Bench ``test=ahb``
+                   while the compute side loaded the       answered with ERROR. The holding set
+                   holding set could tear it. A mask of    has no reset, so a fabric reset only
+                   0x7F followed by 0xFE gave 0xFF, and    withdraws the request. The compute
+                   the slot end divided by zero.           side checks the mask again.
+DR-6    serious    DMRS at symbols 0 and 1 right after an  A skipped DMRS symbol ends its pair,    Bench ``test=config``
+                   APPLY with CRB_OFFSET 2,199. Symbol 0   and its partner is dropped and
+                   was skipped during the jump-ahead, and  counted.
+                   symbol 1 was taken as a second symbol
+                   and read stale SRAM words.
+DR-7    serious    An instance reset in mid-slot has no    Report words carry the slot number. A   Bench ``test=resets``
+                   own list for that slot. The west words  west word merges only with the own
+                   it held were merged with the next       list of its slot and otherwise leaves
+                   slot's list, and that slot's own west   unmerged and is counted.
+                   words were dropped as duplicates.
+DR-8    serious    SRAMs flipped to bring rd_out up put    R0 and MY placement, with the clock     ``scripts/check_floorplan.py``,
+                   their clock pins 84 um from the logic.  and control pins facing the logic. The  and the clock slew at the SRAM
+                   The clock slew there exceeded 60 ps,    channels hold no cells, and the hold    clock pins in the sign-off run
+                   and the SRAM input hold buffers had no  buffers stand above the row.
+                   legal place.
+DR-9    serious    The cell limit of 100,000 is twice the  No change. The 50,000 cells are the     Synthesis record in runs/ and
+                   planned 50,000 cells, so a design far   size that BEAMS is set against, and     the targets table of the README
+                   above the planned size would still      the limit is a ceiling, because
+                   pass.                                   synthesis settings alone move the
+                                                           count by half. Synthesized and placed
+                                                           counts are reported against 50,000.
+DR-10   serious    The sign-off command does not bound     A project script measures both over     ``scripts/clock_tree_report.py``,
+                   insertion delay and skew, so a tree     every register and SRAM clock pin at    seen to fail once on a bad
+                   with 480 ps of insertion delay and 110  each corner and mode, and fails make    input
+                   ps of skew would pass.                  signoff above 350 ps or 80 ps. The
+                                                           command's own figures leave out the
+                                                           macro clock pins and are not used as
+                                                           goals.
+DR-11   moderate   At one step per cycle the jump-ahead    Nine steps per cycle through a fixed    Bench ``test=config``
+                   took 27,988 cycles at CRB_OFFSET        XOR network, at most 3,110 cycles.
+                   2,199, and the following DMRS symbols
+                   were skipped.
+DR-12   moderate   The flop total did not match its        Flops are listed per unit (14,400),     Synthesis record in runs/ and
+                   column (10,164 against 13,500), and     and BEAMS is chosen on the projected    the targets table of the README
+                   growth after synthesis was left out,    placed count.
+                   so BEAMS chosen on the synthesized
+                   count could miss the placed size.
+R2-1    serious    With the same timeout in every          The timeout is WEST_TIMEOUT + 16 x      Bench ``test=west``
+                   instance, a missing head word made      BEAM_GROUP, which gives each instance
+                   instance 1 time out and send its words  18 cycles more than its west
+                   up to 13 cycles later. Instance 2,      neighbour.
+                   whose list is ready only 2 cycles
+                   after instance 1's, had already timed
+                   out and dropped them as LATE, so the
+                   row lost every upstream list.
+R2-2    serious    A compute reset while the lanes,        Every functional clock gate enable is   Bench ``test=resets``
+                   accumulators, ranker or merge were      ORed with the compute reset. The merge
+                   idle found their clocks gated off, so   clock also runs while a west word
+                   the synchronous reset did not reach     arrives or is buffered and while an
+                   them and old lists and merge state      own list is pending or held.
+                   survived. The merge clock ran only
+                   after a slot end, so a west word for a
+                   slot without an own list was not
+                   forwarded.
+R2-3    serious    A compute reset after a fabric reset,   HELD is set by an accepted APPLY and    Bench ``test=resets``
+                   or the first compute reset after        cleared by the fabric reset. The held
+                   power-up, made the compute side         set is requested again only when HELD
+                   request the holding set again. That     is set, and otherwise the compute side
+                   set has no reset and had not been       stays unconfigured until APPLY.
+                   applied, so unknown settings were
+                   loaded.
+R2-4    serious    A short, skipped or unpaired DMRS       Any skipped, short or unpaired DMRS     Bench ``test=errors``
+                   symbol in one pair still let the slot   symbol voids the slot in this
+                   produce a list from its other pairs.    instance. It sends no own list, and
+                   That list was on a smaller scale than   its west words leave unmerged.
+                   the neighbours' lists, and the merge
+                   ranked unlike powers.
+R2-5    serious    The compute reset was asserted          Both edges of rst_n pass a              Bench ``test=resets`` and the
+                   asynchronously into registers that      synchronizer of two plain flops,        crossings check of the sign-off
+                   reset synchronously. When rst_n fell    bypassed in scan_mode. The minimum      run
+                   near a clk edge, some registers of a    reset lengths are derived from it (16
+                   pipeline or handshake reset one cycle   clk and 4 hclk cycles).
+                   before the others, and the reset path
+                   was an unsynchronized crossing.
+                   Synchronizer flops with an
+                   asynchronous reset also have no scan
+                   twin.
+R2-6    serious    An APPLY taken at the slot start after  Front settings, loaded at the take,     Bench ``test=config``
+                   a slot's last DMRS sample changed       serve the control, beam select and
+                   PORT_MASK and REPORT_SHIFT while the    sequence generator. Back settings are
+                   slot end of that slot was still         copied when READY rises, at least 178
+                   running, so its list mixed two sets.    cycles after the take, and the merge
+                                                           latches its settings when the list is
+                                                           ready.
+======  =========  ======================================  ======================================  ===============================
+

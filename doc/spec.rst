@@ -1,0 +1,718 @@
+=========================
+Sorrel-BPE Specification
+=========================
+
+1 Design
+========
+
+Sorrel-BPE (block ``sorrel_bpe``) estimates the received power of the uplink
+DMRS ports of each beam of a 100 MHz NR carrier (30 kHz subcarrier spacing,
+273 PRBs, 3,276 subcarriers). It is hardened as an ASAP7 macro with about
+50,000 standard cells and nine 256x128 SRAMs, and it runs at 1.125 GHz.
+
+Four identical instances abut in a row between the beamformer (west) and the
+uplink receiver (east). Every instance passes the full 32-beam stream east
+unchanged. It takes the eight beams of its own beam group, measures the energy
+of the eight type 1 double-symbol DMRS codes on each of them over a slot, and
+merges its four strongest beams per port into a report that travels east
+through the row. The receiver reads the report of the east instance.
+
+The parameter ``BEAMS`` gives the beams per instance. It is 8, and 4 to 8 is
+legal. The number of SRAMs is ceil(BEAMS x 273 / 256), which is 9 at 8 beams
+and 5 at 4 beams. Every figure below is given for 8 beams unless it names
+``BEAMS``.
+
+The compute clock ``clk`` runs at 1.125 GHz (888.8 ps) and carries the data
+path. The fabric clock ``hclk`` runs at 400 MHz, is asynchronous to ``clk`` and
+carries the AHB-Lite register file. Ports and registers are specified in the
+Sorrel-BPE Interface Specification.
+
+2 Function
+==========
+
+2.1 Stream and framing
+----------------------
+
+The stream carries one subcarrier of all 32 beams per cycle, with a sideband
+that gives the valid bit, the DMRS flag, the symbol number and the slot number.
+It has no backpressure. A sample is a cycle in which the valid bit is set.
+
+A symbol starts at the first valid sample whose slot or symbol number differs
+from that of the previous valid sample. A slot starts at the first valid sample
+whose slot number differs. The first valid sample after a compute reset starts
+both. The DMRS flag of a symbol is taken from its first sample. The subcarrier
+index k counts the valid samples since the symbol start, from 0 to 3,275, and
+valid may be low between samples. A symbol that carries the DMRS flag is a DMRS
+symbol.
+
+DMRS symbols are paired. A DMRS symbol that arrives while no pair is open opens
+a pair and is its first symbol. The next DMRS symbol of the same slot is the
+second symbol and closes the pair. A symbol without DMRS, or a new slot, that
+arrives while a pair is open leaves its first symbol unpaired. Symbol numbers
+need not be consecutive.
+
+The own list of a slot is computed after the second symbol whose symbol number
+equals DMRS_LAST. The source sends at most seven pairs per slot and no DMRS
+symbol after that second symbol. Other streams give no defined list.
+
+2.2 Beam selection
+------------------
+
+Lane l (0 to BEAMS - 1) takes beam BEAM_GROUP x BEAMS + l of the stream. This
+is also the global beam index that the lane reports. At 8 beams each lane
+selects from four stream beams (l, 8 + l, 16 + l and 24 + l).
+
+2.3 Sequence generator
+----------------------
+
+The DMRS sequence is the QPSK sequence of 3GPP TS 38.211, NR; Physical channels
+and modulation, section 6.4.1.1.1.1, built on the Gold sequence c(n) of section
+5.2.1 of the same document (N\ :sub:`c` = 1,600). For symbol number l of slot
+n\ :sub:`s` the generator is started with
+
+  c\ :sub:`init` = (2\ :sup:`17` (14 n\ :sub:`s` + l + 1)(2 N\ :sub:`ID` + 1) + 2 N\ :sub:`ID` + N\ :sub:`SCID`) mod 2\ :sup:`31`
+
+where n\ :sub:`s` is the slot field and l the symbol field of the sideband, and
+N\ :sub:`ID` and N\ :sub:`SCID` come from the SCRAMBLE register. The CDM group
+term of the standard is zero for both CDM groups of type 1 and is left out.
+
+The carrier starts CRB_OFFSET resource blocks above point A, so subcarrier k
+uses DMRS index m = k div 2 + 6 x CRB_OFFSET and the bits a = 1 - 2c(2m) and
+b = 1 - 2c(2m + 1). Before the first of them, 1,600 + 12 x CRB_OFFSET bits of
+the sequence are skipped.
+
+Because the generator is linear, its state after the skip is a fixed GF(2)
+matrix applied to c\ :sub:`init`. When a configuration is taken, a jump-ahead
+engine computes that matrix for the new CRB_OFFSET, nine steps per cycle, so
+it takes ceil(1,600 / 9) = 178 cycles at CRB_OFFSET 0 and ceil(27,988 / 9) =
+3,110 cycles at the largest legal value, 2,199. At each symbol start the lanes' initial state
+is then one AND-XOR product of the matrix with the upper 14 bits of
+c\ :sub:`init`, plus a constant for its lower 17 bits, which do not change
+within a configuration.
+
+2.4 Descrambler and despreader
+------------------------------
+
+Each lane descrambles its sample x = I + jQ into
+
+  y = (aI + bQ) + j(aQ - bI)
+
+which is x times the conjugate of the DMRS value, scaled by the square root of
+two. Subcarrier k has comb d = k mod 2 and code position k' = (k div 2) mod 2.
+Over the three pairs of subcarriers of one comb in PRB p = k div 12 the
+despreader forms
+
+  D(d, f) = sum of y(k' = 0) + w\ :sub:`f` y(k' = 1),  w\ :sub:`0` = +1, w\ :sub:`1` = -1
+
+which gives four complex values per beam and PRB. At the end of the PRB they
+are narrowed to 16 bits by DESPREAD_SHIFT. On the first symbol of a pair they
+are written to the SRAMs, one 128-bit word per beam and PRB. On the second
+symbol they are passed to the power unit with the word read back from the
+first.
+
+2.5 Power unit
+--------------
+
+For each of the four values the power unit forms S1 + S2 (t = 0) and S1 - S2
+(t = 1), where S1 is the stored value and S2 the value of the second symbol.
+The eight results are narrowed to 12 bits by CODE_SHIFT, and sixteen squarers
+give the energy E = I\ :sup:`2` + Q\ :sup:`2` of each code. Code (t, d, f)
+belongs to port p = 4t + 2d + f, as in table 6.4.1.1.3-1 of TS 38.211. The
+unit handles one beam per cycle.
+
+2.6 Accumulation
+----------------
+
+Each beam has eight port sums and one noise sum, held in flops. For the PRBs
+PRB_START to PRB_START + PRB_COUNT - 1 of every pair of the slot, each port sum
+adds the energy of its code, and the noise sum adds the energies of the codes
+whose bit in PORT_MASK is clear. At most seven ports may be set in PORT_MASK.
+The first PRB in range of the first pair of a slot loads the sums instead of
+adding to them, so no clear cycle is needed.
+
+Valid bits travel with the data through the lanes, the store, the power unit
+and the accumulators. They, and not the symbol edges, enable each stage, so the
+last PRB of a symbol is complete even when the next symbol has started. A
+beam's sums are updated at most once in 12 cycles, so the read-add-write takes
+several stages without a bypass.
+
+2.7 Slot end
+------------
+
+The slot end starts after the last accumulator write of the second symbol whose
+number equals DMRS_LAST. A flag that travels with that symbol's data marks the
+write. For each beam, with n unused codes (1 to 8), the mean noise per code is
+
+  mean = floor((2 x noise + n) / (2n))
+
+which is the noise sum divided by n and rounded half up. Each port sum then
+becomes max(0, port sum - mean), narrowed to 26 bits by REPORT_SHIFT. The codes
+that PORT_MASK leaves unused report power 0. One sequential divider per beam
+computes the mean.
+
+2.8 Ranking
+-----------
+
+For each port the ranker keeps the four strongest beams of the instance. Beams
+are ordered by power, highest first, and equal powers by global beam index,
+lowest first. Because the beam indices of a row are distinct, the order is
+total and every merge is exact. The four entries of each of the eight ports
+form the own list of the slot. The ranker takes one beam per cycle and works
+on all eight ports in parallel.
+
+3 Number formats
+================
+
+Every narrowing computes
+
+  out = saturate((x + 2\ :sup:`s-1`) >>> s)
+
+with an arithmetic shift by s, no rounding term when s = 0, and saturation to
+the signed range of the output, or to 0 to 2\ :sup:`26` - 1 for the report.
+The result is bit-exact to the model. The table lists the formats along the
+data path with their narrowing points.
+
+====================  ===========  ===========  ==============  =============
+Value                 Width        Kind         Shift register  Reset shift
+====================  ===========  ===========  ==============  =============
+Sample I and Q        16           signed
+Descrambled y         18           signed
+Despread D            20 to 16     signed       DESPREAD_SHIFT  4
+Cover S1 +/- S2       17 to 12     signed       CODE_SHIFT      5
+Energy E              24           unsigned
+Port sum              34           unsigned
+Noise sum             37           unsigned
+Report power          34 to 26     unsigned     REPORT_SHIFT    8
+====================  ===========  ===========  ==============  =============
+
+The widths follow from the worst cases. aI + bQ reaches +65,536 at
+I = Q = -32,768 with a = b = -1, which needs 18 bits, and D sums six such
+values (6 x 65,536 < 2\ :sup:`19`). A 12-bit code gives E at most
+2 x 2,048\ :sup:`2` = 2\ :sup:`23`. A slot has at most 7 pairs of 273 PRBs,
+or 1,911 PRB-pairs, so a port sum stays below 2\ :sup:`23` x 2\ :sup:`11` =
+2\ :sup:`34` and a noise sum of up to seven codes below 2\ :sup:`37`. No sum
+can overflow. The reset shifts are the smallest that cannot saturate.
+
+4 Pipeline
+==========
+
+4.1 Units
+---------
+
+The data path is one pipeline in ``clk`` with one subcarrier per cycle. The
+table lists its units in stream order.
+
+=================  =====================  ========================================
+Unit               Module                 Function
+=================  =====================  ========================================
+Stream pipe        ``bpe_stream_pipe``    West and east registers of the stream,
+                                          west register of the report input
+Beam select        ``bpe_beam_select``    Lane inputs from the west register
+Control            ``bpe_ctrl``           Framing, pairing, PRB and comb counts,
+                                          valid bits, replicated lane controls
+Sequence           ``bpe_gold``           Gold sequence and jump-ahead engine
+Lane (x BEAMS)     ``bpe_lane``           Descrambler and despreader of one beam
+Store              ``bpe_store``          Holding registers, access serializer,
+                                          SRAMs, read multiplexer
+Power unit         ``bpe_power``          Time-domain cover, squarers
+Accumulator        ``bpe_accum``          Port and noise sums per beam
+Slot end           ``bpe_slot_end``       Dividers, debias, clamp, narrowing
+Ranker             ``bpe_rank``           Top four beams per port
+Merge              ``bpe_merge``          West word buffer, merge, timeout,
+                                          report output register
+Registers          ``bpe_ahb``,           AHB-Lite register file, configuration
+                   ``bpe_cfg_cdc``        crossing, event counters, status mirror
+=================  =====================  ========================================
+
+4.2 Latency
+-----------
+
+Cycles are counted at the pins, and an input in cycle n is the value that the
+clk edge ending cycle n samples. The table gives the fixed figures, which the
+testbench measures from the ports.
+
+=========================  ==================================================
+Figure                     Value
+=========================  ==================================================
+Stream pass-through        Exactly 2 cycles for every stream bit
+DMRS symbol                3,276 cycles, back to back, no gap needed
+Own list ready (R)         A fixed number of cycles after the slot's last
+                           DMRS sample, at most 128, independent of HEAD
+Head report word, port p   Cycle R + 1 + p
+Merged report word         At most 6 cycles after its west word
+                           (section 6.3)
+=========================  ==================================================
+
+R cannot be seen at the pins of an instance that is not the head. It is
+measured on a head instance as one cycle before its word for port 0.
+
+5 SRAM mapping and schedule
+===========================
+
+The first symbol of a pair stores the four 16-bit complex values of each beam
+and PRB as one 128-bit word. Word w = BEAMS x p + l of PRB p and lane l lies in
+SRAM w div 256 at address w mod 256, so PRB 0 starts in SRAM 0 and PRB 272
+ends in SRAM 8. At 8 beams the nine SRAMs hold 2,184 of their 2,304 words.
+
+After each PRB a single serializer sends the eight accesses of that PRB, one
+lane per cycle. On a first symbol they are writes, and on a second symbol they
+are reads of the same words in the same order. Each SRAM therefore sees at most
+one access per cycle, and a read and a write never meet. A second symbol reads
+a word at least one symbol (3,276 cycles) after it was written. The SRAM read
+data are registered once before use.
+
+The SRAMs have no write mask, which the full-word writes do not need. In
+``scan_mode`` their chip enable is held low, so shift cannot write them.
+
+6 Report chain
+==============
+
+6.1 Report word
+---------------
+
+A report word carries the list of one port of one slot as four 31-bit entries,
+strongest first. Each entry holds the global beam index (5 bits) above the
+power (26 bits). The port number (3 bits) and the slot number (8 bits) travel
+beside the word. Each slot sends eight words, for ports 0 to 7 in order. The
+bit layout is given in the Sorrel-BPE Interface Specification, section 2.
+
+6.2 Own list states
+-------------------
+
+The own list of slot s is pending from the start of the slot end until it is
+ready (cycle R), and held from then until its eight words have left. The merge
+latches HEAD, WEST_TIMEOUT and BEAM_GROUP from the back settings (section 7.2)
+at R and uses them until the next own list is ready.
+
+6.3 Merge
+---------
+
+The merge takes the top four of the eight entries of its own list and the west
+word of the same port and slot, in the order of section 2.8. Words leave in
+port order, one per cycle at most. The word for port p leaves when its west
+word is in and the word for port p - 1 has left. Let W\ :sub:`p` be the cycle of
+the west word at the pins and O\ :sub:`p` the cycle of the merged word at the
+pins. Then
+
+  O\ :sub:`p` <= max(W\ :sub:`p` + 6, R + 5, O\ :sub:`p-1` + 1)
+
+West words that arrive before their own list is ready are held in an
+eight-word buffer, tagged with their slot. In the row a west neighbour's list
+is ready 2 cycles before this instance's, and its first word leaves at least 1
+cycle after that, so no west word arrives before R - 1. Every merged word then
+leaves within 6 cycles of its west word.
+
+A west word is handled by the first of these rules that matches.
+
+1. If its slot has an own list that is pending or held, and its port has no
+   word buffered or sent and has not timed out, it is buffered or merged in
+   turn.
+2. If a word of its port and slot is buffered or was sent merged, it is
+   dropped and counted DUPLICATE.
+3. If its port already timed out for that slot, it is dropped and counted
+   LATE.
+4. Otherwise its slot has no own list in this instance, and it leaves
+   unchanged within 6 cycles and is counted UNMERGED.
+
+The merge remembers the sent and timed-out ports of its most recent own list
+until the next own list becomes pending. A word that leaves unmerged and a
+merged word may be due in the same cycle. Their order is then free, and
+neither is lost.
+
+6.4 Head instance
+-----------------
+
+The instance at the west end of the row has HEAD set. It ignores the report
+inputs and merges each port with four fill entries (power 0, beam 31), so its
+word for port p leaves in cycle R + 1 + p. A head instance with no own list for
+a slot sends nothing for that slot.
+
+6.5 Timeout
+-----------
+
+The merge waits for west words until cycle R + T, with
+
+  T = WEST_TIMEOUT + 16 x BEAM_GROUP
+
+From then on the ports still waiting leave with their own lists alone, in port
+order, and each is counted TIMEOUT. A port times out when its word leaves
+alone, and a west word that arrives before its port's turn is still merged.
+The timeout acts as the arrival of every missing west word, so the bound of
+section 6.3 holds with W\ :sub:`p` = R + T. BEAM_GROUP must rise by one per
+instance from west to east, as it does in the row.
+
+The term in BEAM_GROUP makes each instance wait 16 cycles longer than its west
+neighbour. Its own list is ready 2 cycles after the neighbour's, so it waits 18
+cycles more in all. After a timeout the neighbour's last word (port 7) leaves
+at most 6 + 7 = 13 cycles after its timeout, so the words of a neighbour that
+timed out still arrive in time and are merged rather than dropped as LATE.
+
+7 Configuration
+===============
+
+7.1 Apply
+---------
+
+The register file in ``hclk`` holds the settings. Writing them changes nothing
+in the compute side. A write to APPLY copies them into a holding set and
+raises a request. The compute side takes the holding set at the next slot
+start by a request and acknowledge handshake, and the holding set is stable
+while the request is pending. APPLY while a request is pending, or with an
+illegal set, is answered with ERROR and changes nothing. The legality rules
+and the handshake are given in the Sorrel-BPE Interface Specification,
+section 5.
+
+When the compute side takes a set, it checks the port mask again. A mask with
+more than seven ports is rejected, counted MASK_REJECT and acknowledged, and
+the old set stays in use. Otherwise READY is cleared, the jump-ahead engine
+starts, and READY is set when it ends (section 2.3). A symbol that starts at
+least 3,276 cycles after the take therefore finds READY set.
+
+7.2 Front and back settings
+---------------------------
+
+The compute side holds two copies of the applied set. The front settings are
+loaded at the take and serve the control, the beam select and the sequence
+generator. The back settings are copied from the front settings when READY
+rises and serve the lanes, the power unit, the accumulators, the slot end and
+the merge.
+
+A take happens at a slot start, which follows the previous slot's last DMRS
+sample. That slot's own list is ready at most 128 cycles after this sample,
+and the back settings change no sooner than 178 cycles after the take, when
+the shortest jump-ahead ends. The
+previous slot therefore finishes with its own settings, and the merge keeps
+the values it latched at R.
+
+7.3 Unconfigured compute side
+-----------------------------
+
+After a compute reset the compute side is unconfigured until it takes a set.
+It then treats ENABLE as clear and READY as 0. An instance with ENABLE clear,
+or unconfigured, still passes the stream, counts no stream events and forwards
+west words unmerged. While ENABLE is set and READY is 0, DMRS symbols are
+skipped.
+
+8 Errors and slot voiding
+=========================
+
+The compute side counts the events in the table in 8-bit counters that
+saturate at 255. A compute reset clears them. They are read through the
+status mirror.
+
+===========  ================================================================
+Counter      Event
+===========  ================================================================
+SHORT        A DMRS symbol ends with fewer than 3,276 samples
+EXTRA        A DMRS symbol has more than 3,276 samples, counted once per
+             symbol. The extra samples are dropped.
+UNPAIRED     A first symbol is left unpaired (section 2.1), or a DMRS symbol
+             follows a skipped first symbol and is dropped
+SKIPPED      A DMRS symbol starts while ENABLE is set and READY is 0
+CUT          A slot that was not voided ends with at least one complete pair
+             and no list started
+MASK_REJECT  A taken set has more than seven ports in its mask (section 7.1)
+UNMERGED     A west word leaves unmerged (section 6.3)
+TIMEOUT      A port's own list leaves alone after the timeout (section 6.5)
+DUPLICATE    A west word is dropped as a duplicate (section 6.3)
+LATE         A west word arrives after its port timed out (section 6.3)
+===========  ================================================================
+
+A skipped, short or unpaired DMRS symbol voids the whole slot in this
+instance. The slot gets no own list, and its west words leave unmerged. A
+skipped DMRS symbol also opens its pair, so the next DMRS symbol of the slot
+is its partner, which is dropped and counted UNPAIRED instead of reading stale
+SRAM words. A second symbol cannot be skipped after a first that was taken,
+because READY falls only at a take, which is a slot start. Extra samples do
+not void the slot.
+
+9 Clocks and resets
+===================
+
+9.1 Clocks
+----------
+
+The block has two clocks. They are asynchronous to each other in ``func``.
+Every crossing between them passes a two-flop synchronizer (``bpe_sync``), or
+is a word that is held stable until a synchronized control selects it. Each
+crossing is bounded to one ``clk`` period of wire and logic delay.
+
+========  =========  =========  ============================================
+Clock     ``func``   ``shift``  Registers
+========  =========  =========  ============================================
+``clk``   888.8 ps   10 ns      Data path, merge, compute side of the
+                                crossings, event counters
+``hclk``  2.5 ns     10 ns      AHB-Lite register file, holding set, fabric
+                                side of the crossings
+========  =========  =========  ============================================
+
+9.2 Compute reset
+-----------------
+
+``rst_n`` is asserted low. It passes a synchronizer of two plain flops in
+``clk``, which synchronizes both its assertion and its release and gives the
+internal reset. Every ``clk`` register resets synchronously, because no ASAP7
+scan flop has an asynchronous reset. In ``scan_mode`` the synchronizer is
+bypassed and the internal reset follows the pin.
+
+A compute reset clears the pipeline valid bits, the control, the sequence
+generator state, the accumulators, the lists, the merge, the configuration
+handshake's acknowledge, the applied sets and the event counters. It forces
+``stream_out_side[0]`` and ``report_out_valid`` low. The other stream bits pass
+unchanged. The fabric register file keeps its values and the holding set. When
+the compute side leaves reset, the held set is requested again if HELD is set,
+and taken at the next slot start. Without HELD the compute side stays
+unconfigured until the next APPLY.
+
+``rst_n`` must be low for at least 16 ``clk`` cycles and at least 4 ``hclk``
+cycles. The lengths are derived as follows.
+
+* The synchronizer takes up to 3 ``clk`` edges to assert the internal reset
+  (two stages and one edge for the asynchronous arrival), and the internal
+  reset then acts at one edge.
+* The fabric side sees the compute reset through its own two-stage
+  synchronizer (COMPUTE_RESET). To be caught for certain, the internal reset
+  must span two ``hclk`` edges, which takes 2 ``hclk`` periods.
+* The fabric side must then see the cleared acknowledge through the two stages
+  of its synchronizer before the compute reset ends, so that the request is
+  raised again on a clean handshake. This takes 2 more ``hclk`` periods.
+
+This gives 4 ``hclk`` periods (10 ns in ``func``, 11.25 ``clk`` cycles) and,
+with the 3 + 1 ``clk`` cycles of the compute synchronizer, 15.25 ``clk``
+cycles, rounded up to 16. In ``func`` 16 ``clk`` cycles (14.2 ns) cover the 4
+``hclk`` cycles. Both conditions are stated because either clock may be slowed.
+
+9.3 Fabric reset
+----------------
+
+``hresetn`` is asserted low and synchronous to ``hclk``, as AHB-Lite releases
+it. It has no synchronizer and is timed like the AHB inputs, so the first
+transfer after its release is taken by logic that is already out of reset.
+Every ``hclk`` register resets synchronously from it, except the holding set,
+which has no reset.
+
+A fabric reset clears the register file to its reset values, the request, HELD
+and the fabric copy of the status. The holding set keeps its value, so a fabric
+reset during a transfer only withdraws the request, and the compute side takes
+either the whole set or none of it. The compute side keeps running on its
+applied set.
+
+``hresetn`` must be low for at least 2 ``hclk`` cycles. The first edge clears
+the registers, and the two edges together flush the two stages of each fabric
+side synchronizer, so that no value sampled before the reset drives the
+crossing logic afterwards.
+
+10 Modes and test
+=================
+
+10.1 Modes
+----------
+
+The block has two modes, which the table defines.
+
+===========  ===========  =============  =====================================
+Mode         ``scan_en``  ``scan_mode``  Clocks
+===========  ===========  =============  =====================================
+``func``     0            0              ``clk`` 1.125 GHz, ``hclk`` 400 MHz
+``shift``    1            1              Both 100 MHz
+===========  ===========  =============  =====================================
+
+10.2 Scan
+---------
+
+The design has full scan with 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 14 hold the ``clk`` registers and chain 15 holds
+the ``hclk`` registers. Chains 0 to 14 differ in length by at most one flop.
+Synthesis maps every register to a flop with a QN output only, and the layout
+flow replaces each by its scan twin and stitches the chains by location after
+global placement, so a chain may invert between flops. The flops of every
+synchronizer, the reset synchronizer included, stay off the chains. In
+``scan_mode`` the SRAMs are disabled and the reset synchronizer is bypassed.
+In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
+
+10.3 Clock gating
+-----------------
+
+Clock gates are ICG cells behind ``bpe_clock_gate``, with the test enable tied
+to ``scan_en`` so that every gated register shifts. The table lists the gated
+groups and their enables.
+
+===================  ========================================================
+Group                Enable
+===================  ========================================================
+Lanes                Valid bits that travel with the lane data
+Store                Valid bits of the held words and accesses
+Power unit           Valid bits of its stages
+Accumulator, beam b  Update of beam b
+Slot end, ranker     Slot end in progress
+Merge                West word arriving or buffered, own list pending or
+                     held
+===================  ========================================================
+
+Every functional enable is ORed with the internal compute reset, so that the
+synchronous reset reaches every gated register. The stream pipe and the
+``hclk`` registers are not gated.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline follows from a starting utilization of 52%. The cells take about
+9,500 um\ :sup:`2` and the nine SRAMs 9 x 16.72 x 84 = 12,640 um\ :sup:`2`, so
+the core needs 22,140 / 0.52 = 42,580 um\ :sup:`2`. With the height 1.25 times
+the width this is 184.6 x 230.7 um.
+
+The SRAM row sets the width. It holds nine SRAMs of 16.72 um and five channels
+of 7 um, 185.5 um in all. The core is therefore 185.5 x 231 um
+(42,850 um\ :sup:`2`, height 1.245 times the width, utilization 51.7%). The
+logic region above the SRAM row is 185.5 x 147 um, where the cells fill about
+35% of the area, which leaves room for the 1,176 stream and report wires that
+cross it.
+
+The drawing shows the regions, with north up.
+
+::
+
+  +-----------------------------------------------------------------+
+  |     north pins: clk, hclk, resets, AHB-Lite, scan (centre)      |
+  | W | lanes 0-3      | registers, crossings | accumulators    | E |
+  | e | control,       | clock trunk          | slot end,       | a |
+  | s | sequence       | power unit           | ranker, merge   | s |
+  | t | lanes 4-7      | write bus, read mux  | report out      | t |
+  +-----------------------------------------------------------------+
+  | SRAM row: banks 0 to 8, west to east                            |
+  +-----------------------------------------------------------------+
+
+11.2 SRAM row
+-------------
+
+The SRAMs stand in one row along the south edge, bank 0 at the west. Their
+pins lie on one vertical edge on M4. In R0 this is the west edge, with
+``clk``, ``ce_in``, ``we_in`` and ``addr_in`` in the top 6 um next to the
+logic, ``wd_in`` in the middle and ``rd_out`` in the lower 37 um. The row is
+built from four pairs and one single SRAM. The table gives the placement.
+
+=========  ===========  ================================================
+Banks      Orientation  Placement
+=========  ===========  ================================================
+0, 2, 4,   MY           Pin edge east, facing the channel of its pair,
+6                       back to the west
+1, 3, 5,   R0           Pin edge west, facing the channel of its pair,
+7                       back to the east
+8          R0           Pin edge west, facing its own channel against
+                        the back of bank 7, back flush with the east
+                        edge of the core
+=========  ===========  ================================================
+
+Pairs abut back to back, bank 0 is flush with the west edge of the core, and
+the channels are 7 um wide. The clock and control pins face the logic, which
+keeps the SRAM clock pins on short clock wires. The read data pins lie lower,
+which costs about 15 ps of wire on the read path. The channels are too narrow
+for tapped rows and hold no cells. The SRAM input hold buffers stand in the
+logic just above the row, because the SRAM inputs need 50 ps of hold. No
+stream wire crosses the SRAMs' M1 to M4 obstruction.
+
+11.3 Logic placement
+--------------------
+
+The west and east registers of the stream pipe stand in columns at their
+edges. Each lane sits beside the pins of the four beams that can feed it, and
+the control unit sits at mid-height beside the sideband pins, driving the
+lanes through one local register each. The write bus and the read multiplexer
+run along the top of the SRAM row to the power unit at the centre. The
+accumulators, the slot end, the ranker and the merge fill the east part, next
+to the report output pins. The AHB-Lite register file and the crossings sit
+below the north pins at the centre.
+
+11.4 Pins
+---------
+
+The stream and report inputs lie on the west edge and the outputs on the east
+edge, above the SRAM row, on M4 and M6. Each east pin sits at the same
+offset and layer as its west twin, so copies abut without a channel. The
+stream pins are grouped by lane, so that beams l, 8 + l, 16 + l and 24 + l lie
+together, and the sideband pins sit at mid-height.
+
+Each of these edges carries 1,176 pins over 147 um. With every second track in
+use, M4 (48 nm pitch) offers 1,531 places and M6 (64 nm pitch) 1,148, so the
+pins fill 44% of them. The clocks, resets, AHB-Lite and scan ports, 132 pins
+in all, lie on the north edge on M5 and M7, with ``clk`` at the centre.
+
+11.5 Power grid
+---------------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The standard cell rails
+lie on M1 and M2. Straps on M8 and M9 reach the rails through stacked vias.
+Over each SRAM, M5 straps tie its M4 supply pins to M8 and M9. The block's
+supply pins are its M9 straps.
+
+11.6 Clock structure
+--------------------
+
+``clk`` enters at the north centre and is built as a designed trunk to the
+west column, the centre, the east column and the SRAM row. The SRAM clock pins
+hang on the register tree, so that their skew is balanced with the registers
+that drive and capture them. The registers at the stream and report ports are
+balanced to the mean clock arrival, to which the port budgets refer. ``hclk``
+has a small tree near the north centre.
+
+The table gives the clock limits. Each holds at every corner and mode over
+every register and SRAM clock pin.
+
+=======================  =========
+Limit                    Value
+=======================  =========
+Insertion delay          350 ps
+Skew                     80 ps
+Slew at any clock pin    60 ps
+=======================  =========
+
+12 Budgets
+==========
+
+12.1 Timing
+-----------
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty,
+and hold at SS and FF with 8 ps. Each side of an abutted edge has half the
+period. The table derives the main path budgets, with about 10 ps of flop
+setup at SS.
+
+=====================  =================================  ==================
+Path                   Derivation                         Budget
+=====================  =================================  ==================
+Stream input to west   (888.8 - 444 - 27 - 10) / 1.05     388 ps
+register
+East register to       888.8 - 444 - 27, including the    417.8 ps
+stream output          5% derate                          (398 ps underated)
+West to east register  (888.8 - 27 - 10) / 1.05, across   811 ps
+                       about 180 um
+SRAM read to register  218 ps access + 10% for the        about 500 of
+                       typical-only model, read mux       861.8 ps
+                       along the row, setup
+AHB-Lite input or      2,500 - 1,375 - 27                 1,098 ps
+output
+=====================  =================================  ==================
+
+The SRAM read figure rests on the typical-only SRAM model and is an estimate.
+The data path after the read register has a margin in the 12-cycle revisit of
+each beam, which the squarers and the accumulator read-add-write use as
+pipeline stages.
+
+12.2 Power and IR drop
+----------------------
+
+Power is estimated at about 100 mW at TT (0.7 V), of which the nine SRAMs take
+2 mW each. This is about 143 mA. The static IR drop may be at most 3% of
+0.7 V, or 21 mV, on each rail, measured from the block's M9 supply pins. The
+figure is the block's own share of the chip's drop.
+
+12.3 Cells
+----------
+
+LVT is the main threshold flavour. SLVT may be used for at most 35% of the
+cells. The planned size is about 14,400 flops and 34,700 other cells at
+synthesis. Scan, hold buffers and the clock tree add 5,000 to 8,000 cells as
+placed, against the planned 50,000.
