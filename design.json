@@ -7,6 +7,7 @@
     "rtl/bpe_reset_sync.sv",
     "rtl/bpe_sram.sv",
     "rtl/bpe_stream_pipe.sv",
+    "rtl/bpe_csa_tree.sv",
     "rtl/bpe_beam_select.sv",
     "rtl/bpe_gold.sv",
     "rtl/bpe_ctrl.sv",
@@ -24,24 +25,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "sorrel_bpe_tb",
-    "files": ["tb/sorrel_bpe_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/sorrel_bpe_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/bpe_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "placed_cells", "claimed": 50000},
-  "lineage": {"kind": "own", "documents": ["3GPP TS 38.211, NR; Physical channels and modulation"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": 50000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "3GPP TS 38.211, NR; Physical channels and modulation"
+    ]
+  }
 }
