@@ -167,6 +167,7 @@ class Instance:
         self.previous = None
         self.last_symbol = None
         self.pair_open = False
+        self.first_ready = False
         self.first_words = None
         self._clear_slot()
 
@@ -213,7 +214,15 @@ class Instance:
 
         if not dmrs:
             if self.pair_open:
-                self._unpaired()
+                self._close_open_pair()
+            return None
+
+        # The partner of a skipped first symbol is dropped and counted once, as UNPAIRED
+        if self.pair_open and not self.first_ready:
+            self._event("UNPAIRED")
+            self.slot_void = True
+            self.pair_open = False
+            self.first_words = None
             return None
 
         if ready:
@@ -230,6 +239,7 @@ class Instance:
 
         if not self.pair_open:
             self.pair_open = True
+            self.first_ready = ready
             self.first_words = words
             return None
 
@@ -285,9 +295,16 @@ class Instance:
             self.slot_void = True
         self.last_symbol = None
 
+    def _close_open_pair(self):
+        # A skipped first symbol was counted as SKIPPED already
+        if self.first_ready:
+            self._unpaired()
+        self.pair_open = False
+        self.first_words = None
+
     def _close_slot(self):
         if self.pair_open:
-            self._unpaired()
+            self._close_open_pair()
         if self.slot_paired and not self.slot_ended and not self.slot_void:
             self._event("CUT")
 

@@ -233,7 +233,7 @@ def test_skipped_first_symbol_voids_slot(samples):
     results = run_pair(instance, 0, 0, 1, samples, ready=(False, True))
     assert results == [None, None]
     instance.symbol(0, 2, False)
-    assert instance.counters == {"SHORT": 0, "EXTRA": 0, "UNPAIRED": 0, "SKIPPED": 1, "CUT": 0, "MASK_REJECT": 0}
+    assert instance.counters == {"SHORT": 0, "EXTRA": 0, "UNPAIRED": 1, "SKIPPED": 1, "CUT": 0, "MASK_REJECT": 0}
     _, own = run_pair(instance, 1, 0, 1, samples)
     assert own is not None and own.slot == 1
 
@@ -367,7 +367,7 @@ def test_apply_errors_follow_beams():
 def test_counters_saturate():
     instance = configured(ENABLED)
     for index in range(300):
-        instance.symbol(index // 2, index % 2, True, ready=False)
+        instance.symbol(index, 0, True, ready=False)
     assert instance.counters["SKIPPED"] == 255
     assert instance.register_words() == {"ERRORS0": 255 << 24, "ERRORS1": 0}
 
