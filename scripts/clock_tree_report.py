@@ -1,0 +1,399 @@
+#!/usr/bin/env python3
+# ============================================================================
+# clock_tree_report.py : clock insertion, skew and slew per corner
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import os
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPT_DIR = Path(__file__).resolve().parent
+TCL_HELPER = SCRIPT_DIR / "clock_tree.tcl"
+
+# ----------------------------------------------------------------------------
+# Kit files
+# ----------------------------------------------------------------------------
+
+CORNER_TAGS = {"ss": "SS", "tt": "TT", "ff": "FF"}
+FLAVOURS    = ("LVT", "RVT", "SLVT")
+LIB_GROUPS  = (
+    "asap7sc7p5t_AO_{flavour}_{tag}_nldm_211120.lib.gz",
+    "asap7sc7p5t_INVBUF_{flavour}_{tag}_nldm_220122.lib.gz",
+    "asap7sc7p5t_OA_{flavour}_{tag}_nldm_211120.lib.gz",
+    "asap7sc7p5t_SIMPLE_{flavour}_{tag}_nldm_211120.lib.gz",
+    "asap7sc7p5t_SEQ_{flavour}_{tag}_nldm_220123.lib",
+)
+SRAM_MASTER = "fakeram_256x128"
+
+
+class CheckError(Exception):
+    pass
+
+
+def platform_dir():
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        raise CheckError("FLOW_HOME is not set, so the ASAP7 platform cannot be found")
+    return Path(os.environ.get("PLATFORM_DIR", Path(flow_home) / "platforms" / "asap7"))
+
+
+def corner_libraries(corner):
+    lib_dir = platform_dir() / "lib" / "NLDM"
+    tag = CORNER_TAGS[corner]
+    names = [group.format(flavour=flavour, tag=tag) for flavour in FLAVOURS for group in LIB_GROUPS]
+    names.append(f"{SRAM_MASTER}.lib")
+    paths = [lib_dir / name for name in names]
+    missing = [str(path) for path in paths if not path.is_file()]
+    if missing:
+        raise CheckError("missing Liberty files: " + ", ".join(missing))
+    return [str(path) for path in paths]
+
+
+def default_lefs():
+    lef_dir = platform_dir() / "lef"
+    paths = [lef_dir / "asap7_tech_1x_201209.lef"]
+    paths += [lef_dir / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
+    paths.append(lef_dir / f"{SRAM_MASTER}.lef")
+    return [str(path) for path in paths]
+
+
+# ----------------------------------------------------------------------------
+# Arguments
+# ----------------------------------------------------------------------------
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Measure clock insertion delay, skew and clock-path slew.")
+    design = parser.add_mutually_exclusive_group(required=True)
+    design.add_argument("--def", dest="def_file", help="routed DEF of the block")
+    design.add_argument("--verilog", help="gate netlist, read without placement")
+    parser.add_argument("--top", help="top module of --verilog")
+    parser.add_argument("--lef", action="append", help="LEF file, in reading order (default: ASAP7 tech, cells, SRAM)")
+    parser.add_argument("--spef", action="append", default=[],
+                        help="parasitics as CORNER=FILE, or FILE for every corner")
+    parser.add_argument("--no-parasitics", action="store_true",
+                        help="time without parasitics (only for netlists before routing)")
+    parser.add_argument("--estimate", action="store_true",
+                        help="estimate parasitics from placement (only for databases before routing)")
+    parser.add_argument("--mode", action="append",
+                        help="MODE=SDC[,SDC] (default: func and shift from constraints/)")
+    parser.add_argument("--corners", default="ss,tt,ff")
+    parser.add_argument("--limit-clock", action="append", help="clock held to the limits (default: clk)")
+    parser.add_argument("--max-insertion-ps", type=float, default=350.0)
+    parser.add_argument("--max-skew-ps", type=float, default=80.0)
+    parser.add_argument("--timer", required=True,
+                        help="command that runs one Tcl script of OpenROAD commands and exits")
+    parser.add_argument("--work", default="build/checks/clock_tree")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout-s", type=int, default=1800)
+    arguments = parser.parse_args()
+    if arguments.verilog and not arguments.top:
+        parser.error("--verilog needs --top")
+    return arguments
+
+
+def parse_spef(entries, corners, no_parasitics):
+    spef = {}
+    for entry in entries:
+        corner, separator, path = entry.partition("=")
+        if separator and corner in CORNER_TAGS:
+            spef[corner] = path
+        else:
+            for name in corners:
+                spef.setdefault(name, entry)
+    if no_parasitics:
+        if spef:
+            raise CheckError("--spef excludes --no-parasitics and --estimate")
+        return {}
+    missing = [corner for corner in corners if corner not in spef]
+    if missing:
+        raise CheckError("no parasitics for corner(s) " + ", ".join(missing))
+    for path in spef.values():
+        if not Path(path).is_file():
+            raise CheckError(f"missing parasitics file {path}")
+    return spef
+
+
+def parse_modes(entries):
+    if not entries:
+        entries = ["func=constraints/func.sdc", "shift=constraints/shift.sdc"]
+    modes = {}
+    for entry in entries:
+        name, separator, files = entry.partition("=")
+        if not separator or not files:
+            raise CheckError(f"mode '{entry}' is not MODE=SDC")
+        paths = files.split(",")
+        for path in paths:
+            if not Path(path).is_file():
+                raise CheckError(f"missing constraints file {path}")
+        modes[name] = [str(Path(path).resolve()) for path in paths]
+    return modes
+
+
+# ----------------------------------------------------------------------------
+# One timer session
+# ----------------------------------------------------------------------------
+
+def run_session(arguments, lefs, corner, mode, sdc_files, spef_file):
+    work = Path(arguments.work) / f"{mode}_{corner}"
+    work.mkdir(parents=True, exist_ok=True)
+    table = work / "clock_tree.tsv"
+    log = work / "timer.log"
+    if table.exists():
+        table.unlink()
+
+    environment = dict(os.environ)
+    environment["CLOCK_TREE_OUT"] = str(table.resolve())
+    environment["CLOCK_TREE_LEFS"] = " ".join(lefs)
+    environment["CLOCK_TREE_LIBS"] = " ".join(corner_libraries(corner))
+    environment["CLOCK_TREE_SDC"] = " ".join(sdc_files)
+    if arguments.def_file:
+        environment["CLOCK_TREE_DEF"] = str(Path(arguments.def_file).resolve())
+    else:
+        environment["CLOCK_TREE_VERILOG"] = str(Path(arguments.verilog).resolve())
+        environment["CLOCK_TREE_TOP"] = arguments.top
+    if spef_file:
+        environment["CLOCK_TREE_SPEF"] = str(Path(spef_file).resolve())
+    if arguments.estimate:
+        environment["CLOCK_TREE_SET_RC"] = str(platform_dir() / "setRC.tcl")
+
+    command = shlex.split(arguments.timer) + [str(TCL_HELPER)]
+    try:
+        with open(log, "w") as log_file:
+            result = subprocess.run(command, env=environment, stdout=log_file, stderr=subprocess.STDOUT,
+                                    timeout=arguments.timeout_s)
+    except FileNotFoundError:
+        raise CheckError(f"timer command not found: {command[0]}")
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{mode}/{corner}: timer timed out after {arguments.timeout_s} s, see {log}")
+
+    if result.returncode != 0:
+        raise CheckError(f"{mode}/{corner}: timer exited with {result.returncode}, see {log}")
+    errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith(("[ERROR", "Error"))]
+    if errors:
+        raise CheckError(f"{mode}/{corner}: {errors[0]}")
+    if not table.is_file():
+        raise CheckError(f"{mode}/{corner}: timer wrote no table, see {log}")
+    return parse_table(table, f"{mode}/{corner}")
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise CheckError(f"{where}: '{text}' is not a number")
+
+
+def parse_table(table, where):
+    result = {"limits": {}, "clocks": {}, "sinks": [], "tree": [], "leaves": [], "unclocked": [], "annotation": None}
+    lines = table.read_text().splitlines()
+    if not lines or lines[-1] != "done":
+        raise CheckError(f"{where}: table {table} is incomplete")
+
+    for line_number, line in enumerate(lines[:-1], 1):
+        fields = line.split("\t")
+        here = f"{table}:{line_number}"
+        kind = fields[0]
+        if kind == "limit" and len(fields) == 3:
+            result["limits"][fields[1]] = number(fields[2], here)
+        elif kind == "clock" and len(fields) == 4:
+            if fields[3] == "":
+                raise CheckError(f"{here}: clock {fields[1]} has no rising arrival at {fields[2]}")
+            result["clocks"][fields[1]] = number(fields[3], here)
+        elif kind == "sink" and len(fields) == 7:
+            clock, sink_kind, pin, master, arrival, slew = fields[1:]
+            result["sinks"].append({
+                "clock": clock, "kind": sink_kind, "pin": pin, "master": master,
+                "arrival": None if arrival == "" else number(arrival, here),
+                "slew": number(slew, here),
+            })
+        elif kind == "tree" and len(fields) == 5:
+            result["tree"].append({"clock": fields[1], "pin": fields[2], "master": fields[3],
+                                   "slew": number(fields[4], here)})
+        elif kind == "leaf" and len(fields) == 4:
+            result["leaves"].append({"clock": fields[1], "pin": fields[2], "kind": fields[3]})
+        elif kind == "annotation" and len(fields) == 3:
+            result["annotation"] = (int(number(fields[1], here)), int(number(fields[2], here)))
+        elif kind == "unclocked" and len(fields) == 2:
+            result["unclocked"].append(fields[1])
+        else:
+            raise CheckError(f"{here}: unexpected line '{line}'")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Judgement
+# ----------------------------------------------------------------------------
+
+def judge(result, arguments, limit_clocks, where):
+    failures = []
+    rows = []
+
+    for clock in limit_clocks:
+        if clock not in result["clocks"]:
+            failures.append(f"{where}: clock {clock} is not defined")
+
+    for clock, source_arrival in sorted(result["clocks"].items()):
+        sinks = [sink for sink in result["sinks"] if sink["clock"] == clock]
+        held = clock in limit_clocks
+        if not sinks:
+            failures.append(f"{where}: clock {clock} reaches no register or macro clock pin")
+            continue
+
+        blind = [sink["pin"] for sink in sinks if sink["arrival"] is None]
+        if blind:
+            failures.append(f"{where}: {len(blind)} {clock} sink(s) get no rising edge from the rising "
+                            f"clock edge, first {blind[0]}")
+        timed = [sink for sink in sinks if sink["arrival"] is not None]
+        if not timed:
+            continue
+
+        insertion = sorted(((sink["arrival"] - source_arrival, sink["pin"]) for sink in timed))
+        shortest, longest = insertion[0], insertion[-1]
+        skew = longest[0] - shortest[0]
+        registers = sum(1 for sink in sinks if sink["kind"] == "register")
+        macros = sum(1 for sink in sinks if sink["kind"] == "macro")
+        verdict = "reported"
+
+        if held:
+            problems = []
+            if longest[0] > arguments.max_insertion_ps:
+                problems.append("insertion")
+                failures.append(f"{where}: {clock} insertion {longest[0]:.1f} ps at {longest[1]} "
+                                f"exceeds {arguments.max_insertion_ps:.0f} ps")
+            if skew > arguments.max_skew_ps:
+                problems.append("skew")
+                failures.append(f"{where}: {clock} skew {skew:.1f} ps between {shortest[1]} and {longest[1]} "
+                                f"exceeds {arguments.max_skew_ps:.0f} ps")
+            verdict = "FAIL " + "+".join(problems) if problems else "pass"
+
+        rows.append((clock, len(sinks), registers, macros, shortest[0], longest[0], skew, verdict))
+
+    # Clock-path slew
+    slew_rows = []
+    for clock, limit in sorted(result["limits"].items()):
+        pins = [(item["slew"], item["pin"]) for item in result["tree"] if item["clock"] == clock]
+        pins += [(sink["slew"], sink["pin"]) for sink in result["sinks"] if sink["clock"] == clock]
+        if len(pins) < 2:
+            failures.append(f"{where}: slew limit on {clock}, but no tree pins were found")
+            continue
+        over = sorted((pin for pin in pins if pin[0] > limit), reverse=True)
+        worst = max(pins)
+        for slew, pin in over[:5]:
+            failures.append(f"{where}: {clock} slew {slew:.1f} ps at {pin} exceeds {limit:.1f} ps")
+        if len(over) > 5:
+            failures.append(f"{where}: {clock} slew exceeds {limit:.1f} ps at {len(over) - 5} more pins")
+        slew_rows.append((clock, len(pins), limit, worst[0], worst[1], len(over)))
+
+    if result["annotation"] and sum(result["annotation"]):
+        failures.append(f"{where}: parasitics leave {result['annotation'][0]} drivers unannotated and "
+                        f"{result['annotation'][1]} partly annotated")
+
+    for pin in result["unclocked"][:5]:
+        failures.append(f"{where}: register clock pin {pin} is reached by no clock")
+    if len(result["unclocked"]) > 5:
+        failures.append(f"{where}: {len(result['unclocked']) - 5} more register clock pins are reached by no clock")
+
+    return rows, slew_rows, failures
+
+
+def print_tables(where, parasitics, rows, slew_rows, leaves):
+    print(f"\n{where}  ({parasitics}; late arrivals with the SDC's derates, ps)")
+    print(f"  {'clock':<8} {'sinks':>7} {'registers':>10} {'macros':>7} "
+          f"{'insertion min':>14} {'insertion max':>14} {'skew':>8}  result")
+    for clock, sinks, registers, macros, shortest, longest, skew, verdict in rows:
+        print(f"  {clock:<8} {sinks:>7} {registers:>10} {macros:>7} "
+              f"{shortest:>14.1f} {longest:>14.1f} {skew:>8.1f}  {verdict}")
+    for clock, pins, limit, worst, pin, over in slew_rows:
+        verdict = "pass" if over == 0 else f"FAIL at {over} pins"
+        print(f"  {clock:<8} clock-path slew over {pins} pins: worst {worst:.1f} ps at {pin}, "
+              f"limit {limit:.1f} ps  {verdict}")
+    kinds = {}
+    for leaf in leaves:
+        kinds[leaf["kind"]] = kinds.get(leaf["kind"], 0) + 1
+    if kinds:
+        print("  other clock loads: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    arguments = parse_arguments()
+    corners = [corner.strip() for corner in arguments.corners.split(",") if corner.strip()]
+    unknown = [corner for corner in corners if corner not in CORNER_TAGS]
+    if unknown or not corners:
+        raise CheckError(f"unknown corner(s) {', '.join(unknown)}; known: {', '.join(CORNER_TAGS)}")
+
+    design = arguments.def_file or arguments.verilog
+    if not Path(design).is_file():
+        raise CheckError(f"missing design file {design}")
+    lefs = arguments.lef or default_lefs()
+    for lef in lefs:
+        if not Path(lef).is_file():
+            raise CheckError(f"missing LEF file {lef}")
+    if not TCL_HELPER.is_file():
+        raise CheckError(f"missing {TCL_HELPER}")
+
+    if arguments.estimate and not arguments.def_file:
+        raise CheckError("--estimate needs a placed --def")
+    spef = parse_spef(arguments.spef, corners, arguments.no_parasitics or arguments.estimate)
+    modes = parse_modes(arguments.mode)
+    limit_clocks = arguments.limit_clock or ["clk"]
+
+    sessions = [(mode, corner) for mode in modes for corner in corners]
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        futures = {
+            pool.submit(run_session, arguments, lefs, corner, mode, modes[mode], spef.get(corner)): (mode, corner)
+            for mode, corner in sessions
+        }
+        errors = []
+        for future in concurrent.futures.as_completed(futures):
+            try:
+                results[futures[future]] = future.result()
+            except CheckError as error:
+                errors.append(str(error))
+    if errors:
+        raise CheckError("; ".join(sorted(errors)))
+
+    print(f"Clock tree of {design}")
+    all_failures = []
+    for mode, corner in sessions:
+        where = f"{corner}/{mode}"
+        if corner in spef:
+            parasitics = f"parasitics {Path(spef[corner]).name}"
+        elif arguments.estimate:
+            parasitics = "parasitics estimated from placement"
+        else:
+            parasitics = "no parasitics"
+        result = results[(mode, corner)]
+        if corner in spef and result["annotation"] is None:
+            raise CheckError(f"{where}: the timer gave no parasitic annotation count")
+        rows, slew_rows, failures = judge(result, arguments, limit_clocks, where)
+        print_tables(where, parasitics, rows, slew_rows, results[(mode, corner)]["leaves"])
+        all_failures += failures
+
+    if not any(results[session]["limits"] for session in sessions):
+        print("\nNo clock-path slew limit is set in the constraints, so clock-path slew is not judged.")
+
+    if all_failures:
+        print()
+        for failure in all_failures:
+            print(f"FAIL {failure}")
+        print(f"\nclock tree: FAIL ({len(all_failures)} finding(s))")
+        return 1
+    print("\nclock tree: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"clock tree: FAIL ({error})", file=sys.stderr)
+        sys.exit(1)
