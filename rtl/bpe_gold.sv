@@ -59,8 +59,8 @@ module bpe_gold
   logic [30:0]                    constant_next;
   logic [30:0]                    x1_next;
   logic                           final_step;
-  logic [4:0]                     residue_next;
-  logic [4:0]                     residue;
+  logic [3:0]                     residue_next;
+  logic [3:0]                     residue;
   logic [COLUMNS+1:0]             tap_even;
   logic [COLUMNS+1:0]             tap_odd;
   logic [13:0]                    factor;
@@ -72,7 +72,7 @@ module bpe_gold
 
   assign final_step   = running & (remaining < 16'd18);
   assign jump_done    = final_step & ~take_ok;
-  assign residue_next = 5'(remaining - 16'd9);
+  assign residue_next = 4'(remaining - 16'd9);
   assign engine_load  = take_ok | running | rst;
 
   // 2 N_ID + 1 and 14 times it, modulo 2^14
@@ -126,13 +126,13 @@ module bpe_gold
     if (final_step) begin
       residue <= residue_next;
       for (int j = 0; j < COLUMNS; j++) begin
-        tap_even[j] <= column_next[j][residue_next];
-        tap_odd[j]  <= column_next[j][residue_next + 5'd1];
+        tap_even[j] <= column_next[j][{1'b0, residue_next}];
+        tap_odd[j]  <= column_next[j][{1'b0, residue_next} + 5'd1];
       end
-      tap_even[COLUMNS]   <= constant_next[residue_next];
-      tap_odd[COLUMNS]    <= constant_next[residue_next + 5'd1];
-      tap_even[COLUMNS+1] <= x1_next[residue_next];
-      tap_odd[COLUMNS+1]  <= x1_next[residue_next + 5'd1];
+      tap_even[COLUMNS]   <= constant_next[{1'b0, residue_next}];
+      tap_odd[COLUMNS]    <= constant_next[{1'b0, residue_next} + 5'd1];
+      tap_even[COLUMNS+1] <= x1_next[{1'b0, residue_next}];
+      tap_odd[COLUMNS+1]  <= x1_next[{1'b0, residue_next} + 5'd1];
     end
   end
 
@@ -240,7 +240,7 @@ module bpe_gold
     if (c2_new_symbol) begin
       ab_next = {start_odd, start_even};
     end else begin
-      ab_next = {x2_state[residue + 5'd1] ^ x1_state[residue + 5'd1], x2_state[residue] ^ x1_state[residue]};
+      ab_next = {x2_state[{1'b0, residue} + 5'd1] ^ x1_state[{1'b0, residue} + 5'd1], x2_state[{1'b0, residue}] ^ x1_state[{1'b0, residue}]};
     end
   end
 

@@ -22,7 +22,19 @@ module bpe_reset_sync (
     .q   (rst_n_sync)
   );
 
-  // Scan shift drives reset straight from the pin
-  assign rst = scan_mode ? ~rst_n : ~rst_n_sync;
+  // Scan shift drives reset straight from the pin. The bypass is one
+  // instantiated cell because synthesis otherwise adds a consensus term that
+  // lets rst_n reach the registers around the synchronizer in func.
+  logic scan_mode_n;
+
+  assign scan_mode_n = ~scan_mode;
+
+  AOI22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (scan_mode_n),
+    .B2 (rst_n_sync),
+    .Y  (rst)
+  );
 
 endmodule
