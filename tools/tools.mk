@@ -1,0 +1,54 @@
+# ============================================================================
+# tools.mk : synthesis and equivalence rules for the top Makefile
+# ============================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+SYNTH_DIR      := build/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/sorrel_bpe.v
+SYNTH_THREADS  ?= 4
+EQ_THREADS     ?= 4
+EQ_WALL_S      ?= 1800
+LAYOUT_NETLIST ?= build/layout/2_place.v
+
+PNR            := laypnr -no_splash -exit
+PNR_HOOKS      :=
+FOUR_STATE_SIM := sh tools/four_state.sh
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+export FLOW_HOME SYNTH_THREADS EQ_THREADS EQ_WALL_S
+
+.PHONY: synth eqcheck eqcheck-layout FORCE
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The stamp changes only when the content of an input changes, so a fresh
+# checkout or a touched file does not start synthesis again.
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@cat design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|^cells|^registers|^area" $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+eqcheck: $(SYNTH_NETLIST)
+	sh tools/eqcheck.sh $(SYNTH_DIR)/eq $(SYNTH_NETLIST) $(SYNTH_DIR)/stages plain $(RTL_FILES)
+
+# The placed netlist carries the scan chains: scan_en is held at 0 and the
+# scan outputs are compared in neither design.
+eqcheck-layout: $(SYNTH_NETLIST)
+	sh tools/eqcheck.sh $(SYNTH_DIR)/eq_layout $(LAYOUT_NETLIST) $(SYNTH_DIR)/stages scan $(RTL_FILES)
