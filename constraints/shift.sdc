@@ -111,3 +111,19 @@ set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk]  -to [get_clock
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Compute reset
+# ----------------------------------------------------------------------------
+
+# In shift rst_n drives the compute registers directly through the scan bypass
+# and is timed as a clk input above. Its one path into hclk reaches the first
+# stage of the hclk synchronizer that reports the compute reset, so it takes
+# the bound of a crossing, counted from the pin, and no hold check.
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks hclk]
+
+# The reset synchronizer is bypassed in shift: scan_mode = 1 holds the bypass
+# cell's synchronizer input at no effect, so its first stage reaches no
+# register and its hold check from rst_n is left out in this mode only.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.u_sync_reset.chain[0]*/D}]
