@@ -1,0 +1,170 @@
+# ============================================================================
+# Makefile : synthesis, layout stages, pictures and layout checks
+# ============================================================================
+
+include tools/tools.mk
+include scripts/checks.mk
+include scripts/views.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_DIR   ?= build/layout
+PYTHON       ?= python3
+
+export PLATFORM_DIR LAYOUT_DIR SYNTH_NETLIST
+
+.DELETE_ON_ERROR:
+.PHONY: layout floorplan place cts route finish eco pictures check_floorplan test_check_floorplan early clean_layout
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+COMMON_INPUTS    := flow/settings.tcl constraints/func.sdc
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS     := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS       := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl
+ROUTE_INPUTS     := $(LAYOUT_DIR)/3_cts.odb flow/route.tcl
+FINAL_INPUTS     := $(LAYOUT_DIR)/4_route.odb flow/finish.tcl flow/merge_gds.py
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# one of them changes, so a stage reruns on new content and never on a new
+# date alone.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	$(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 \
+	  || { tail -40 $(LAYOUT_DIR)/$(2).log; exit 1; }
+endef
+
+$(LAYOUT_DIR)/1_floorplan.sha256: $(COMMON_INPUTS) $(FLOORPLAN_INPUTS) FORCE
+	$(stamp)
+$(LAYOUT_DIR)/2_place.sha256: $(COMMON_INPUTS) $(PLACE_INPUTS) FORCE
+	$(stamp)
+$(LAYOUT_DIR)/3_cts.sha256: $(COMMON_INPUTS) $(CTS_INPUTS) FORCE
+	$(stamp)
+$(LAYOUT_DIR)/4_route.sha256: $(COMMON_INPUTS) $(ROUTE_INPUTS) FORCE
+	$(stamp)
+$(LAYOUT_DIR)/5_final.sha256: $(COMMON_INPUTS) $(FINAL_INPUTS) FORCE
+	$(stamp)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
+	$(call run_stage,floorplan,1_floorplan)
+
+$(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/2_place.sha256
+	$(call run_stage,place,2_place)
+
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sha256
+	$(call run_stage,cts,3_cts)
+
+$(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_route.sha256
+	$(call run_stage,route,4_route)
+
+$(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/5_final.sha256
+	$(call run_stage,finish,5_final)
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/5_final.odb
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+place:     $(LAYOUT_DIR)/2_place.odb
+cts:       $(LAYOUT_DIR)/3_cts.odb
+route:     $(LAYOUT_DIR)/4_route.odb
+finish:    $(LAYOUT_DIR)/5_final.odb
+layout:    $(LAYOUT_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The router draws no pictures, so OpenROAD renders each stage's DEF. The
+# placement picture colours the units.
+UNIT_PATTERNS := u_stream_pipe.* u_core.lane* u_core.u_beam_select* u_core.u_store* \
+                 u_core.u_power* u_core.u_accum* u_core.u_rank* u_merge*
+
+$(LAYOUT_DIR)/2_place.png: PICTURE_GROUPS = $(UNIT_PATTERNS)
+
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/$*.def PICTURE_PNG=$(abspath $@) PICTURE_GROUPS="$(PICTURE_GROUPS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl \
+	  > $(LAYOUT_DIR)/$*.picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$*.picture.log; exit 1; }
+
+$(LAYOUT_DIR)/5_final.png: $(LAYOUT_DIR)/5_final.odb flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/5_final.picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/5_final.picture.log; exit 1; }
+
+pictures: $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_final,$(LAYOUT_DIR)/$(stage).png)
+
+# ----------------------------------------------------------------------------
+# Timing repair round on the routed database
+# ----------------------------------------------------------------------------
+
+$(LAYOUT_DIR)/eco/6_eco.sha256: $(COMMON_INPUTS) $(LAYOUT_DIR)/5_final.odb flow/eco.tcl flow/merge_gds.py FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/eco/6_eco.odb: $(LAYOUT_DIR)/eco/6_eco.sha256
+	$(PNR) flow/eco.tcl > $(LAYOUT_DIR)/eco/6_eco.log 2>&1 \
+	  || { tail -40 $(LAYOUT_DIR)/eco/6_eco.log; exit 1; }
+
+eco: $(LAYOUT_DIR)/eco/6_eco.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_floorplan: $(LAYOUT_DIR)/2_place.odb
+	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/2_place.def
+
+# The checker must fail on a floorplan with known faults, each of them seen.
+test_check_floorplan:
+	@mkdir -p $(LAYOUT_DIR)
+	! $(PYTHON) scripts/check_floorplan.py tests/cases/check_floorplan_bad.def > $(LAYOUT_DIR)/check_floorplan_bad.txt
+	grep -q "is N, expected FN" $(LAYOUT_DIR)/check_floorplan_bad.txt
+	grep -q "west twin at" $(LAYOUT_DIR)/check_floorplan_bad.txt
+	grep -q "below the row keep-out" $(LAYOUT_DIR)/check_floorplan_bad.txt
+	grep -q "has no placement blockage" $(LAYOUT_DIR)/check_floorplan_bad.txt
+	grep -q "clk is not at the north centre" $(LAYOUT_DIR)/check_floorplan_bad.txt
+	grep -q "signal wires on M8" $(LAYOUT_DIR)/check_floorplan_bad.txt
+
+early: $(LAYOUT_DIR)/2_place.odb
+	signoff run signoff/sorrel_bpe.toml --early $(LAYOUT_DIR)/2_place.def -j 4 --out build/signoff/early
+
+clean_layout:
+	rm -rf $(LAYOUT_DIR)
+
+# ----------------------------------------------------------------------------
+# Model, sign-off and continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/sorrel_bpe.toml
+SIGNOFF_DIR    := build/signoff
+
+.PHONY: model-test signoff-bench ci signoff
+
+model-test:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest model/tests -q -p no:cacheprovider
+
+# Lock, design description, bench and mutants, on the RTL alone
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_DIR)/bench
+
+# The test command of the README: model, bench, synthesis, placement,
+# equivalence of the placed netlist, early sign-off and the floorplan targets.
+ci: model-test signoff-bench synth eqcheck place eqcheck-layout early check_floorplan test_check_floorplan
+
+# The whole sign-off on the routed block, then the block's own checks
+signoff: $(LAYOUT_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
+	$(MAKE) checks views check-models check-pair

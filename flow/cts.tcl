@@ -1,0 +1,350 @@
+# ============================================================================
+# cts.tcl : clock trunk, leaf trees, SRAM clocks, post-tree repair
+# ============================================================================
+
+source flow/settings.tcl
+open_stage $layout_dir/2_place.odb
+
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+set core_width  [expr {$core_right - $core_left}]
+
+set srams {}
+set sram_top 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+
+proc centre_of {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins leave the net while the tree is built, or the builder
+# gives them a macro tree of their own that arrives far from the registers
+# beside them. They join the register tree after it is built.
+set sram_clock_pins {}
+foreach inst $srams {
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins $iterm
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Compute clock trunk
+# ----------------------------------------------------------------------------
+
+# A root buffer under the north centre pin drives the trunk. The trunk feeds
+# one buffer for each region (the west column, the centre, the east column
+# and the band of logic above the SRAM row) and every clock gate, so that a
+# gated register and a free one pass the same number of stages. Each free
+# register clock pin moves to the buffer of its region, placed at the centre
+# of its sinks.
+set clock_net [[$block findBTerm clk] getNet]
+set regions   {west centre east sram}
+set sinks     [dict create west {} centre {} east {} sram {}]
+set gates     {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates $iterm
+    continue
+  }
+  lassign [centre_of [$iterm getInst]] x y
+  if {$y < $sram_top + $clock_sram_band} {
+    set region sram
+  } elseif {$x < $core_left + $core_width / 3} {
+    set region west
+  } elseif {$x > $core_right - $core_width / 3} {
+    set region east
+  } else {
+    set region centre
+  }
+  dict lappend sinks $region $iterm
+}
+
+set clk_x [expr {[[[$block findBTerm clk] getBBox] xMin] / double($dbu)}]
+make_net clk_trunk
+make_instance clk_root $clock_root_buffer
+connect_pin [$clock_net getName] clk_root/A
+connect_pin clk_trunk clk_root/Y
+place_inst -name clk_root -location [list $clk_x [expr {$core_top - $clock_root_depth}]] -status PLACED
+set trunk_net [$block findNet clk_trunk]
+foreach iterm $gates {
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+
+set leaf_nets {clk_trunk}
+foreach region $regions {
+  set members [dict get $sinks $region]
+  if {[llength $members] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $members {
+    lassign [centre_of [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $members]
+  make_net clk_$region
+  make_instance clk_trunk_$region $clock_buffer
+  connect_pin clk_trunk clk_trunk_$region/A
+  connect_pin clk_$region clk_trunk_$region/Y
+  place_inst -name clk_trunk_$region -status PLACED \
+    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set region_net [$block findNet clk_$region]
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $region_net
+  }
+  lappend leaf_nets clk_$region
+  puts [format "Clock trunk: %-6s %5d sinks at %.1f %.1f um" $region $count \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+puts "Clock trunk: [llength $gates] clock gates"
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+
+# Nets behind clock gates get their own trees, as does the fabric clock.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend leaf_nets [[[$block findBTerm hclk] getNet] getName]
+
+detailed_placement
+clock_tree_synthesis \
+  -clk_nets   $leaf_nets \
+  -buf_list   $clock_leaf_buffers \
+  -root_buf   $clock_buffer
+
+# ----------------------------------------------------------------------------
+# SRAM clock buffers
+# ----------------------------------------------------------------------------
+
+# An SRAM clock pin loads 25 fF, as much as a whole leaf of registers. Each
+# SRAM gets a strong buffer of its own, driven from the net that feeds the
+# leaf buffer of the nearest register, so the SRAM is clocked at the same
+# stage as the registers that feed it. Driven one level higher, the SRAMs
+# came 60 ps ahead of the registers and set the skew.
+foreach iterm $sram_clock_pins {
+  set sram    [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set nearest_leaf     NULL
+  set nearest_distance 1e9
+  foreach sink [dict get $sinks sram] {
+    lassign [centre_of [$sink getInst]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest_leaf     [[$sink getNet] getFirstOutput]
+    }
+  }
+  set leaf_buffer [$nearest_leaf getInst]
+  set feed_net    [[$leaf_buffer findITerm A] getNet]
+  set name        [string map {\\ {} [ _ ] {} . _} [$sram getName]]
+  make_net clk_sram_$name
+  make_instance clk_sram_buf_$name $clock_sram_buffer
+  connect_pin [$feed_net getName] clk_sram_buf_$name/A
+  connect_pin clk_sram_$name clk_sram_buf_$name/Y
+  $iterm connect [$block findNet clk_sram_$name]
+  place_inst -name clk_sram_buf_$name -status PLACED \
+    -location [list $pin_x [expr {$sram_top + $sram_row_halo + 1.0}]]
+  puts [format "SRAM clock: %s from %s" [$sram getName] [$feed_net getName]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# The leaf trees differ in depth, and a clock gate adds a stage, so the
+# branches arrive apart. Late outliers first move one level up the trunk.
+# Each early branch then gets delay buffers in front of its region buffer or
+# clock gate, in two rounds against its mean arrival at the slow corner.
+proc clock_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {net} {
+  set total 0.0
+  set pins  [clock_sinks $net]
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+set branches {}
+foreach region $regions {
+  if {[$block findInst clk_trunk_$region] ne "NULL"} {
+    lappend branches [list clk_trunk_$region A Y]
+  }
+}
+foreach iterm $gates {
+  lappend branches [list [[$iterm getInst] getName] CLK GCLK]
+}
+
+# A branch that arrives more than a step after the median is an outlier,
+# such as the beam select gate, whose registers spread over all the lanes.
+# It moves one level up the trunk, to the net that feeds its trunk buffer,
+# so that it no longer sets the delay that every other branch is padded to.
+estimate_parasitics -placement
+set arrivals {}
+foreach branch $branches {
+  lassign $branch name input output
+  lappend arrivals [mean_arrival [[[$block findInst $name] findITerm $output] getNet]]
+}
+set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+foreach branch $branches arrival $arrivals {
+  lassign $branch name input output
+  if {$arrival < $median + $clock_delay_step} {
+    continue
+  }
+  set pin    [[$block findInst $name] findITerm $input]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set feed_net [[[$driver getInst] findITerm A] getNet]
+  $pin disconnect
+  $pin connect $feed_net
+  puts [format "Clock balance 0: %-44s %6.1f ps, median %.1f ps, moved to %s" \
+    $name $arrival $median [$feed_net getName]]
+}
+
+# Each round: delay cell and step in ps (0: the step that the previous round
+# measured). Both round down, so that no branch passes the latest one and the
+# insertion delay stays that of the deepest branch. A third, finer round was
+# tried and widened the spread, since each insertion also loads the trunk
+# that feeds every branch.
+set rounds [list \
+  [list $clock_delay_buffer $clock_delay_step] \
+  [list $clock_delay_buffer 0] \
+  {}]
+set previous {}
+set counts   {}
+set round    0
+foreach settings_of_round $rounds {
+  incr round
+  estimate_parasitics -placement
+  set arrivals {}
+  set latest   0.0
+  set earliest 1e9
+  foreach branch $branches {
+    lassign $branch name input output
+    set arrival [mean_arrival [[[$block findInst $name] findITerm $output] getNet]]
+    lappend arrivals $arrival
+    set latest   [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  puts [format "Clock balance %d: branches from %.1f to %.1f ps" $round $earliest $latest]
+  if {[llength $settings_of_round] == 0} {
+    break
+  }
+
+  lassign $settings_of_round cell step
+  if {$step == 0} {
+    set gained 0.0
+    set added  0
+    foreach arrival $arrivals before $previous count $counts {
+      if {$count > 0} {
+        set gained [expr {$gained + $arrival - $before}]
+        incr added $count
+      }
+    }
+    set step [expr {$added > 0 ? $gained / $added : $clock_delay_step}]
+  }
+
+  set counts {}
+  foreach branch $branches arrival $arrivals {
+    lassign $branch name input output
+    set deficit [expr {($latest - $arrival) / $step}]
+    set count   [expr {int($deficit)}]
+    lappend counts $count
+    puts [format "Clock balance %d: %-44s %6.1f ps, %d x %s of %.1f ps" \
+      $round $name $arrival $count $cell $step]
+    set inst [$block findInst $name]
+    lassign [centre_of $inst] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set feed_net [[$inst findITerm $input] getNet]
+      set tag      [string map {\\ {} [ _ ] {} . _} $name]_${round}_$i
+      make_net clk_delay_$tag
+      make_instance clk_delay_buf_$tag $cell
+      connect_pin [$feed_net getName] clk_delay_buf_$tag/A
+      connect_pin clk_delay_$tag clk_delay_buf_$tag/Y
+      [$inst findITerm $input] disconnect
+      [$inst findITerm $input] connect [$block findNet clk_delay_$tag]
+      place_inst -name clk_delay_buf_$tag -location [list $x $y] -status PLACED
+    }
+  }
+  set previous $arrivals
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Repair with the tree in place
+# ----------------------------------------------------------------------------
+
+# The constraints are read again with the tree in place, so that port delays
+# count from the clock's mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner
+}
+
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
+detailed_placement
+check_placement
+
+global_connect
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db  $layout_dir/3_cts.odb
+write_def $layout_dir/3_cts.def
