@@ -246,6 +246,42 @@ Merged report word         At most 6 cycles after its west word
 R cannot be seen at the pins of an instance that is not the head. It is
 measured on a head instance as one cycle before its word for port 0.
 
+4.3 Pipeline stages
+-------------------
+
+The data path is pipelined for 888.8 ps at SS. The table gives the stage of
+each step in cycles after the slot's last DMRS sample is in the west register,
+which is one cycle after it is at the pins. Lane l (0 to 7) and beam b take the
+offsets shown.
+
+=================  =========================================================
+Cycle              Step
+=================  =========================================================
+0                  Slot and symbol start, configuration take, beam select
+                   multiplexer, partial products of c_init
+1                  Lane sample register, symbol classification and
+                   counters, upper 14 bits of c_init
+2                  aI + bQ and aQ - bI, lane start state and sequence bits,
+                   per-lane control copies
+3                  Descrambling and despreading sums, PRB end, SRAM read
+                   issue (lane l at 3 + l)
+4                  Narrowing from 20 to 16 bits into the holding registers
+5 + l              Word serializer, SRAM write (first symbol) or read
+                   register (second symbol)
+6 + l to 9 + l     Time-domain cover, narrowing to 12 bits, squarer rows,
+                   code energy
+10 + l, 11 + l     Port-sum update, noise-sum update
+19                 Slot end starts (pending visible from 20)
+20 to 38           Dividers, 2 quotient bits per cycle
+39 + b to 41 + b   Debias, narrowing from 34 to 26 bits, ranking
+49                 Own list ready
+=================  =========================================================
+
+R is therefore 50 cycles after the last DMRS sample at the pins. A merged word
+leaves 5 cycles after its west word is at the pins when its port is next in
+order and the own list is held. Words that arrive before R leave from R + 4 + p
+in port order.
+
 5 SRAM mapping and schedule
 ===========================
 
@@ -701,7 +737,38 @@ The data path after the read register has a margin in the 12-cycle revisit of
 each beam, which the squarers and the accumulator read-add-write use as
 pipeline stages.
 
-12.2 Power and IR drop
+12.2 Timing exceptions
+----------------------
+
+The constraints hold every exception with its reason. The table lists them by
+mode.
+
+==========  ===========================================  =====================================
+Mode        Exception                                    Reason
+==========  ===========================================  =====================================
+func        clk to hclk and hclk to clk: maximum delay   Asynchronous clocks. Every crossing
+            888.8 ps without clock latency, no hold      is a synchronizer or a held bus
+                                                         qualified by one (section 9)
+func        rst_n: maximum delay 888.8 ps from the pin,  Asynchronous reset into the
+            no hold                                      synchronizer's first stage
+shift       The same clock crossings as func             The clocks stay asynchronous, and no
+                                                         chain mixes them
+shift       rst_n into hclk: maximum delay 10 ns from    In shift rst_n drives the compute
+            the pin, no hold                             registers directly. Its only path
+                                                         into hclk is the synchronizer that
+                                                         reports the compute reset
+shift       rst_n into the reset synchronizer's first    See below
+            stage: no hold
+==========  ===========================================  =====================================
+
+The last exception lies inside one clock, so it rests on this argument. In
+``shift`` the case analysis holds ``scan_mode`` at 1. The bypass cell then
+gives ``rst = ~rst_n`` whatever its synchronizer input holds, so the first
+stage of the reset synchronizer reaches only the second stage, and the second
+stage reaches nothing that is timed. A hold miss into the first stage can
+therefore corrupt no register in that mode.
+
+12.3 Power and IR drop
 ----------------------
 
 Power is estimated at about 100 mW at TT (0.7 V), of which the nine SRAMs take
@@ -709,7 +776,7 @@ Power is estimated at about 100 mW at TT (0.7 V), of which the nine SRAMs take
 0.7 V, or 21 mV, on each rail, measured from the block's M9 supply pins. The
 figure is the block's own share of the chip's drop.
 
-12.3 Cells
+12.4 Cells
 ----------
 
 LVT is the main threshold flavour. SLVT may be used for at most 35% of the

@@ -1,0 +1,57 @@
+.. ============================================================================
+.. README.rst : table of synthesis, layout and sign-off runs
+.. ============================================================================
+
+=================
+Sorrel-BPE Runs
+=================
+
+1 Runs
+======
+
+Every layout run below used the flow in ``flow/`` at four threads, with the SS
+corner for setup and the FF corner for hold in one session. Slack is in ps.
+"Flow" figures are the flow's own timing after extraction in the finishing
+stage, and "sign-off" figures come from the sign-off command. Placed cells
+leave out fill and taps. The runs that decided something have a record of
+their own in this folder.
+
+The table lists the runs in order.
+
+===== ============ ========== ========= ========= ========= ========= ======== ======== ==================
+Run   Netlist      Stage      WNS       TNS       Hold WNS  Overflow  Router   Area     Placed cells
+                                                                      DRC      um2
+===== ============ ========== ========= ========= ========= ========= ======== ======== ==================
+syn1  RTL 18:57    synthesis  n/a       n/a       n/a       n/a       n/a      22,225   66,910 (synth)
+s0    stub         GDS        n/a       n/a       n/a       0         0        n/a      about 15,000
+m1    syn1, no     route      +20.9     0         +15.4     0         0        n/a      n/a
+      scan                    (est.)              (est.)
+r1    syn1 + scan  GDS        -216.8    -694,815  +11.6     0         0        n/a      91,853
+r2    syn2 + scan  GDS        +21.0     0         +9.1      0         0        n/a      89,547
+r3    syn2 + scan  GDS        +24.0     0         +10.3     0         0        25,127   87,649
+r4    syn2 + scan  GDS        +24.1     0         +10.1     0         0        n/a      90,587
+r5    syn2 + scan  GDS        +17.1     0         +7.4      0         0        n/a      87,582
+r6    syn2 + scan  GDS        +25.9     0         +10.2     0         0        25,082   87,519
+r7    syn2 + scan  GDS        +23.3     0         +9.3      0         0        25,082   about 87,500
+                              (sign-off           (sign-off
+                              SS)                 FF)
+===== ============ ========== ========= ========= ========= ========= ======== ======== ==================
+
+syn2 is the synthesis of the RTL at the commit that instantiates the reset
+bypass cell (65,851 cells, 22,114 um2, of which 12,383 um2 are SRAMs).
+
+2 Records
+=========
+
+The records below give the cause and the fix of each run that decided
+something.
+
+================================ ===================================================
+Record                           Subject
+================================ ===================================================
+``synthesis_first.rst``          First full synthesis, cell count and the BEAMS choice
+``layout_r1_reset_bypass.rst``   rst_n reached the compute registers past the synchronizer
+``layout_r2_r3_scan_hold.rst``   Hold cells on the scan links
+``layout_r5_r6_clock.rst``       Clock insertion over 350 ps from one late branch
+``signoff_r3_shift_reset.rst``   Shift-mode reset paths and hold-cell slew at sign-off
+================================ ===================================================
