@@ -168,3 +168,16 @@ ci: model-test signoff-bench synth eqcheck place eqcheck-layout early check_floo
 signoff: $(LAYOUT_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks views check-models check-pair
+
+# ----------------------------------------------------------------------------
+# Pictures for the documents
+# ----------------------------------------------------------------------------
+
+# The README's pictures are reduced copies of the stage pictures.
+doc/images/layout.png: $(LAYOUT_DIR)/5_final.png
+	convert $< -resize 400x -colors 64 $@
+
+doc/images/placement.png: $(LAYOUT_DIR)/2_place.png
+	convert $< -resize 400x -colors 64 $@
+
+doc-images: doc/images/layout.png doc/images/placement.png
