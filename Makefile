@@ -74,7 +74,7 @@ $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_route.sha256
 $(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/5_final.sha256
 	$(call run_stage,finish,5_final)
 
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/5_final.odb
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/5_final.odb
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place:     $(LAYOUT_DIR)/2_place.odb
@@ -181,3 +181,21 @@ doc/images/placement.png: $(LAYOUT_DIR)/2_place.png
 	convert $< -resize 400x -colors 64 $@
 
 doc-images: doc/images/layout.png doc/images/placement.png
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints by mode
+handoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef views
+	mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/final.gds   $(HANDOFF_DIR)/sorrel_bpe.gds
+	cp $(LAYOUT_DIR)/final.v     $(HANDOFF_DIR)/sorrel_bpe.v
+	cp $(LAYOUT_DIR)/final.spef  $(HANDOFF_DIR)/sorrel_bpe.spef
+	cp $(VIEW_LEF) $(VIEW_LIBS)  $(HANDOFF_DIR)/
+	cp constraints/func.sdc      $(HANDOFF_DIR)/sorrel_bpe_func.sdc
+	cp constraints/shift.sdc     $(HANDOFF_DIR)/sorrel_bpe_shift.sdc
