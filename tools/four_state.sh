@@ -29,16 +29,18 @@ rm -f "$file_list" "$log"
 # Sources
 # ----------------------------------------------------------------------------
 
+# The RTL instantiates kit cells too (clock gate, reset bypass)
+python3 scripts/cell_models.py "$work/cells" > "$work/models.txt" || fail "cell models could not be built"
+cat "$work/models.txt" > "$file_list"
+
 case "$view" in
   rtl)
-    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$file_list" \
+    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" >> "$file_list" \
       || fail "cannot read the RTL list from design.json"
     ;;
   netlist)
     netlist=${3:?netlist}
     [ -f "$netlist" ] || fail "missing $netlist"
-    python3 scripts/cell_models.py "$work/cells" > "$work/models.txt" || fail "cell models could not be built"
-    cat "$work/models.txt" > "$file_list"
     echo "$netlist" >> "$file_list"
     ;;
   *)
