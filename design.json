@@ -50,19 +50,13 @@
   ],
   "bench": {
     "top": "sorrel_bpe_tb",
-    "files": [
-      "tb/sorrel_bpe_tb.sv"
-    ],
-    "inc": [
-      "tb"
-    ],
-    "data": [
-      "tests/cases"
-    ],
+    "files": ["tb/bpe_tb_pkg.sv", "tb/sorrel_bpe_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": [
-      "+test=workload"
-    ]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=head", "+test=west", "+test=errors", "+test=ahb", "+test=resets",
+                 "+test=band", "+test=config"]
   },
   "spec": "doc/spec.rst",
   "model": "model/bpe_model.py",
