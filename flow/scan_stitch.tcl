@@ -1,22 +1,23 @@
 # ============================================================================
-# scan_stitch.tcl : stitch the scan flops into 16 chains by location
+# scan_stitch.tcl : stitch the scan flops into 16 chains by clock gate
 # ============================================================================
 
 set block [ord::get_db_block]
 
-# The clock port behind a clock pin, through clock gates and buffers
-proc scan_clock_port {net} {
+# The clock port and the nearest clock gate behind a clock pin, through
+# buffers. A free register has no gate.
+proc scan_clock_source {net} {
   global scan_clock_cache
   set name [$net getName]
   if {[info exists scan_clock_cache($name)]} {
     return $scan_clock_cache($name)
   }
 
-  set port ""
+  set source {{} {}}
   foreach bterm [$net getBTerms] {
-    set port [$bterm getName]
+    set source [list [$bterm getName] {}]
   }
-  if {$port eq ""} {
+  if {[lindex $source 0] eq ""} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
         continue
@@ -24,25 +25,75 @@ proc scan_clock_port {net} {
       set driver [$iterm getInst]
       set master [[$driver getMaster] getName]
       if {[string match ICG* $master]} {
-        set port [scan_clock_port [[$driver findITerm CLK] getNet]]
+        set port   [lindex [scan_clock_source [[$driver findITerm CLK] getNet]] 0]
+        set source [list $port [$driver getName]]
       } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        set port [scan_clock_port [[$driver findITerm A] getNet]]
+        set source [scan_clock_source [[$driver findITerm A] getNet]]
       }
     }
   }
 
-  set scan_clock_cache($name) $port
-  return $port
+  set scan_clock_cache($name) $source
+  return $source
 }
 
-# Down the west half of a region and up its east half, so that both ends of
-# the chain lie at the north edge beside the scan pins.
+# The flops of one clock gate in vertical strips, down one strip and up the
+# next. The strip count makes the step along a strip about the strip width,
+# which keeps every link short however the gate's flops spread.
+proc scan_group_order {flops} {
+  set xs     [lmap flop $flops { lindex $flop 1 }]
+  set ys     [lmap flop $flops { lindex $flop 2 }]
+  set width  [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set count  [llength $flops]
+  set strips [expr {max(1, min($count, round(sqrt($count * $width / $height))))}]
+
+  set by_x  [lsort -integer -index 1 $flops]
+  set order {}
+  set start 0
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set end  [expr {($strip + 1) * $count / $strips}]
+    set side [expr {$strip % 2 ? "-increasing" : "-decreasing"}]
+    lappend order {*}[lsort -integer $side -index 2 [lrange $by_x $start [expr {$end - 1}]]]
+    set start $end
+  }
+  return $order
+}
+
+# The clock gates in the order of their centres from west to east. Each
+# gate's run starts at the end nearer the last flop of the run before, so
+# that a chain changes gate only where the runs meet.
 proc scan_chain_order {flops} {
-  set by_x   [lsort -integer -index 1 $flops]
-  set half   [expr {[llength $by_x] / 2}]
-  set west   [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set east   [lsort -integer -increasing -index 2 [lrange $by_x $half end]]
-  return [lmap flop [concat $west $east] { lindex $flop 0 }]
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+
+  set centres {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    foreach flop $members {
+      incr sum_x [lindex $flop 1]
+    }
+    lappend centres [list $gate [expr {$sum_x / [llength $members]}]]
+  }
+
+  set order {}
+  set last_x 0
+  set last_y 0
+  foreach entry [lsort -integer -index 1 $centres] {
+    set run   [scan_group_order [dict get $groups [lindex $entry 0]]]
+    set first [lindex $run 0]
+    set final [lindex $run end]
+    if {abs([lindex $final 1] - $last_x) + abs([lindex $final 2] - $last_y) <
+        abs([lindex $first 1] - $last_x) + abs([lindex $first 2] - $last_y)} {
+      set run [lreverse $run]
+    }
+    lappend order {*}$run
+    set last_x [lindex $run end 1]
+    set last_y [lindex $run end 2]
+  }
+  return $order
 }
 
 # ----------------------------------------------------------------------------
@@ -57,10 +108,10 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  set port [scan_clock_port [[$inst findITerm CLK] getNet]]
+  lassign [scan_clock_source [[$inst findITerm CLK] getNet]] port gate
   switch -- $port {
-    clk     { lappend clk_flops  [list $inst $x $y] }
-    hclk    { lappend hclk_flops [list $inst $x $y] }
+    clk     { lappend clk_flops  [list $inst $x $y $gate] }
+    hclk    { lappend hclk_flops [list $inst $x $y $gate] }
     default { error "scan_stitch: [$inst getName] is clocked by no clock port" }
   }
 }
@@ -69,9 +120,11 @@ foreach inst [$block getInsts] {
 # Chains
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 14 take vertical stripes of the clk flops, with counts that
-# differ by one at most. The stripes go to the chains in the order of their
-# scan_in pins from west to east.
+# The clk flops are ordered gate by gate, and chains 0 to 14 take
+# consecutive parts of that order, with counts that differ by one at most.
+# Chain neighbours then share a clock gate and mostly a leaf buffer, so a
+# QN to SI link sees next to no skew and needs no hold cell. The parts go to
+# the chains in the order of their scan_in pins from west to east.
 set clk_chains 15
 set pin_order  {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
@@ -83,17 +136,17 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 }
 set pin_order [lmap entry [lsort -integer -index 1 $pin_order] { lindex $entry 0 }]
 
-set by_x  [lsort -integer -index 1 $clk_flops]
-set total [llength $by_x]
-set start 0
-set chains {}
-for {set stripe 0} {$stripe < $clk_chains} {incr stripe} {
-  set end [expr {($stripe + 1) * $total / $clk_chains}]
-  dict set chains [lindex $pin_order $stripe] [scan_chain_order [lrange $by_x $start [expr {$end - 1}]]]
+set sequence [lmap flop [scan_chain_order $clk_flops] { lindex $flop 0 }]
+set total    [llength $sequence]
+set start    0
+set chains   {}
+for {set part 0} {$part < $clk_chains} {incr part} {
+  set end [expr {($part + 1) * $total / $clk_chains}]
+  dict set chains [lindex $pin_order $part] [lrange $sequence $start [expr {$end - 1}]]
   set start $end
 }
 
-dict set chains 15 [scan_chain_order $hclk_flops]
+dict set chains 15 [lmap flop [scan_chain_order $hclk_flops] { lindex $flop 0 }]
 
 # ----------------------------------------------------------------------------
 # Stitch
