@@ -32,9 +32,11 @@ r3    syn2 + scan  GDS        +24.0     0         +10.3     0         0        2
 r4    syn2 + scan  GDS        +24.1     0         +10.1     0         0        n/a      90,587
 r5    syn2 + scan  GDS        +17.1     0         +7.4      0         0        n/a      87,582
 r6    syn2 + scan  GDS        +25.9     0         +10.2     0         0        25,082   87,519
-r7    syn2 + scan  GDS        +23.3     0         +9.3      0         0        25,082   about 87,500
+r7    syn2 + scan  GDS        +23.3     0         +9.3      0         0        25,076   87,258
                               (sign-off           (sign-off
                               SS)                 FF)
+r8    syn2 + scan  GDS        +28.2     0         +10.4     0         0        24,602   79,463
+      by gate
 ===== ============ ========== ========= ========= ========= ========= ======== ======== ==================
 
 syn2 is the synthesis of the RTL at the commit that instantiates the reset
@@ -54,4 +56,5 @@ Record                           Subject
 ``layout_r2_r3_scan_hold.rst``   Hold cells on the scan links
 ``layout_r5_r6_clock.rst``       Clock insertion over 350 ps from one late branch
 ``signoff_r3_shift_reset.rst``   Shift-mode reset paths and hold-cell slew at sign-off
+``layout_r8_scan_order.rst``     Scan chains stitched clock gate by clock gate
 ================================ ===================================================
