@@ -199,3 +199,13 @@ handoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef 
 	cp $(VIEW_LEF) $(VIEW_LIBS)  $(HANDOFF_DIR)/
 	cp constraints/func.sdc      $(HANDOFF_DIR)/sorrel_bpe_func.sdc
 	cp constraints/shift.sdc     $(HANDOFF_DIR)/sorrel_bpe_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Test cases
+# ----------------------------------------------------------------------------
+
+.PHONY: cases
+
+# Expected results of the bench's runs, from the reference model
+cases:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tests/gen_cases.py

@@ -11,9 +11,6 @@
   localparam int HISTORY     = 8;
   localparam int VALID_BIT   = 1024;
 
-  logic [STREAM_BITS-1:0] driven     [HISTORY];
-  int                     driven_tag [HISTORY];
-
   symbol_record_t           source_queue[$];
   int                       source_queue_id[$];
   symbol_record_t           source_symbol;
@@ -25,10 +22,12 @@
   int                       source_gap     = 0;
   int                       source_id      = 0;
   int                       symbols_queued = 0;
-  int                       first_tag [MAX_SYMBOLS];
-  int                       last_tag  [MAX_SYMBOLS];
-  int                       count_tag [MAX_SYMBOLS];
+  int                       first_tag    [MAX_SYMBOLS];
+  int                       last_tag     [MAX_SYMBOLS];
+  int                       count_tag    [MAX_SYMBOLS];
   int                       first_hcycle [MAX_SYMBOLS];
+  logic [STREAM_BITS-1:0]   driven       [HISTORY];
+  int                       driven_tag   [HISTORY];
 
   function automatic int queue_symbol(symbol_record_t symbol);
     int id;
@@ -85,10 +84,10 @@
       side = {noise[15:1], 1'b0};
     end
 
-    stream_in_iq                 = iq;
-    stream_in_side               = side;
-    driven[cycle % HISTORY]      = {side, iq};
-    driven_tag[cycle % HISTORY]  = cycle;
+    stream_in_iq                = iq;
+    stream_in_side              = side;
+    driven[cycle % HISTORY]     = {side, iq};
+    driven_tag[cycle % HISTORY] = cycle;
   end
 
   task automatic wait_symbol_start(int id);
@@ -230,13 +229,13 @@
   // Symbol length at the east pins
   // ==========================================================================
 
-  int         symbol_cycles_low  = 32'h7FFF_FFFF;
-  int         symbol_cycles_high = -1;
-  bit         symbol_watch       = 0;
-  int         east_start         = -1;
-  bit         east_dmrs          = 0;
-  logic [11:0] east_name         = '0;
-  int         east_last          = -1;
+  int          symbol_cycles_low  = 32'h7FFF_FFFF;
+  int          symbol_cycles_high = -1;
+  bit          symbol_watch       = 0;
+  int          east_start         = -1;
+  bit          east_dmrs          = 0;
+  logic [11:0] east_name          = '0;
+  int          east_last          = -1;
 
   // A DMRS symbol counts when the next symbol follows it without an idle cycle
   always @(negedge clk) begin : east_symbols
