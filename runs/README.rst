@@ -57,4 +57,5 @@ Record                           Subject
 ``layout_r5_r6_clock.rst``       Clock insertion over 350 ps from one late branch
 ``signoff_r3_shift_reset.rst``   Shift-mode reset paths and hold-cell slew at sign-off
 ``layout_r8_scan_order.rst``     Scan chains stitched clock gate by clock gate
+``signoff_r7.rst``               Whole sign-off run on r7
 ================================ ===================================================
