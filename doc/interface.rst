@@ -288,6 +288,10 @@ Other report outputs             Undefined while ``report_out_valid`` is low
 AHB-Lite ports                   Unaffected. COMPUTE_RESET reads 1.
 ===============================  ============================================
 
+With ``scan_mode`` high the synchronizer is bypassed and the reset follows the
+pin, so ``stream_out_side[0]`` and ``report_out_valid`` are low in cycles a + 1
+to m instead.
+
 After the reset the first valid sample starts a symbol and a slot, the
 compute side is unconfigured, and the counters read zero once the first new
 snapshot has arrived.
