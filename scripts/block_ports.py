@@ -3,7 +3,10 @@
 # ============================================================================
 
 import gzip
+import os
 import re
+import shlex
+import subprocess
 
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_][\w$]*)\s*;")
 GROUP_HEAD = re.compile(r'^\s*(bus|pin|type|cell)\s*\(\s*"?([^")]+?)"?\s*\)\s*\{')
@@ -111,3 +114,19 @@ def declaration(direction, base, bits):
     if bits is None:
         return f"  {direction} {base};"
     return f"  {direction} [{max(bits)}:{min(bits)}] {base};"
+
+
+def run_timer(timer, script, environment, log, timeout):
+    """None when the timer session ended well, else the reason it did not."""
+    command = shlex.split(timer) + [script]
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, env={**os.environ, **environment}, stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return f"timed out after {timeout} s (log {log})"
+        except OSError as error:
+            return f"cannot start the timer: {error}"
+    if result.returncode != 0:
+        return f"the timer ended with {result.returncode} (log {log})"
+    return None

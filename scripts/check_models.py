@@ -5,11 +5,9 @@
 
 import argparse
 import os
-import shlex
-import subprocess
 import sys
 
-from block_ports import buses, declaration, model_ports, netlist_ports
+from block_ports import buses, declaration, model_ports, netlist_ports, run_timer
 
 CORNERS = ("ss", "tt", "ff")
 SESSION_TIMEOUT_S = 900
@@ -53,20 +51,6 @@ def write_wrapper(path, ports, connected):
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
-
-def run_session(timer, environment, log):
-    command = shlex.split(timer) + ["scripts/check_models.tcl"]
-    with open(log, "w") as handle:
-        try:
-            result = subprocess.run(command, env={**os.environ, **environment}, stdout=handle,
-                                    stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT_S)
-        except subprocess.TimeoutExpired:
-            return f"timed out after {SESSION_TIMEOUT_S} s (log {log})"
-        except OSError as error:
-            return f"cannot start the timer: {error}"
-    if result.returncode != 0:
-        return f"the timer ended with {result.returncode} (log {log})"
-    return None
 
 
 def read_timing(path):
@@ -153,7 +137,8 @@ def check_corner(corner, arguments, block_ports, models):
             "MODEL_CHECK_LIB": model,
             "MODEL_CHECK_OUT": out,
         }
-        problem = run_session(arguments.timer, environment, os.path.join(work, f"{corner}_{source}.log"))
+        problem = run_timer(arguments.timer, "scripts/check_models.tcl", environment, os.path.join(work, f"{corner}_{source}.log"),
+                            SESSION_TIMEOUT_S)
         if problem:
             return None, failures + [f"{source} timing: {problem}"]
         try:

@@ -6,11 +6,9 @@
 import argparse
 import os
 import re
-import shlex
-import subprocess
 import sys
 
-from block_ports import buses, declaration, netlist_ports
+from block_ports import buses, declaration, netlist_ports, run_timer
 
 SESSION_TIMEOUT_S = 1800
 SESSIONS = (
@@ -150,20 +148,6 @@ def write_pair(verilog, spef, ports):
         handle.write("\n".join(head + body))
 
 
-def run_session(timer, environment, log):
-    command = shlex.split(timer) + ["scripts/check_pair.tcl"]
-    with open(log, "w") as handle:
-        try:
-            result = subprocess.run(command, env={**os.environ, **environment}, stdout=handle,
-                                    stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT_S)
-        except subprocess.TimeoutExpired:
-            return f"timed out after {SESSION_TIMEOUT_S} s (log {log})"
-        except OSError as error:
-            return f"cannot start the timer: {error}"
-    if result.returncode != 0:
-        return f"the timer ended with {result.returncode} (log {log})"
-    return None
-
 
 def read_slacks(path, pairs):
     """{east output: slack or None} and the drivers that lack parasitics."""
@@ -237,7 +221,8 @@ def main():
             "PAIR_MODEL": models[corner],
             "PAIR_OUT": out,
         }
-        problem = run_session(arguments.timer, environment, os.path.join(arguments.work, f"{name}.log"))
+        problem = run_timer(arguments.timer, "scripts/check_pair.tcl", environment, os.path.join(arguments.work, f"{name}.log"),
+                            SESSION_TIMEOUT_S)
         if problem is None:
             try:
                 slacks[name], unannotated = read_slacks(out, pairs)
