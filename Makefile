@@ -156,9 +156,9 @@ SIGNOFF_DIR    := build/signoff
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest model/tests -q -p no:cacheprovider
 
-# Lock, design description, bench and mutants, on the RTL alone
+# Lock, design description, bench, mutants and coverage, on the RTL alone
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_DIR)/bench
 
 # The test command of the README: model, bench, synthesis, placement,
 # equivalence of the placed netlist, early sign-off and the floorplan targets.
