@@ -35,8 +35,9 @@ r6    syn2 + scan  GDS        +25.9     0         +10.2     0         0        2
 r7    syn2 + scan  GDS        +23.3     0         +9.3      0         0        25,076   87,258
                               (sign-off           (sign-off
                               SS)                 FF)
-r8    syn2 + scan  GDS        +28.2     0         +10.4     0         0        24,602   79,463
-      by gate
+r8    syn2 + scan  GDS        +38.5     0         +10.5     0         0        24,602   79,454
+      by gate                 (sign-off           (sign-off
+                              SS)                 FF)
 ===== ============ ========== ========= ========= ========= ========= ======== ======== ==================
 
 syn2 is the synthesis of the RTL at the commit that instantiates the reset
@@ -58,4 +59,5 @@ Record                           Subject
 ``signoff_r3_shift_reset.rst``   Shift-mode reset paths and hold-cell slew at sign-off
 ``layout_r8_scan_order.rst``     Scan chains stitched clock gate by clock gate
 ``signoff_r7.rst``               Whole sign-off run on r7
+``signoff_r8.rst``               Whole sign-off run on r8, SIGNOFF PASS
 ================================ ===================================================

@@ -8,46 +8,59 @@ double-symbol DMRS codes on its eight beams over a slot, and merges its four
 strongest beams per port into a report that travels east. The block holds nine
 256x128 SRAMs and an AHB-Lite register file on a 400 MHz fabric clock.
 
-![Routed layout (run r7)](doc/images/layout.png)
+![Routed layout (run r8)](doc/images/layout.png)
 
-The design is **not signed off**. The figures below come from commit `b5390df`
-(RTL, constraints and flow) and the layout run r7 built from it; the open items
-follow the table.
+The block gives **SIGNOFF PASS** on run r8, built by `make layout` from commit
+`4568bf0` (RTL frozen at `a7955f4`) and signed off with the figures that
+`runs/signoff.csv` now holds. A clean checkout of that commit rebuilt the same
+netlist, DEF, GDS and SPEF byte for byte. The block's own checks pass on r8 too.
+One planning figure is missed: the cell count, which stands in `signoff/pending`.
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Clock `clk` | 888.8 ps | met | sign-off timing on r7 |
-| Setup at SS, func (5% OCV, 27 ps) | >= 0 | +23.3 ps | sign-off timing on r7 |
-| Hold at SS / TT / FF, func | >= 0 | +31.7 / +17.9 / +9.3 ps | sign-off timing on r7 |
-| Setup and hold, shift | >= 0 | failed on two `rst_n` paths; constraints fixed, rerun pending | sign-off timing on r7 |
-| Slew, capacitance, fanout | Liberty and SDC | pass | sign-off timing on r7 |
-| Clock insertion delay, `clk` | <= 350 ps | 326.8 ps at SS, 196.4 ps at FF | `make check-clock-tree` on r7 |
-| Clock skew, `clk` | <= 80 ps | 35.9 ps at SS | `make check-clock-tree` on r7 |
-| SLVT share | <= 35% | 3.5% | `make check-slvt` on r7 |
-| Stream pass-through | fixed, <= 4 cycles | 2 cycles, every bit | bench `test=workload` |
-| DMRS symbol | 3,276 cycles | 3,276 cycles | bench `test=workload` |
-| Own list ready | <= 128 cycles | 50 cycles | bench, every run |
-| Report merge | <= 6 cycles | 5 cycles (workload), 6 (west) | bench |
-| Static IR drop per rail | <= 3% | 1.15% VDD, 1.59% VSS (estimate, 20% activity) | flow estimate on r7 |
-| Standard cells | about 50,000 | 65,851 synthesized, about 87,500 placed | syn2, r7 |
-| Nine 256x128 SRAMs | 9 | 9 | r7 |
-| Router DRC, global-route overflow | 0 | 0, 0 | r7 |
-| Model check of the Liberty views | <= 10 ps | not yet run on the block | |
-| Abutted pair, setup SS / hold FF | >= 0 | not yet run on the block | |
+Every figure comes from run r8 (the whole sign-off run and the checks of
+`make checks views check-models check-pair` on it) unless the row names another.
 
-Runs are described in [runs/README.rst](runs/README.rst).
+| Target | Limit | Result |
+|---|---|---|
+| Clock `clk` / `hclk` | 888.8 ps / 2.5 ns | met |
+| Setup, func, SS / TT / FF (5% OCV, 27 ps) | >= 0 | +38.5 / +174.7 / +231.8 ps |
+| Hold, func, SS / TT / FF (8 ps) | >= 0 | +29.9 / +17.4 / +10.5 ps |
+| Setup / hold, shift (100 MHz) | >= 0 | +197.3 ps at SS / +10.5 ps at FF |
+| Stream and report ports, 444 ps in and out | budget | met (sign-off `sdc`, `slack`) |
+| AHB-Lite ports, 1.375 ns in and out | budget | met |
+| Slew, capacitance, fanout | Liberty and SDC | pass |
+| Clock insertion delay, `clk` | <= 350 ps | 319.6 ps at SS, 189.4 ps at FF (with the 5% derate) |
+| Clock skew, `clk` | <= 80 ps | 33.5 ps at SS, 26.2 ps at FF |
+| Clock slew at clock pins, TT | <= 60 ps | 27.8 ps |
+| SLVT share of cells | <= 35% | 5.5% |
+| Static IR drop per rail, 2 mW per SRAM | <= 3% | 0.65% (4.5 mV), estimate: typical-only SRAM view |
+| Power, workload at TT | about 100 mW planned | 76.0 mW, estimate |
+| Stream pass-through | fixed, <= 4 cycles | 2 cycles, every bit |
+| DMRS symbol, back to back | 3,276 cycles | 3,276 cycles |
+| Own list ready after the last DMRS sample | <= 128 cycles | 50 cycles |
+| Report merge per west word | <= 6 cycles | 5 (workload), 6 at worst |
+| Liberty models against the block, SS / TT / FF | <= 10 ps | 0.51 / 0.32 / 0.31 ps |
+| Abutted pair, setup at SS / hold at FF | >= 0 | +369.5 / +75.5 ps (models), +369.6 / +75.4 ps (flat) |
+| Coverage, lines and branches | >= 90% | 100%, 100% |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass |
+| Nine 256x128 SRAMs | 9 | 9 |
+| Standard cells | about 50,000 | 65,842 synthesized, 79,454 placed (**missed**) |
+
+The layout is 187.7 x 236.3 um. The run table and the records of the runs
+that decided something are in [runs/README.rst](runs/README.rst).
 
 ## Open items
 
-- The whole sign-off run has not yet given a verdict on r7; shift-mode reset
-  paths failed before the constraints fix (`runs/signoff_r3_shift_reset.rst`).
-- The cell count is far above the planned 50,000 (`runs/synthesis_first.rst`).
-  About 12,400 of the placed cells are hold cells on scan links.
-- Power and IR drop at the workload's activity, the Liberty model check and the
-  abutted pair have not been run on the routed block yet.
-- Coverage has not been measured, and the RTL is not frozen.
+- The cell count is 59% above the planned 50,000 as placed and 32% above it at
+  synthesis (`runs/synthesis_first.rst`). The flops match the plan, and the
+  excess lies in the inverters behind the QN-only scan flops, the slot end's
+  dividers, the accumulator and the merge. The locked ceiling of 100,000 holds.
+- The SRAMs have a typical-only timing and power view, so every path through
+  them and the power and IR figures are estimates.
+- The sign-off DRC deck ran on 92 of the die's 456 windows, as the command
+  samples them. The equivalence job treats an x of the RTL as free.
 
 ## Building
 
