@@ -71,13 +71,15 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, sign-off of lock, design, bench and mutants, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets |
+| `make ci` | The test command (run by `.ci/run`): model tests, sign-off of lock, design, bench, mutants and coverage, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets. About 13 minutes from a clean checkout |
 | `make synth` | Netlist in `build/synth/` |
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
 | `make eco` | One timing repair round on the routed database |
 | `make signoff` | The whole sign-off, then the block's own checks and views |
 | `make checks` | Clock tree, SLVT share, scan shift and four-state checks |
 | `make views check-models check-pair` | LEF and Liberty views, model check, abutted pair |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/handoff/` |
+| `make cases` | The bench's expected results, regenerated from the reference model |
 | `make model-test` | Reference model tests |
 
 ## Documents
