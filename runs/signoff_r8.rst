@@ -15,7 +15,10 @@ from r7 only in the scan order, and the whole sign-off command ran on it with
 antenna, rebuilt, levels, faults and record had nothing to judge (record wrote
 the first row of ``runs/signoff.csv``). The run took 51 minutes at six cores.
 A clean checkout of the same commit gave the same netlist, DEF, GDS and SPEF
-byte for byte.
+byte for byte. In a clean clone of commit ``a944687``, which adds this run's
+``runs/signoff.csv``, the same command then gave SIGNOFF PASS with record
+passing too (29 checks passed), and the block's own checks and views passed
+there as well.
 
 The table compares the main figures with the run on r7.
 

@@ -13,7 +13,9 @@ strongest beams per port into a report that travels east. The block holds nine
 The block gives **SIGNOFF PASS** on run r8, built by `make layout` from commit
 `4568bf0` (RTL frozen at `a7955f4`) and signed off with the figures that
 `runs/signoff.csv` now holds. A clean checkout of that commit rebuilt the same
-netlist, DEF, GDS and SPEF byte for byte. The block's own checks pass on r8 too.
+netlist, DEF, GDS and SPEF byte for byte, and in a clean clone of `a944687` the
+whole sign-off, record included, gave SIGNOFF PASS again. The block's own checks
+pass on r8 too.
 One planning figure is missed: the cell count, which stands in `signoff/pending`.
 
 ## Targets and results
