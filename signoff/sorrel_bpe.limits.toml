@@ -81,3 +81,9 @@ max    = 128
 [[goal]]
 figure = "bench_max_merge_cycles"           # report word in to merged word out
 max    = 6
+
+# Frozen outline, from the 52% starting utilization at RTL freeze
+# (die 187.7 x 236.3 um, the outline of layout r8)
+[[goal]]
+figure = "die_area_um2"
+max    = 44345.2
