@@ -138,6 +138,7 @@ test_check_floorplan:
 	grep -q "has no placement blockage" $(LAYOUT_DIR)/check_floorplan_bad.txt
 	grep -q "clk is not at the north centre" $(LAYOUT_DIR)/check_floorplan_bad.txt
 	grep -q "signal wires on M8" $(LAYOUT_DIR)/check_floorplan_bad.txt
+	grep -q "expected the frozen outline" $(LAYOUT_DIR)/check_floorplan_bad.txt
 
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run signoff/sorrel_bpe.toml --early $(LAYOUT_DIR)/2_place.def -j 4 --out build/signoff/early

@@ -35,9 +35,9 @@ set dbu   [$block getDefUnits]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core holds the synthesized cells and the SRAMs at the starting
-# utilization, with the height set by the aspect ratio. The SRAM row and the
-# pin band set lower bounds on the width and the height.
+# The starting outline holds the synthesized cells and the SRAMs at the
+# starting utilization, with the height set by the aspect ratio. It is
+# printed for comparison only, because the die is frozen in the settings.
 set cell_area 0.0
 set srams     {}
 foreach inst [$block getInsts] {
@@ -55,37 +55,40 @@ set sram_width     [expr {[$sram_cell getWidth]  / double($dbu)}]
 set sram_height    [expr {[$sram_cell getHeight] / double($dbu)}]
 set channel_count  [expr {$sram_count / 2 + $sram_count % 2}]
 
-set core_area   [expr {$cell_area / $target_util}]
-set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
-set row_width   [expr {$sram_count * $sram_width + $channel_count * $sram_channel_min}]
-if {$core_width < $row_width} {
-  set core_width $row_width
-}
-set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set start_area   [expr {$cell_area / $target_util}]
+set start_width  [expr {sqrt($start_area / $aspect_ratio)}]
+set start_height [expr {$start_area / $start_width}]
+puts [format "Starting outline: cells and SRAMs %.0f um2, core %.3f x %.3f um at %.2f" \
+  $cell_area $start_width $start_height $target_util]
 
-# The west pins take two bits a slot, and a fifth more for the gaps between
-# their groups.
-set side_bits   [llength [get_ports {stream_in_* report_in_*}]]
-set pin_band    [expr {ceil($side_bits / 2.0) * $pin_slot_pitch * 1.2}]
-set core_height [expr {$core_area / $core_width}]
-set min_height  [expr {$sram_height + $sram_row_halo + $pin_band}]
-if {$core_height < $min_height} {
-  set core_height $min_height
-}
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
-
-set die_width   [expr {$core_width + 2 * $core_margin_x}]
-set die_height  [expr {$core_height + 2 * $core_margin_y}]
+# Frozen outline
+set die_left    0.0
+set die_bottom  0.0
 set core_left   $core_margin_x
 set core_bottom $core_margin_y
-set core_right  [expr {$core_left + $core_width}]
-set core_top    [expr {$core_bottom + $core_height}]
+set core_right  [expr {$die_width - $core_margin_x}]
+set core_top    [expr {$die_height - $core_margin_y}]
+set core_width  [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 
-puts [format "Floorplan: cells and SRAMs %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+# The SRAM row with its narrowest channels, and the SRAMs with the west pin
+# band above them, must still fit the frozen core.
+set side_bits   [llength [get_ports {stream_in_* report_in_*}]]
+set pin_band    [expr {ceil($side_bits / 2.0) * $pin_slot_pitch * 1.2}]
+set row_width   [expr {$sram_count * $sram_width + $channel_count * $sram_channel_min}]
+set min_height  [expr {$sram_height + $sram_row_halo + $pin_band}]
+if {$core_width < $row_width - 1e-6} {
+  error [format "frozen core is %.3f um wide, the SRAM row needs %.3f um" $core_width $row_width]
+}
+if {$core_height < $min_height - 1e-6} {
+  error [format "frozen core is %.3f um high, the SRAMs and pins need %.3f um" $core_height $min_height]
+}
+
+puts [format "Floorplan: cells and SRAMs %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.3f" \
+  $cell_area $core_width $core_height $die_width $die_height [expr {$cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan \
-  -die_area  [list 0 0 $die_width $die_height] \
+  -die_area  [list $die_left $die_bottom $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top] \
   -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl

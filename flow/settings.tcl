@@ -59,6 +59,12 @@ set aspect_ratio      1.25
 set core_margin_x     1.080
 set core_margin_y     2.160
 
+# The outline was frozen at RTL freeze (layout r8). The floorplan places the
+# die at these figures whatever the netlist, so that ECOs, hold cells and
+# synthesis settings move no pin.
+set die_width         187.704
+set die_height        236.250
+
 set sram_master       fakeram_256x128
 set sram_channel_min  7.000
 set sram_row_halo     1.080

@@ -130,6 +130,10 @@ def main():
     # ------------------------------------------------------------------------
 
     die_left, die_bottom, die_right, die_top = (value / unit for value in design["die"])
+    frozen = (0.0, 0.0, float(settings["die_width"]), float(settings["die_height"]))
+    check.expect(all(abs(placed - target) < 0.5 / unit for placed, target in zip((die_left, die_bottom, die_right, die_top), frozen)),
+                 f"die ({die_left:.3f} {die_bottom:.3f}) ({die_right:.3f} {die_top:.3f}) um, "
+                 f"expected the frozen outline (0 0) ({frozen[2]:.3f} {frozen[3]:.3f}) um")
     margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
     core = (die_left + margin_x, die_bottom + margin_y, die_right - margin_x, die_top - margin_y)
     core_width, core_height = core[2] - core[0], core[3] - core[1]

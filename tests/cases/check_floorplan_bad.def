@@ -4,7 +4,8 @@
 # Faults: bank 0 in R0 instead of MY, the east twin of stream_in_iq[1] one
 # track lower than its west pin, a buffer in the first SRAM channel, the
 # channel without a placement blockage, clk off the north centre, and a
-# signal wire on M8.
+# signal wire on M8. The die is 0.432 x 0.540 um larger than the frozen
+# outline.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
