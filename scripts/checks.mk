@@ -18,12 +18,32 @@ checks: check-clock-tree check-slvt check-scan check-four-state
 # Layout
 # ----------------------------------------------------------------------------
 
-# Insertion delay and skew of clk at SS, TT and FF in func and shift, with
-# the extracted parasitics of the routed block.
+# Insertion delay and skew of clk, and the slew at every clock pin of clk and
+# hclk against the constraints' limit, at SS, TT and FF in func and shift,
+# with the extracted parasitics of the routed block.
+CLOCK_TREE_JOBS ?= 3
+
 check-clock-tree:
 	@test -n "$(CHECK_TIMER)" || { echo "clock tree: FAIL (no timer command, PNR is unset)"; exit 1; }
 	$(PYTHON) scripts/clock_tree_report.py --timer "$(CHECK_TIMER)" --def $(CHECK_DEF) \
-	  --spef $(CHECK_SPEF) --work $(CHECKS_DIR)/clock_tree
+	  --spef $(CHECK_SPEF) --jobs $(CLOCK_TREE_JOBS) --work $(CHECKS_DIR)/clock_tree
+
+# The same layout must fail under a 10 ps clock-path limit at FF, and under
+# constraints that set no limit.
+.PHONY: test-clock-tree
+
+test-clock-tree:
+	@test -n "$(CHECK_TIMER)" || { echo "clock tree: FAIL (no timer command, PNR is unset)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	! $(PYTHON) scripts/clock_tree_report.py --timer "$(CHECK_TIMER)" --def $(CHECK_DEF) \
+	  --spef $(CHECK_SPEF) --corners ff --jobs 2 --work $(CHECKS_DIR)/clock_tree_test \
+	  --mode tight=constraints/func.sdc,tests/cases/clock_tree_tight.sdc \
+	  --mode unlimited=tests/cases/clock_tree_unlimited.sdc \
+	  > $(CHECKS_DIR)/clock_tree_test.txt 2>&1
+	grep -q "ff/tight: clk slew .* exceeds 10.0 ps" $(CHECKS_DIR)/clock_tree_test.txt
+	grep -q "ff/tight: hclk slew .* exceeds 10.0 ps" $(CHECKS_DIR)/clock_tree_test.txt
+	grep -q "ff/unlimited: no clock-path slew limit for clk (rise and fall)" $(CHECKS_DIR)/clock_tree_test.txt
+	grep -q "ff/unlimited: no clock-path slew limit for hclk (rise and fall)" $(CHECKS_DIR)/clock_tree_test.txt
 
 check-slvt:
 	$(PYTHON) scripts/slvt_share.py --def $(CHECK_DEF)

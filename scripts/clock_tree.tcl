@@ -52,6 +52,8 @@ if {[info exists ::env(CLOCK_TREE_SPEF)]} {
 
 # Clock-path slew limits are caught on their way into the timer, so the
 # limit is taken exactly as the constraints state it, units and objects too.
+# A later command for the same clock and edge replaces an earlier one, as in
+# the timer.
 namespace eval ::clock_tree {
   variable slew_limits {}
 }
@@ -60,9 +62,27 @@ rename set_max_transition ::clock_tree::set_max_transition
 
 proc set_max_transition {args} {
   if {"-clock_path" in $args} {
+    set edges {}
+    foreach edge {rise fall} {
+      if {"-$edge" in $args} {
+        lappend edges $edge
+      }
+    }
+    if {![llength $edges]} {
+      set edges {rise fall}
+    }
     set value [lindex [lsearch -all -inline -not -regexp $args {^-}] 0]
-    foreach clock [lindex $args end] {
-      lappend ::clock_tree::slew_limits [get_name $clock] $value
+    foreach object [lindex $args end] {
+      if {[catch {get_name $object} name]} {
+        set names [lmap clock [get_clocks $object] {get_name $clock}]
+      } else {
+        set names [list $name]
+      }
+      foreach name $names {
+        foreach edge $edges {
+          lappend ::clock_tree::slew_limits $name $edge $value
+        }
+      }
     }
   }
   uplevel 1 [list ::clock_tree::set_max_transition {*}$args]
@@ -80,8 +100,8 @@ if {[info exists ::env(CLOCK_TREE_SET_RC)]} {
   estimate_parasitics -placement
 }
 
-foreach {clock value} $::clock_tree::slew_limits {
-  puts $out_file "limit\t$clock\t$value"
+foreach {clock edge value} $::clock_tree::slew_limits {
+  puts $out_file "limit\t$clock\t$edge\t$value"
 }
 
 # ----------------------------------------------------------------------------
@@ -100,6 +120,11 @@ proc rise_arrival {pin clock} {
 
 proc load_pins {net} {
   get_pins -of_objects $net -filter "direction == input"
+}
+
+# Late slew of both edges, tab separated
+proc pin_slews {pin} {
+  return "[get_property $pin slew_max_rise]\t[get_property $pin slew_max_fall]"
 }
 
 # ----------------------------------------------------------------------------
@@ -128,7 +153,7 @@ foreach clock [all_clocks] {
     set source_port [get_ports $source_name]
     set source_arrival [rise_arrival $source_port $clock_name]
     puts $out_file "clock\t$clock_name\t$source_name\t$source_arrival"
-    puts $out_file "tree\t$clock_name\t$source_name\tport\t[get_property $source_port slew_max]"
+    puts $out_file "tree\t$clock_name\t$source_name\tport\t[pin_slews $source_port]"
 
     # The timer gives no net of a top port, so the database does.
     set source_net [[[ord::get_db_block] findBTerm $source_name] getNet]
@@ -153,7 +178,7 @@ foreach clock [all_clocks] {
           set cell [get_cells -of_objects $pin]
           set cell_name [get_full_name $cell]
           set master [get_property $cell ref_name]
-          set slew [get_property $pin slew_max]
+          set slew [pin_slews $pin]
 
           if {[dict exists $register_clock_pins $pin_name]} {
             dict set register_clock_pins $pin_name 1
@@ -184,7 +209,7 @@ foreach clock [all_clocks] {
             puts $out_file "leaf\t$clock_name\t$pin_name\tdead"
           }
           foreach output $outputs {
-            puts $out_file "tree\t$clock_name\t[get_full_name $output]\t$master\t[get_property $output slew_max]"
+            puts $out_file "tree\t$clock_name\t[get_full_name $output]\t$master\t[pin_slews $output]"
             set output_net [get_nets -quiet -of_objects $output]
             if {[llength $output_net]} {
               lappend next_frontier $output_net
@@ -206,6 +231,29 @@ dict for {pin_name reached} $register_clock_pins {
   if {!$reached} {
     puts $out_file "unclocked\t$pin_name"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Timer's own slew check
+# ----------------------------------------------------------------------------
+
+# The pins that the timer itself finds over a slew limit are listed with
+# whether a clock reaches them, so the walk above can be held to them.
+with_output_to_variable slew_report [list report_check_types -max_slew -violators]
+foreach line [split $slew_report "\n"] {
+  if {![string match "*VIOLATED*" $line]} continue
+  if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line match name limit slew slack]} {
+    error "cannot read the slew check line '$line'"
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    error "the slew check names an unknown pin $name"
+  }
+  set clocked [expr {[llength [get_property $pin clocks]] > 0}]
+  puts $out_file "flagged\t$name\t$clocked\t$limit\t$slew"
 }
 
 puts $out_file "done"

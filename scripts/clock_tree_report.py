@@ -5,6 +5,7 @@
 
 import argparse
 import concurrent.futures
+import math
 import os
 import shlex
 import subprocess
@@ -81,7 +82,10 @@ def parse_arguments():
     parser.add_argument("--mode", action="append",
                         help="MODE=SDC[,SDC] (default: func and shift from constraints/)")
     parser.add_argument("--corners", default="ss,tt,ff")
-    parser.add_argument("--limit-clock", action="append", help="clock held to the limits (default: clk)")
+    parser.add_argument("--limit-clock", action="append",
+                        help="clock held to the insertion and skew limits (default: clk)")
+    parser.add_argument("--slew-clock", action="append",
+                        help="clock that must be present for the slew check (default: clk and hclk)")
     parser.add_argument("--max-insertion-ps", type=float, default=350.0)
     parser.add_argument("--max-skew-ps", type=float, default=80.0)
     parser.add_argument("--timer", required=True,
@@ -188,7 +192,8 @@ def number(text, where):
 
 
 def parse_table(table, where):
-    result = {"limits": {}, "clocks": {}, "sinks": [], "tree": [], "leaves": [], "unclocked": [], "annotation": None}
+    result = {"limits": {}, "clocks": {}, "sinks": [], "tree": [], "leaves": [], "unclocked": [], "flagged": [],
+              "annotation": None}
     lines = table.read_text().splitlines()
     if not lines or lines[-1] != "done":
         raise CheckError(f"{where}: table {table} is incomplete")
@@ -197,22 +202,25 @@ def parse_table(table, where):
         fields = line.split("\t")
         here = f"{table}:{line_number}"
         kind = fields[0]
-        if kind == "limit" and len(fields) == 3:
-            result["limits"][fields[1]] = number(fields[2], here)
+        if kind == "limit" and len(fields) == 4 and fields[2] in ("rise", "fall"):
+            result["limits"].setdefault(fields[1], {})[fields[2]] = number(fields[3], here)
         elif kind == "clock" and len(fields) == 4:
             if fields[3] == "":
                 raise CheckError(f"{here}: clock {fields[1]} has no rising arrival at {fields[2]}")
             result["clocks"][fields[1]] = number(fields[3], here)
-        elif kind == "sink" and len(fields) == 7:
-            clock, sink_kind, pin, master, arrival, slew = fields[1:]
+        elif kind == "sink" and len(fields) == 8:
+            clock, sink_kind, pin, master, arrival, rise, fall = fields[1:]
             result["sinks"].append({
                 "clock": clock, "kind": sink_kind, "pin": pin, "master": master,
                 "arrival": None if arrival == "" else number(arrival, here),
-                "slew": number(slew, here),
+                "slew": {"rise": number(rise, here), "fall": number(fall, here)},
             })
-        elif kind == "tree" and len(fields) == 5:
-            result["tree"].append({"clock": fields[1], "pin": fields[2], "master": fields[3],
-                                   "slew": number(fields[4], here)})
+        elif kind == "tree" and len(fields) == 6:
+            result["tree"].append({"clock": fields[1], "kind": "tree", "pin": fields[2], "master": fields[3],
+                                   "slew": {"rise": number(fields[4], here), "fall": number(fields[5], here)}})
+        elif kind == "flagged" and len(fields) == 5 and fields[2] in ("0", "1"):
+            result["flagged"].append({"pin": fields[1], "clocked": fields[2] == "1",
+                                      "limit": number(fields[3], here), "slew": number(fields[4], here)})
         elif kind == "leaf" and len(fields) == 4:
             result["leaves"].append({"clock": fields[1], "pin": fields[2], "kind": fields[3]})
         elif kind == "annotation" and len(fields) == 3:
@@ -272,22 +280,6 @@ def judge(result, arguments, limit_clocks, where):
 
         rows.append((clock, len(sinks), registers, macros, shortest[0], longest[0], skew, verdict))
 
-    # Clock-path slew
-    slew_rows = []
-    for clock, limit in sorted(result["limits"].items()):
-        pins = [(item["slew"], item["pin"]) for item in result["tree"] if item["clock"] == clock]
-        pins += [(sink["slew"], sink["pin"]) for sink in result["sinks"] if sink["clock"] == clock]
-        if len(pins) < 2:
-            failures.append(f"{where}: slew limit on {clock}, but no tree pins were found")
-            continue
-        over = sorted((pin for pin in pins if pin[0] > limit), reverse=True)
-        worst = max(pins)
-        for slew, pin in over[:5]:
-            failures.append(f"{where}: {clock} slew {slew:.1f} ps at {pin} exceeds {limit:.1f} ps")
-        if len(over) > 5:
-            failures.append(f"{where}: {clock} slew exceeds {limit:.1f} ps at {len(over) - 5} more pins")
-        slew_rows.append((clock, len(pins), limit, worst[0], worst[1], len(over)))
-
     if result["annotation"] and sum(result["annotation"]):
         failures.append(f"{where}: parasitics leave {result['annotation'][0]} drivers unannotated and "
                         f"{result['annotation'][1]} partly annotated")
@@ -297,25 +289,110 @@ def judge(result, arguments, limit_clocks, where):
     if len(result["unclocked"]) > 5:
         failures.append(f"{where}: {len(result['unclocked']) - 5} more register clock pins are reached by no clock")
 
-    return rows, slew_rows, failures
+    return rows, failures
 
 
-def print_tables(where, parasitics, rows, slew_rows, leaves):
+def judge_slew(result, slew_clocks, where):
+    failures = []
+    rows = []
+    over_pins = set()
+    read_pins = set()
+
+    clocks = sorted(set(result["clocks"]) | set(result["limits"]))
+    for clock in slew_clocks:
+        if clock not in clocks:
+            failures.append(f"{where}: clock {clock} is not defined, so its pin slew is not judged")
+
+    for clock in clocks:
+        pins = [item for item in result["tree"] + result["sinks"] if item["clock"] == clock]
+        limits = result["limits"].get(clock, {})
+        missing = [edge for edge in ("rise", "fall") if edge not in limits]
+        if missing:
+            failures.append(f"{where}: no clock-path slew limit for {clock} ({' and '.join(missing)}) "
+                            f"in the constraints")
+        if not any(item["master"] != "port" for item in pins):
+            failures.append(f"{where}: no clock tree pins of {clock} were found")
+        if not pins:
+            continue
+        if missing:
+            limits = {edge: math.inf for edge in ("rise", "fall")}
+
+        # A pin that the timer gave no transition would pass any limit.
+        unread = [item["pin"] for item in pins
+                  if not all(math.isfinite(slew) and slew > 0 for slew in item["slew"].values())]
+        if unread:
+            failures.append(f"{where}: {len(unread)} {clock} pin(s) have no slew, first {unread[0]}")
+
+        worst = None
+        over = []
+        for item in pins:
+            read_pins.add(item["pin"])
+            for edge, slew in item["slew"].items():
+                candidate = (slew - limits[edge], slew, edge, item["pin"])
+                if worst is None or candidate[:2] > worst[:2]:
+                    worst = candidate
+            if any(item["slew"][edge] > limits[edge] for edge in ("rise", "fall")):
+                over.append(item)
+                over_pins.add(item["pin"])
+
+        def excess(item):
+            return max((item["slew"][edge] - limits[edge], edge) for edge in ("rise", "fall"))
+
+        over.sort(key=excess, reverse=True)
+        for item in over[:5]:
+            edge = excess(item)[1]
+            failures.append(f"{where}: {clock} slew {item['slew'][edge]:.1f} ps ({edge}) at {item['pin']} "
+                            f"exceeds {limits[edge]:.1f} ps")
+        if len(over) > 5:
+            failures.append(f"{where}: {clock} slew exceeds the limit at {len(over) - 5} more pins")
+
+        counts = {kind: sum(1 for item in pins if item["kind"] == kind) for kind in ("tree", "register", "macro")}
+        if missing:
+            limit_text, over_text = "none", "-"
+        elif limits["rise"] == limits["fall"]:
+            limit_text, over_text = f"{limits['rise']:.1f}", str(len(over))
+        else:
+            limit_text, over_text = f"{limits['rise']:.1f}/{limits['fall']:.1f}", str(len(over))
+        rows.append((clock, limit_text, counts, len(pins), worst[1], worst[2], worst[3], over_text))
+
+    # The timer's own check on the clock network must find no pin that the
+    # walk missed or judged within the limit.
+    flagged = [item for item in result["flagged"] if item["clocked"]]
+    unseen = [item["pin"] for item in flagged if item["pin"] not in read_pins]
+    passed = [item["pin"] for item in flagged if item["pin"] in read_pins and item["pin"] not in over_pins]
+    if unseen:
+        failures.append(f"{where}: the timer finds {len(unseen)} clock pin(s) over a slew limit that the tree "
+                        f"walk did not read, first {unseen[0]}")
+    if passed:
+        failures.append(f"{where}: the timer finds {len(passed)} clock pin(s) over a slew limit that this "
+                        f"check passed, first {passed[0]}")
+
+    return rows, len(flagged), failures
+
+
+def print_tables(where, parasitics, rows, leaves):
     print(f"\n{where}  ({parasitics}; late arrivals with the SDC's derates, ps)")
     print(f"  {'clock':<8} {'sinks':>7} {'registers':>10} {'macros':>7} "
           f"{'insertion min':>14} {'insertion max':>14} {'skew':>8}  result")
     for clock, sinks, registers, macros, shortest, longest, skew, verdict in rows:
         print(f"  {clock:<8} {sinks:>7} {registers:>10} {macros:>7} "
               f"{shortest:>14.1f} {longest:>14.1f} {skew:>8.1f}  {verdict}")
-    for clock, pins, limit, worst, pin, over in slew_rows:
-        verdict = "pass" if over == 0 else f"FAIL at {over} pins"
-        print(f"  {clock:<8} clock-path slew over {pins} pins: worst {worst:.1f} ps at {pin}, "
-              f"limit {limit:.1f} ps  {verdict}")
     kinds = {}
     for leaf in leaves:
         kinds[leaf["kind"]] = kinds.get(leaf["kind"], 0) + 1
     if kinds:
         print("  other clock loads: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+
+
+def print_slew_table(slew_rows):
+    width = max([6] + [len(mode) for _, mode, _ in slew_rows])
+    print("\nClock pin slew, late, against the constraints' clock-path limit (ps)")
+    print(f"  {'corner':<6} {'mode':<{width}} {'clock':<6} {'limit':>6} {'tree':>6} {'registers':>9} {'SRAMs':>5} "
+          f"{'pins':>6} {'worst':>6} {'edge':<4} {'over':>5}  pin")
+    for corner, mode, rows in slew_rows:
+        for clock, limit, counts, pins, worst, edge, pin, over in rows:
+            print(f"  {corner:<6} {mode:<{width}} {clock:<6} {limit:>6} {counts['tree']:>6} {counts['register']:>9} "
+                  f"{counts['macro']:>5} {pins:>6} {worst:>6.1f} {edge:<4} {over:>5}  {pin}")
 
 
 # ----------------------------------------------------------------------------
@@ -344,6 +421,7 @@ def main():
     spef = parse_spef(arguments.spef, corners, arguments.no_parasitics or arguments.estimate)
     modes = parse_modes(arguments.mode)
     limit_clocks = arguments.limit_clock or ["clk"]
+    slew_clocks = arguments.slew_clock or ["clk", "hclk"]
 
     sessions = [(mode, corner) for mode in modes for corner in corners]
     results = {}
@@ -363,6 +441,8 @@ def main():
 
     print(f"Clock tree of {design}")
     all_failures = []
+    slew_rows = []
+    timer_over = 0
     for mode, corner in sessions:
         where = f"{corner}/{mode}"
         if corner in spef:
@@ -374,12 +454,17 @@ def main():
         result = results[(mode, corner)]
         if corner in spef and result["annotation"] is None:
             raise CheckError(f"{where}: the timer gave no parasitic annotation count")
-        rows, slew_rows, failures = judge(result, arguments, limit_clocks, where)
-        print_tables(where, parasitics, rows, slew_rows, results[(mode, corner)]["leaves"])
+        rows, failures = judge(result, arguments, limit_clocks, where)
+        print_tables(where, parasitics, rows, result["leaves"])
         all_failures += failures
 
-    if not any(results[session]["limits"] for session in sessions):
-        print("\nNo clock-path slew limit is set in the constraints, so clock-path slew is not judged.")
+        rows, flagged, failures = judge_slew(result, slew_clocks, where)
+        slew_rows.append((corner, mode, rows))
+        timer_over += flagged
+        all_failures += failures
+
+    print_slew_table(slew_rows)
+    print(f"  The timer's own slew check finds {timer_over} clock pin(s) over a slew limit in these sessions.")
 
     if all_failures:
         print()
