@@ -595,17 +595,41 @@ synchronous reset reaches every gated register. The stream pipe and the
 11.1 Outline
 ------------
 
-The outline follows from a starting utilization of 52%. The cells take about
-9,500 um\ :sup:`2` and the nine SRAMs 9 x 16.72 x 84 = 12,640 um\ :sup:`2`, so
-the core needs 22,140 / 0.52 = 42,580 um\ :sup:`2`. With the height 1.25 times
-the width this is 184.6 x 230.7 um.
+The outline was derived from the synthesized netlist at a starting
+utilization of 52%. Its cells and nine SRAMs take 22,371 um\ :sup:`2` by their
+LEF sizes, so the core needs 22,371 / 0.52 = 43,021 um\ :sup:`2`. With the
+height 1.25 times the width this is 185.52 um wide. The SRAM row needs nine
+SRAMs of 16.72 um and five channels of at least 7 um, 185.48 um in all, which
+that width just covers. The width is rounded up to whole sites of 0.054 um, and
+the height, 43,021 / 185.544 = 231.86 um, to whole rows of 0.270 um. A margin
+of 1.080 um (20 sites) on the west and east and of 2.160 um (8 rows) on the
+south and north gives the die. The table lists the result.
 
-The SRAM row sets the width. It holds nine SRAMs of 16.72 um and five channels
-of 7 um, 185.5 um in all. The core is therefore 185.5 x 231 um
-(42,850 um\ :sup:`2`, height 1.245 times the width, utilization 51.7%). The
-logic region above the SRAM row is 185.5 x 147 um, where the cells fill about
-35% of the area, which leaves room for the 1,176 stream and report wires that
-cross it.
+=======================  ===================================================
+Figure                   Value
+=======================  ===================================================
+Cells and SRAMs          22,371 um\ :sup:`2`, synthesized
+Starting utilization     52% (51.99% of the rounded core)
+Core                     185.544 x 231.930 um (3,436 sites by 859 rows),
+                         43,033 um\ :sup:`2`, height 1.25 times the width
+Margins                  1.080 um in x, 2.160 um in y
+Die                      187.704 x 236.250 um, 44,345.1 um\ :sup:`2`
+SRAM row                 9 banks and 5 channels of 7.012 um, 84 um high
+Logic region             185.544 x 146.85 um above the row and its halo
+=======================  ===================================================
+
+The channels share the width that the SRAMs leave, (185.544 - 150.48) / 5 um,
+rounded down to the manufacturing grid. The SRAM row, its halo and the band of
+1,176 edge pins need 220.56 um of height, which the core exceeds. The cells
+without the SRAMs take 9,731 um\ :sup:`2`, about 36% of the logic region,
+which leaves room for the 1,176 stream and report wires that cross it.
+
+This outline is frozen from RTL freeze on. The flow places the die and the
+core at these fixed figures whatever the netlist, so that repairs, hold cells
+and synthesis settings move no pin. It still computes the starting outline
+from the netlist, but only prints it for comparison. The floorplan target
+check fails on any other die, and the sign-off goal holds the die area to at
+most 44,345.2 um\ :sup:`2`.
 
 The drawing shows the regions, with north up.
 
@@ -643,7 +667,7 @@ Banks      Orientation  Placement
 =========  ===========  ================================================
 
 Pairs abut back to back, bank 0 is flush with the west edge of the core, and
-the channels are 7 um wide. The clock and control pins face the logic, which
+the channels are 7.012 um wide. The clock and control pins face the logic, which
 keeps the SRAM clock pins on short clock wires. The read data pins lie lower,
 which costs about 15 ps of wire on the read path. The channels are too narrow
 for tapped rows and hold no cells. The SRAM input hold buffers stand in the
