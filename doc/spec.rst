@@ -7,8 +7,9 @@ Sorrel-BPE Specification
 
 Sorrel-BPE (block ``sorrel_bpe``) estimates the received power of the uplink
 DMRS ports of each beam of a 100 MHz NR carrier (30 kHz subcarrier spacing,
-273 PRBs, 3,276 subcarriers). It is hardened as an ASAP7 macro with about
-50,000 standard cells and nine 256x128 SRAMs, and it runs at 1.125 GHz.
+273 PRBs, 3,276 subcarriers). It is hardened as an ASAP7 macro with nine
+256x128 SRAMs, planned at about 50,000 standard cells (section 12.4), and it
+runs at 1.125 GHz.
 
 Four identical instances abut in a row between the beamformer (west) and the
 uplink receiver (east). Every instance passes the full 32-beam stream east
@@ -804,6 +805,76 @@ figure is the block's own share of the chip's drop.
 ----------
 
 LVT is the main threshold flavour. SLVT may be used for at most 35% of the
-cells. The planned size is about 14,400 flops and 34,700 other cells at
-synthesis. Scan, hold buffers and the clock tree add 5,000 to 8,000 cells as
-placed, against the planned 50,000.
+cells.
+
+The original estimate was about 50,000 standard cells, the size against which
+``BEAMS`` was set. It planned about 14,400 flops and 34,700 other cells at
+synthesis, and 5,000 to 8,000 more cells for scan, hold buffers and the clock
+tree as placed. The full design at 8 beams is larger. The table gives the
+standard cells, without the SRAMs, against that estimate.
+
+=========================  ===================  ==========  ====================
+Count                      Standard cells       Above       Run
+                                                50,000
+=========================  ===================  ==========  ====================
+Original estimate          about 50,000                     plan
+First full synthesis       66,901 (66,910 with  34%         syn1
+                           the SRAMs)
+Frozen RTL, synthesized    65,842 (65,851 with  32%         syn2, counted again
+                           the SRAMs)                       at sign-off of r8
+Placed                     79,454               59%         r8
+Ceiling                    100,000                          locked limits
+=========================  ===================  ==========  ====================
+
+The first full synthesis at 8 beams has 14,235 flops and 72 clock gates. The
+flops match the plan, so the excess lies in the logic. ASAP7's scan flops have
+only an inverted output, and synthesis keeps the polarity of each register so
+that equivalence holds register by register. That costs 11,233 inverters. The
+slot end has eight radix-4 dividers, which keep the own list within 50 cycles.
+The accumulator's 34-bit and 37-bit adders with their 8:1 read multiplexers are
+larger than planned, and the merge holds two 124-bit 8:1 multiplexers and
+sixteen comparators. The table gives the cells of each unit in run syn1
+against the plan.
+
+=================  ============  ============
+Unit               Synthesized   Planned
+=================  ============  ============
+Stream pipe        4,433         2,352
+Beam select        1,597         1,056
+Control            738           1,200
+Sequence           4,669         3,160
+Lanes (8)          15,220        10,800
+Store              2,851         3,800
+Power unit         10,472        9,000
+Accumulator        9,094         4,972
+Slot end           8,628         2,400
+Ranker             4,110         4,000
+Merge              7,796         4,100
+Registers          1,954         2,300
+=================  ============  ============
+
+The unit counts add up to 71,562, more than the design's total, so they show
+where the logic grew rather than a total. The planned counts add up to 49,140.
+
+Layout adds 13,612 cells to the frozen RTL's netlist. Of these, 4,243 are hold
+cells in run r8, after the scan chains were stitched clock gate by clock gate
+(12,142 in run r7).
+
+The same RTL was synthesized at every legal value of ``BEAMS``, which the
+table lists.
+
+======  ===========  =======  =======
+BEAMS   Cells        Flops    SRAMs
+======  ===========  =======  =======
+4       52,912       11,251   5
+5       55,924       11,997   6
+6       59,322       12,743   7
+7       62,768       13,489   8
+8       66,010       14,235   9
+======  ===========  =======  =======
+
+Even 4 beams is above the planned 50,000 cells, and it would give five SRAMs
+against the nine that the block must hold. ``BEAMS`` therefore stays at 8.
+Every count above is of the full design at 8 beams. Nothing was padded or cut
+to approach the estimate, and the excess stands as an open item under the
+locked ceiling of 100,000 cells.
