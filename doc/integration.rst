@@ -1,0 +1,515 @@
+=================================
+Sorrel-BPE Integration Notes
+=================================
+
+1 Design
+========
+
+Sorrel-BPE (block ``sorrel_bpe``) is placed four times in one row of the SoC,
+between the beamformer on the west and the uplink receiver on the east. The
+copies abut without a channel. Each copy passes the 32-beam stream east
+2 cycles later, estimates the DMRS port powers of its own eight beams, and
+merges its four strongest beams per port into the report word that travels
+east. The receiver takes the stream and the report from the east copy.
+
+Function, formats and timing are given in the Sorrel-BPE Specification, and
+the ports and registers in the Sorrel-BPE Interface Specification. Figures
+that come from a layout run are collected in tables whose lead sentence names
+the run.
+
+2 Row
+=====
+
+2.1 Copies and settings
+-----------------------
+
+The copies are numbered from west to east. The west copy is the head. Lane l
+of a copy takes beam 8 x BEAM_GROUP + l of the stream, so BEAM_GROUP gives
+each copy its own eight beams and must rise by one per copy from west to east.
+The merge of each copy waits for the words of its west neighbour up to the
+timeout T = WEST_TIMEOUT + 16 x BEAM_GROUP after its own list is ready, so the
+timeout grows by 16 cycles per copy toward the east. WEST_TIMEOUT is given
+the same value in every copy. The table shows the settings that differ between
+the copies, with WEST_TIMEOUT at its reset value.
+
+======  ==========  ========  ===========  ===========  ============  =========
+Copy    BEAM_GROUP  Beams     CTRL.HEAD    CTRL         WEST_TIMEOUT  T
+                                           (0x000)                    (cycles)
+======  ==========  ========  ===========  ===========  ============  =========
+0       0           0 to 7    1            0x00000003   64            not used
+1       1           8 to 15   0            0x00000001   64            80
+2       2           16 to 23  0            0x00000001   64            96
+3       3           24 to 31  0            0x00000001   64            112
+======  ==========  ========  ===========  ===========  ============  =========
+
+Every other setting (SCRAMBLE, CRB_OFFSET, PRB_RANGE, PORT_MASK, DMRS_LAST
+and SHIFTS) must be the same in all four copies. They see the same carrier,
+and the merge compares powers across copies, which must be on one scale.
+
+The head ignores ``report_in_*``. Its report inputs must still be tied off,
+for example to 0.
+
+In a full row any WEST_TIMEOUT works, even 0, because each copy's latest west
+word arrives well before its timeout (section 2.2). The value sets how long
+the row waits for a copy that sends nothing. The field has 10 bits, so T is at
+most 1,023 + 48 cycles.
+
+2.2 Report timing
+-----------------
+
+Let L be the cycle in which the slot's last DMRS sample is at the west pins of
+the head. The table follows from the testbench figures of run r8 (own list
+ready 50 cycles after the last DMRS sample, a merged word 5 cycles after its
+west word) and from the Sorrel-BPE Specification, sections 4.2 and 4.3. Port
+p runs from 0 to 7, and T is taken with WEST_TIMEOUT 64.
+
+======  ============  ===========  ===========  ============  ============
+Copy    Last DMRS     Own list     West word p  Own word p    Timeout
+        sample        ready (R)    arrives      leaves        (R + T)
+======  ============  ===========  ===========  ============  ============
+0       L             L + 50       ignored      L + 51 + p    not used
+1       L + 2         L + 52       L + 51 + p   L + 56 + p    L + 132
+2       L + 4         L + 54       L + 56 + p   L + 61 + p    L + 150
+3       L + 6         L + 56       L + 61 + p   L + 66 + p    L + 168
+======  ============  ===========  ===========  ============  ============
+
+The receiver gets the last DMRS sample in cycle L + 8 and the report word of
+port p in cycle L + 66 + p. A west word is merged for certain when it arrives
+by R + T - 2. The latest west word arrives 6 cycles after R in copy 1, 9 in
+copy 2 and 12 in copy 3, so a timeout of at least 8, 11 and 14 cycles is
+needed there, which 16 x BEAM_GROUP alone provides.
+
+2.3 Disabled and reset copies
+-----------------------------
+
+A copy that is disabled, unconfigured or in reset changes what the copies east
+of it and the receiver see. A copy is off when its ENABLE is clear or it is
+unconfigured. The table gives each case for one copy. The counters are those
+of the Sorrel-BPE Specification, section 8.
+
+======================  ====================================================
+Case                    What the row and the receiver see
+======================  ====================================================
+Copy 1, 2 or 3 off      The copy passes the stream and forwards its west
+                        words unmerged within 6 cycles, counted UNMERGED.
+                        The receiver gets every list without that copy's
+                        beams, at about the usual time.
+Head off                The head sends no report words. Copy 1 waits until
+                        its timeout, WEST_TIMEOUT + 16 cycles after its own
+                        list is ready, and sends its own lists alone,
+                        counted TIMEOUT. The receiver gets every list
+                        without beams 0 to 7, later by about that timeout.
+Compute reset           The copy ignores its west inputs and holds
+                        ``stream_out_side[0]`` (valid) and
+                        ``report_out_valid`` low. The other stream bits
+                        pass. The copies east of it and the receiver see no
+                        valid samples and no report words while it lasts. A
+                        DMRS symbol that it cuts is counted SHORT in those
+                        copies and voids its slot there.
+After compute reset     The copy forwards west words unmerged until it has
+                        taken its held set at a slot start and ended the
+                        jump-ahead. Without HELD it waits for APPLY.
+Fabric reset            Stream and report are unaffected, and the copy runs
+                        on its applied set. Its registers return to their
+                        reset values and HELD is cleared, so every setting
+                        must be written again before the next APPLY. A
+                        compute reset before that APPLY leaves the copy
+                        unconfigured.
+======================  ====================================================
+
+Because the stream runs through every copy, a compute reset of any copy
+interrupts the stream at the receiver. A single copy should therefore be reset
+only while the stream carries no samples that the receiver needs.
+
+3 Abutment
+==========
+
+3.1 Outline
+-----------
+
+The die is 187.7 x 236.3 um, exactly 187.704 x 236.250 um. The outline is
+frozen, so the figures below do not change between layout runs. Its
+derivation is given in the Sorrel-BPE Specification, section 11.1. The table
+gives the figures that placement in the row needs.
+
+=======================  ====================================================
+Figure                   Value
+=======================  ====================================================
+Die                      187.704 x 236.250 um, 44,345.1 um\ :sup:`2`
+Core                     185.544 x 231.930 um, inset 1.080 um from the west
+                         and east edges and 2.160 um from the south and north
+Copy pitch in the row    187.704 um, the row 750.816 x 236.250 um
+Orientation              R0 (north up) for every copy
+Abstract class           BLOCK
+=======================  ====================================================
+
+Every copy must stand in R0. A mirrored copy would turn its edges or move its
+pins off the heights of its neighbour's twins.
+
+3.2 Pins
+--------
+
+Each east pin has the name of its west twin with ``_out_`` for ``_in_`` and
+sits at the same height and on the same layer. When two copies abut, each east
+pin shape of the west copy meets the twin shape of the east copy at the shared
+edge, so the nets join without routing and no channel is needed. The table
+gives the pins as the pin script places them in the frozen outline.
+
+=========  ===============================  ==========  ===================
+Edge       Ports                            Layers      Pins
+=========  ===============================  ==========  ===================
+West       ``stream_in_*``,                 M4, M6      1,176, between 90.2
+           ``report_in_*``                              and 230.6 um
+East       ``stream_out_*``,                M4, M6      1,176, each at the
+           ``report_out_*``                             height of its twin
+North      Clocks, resets, AHB-Lite, scan   M5, M7      132, between x =
+                                                        82.4 and 99.3 um
+Supply     VDD, VSS, north to south         M9          18 VDD and 19 VSS
+                                                        straps
+=========  ===============================  ==========  ===================
+
+The side pins are 0.384 um deep and stand in slots of 0.192 um, one on M4 and
+one on M6 in each slot. From north to south they hold the report word (217.7
+to 230.6 um), lanes 0 to 3, the sideband (151.7 to 153.0 um) and lanes 4 to 7,
+all above the SRAM row.
+
+3.3 Abstract
+------------
+
+The LEF covers the whole die with obstructions on M1 to M9 and on the
+threshold voltage layers, because every one of them is used inside. The chip
+therefore routes nothing across a copy and reaches it only at its pins. The
+supply pins are the M9 straps, which run from the south edge to the north
+edge and cross neither the west nor the east edge. No supply shape joins two
+copies, and the chip's grid must connect to the straps of each copy.
+
+4 Clocks
+========
+
+4.1 Clock pins
+--------------
+
+``clk`` enters at the north centre and feeds a designed trunk to the west
+register column, the centre, the east register column and the SRAM row.
+``hclk`` enters just west of it and feeds a small tree near the north centre.
+The table gives the north pins of the clocks, the resets and the scan control,
+as the pin script places them. Each is 0.384 um deep.
+
+=============  ======  ===========  =========================================
+Pin            Layer   x (um)       Neighbours
+=============  ======  ===========  =========================================
+``clk``        M7      93.712       Alone at the centre
+``hclk``       M5      91.404       AHB-Lite pins continue to the west
+``hresetn``    M7      91.408
+``rst_n``      M5      96.012       Scan pins continue to the east
+``scan_en``    M7      96.016
+``scan_mode``  M5      96.204
+=============  ======  ===========  =========================================
+
+4.2 Insertion delay and skew
+----------------------------
+
+All four copies have the same layout and so the same insertion delay. The
+chip's tree must deliver ``clk`` to the four ``clk`` pins at the same time,
+because the abutted pair was timed with one ideal source for both copies. The
+pair's slack across the shared edge is the most skew that the chip's tree may
+add between two neighbouring ``clk`` pins. The hold slack bounds an east copy
+whose clock arrives late, and the setup slack a west copy whose clock arrives
+late. The table gives the figures of run r8. Insertion delay and skew were
+measured on the extracted layout with the 5% derate over every register and
+SRAM clock pin. The mean arrival is that of the sign-off run, over the
+registers only.
+
+====================================  ========  ========  ========  ======
+Figure                                SS        TT        FF        Limit
+====================================  ========  ========  ========  ======
+``clk`` insertion, latest pin (ps)    319.6     not       189.4     350
+                                                recorded
+``clk`` skew (ps)                     33.5      not       26.2      80
+                                                recorded
+``clk`` mean arrival (ps)             278.7     not       not
+                                                recorded  recorded
+Slew at the clock pins (ps)                     27.8                60
+Pair edge hold slack (ps)                                 +75.5
+Pair edge setup slack (ps)            +369.5
+``hclk`` insertion and skew           not       not       not
+                                      recorded  recorded  recorded
+====================================  ========  ========  ========  ======
+
+``hclk`` is asynchronous to ``clk`` and crosses only through synchronizers, so
+the four ``hclk`` pins need no matching beyond the AHB-Lite budgets.
+
+5 Resets
+========
+
+5.1 Lengths and order
+---------------------
+
+Every register resets synchronously, so both clocks must run while a reset is
+asserted. The table gives each reset's minimum length, which the Sorrel-BPE
+Specification, sections 9.2 and 9.3, derives from the synchronizer depths and
+the configuration handshake.
+
+===========  ==========================  ===============================
+Reset        Assertion and release       Minimum length
+===========  ==========================  ===============================
+``rst_n``    Asynchronous, through two   16 ``clk`` cycles and 4
+             synchronizer flops in       ``hclk`` cycles
+             ``clk``
+``hresetn``  Synchronous to ``hclk``,    2 ``hclk`` cycles
+             timed like the AHB-Lite
+             inputs
+===========  ==========================  ===============================
+
+The two resets may assert and release in any order. At power-up the following
+order brings a copy into operation:
+
+1. Start ``clk`` and ``hclk``.
+2. Assert ``rst_n`` and ``hresetn``, each for at least its minimum length.
+3. Release both, in either order.
+4. Write the settings of section 2.1, then write APPLY. APPLY is answered
+   with ERROR while PENDING reads 1, so read PENDING first, or repeat APPLY
+   after an ERROR.
+5. The copy takes the set at the next slot start and sets STATUS.READY when
+   the jump-ahead ends, at most 3,110 ``clk`` cycles later.
+
+5.2 Reset of one domain
+-----------------------
+
+Either reset can be asserted alone. The table gives what the ports show when
+only that reset is asserted. Let a be the first cycle in which ``rst_n`` is
+sampled low and m the first in which it is sampled high again. The
+cycle-exact behaviour is given in the Sorrel-BPE Interface Specification,
+section 7.
+
+===========  =============================  ================================
+Reset        Stream and report ports        AHB-Lite ports
+===========  =============================  ================================
+``rst_n``    Inputs in cycles a + 1 to m    Unaffected. STATUS.COMPUTE_RESET
+             are ignored.                   reads 1 from 2 to 3 ``hclk``
+             ``stream_out_side[0]`` and     cycles after the reset asserts.
+             ``report_out_valid`` are low
+             in cycles a + 3 to m + 2.
+             Every other stream bit
+             passes.
+``hresetn``  Unaffected. The compute side   A transfer whose address phase
+             keeps its applied set.         ends while ``hresetn`` is low is
+                                            ignored. ``ahb_readyout`` is
+                                            high and ``ahb_resp`` low. A
+                                            write in its data phase is lost.
+===========  =============================  ================================
+
+6 AHB-Lite
+==========
+
+Each copy is an AHB-Lite subordinate with its own ``ahb_sel``. It decodes
+``ahb_addr[11:0]``, so its registers lie at offsets 0x000 to 0x03C of a 4 KB
+window whose base the chip's decoder sets. ``ahb_ready`` is the bus's ready
+signal, and ``ahb_readyout`` goes to the bus's response multiplexer. The
+outputs come from registers. The table gives the behaviour that the bus sees.
+
+==========================  ================================================
+Item                        Behaviour
+==========================  ================================================
+Register map                Offsets 0x000 to 0x03C, given in the Sorrel-BPE
+                            Interface Specification, section 4
+Unmapped offsets            0x02C and 0x040 to 0xFFF, answered with ERROR
+Access                      32-bit words only, with ``ahb_addr[1:0]`` = 0.
+                            Other sizes are answered with ERROR.
+Wait states                 None. A transfer answered OKAY has
+                            ``ahb_readyout`` high in its data phase.
+Error response              Two cycles, first ``ahb_readyout`` low with
+                            ``ahb_resp`` high, then both high. The transfer
+                            changes nothing.
+Other ERROR cases           APPLY while PENDING is 1, APPLY with an illegal
+                            set
+Back-to-back transfers      One per cycle
+Unused inputs               ``ahb_burst``, ``ahb_prot``, ``ahb_mastlock``,
+                            ``ahb_trans[0]``
+Identity                    ID (0x03C) reads 0x5B9E0908
+==========================  ================================================
+
+7 Scan
+======
+
+The block has full scan with 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``, on the north edge east of ``clk``. Shift sets ``scan_en``
+and ``scan_mode`` to 1 and runs both clocks at 100 MHz. In functional mode
+both are 0. ``scan_mode`` holds the SRAMs idle and bypasses the reset
+synchronizer, so ``rst_n`` drives the compute reset directly. A chain may
+invert between flops, because every flop has an inverted output only, and the
+test patterns must follow the netlist's chain order. The synchronizer flops
+stay off the chains. Only functional and shift modes are constrained. The
+table gives the chains and the shift timing of run r8.
+
+================================  ===========================================
+Figure                            Value
+================================  ===========================================
+Chains 0 to 14, ``clk``           928 or 929 flops each
+Chain 15, ``hclk``                The ``hclk`` registers, length not recorded
+Flops on the chains               14,224
+Longest load                      929 shift cycles, 9.29 us at 100 MHz
+Shift setup slack, SS             +197.3 ps
+Shift hold slack, FF              +10.5 ps
+Chain ends from the scan pins     Up to 212 um
+================================  ===========================================
+
+8 Power
+=======
+
+The supply pins are the M9 straps, 1.6 um wide, with VSS and VDD alternating
+every 5 um across the die. The static IR drop of the block may be at most 3%
+of 0.7 V, or 21 mV, on each rail, measured from these pins. That is the
+block's own share, and the chip's drop up to the pins comes on top of it. The
+table gives the figures of run r8, with 2 mW in each SRAM. The current is the
+power divided by 0.7 V.
+
+===================================  =======================================
+Figure                               Value
+===================================  =======================================
+Supply straps                        18 VDD, 19 VSS
+Power, workload at TT                76.0 mW, estimate
+Current at 0.7 V                     108.5 mA
+Four copies                          304 mW, 434 mA
+Static IR drop, worst rail           0.65% (4.5 mV) of the 3% share,
+                                     estimate
+===================================  =======================================
+
+The drop was computed with an ideal supply at every M9 pin shape of the block
+(54 of VDD and 57 of VSS), so the chip's grid should reach every strap.
+
+9 Port budgets
+==============
+
+Every port delay counts from the mean clock arrival at the block's registers,
+not from the clock pin. The constraints take as their reference the register
+clock pin whose arrival lies nearest the mean at every corner. The mean at SS
+is given in section 4.2. On an abutted edge the 444 ps on each side together
+take one ``clk`` period, so the beamformer must drive the head's west inputs
+and the receiver must take the east copy's outputs within the same budgets.
+The table gives the budgets of the constraints, in ps.
+
+================================  ======  =====  ===========  ===========  ======
+Ports                             Mode    Clock  Input max /  Output max   Load
+                                                 min          / min        (fF)
+================================  ======  =====  ===========  ===========  ======
+``stream_*``, ``report_*``        func    clk    444 / 0      444 / 0      4
+``ahb_*``, ``hresetn``            func    hclk   1,375 / 0    1,375 / 0    10
+``scan_*[0]`` to ``scan_*[14]``   func    clk    444.4 / 0    444.4 / 0    10
+``scan_*[15]``                    func    hclk   1,250 / 0    1,250 / 0    10
+``rst_n``                         func    clk    444.4 / 0,
+                                                 888.8 from
+                                                 the pin, no
+                                                 hold
+Every port                        shift   both   5,000 / 0    5,000 / 0    10
+================================  ======  =====  ===========  ===========  ======
+
+Every input is driven by a BUFx4_ASAP7_75t_L in the constraints, and the
+timing models leave the driver out. The stream and report outputs are timed
+into 4 fF, so the receiver's inputs and wires at the east copy should stay
+within that load.
+
+10 Hand-off
+===========
+
+10.1 Views
+----------
+
+``make handoff`` collects the views of the routed block. The table gives each
+view and the corner it holds.
+
+=========================  ==============  ==================================
+View                       Corner          Content
+=========================  ==============  ==================================
+GDS                        none            Routed layout with the kit's cell
+                                           layouts. The SRAMs stay empty
+                                           black boxes, because the kit has
+                                           no SRAM layout.
+LEF                        none            Abstract with pins and
+                                           obstructions (section 3)
+Netlist                    none            Routed netlist with scan chains,
+                                           clock tree and hold cells
+SPEF                       one set for     Extracted with the kit's rules
+                           every corner
+Liberty                    SS, TT, FF      Timing models of the routed block,
+                                           each with the typical SRAM view
+Constraints, func          every corner    Port delays resolved, so that the
+                                           file stands alone
+Constraints, shift         every corner    Port delays resolved, so that the
+                                           file stands alone
+Abutted pair report        SS, FF          Edge slack of two copies
+Model check report         SS, TT, FF      Models against the flat block
+Manifest                   none            The files of the hand-off
+=========================  ==============  ==================================
+
+SS is 0.63 V at 100 C and TT is 0.7 V. The models hold the functional mode
+only. Their setup and hold arcs include the block's derates, 5% on cells and
+wires and 10% on the SRAMs. Their clock-to-output arcs carry no derate and
+take that of the chip. They hold no clock uncertainty, which the chip adds
+once. ``rst_n`` is asynchronous, and no Liberty arc can hold its bound of one
+``clk`` period from the pin, so the chip's constraints must keep that bound.
+
+10.2 Model check and abutted pair
+---------------------------------
+
+The model check (``scripts/check_models.py``) times, at each corner, the flat
+routed netlist with its SPEF and a wrapper around one instance of the model.
+Both are timed alike, with the clocks propagated from their ports, the
+functional case analysis, zero port delays, the functional loads, the
+block's derates and no uncertainty. For every port it compares the setup and
+hold needs of an input and the earliest and latest times of an output. It
+fails on a difference above 10 ps, a missing arc or port, or a stream or
+report port without a path. The clocks, ``rst_n``, ``scan_en`` and
+``scan_mode`` are left out.
+
+The abutted pair (``scripts/check_pair.py``) joins two instances, each east
+output of the west copy driving the twin input of the east copy, so that the
+driver also sees the receiving port wire. Both copies share ``clk`` and
+``hclk`` from one ideal source, with propagated clocks, the functional case
+analysis, the functional uncertainties (27 ps setup, 8 ps hold) and derates.
+It reports the worst slack through each of the 1,176 edge pins, setup at SS
+and hold at FF, once with the models and once flat with both netlists and the
+block's SPEF.
+
+The table gives the results of run r8 with the sign-off timing of the block.
+
+======================================  ========================  =========
+Check                                   Result                    Limit
+======================================  ========================  =========
+Model against block, SS / TT / FF       0.51 / 0.32 / 0.31 ps     10 ps
+Pair setup at SS, models / flat         +369.5 / +369.6 ps        >= 0
+Pair hold at FF, models / flat          +75.5 / +75.4 ps          >= 0
+Block setup, func, SS / TT / FF         +38.5 / +174.7 / +231.8   >= 0
+                                        ps
+Block hold, func, SS / TT / FF          +29.9 / +17.4 / +10.5 ps  >= 0
+======================================  ========================  =========
+
+11 Estimates and open items
+===========================
+
+Some figures rest on estimates:
+
+- The SRAM has a typical timing and power view only. Every path through an
+  SRAM is timed with it at every corner, with twice the cell derate.
+- Power takes 2 mW in each SRAM and its activity from a simulation without
+  cell delays, so glitch power is left out.
+- The IR drop is static, with ideal supplies at the M9 pins.
+- One set of extraction rules serves every corner.
+
+The following items are open:
+
+- The final layout run follows run r8. The tables of sections 2.2, 4.2, 7, 8
+  and 10.2 give the figures of run r8 and are replaced by those of the final
+  run.
+- The hand-off target still copies the constraints as they stand, which call
+  the sign-off command's helper for the mean clock arrival, and it does not
+  yet collect the two check reports and the manifest.
+- The insertion delay and skew of ``clk`` at TT, its mean arrival at TT and
+  FF, the ``hclk`` tree and the length of chain 15 are not recorded.
+- The cell count is above the planned 50,000, at synthesis and as placed
+  (Sorrel-BPE Specification, section 12.4).
+- The sign-off DRC deck ran on 92 of the die's 456 windows. Markers of 16
+  rules that stock blocks also break were not judged. The kit has no antenna
+  rules, and LVS traced the metal to the cell pins without extracting devices.
+- Equivalence was checked in functional mode only, and it treats an x of the
+  RTL as free. The chains are checked by a shift simulation of the netlist.
