@@ -25,3 +25,21 @@ hold-cells:
 	  --def $(HOLD_CELLS_DEF) --netlist $(HOLD_CELLS_NETLIST) --spef $(HOLD_CELLS_SPEF) \
 	  --stage cts=$(LAYOUT_DIR)/3_cts.def --stage route=$(LAYOUT_DIR)/4_route.def \
 	  --work $(HOLD_CELLS_DIR)/$(HOLD_CELLS_RUN)
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+WORST_PATHS_DIR     ?= build/h_paths
+WORST_PATHS_NETLIST ?= $(LAYOUT_DIR)/final.v
+WORST_PATHS_SPEF    ?= $(LAYOUT_DIR)/final.spef
+WORST_PATHS_SDC     ?= constraints/func.sdc
+
+.PHONY: worst-paths
+
+# Worst path of each path group, setup at SS and hold at FF in func, on the
+# layout in LAYOUT_DIR. The layout is not rebuilt first.
+worst-paths:
+	@test -n "$(PNR)" || { echo "worst paths: FAIL (no timer command, PNR is unset)"; exit 1; }
+	$(PYTHON) scripts/worst_paths.py --timer "$(PNR)" --netlist $(WORST_PATHS_NETLIST) \
+	  --spef $(WORST_PATHS_SPEF) --sdc $(WORST_PATHS_SDC) --work $(WORST_PATHS_DIR)
