@@ -318,6 +318,79 @@ foreach settings_of_round $rounds {
 }
 
 # ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+# The balance buffers and the SRAM buffers load the tree after it is built,
+# and the trunk's nets are not sized against the clock-pin limit, so r9
+# missed it at the slow corner by up to 2.6 ps. Each clock cell whose output
+# reaches a pin over the aim is sized up one step, round by round.
+proc clock_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG|INV|CKINV)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets {*}[clock_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc next_size {master} {
+  global clock_slew_sizes
+  foreach sizes $clock_slew_sizes {
+    set index [lsearch -exact $sizes $master]
+    if {$index >= 0 && $index + 1 < [llength $sizes]} {
+      return [lindex $sizes [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+set tree_nets {}
+foreach port {clk hclk} {
+  lappend tree_nets {*}[clock_nets [[$block findBTerm $port] getNet]]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  set worst   0.0
+  foreach net $tree_nets {
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set pin  [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    set worst [expr {max($worst, $slew)}]
+    set driver [$net getFirstOutput]
+    if {$slew <= $clock_slew_aim || $driver eq "NULL"} {
+      continue
+    }
+    set bigger [next_size [[[$driver getInst] getMaster] getName]]
+    if {$bigger ne ""} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster $bigger]
+      incr resized
+    }
+  }
+  puts [format "Clock slew %d: worst %.1f ps, %d drivers sized up" $round $worst $resized]
+  if {$resized == 0} {
+    break
+  }
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Repair with the tree in place
 # ----------------------------------------------------------------------------
 

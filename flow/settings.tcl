@@ -142,6 +142,16 @@ set clock_root_depth    3.0
 set clock_sram_band     20.0
 set clock_wire_layer    M5
 
+# Slew aim at every clock pin at the slow corner, on placement estimates.
+# Routed wires added up to 3 ps over the estimates in r9, so the aim keeps
+# ten below the 60 ps limit of the constraints.
+set clock_slew_aim      50.0
+set clock_slew_sizes    {
+  {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+
 # ----------------------------------------------------------------------------
 # Timing repair, in ps
 # ----------------------------------------------------------------------------
