@@ -6,6 +6,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/handoff.mk
+include scripts/timing.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_DIR   ?= build/layout

@@ -12,7 +12,7 @@ PYTHON        ?= python3
 
 .PHONY: checks check-clock-tree check-slvt check-scan check-four-state
 
-checks: check-clock-tree check-slvt check-scan check-four-state
+checks: check-clock-tree test-clock-tree check-slvt check-scan check-four-state
 
 # ----------------------------------------------------------------------------
 # Layout

@@ -9,7 +9,7 @@ PYTHON     ?= python3
 # Hold cells
 # ----------------------------------------------------------------------------
 
-HOLD_CELLS_DIR     ?= build/h_hold
+HOLD_CELLS_DIR     ?= build/timing/hold_cells
 HOLD_CELLS_RUN     ?= r8
 HOLD_CELLS_DEF     ?= $(LAYOUT_DIR)/final.def
 HOLD_CELLS_NETLIST ?= $(LAYOUT_DIR)/final.v
@@ -30,7 +30,7 @@ hold-cells:
 # Worst paths
 # ----------------------------------------------------------------------------
 
-WORST_PATHS_DIR     ?= build/h_paths
+WORST_PATHS_DIR     ?= build/timing/worst_paths
 WORST_PATHS_NETLIST ?= $(LAYOUT_DIR)/final.v
 WORST_PATHS_SPEF    ?= $(LAYOUT_DIR)/final.spef
 WORST_PATHS_SDC     ?= constraints/func.sdc
