@@ -41,18 +41,32 @@
   // Settings
   // ==========================================================================
 
-  function automatic void push_set(int index);
+  localparam int SET_REGISTERS = 9;
+
+  // Registers of a set in write order
+  function automatic void set_words(int index, output logic [11:0] address [SET_REGISTERS],
+                                    output logic [31:0] word [SET_REGISTERS]);
     set_record_t set;
-    set = sets[index];
-    ahb_list.push_back(ahb_word(1, ADDR_CTRL,         {30'd0, set.head, set.enable}));
-    ahb_list.push_back(ahb_word(1, ADDR_BEAM_GROUP,   {29'd0, set.beam_group}));
-    ahb_list.push_back(ahb_word(1, ADDR_SCRAMBLE,     {15'd0, set.n_scid, set.n_id}));
-    ahb_list.push_back(ahb_word(1, ADDR_CRB_OFFSET,   {20'd0, set.crb_offset}));
-    ahb_list.push_back(ahb_word(1, ADDR_PRB_RANGE,    {7'd0, set.prb_count, 7'd0, set.prb_start}));
-    ahb_list.push_back(ahb_word(1, ADDR_PORT_MASK,    {24'd0, set.port_mask}));
-    ahb_list.push_back(ahb_word(1, ADDR_DMRS_LAST,    {28'd0, set.dmrs_last}));
-    ahb_list.push_back(ahb_word(1, ADDR_SHIFTS,       {20'd0, set.shifts}));
-    ahb_list.push_back(ahb_word(1, ADDR_WEST_TIMEOUT, {22'd0, set.west_timeout}));
+    set     = sets[index];
+    address = '{ADDR_CTRL, ADDR_BEAM_GROUP, ADDR_SCRAMBLE, ADDR_CRB_OFFSET, ADDR_PRB_RANGE, ADDR_PORT_MASK,
+                ADDR_DMRS_LAST, ADDR_SHIFTS, ADDR_WEST_TIMEOUT};
+    word    = '{{30'd0, set.head, set.enable},
+                {29'd0, set.beam_group},
+                {15'd0, set.n_scid, set.n_id},
+                {20'd0, set.crb_offset},
+                {7'd0, set.prb_count, 7'd0, set.prb_start},
+                {24'd0, set.port_mask},
+                {28'd0, set.dmrs_last},
+                {20'd0, set.shifts},
+                {22'd0, set.west_timeout}};
+  endfunction
+
+  function automatic void push_set(int index);
+    logic [11:0] address [SET_REGISTERS];
+    logic [31:0] word    [SET_REGISTERS];
+    set_words(index, address, word);
+    for (int i = 0; i < SET_REGISTERS; i++)
+      ahb_list.push_back(ahb_word(1, address[i], word[i]));
   endfunction
 
   task automatic write_set(int index);
@@ -61,6 +75,38 @@
     ahb_run();
     foreach (ahb_error[i])
       check(!ahb_error[i], $sformatf("write %0d of set %0d answered ERROR", i, index));
+  endtask
+
+  // Only the registers whose words differ from the previous set
+  task automatic write_changes(int previous, int index);
+    logic [11:0] address     [SET_REGISTERS];
+    logic [31:0] word        [SET_REGISTERS];
+    logic [11:0] old_address [SET_REGISTERS];
+    logic [31:0] old_word    [SET_REGISTERS];
+    set_words(previous, old_address, old_word);
+    set_words(index, address, word);
+    ahb_list.delete();
+    for (int i = 0; i < SET_REGISTERS; i++)
+      if (word[i] != old_word[i])
+        ahb_list.push_back(ahb_word(1, address[i], word[i]));
+    check(ahb_list.size() > 0, $sformatf("sets %0d and %0d are equal", previous, index));
+    ahb_run();
+    foreach (ahb_error[i])
+      check(!ahb_error[i], $sformatf("write %0d of the changes to set %0d answered ERROR", i, index));
+  endtask
+
+  // Every setting against the set
+  task automatic expect_set(int index, string what);
+    logic [11:0] address [SET_REGISTERS];
+    logic [31:0] word    [SET_REGISTERS];
+    set_words(index, address, word);
+    ahb_list.delete();
+    for (int i = 0; i < SET_REGISTERS; i++)
+      ahb_list.push_back(ahb_word(0, address[i]));
+    ahb_run();
+    for (int i = 0; i < SET_REGISTERS; i++)
+      check(!ahb_error[i] && ahb_data[i] == word[i], $sformatf("%0s: 0x%03h reads 0x%08h, set %0d holds 0x%08h", what,
+                                                               address[i], ahb_data[i], index, word[i]));
   endtask
 
   task automatic apply(bit expect_error = 0);

@@ -344,12 +344,17 @@
     logic [11:0]   address [9];
     logic [31:0]   writable [9];
     logic [31:0]   reset_value [9];
+    logic [31:0]   pattern [9];
+    logic [31:0]   expected [9];
+    logic [11:0]   read_only [5];
+    logic [11:0]   target;
     int            ones [3];
     int            zeros [2];
     ahb_transfer_t idle;
 
-    ones  = '{1, 3, 6};
-    zeros = '{8, 10};
+    ones      = '{1, 3, 6};
+    zeros     = '{8, 10};
+    read_only = '{ADDR_STATUS, ADDR_ERRORS0, ADDR_ERRORS1, ADDR_REPORT_ERRORS, ADDR_ID};
 
     address     = '{ADDR_CTRL, ADDR_BEAM_GROUP, ADDR_SCRAMBLE, ADDR_CRB_OFFSET, ADDR_PRB_RANGE, ADDR_PORT_MASK,
                     ADDR_DMRS_LAST, ADDR_SHIFTS, ADDR_WEST_TIMEOUT};
@@ -404,6 +409,35 @@
     bus_expect(ADDR_ERRORS1, 32'h0, '1, "ERRORS1 after a write");
     bus_expect(ADDR_REPORT_ERRORS, 32'h0, '1, "REPORT_ERRORS after a write");
     bus_expect(ADDR_ID, 32'h5B9E0908, '1, "ID after a write");
+
+    // Each write leaves the other settings alone
+    foreach (address[i])
+      pattern[i] = 32'hA5A5_5A5A & writable[i];
+    ahb_list.delete();
+    foreach (address[i])
+      ahb_list.push_back(ahb_word(1, address[i], pattern[i]));
+    ahb_run();
+    expected = pattern;
+    for (int i = 0; i < 14; i++) begin
+      target = i < 9 ? address[i] : read_only[i - 9];
+      ahb_list.delete();
+      ahb_list.push_back(ahb_word(1, target, i < 9 ? ~pattern[i] : 32'hFFFF_FFFF));
+      foreach (address[j])
+        ahb_list.push_back(ahb_word(0, address[j]));
+      ahb_run();
+      if (i < 9)
+        expected[i] = ~pattern[i] & writable[i];
+      foreach (address[j])
+        check(!ahb_error[j + 1] && ahb_data[j + 1] == expected[j],
+              $sformatf("register 0x%03h reads 0x%08h after a write to 0x%03h, expected 0x%08h", address[j],
+                        ahb_data[j + 1], target, expected[j]));
+    end
+    ahb_list.delete();
+    foreach (address[i])
+      ahb_list.push_back(ahb_word(1, address[i], reset_value[i]));
+    ahb_run();
+    foreach (ahb_error[i])
+      check(!ahb_error[i], $sformatf("reset value write %0d answered ERROR", i));
   endtask
 
   task automatic check_error_responses();
@@ -989,5 +1023,13 @@
     expect_head(6, count_tag[next_dmrs_id], ready);
     wait_stream_idle();
     check_errors(6);
+
+    // DMRS_LAST 13, 6 and 9, written with SHIFTS alone
+    for (int plan = 7; plan < 10; plan++) begin
+      write_changes(plan - 3, plan - 2);
+      expect_set(plan - 2, $sformatf("before plan %0d", plan));
+      apply();
+      head_plan(plan);
+    end
     check_report_errors("config");
   endtask

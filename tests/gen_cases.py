@@ -619,6 +619,18 @@ def configuration():
     case.plan(slot_symbols(35, case.sets[before], 3100, [("data", 0, 400), ("dmrs", 1), ("dmrs", 2)]), head=True)
     case.apply(after)
     case.plan(slot_symbols(36, case.sets[after], 3120, ONE_PAIR), head=True)
+
+    # DMRS_LAST values that set and clear each of its bits, with a pair at the
+    # value with bit 2 flipped where the source may send one
+    layouts = {
+        13: [("data", 0, 400), ("dmrs", 8), ("dmrs", 9), ("dmrs", 12), ("dmrs", 13)],
+        6:  [("data", 0, 400), ("dmrs", 1), ("dmrs", 2), ("dmrs", 5), ("dmrs", 6), ("data", 7, 100)],
+        9:  [("data", 0, 400), ("dmrs", 4), ("dmrs", 5), ("dmrs", 8), ("dmrs", 9), ("data", 10, 100)],
+    }
+    for index, (last, report_shift) in enumerate(((13, 8), (6, 7), (9, 10))):
+        chosen = case.add_set(crb_offset=10, dmrs_last=last, report_shift=report_shift, **base)
+        case.apply(chosen)
+        case.plan(slot_symbols(37 + index, case.sets[chosen], 3140 + 20 * index, layouts[last]), head=True)
     return case
 
 
