@@ -11,12 +11,12 @@ EQ_WALL_S      ?= 1800
 LAYOUT_NETLIST ?= build/layout/2_place.v
 
 PNR            := laypnr -no_splash -exit
-PNR_HOOKS      :=
+PNR_HOOKS      := tools/pnr_hooks.tcl
 FOUR_STATE_SIM := sh tools/four_state.sh
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-export FLOW_HOME SYNTH_THREADS EQ_THREADS EQ_WALL_S
+export FLOW_HOME SYNTH_THREADS EQ_THREADS EQ_WALL_S PNR_HOOKS
 
 .PHONY: synth eqcheck eqcheck-layout FORCE
 
