@@ -57,8 +57,8 @@ foreach inst $srams {
 # register clock pin moves to the buffer of its region, placed at the centre
 # of its sinks.
 set clock_net [[$block findBTerm clk] getNet]
-set regions   {west centre east sram}
-set sinks     [dict create west {} centre {} east {} sram {}]
+set regions   {west centre east sram ports}
+set sinks     [dict create west {} centre {} east {} sram {} ports {}]
 set gates     {}
 foreach iterm [$clock_net getITerms] {
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -66,7 +66,9 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   lassign [centre_of [$iterm getInst]] x y
-  if {$y < $sram_top + $clock_sram_band} {
+  if {[string match $clock_port_registers [[$iterm getInst] getName]]} {
+    set region ports
+  } elseif {$y < $sram_top + $clock_sram_band} {
     set region sram
   } elseif {$x < $core_left + $core_width / 3} {
     set region west
@@ -178,6 +180,83 @@ foreach iterm $sram_clock_pins {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+# The SRAM buffers and the balance buffers load the tree after it is built,
+# and the trunk's nets are not sized against the clock-pin limit, so r9
+# missed it at the slow corner by up to 2.6 ps. Each clock cell whose output
+# reaches a pin over the aim is sized up one step, round by round, before
+# the delay rounds of the balance and once more after them.
+proc clock_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG|INV|CKINV)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets {*}[clock_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc next_size {master} {
+  global clock_slew_sizes
+  foreach sizes $clock_slew_sizes {
+    set index [lsearch -exact $sizes $master]
+    if {$index >= 0 && $index + 1 < [llength $sizes]} {
+      return [lindex $sizes [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+proc repair_clock_slew {} {
+  global block clock_slew_aim
+  set tree_nets {}
+  foreach port {clk hclk} {
+    lappend tree_nets {*}[clock_nets [[$block findBTerm $port] getNet]]
+  }
+
+  for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    set worst   0.0
+    foreach net $tree_nets {
+      set slew 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          set pin  [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+      }
+      set worst  [expr {max($worst, $slew)}]
+      set driver [$net getFirstOutput]
+      if {$slew <= $clock_slew_aim || $driver eq "NULL"} {
+        continue
+      }
+      set bigger [next_size [[[$driver getInst] getMaster] getName]]
+      if {$bigger ne ""} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $bigger]
+        incr resized
+      }
+    }
+    puts [format "Clock slew %d: worst %.1f ps, %d drivers sized up" $round $worst $resized]
+    if {$resized == 0} {
+      break
+    }
+    detailed_placement
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 
@@ -220,10 +299,13 @@ foreach iterm $gates {
   lappend branches [list [[$iterm getInst] getName] CLK GCLK]
 }
 
-# A branch that arrives more than a step after the median is an outlier,
-# such as the beam select gate, whose registers spread over all the lanes.
-# It moves one level up the trunk, to the net that feeds its trunk buffer,
-# so that it no longer sets the delay that every other branch is padded to.
+# A gate that arrives more than a step after the median is an outlier, such
+# as the beam select gate, whose registers spread over all the lanes. It
+# moves one level up the trunk, to the net that feeds its trunk buffer, so
+# that it no longer sets the delay that every other branch is padded to.
+# Region buffers stand at the centre of their sinks and stay: moved up, the
+# east one in r12 hung on a 100 um trunk net, came 20 ps later and broke the
+# clock-pin slew limit.
 estimate_parasitics -placement
 set arrivals {}
 foreach branch $branches {
@@ -233,7 +315,7 @@ foreach branch $branches {
 set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
 foreach branch $branches arrival $arrivals {
   lassign $branch name input output
-  if {$arrival < $median + $clock_delay_step} {
+  if {$arrival < $median + $clock_delay_step || [string match clk_trunk_* $name]} {
     continue
   }
   set pin    [[$block findInst $name] findITerm $input]
@@ -247,6 +329,8 @@ foreach branch $branches arrival $arrivals {
   puts [format "Clock balance 0: %-44s %6.1f ps, median %.1f ps, moved to %s" \
     $name $arrival $median [$feed_net getName]]
 }
+
+repair_clock_slew
 
 # Each round: delay cell and step in ps (0: the step that the previous round
 # measured). Both round down, so that no branch passes the latest one and the
@@ -294,7 +378,11 @@ foreach settings_of_round $rounds {
   set counts {}
   foreach branch $branches arrival $arrivals {
     lassign $branch name input output
-    set deficit [expr {($latest - $arrival) / $step}]
+    set target $latest
+    if {$name eq "clk_trunk_ports"} {
+      set target [expr {$latest - $clock_port_advance}]
+    }
+    set deficit [expr {max(0.0, ($target - $arrival) / $step)}]
     set count   [expr {int($deficit)}]
     lappend counts $count
     puts [format "Clock balance %d: %-44s %6.1f ps, %d x %s of %.1f ps" \
@@ -317,78 +405,7 @@ foreach settings_of_round $rounds {
   detailed_placement
 }
 
-# ----------------------------------------------------------------------------
-# Clock pin slew
-# ----------------------------------------------------------------------------
-
-# The balance buffers and the SRAM buffers load the tree after it is built,
-# and the trunk's nets are not sized against the clock-pin limit, so r9
-# missed it at the slow corner by up to 2.6 ps. Each clock cell whose output
-# reaches a pin over the aim is sized up one step, round by round.
-proc clock_nets {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|ICG|INV|CKINV)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend nets {*}[clock_nets [$output getNet]]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-proc next_size {master} {
-  global clock_slew_sizes
-  foreach sizes $clock_slew_sizes {
-    set index [lsearch -exact $sizes $master]
-    if {$index >= 0 && $index + 1 < [llength $sizes]} {
-      return [lindex $sizes [expr {$index + 1}]]
-    }
-  }
-  return ""
-}
-
-set tree_nets {}
-foreach port {clk hclk} {
-  lappend tree_nets {*}[clock_nets [[$block findBTerm $port] getNet]]
-}
-
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  set resized 0
-  set worst   0.0
-  foreach net $tree_nets {
-    set slew 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        set pin  [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set slew [expr {max($slew, [get_property $pin slew_max])}]
-      }
-    }
-    set worst [expr {max($worst, $slew)}]
-    set driver [$net getFirstOutput]
-    if {$slew <= $clock_slew_aim || $driver eq "NULL"} {
-      continue
-    }
-    set bigger [next_size [[[$driver getInst] getMaster] getName]]
-    if {$bigger ne ""} {
-      [$driver getInst] swapMaster [[ord::get_db] findMaster $bigger]
-      incr resized
-    }
-  }
-  puts [format "Clock slew %d: worst %.1f ps, %d drivers sized up" $round $worst $resized]
-  if {$resized == 0} {
-    break
-  }
-  detailed_placement
-}
+repair_clock_slew
 
 # ----------------------------------------------------------------------------
 # Repair with the tree in place
@@ -398,6 +415,24 @@ for {set round 1} {$round <= 4} {incr round} {
 # count from the clock's mean arrival at the registers.
 set ::clock_tree_built 1
 read_constraints
+
+# The stream and report inputs go straight to the port registers, whose hold
+# check starts at the early arrival of the port budgets' reference, so each
+# needed a delay cell behind its buffer (1,179 in r11). Their buffers, sized
+# by placement, become delay cells instead, so one cell does both jobs. This
+# follows the tree, since with the delay cells in place from the start the
+# builder delayed the east region by 40 ps in r12 to r14.
+set delayed_ports 0
+foreach port [get_ports $delayed_port_inputs] {
+  foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $port_delay_buffer]
+      incr delayed_ports
+    }
+  }
+}
+puts "Port buffers: $delayed_ports inputs behind $port_delay_buffer"
 estimate_parasitics -placement
 foreach corner {slow fast} {
   report_clock_latency -scenes $corner

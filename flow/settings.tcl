@@ -13,6 +13,13 @@ set synth_netlist  $::env(SYNTH_NETLIST)
 set func_sdc       constraints/func.sdc
 set thread_count   4
 
+# Options of the layout tool beyond OpenROAD's commands, from the tools
+# folder where the make include names one
+set hold_extra_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -122,6 +129,8 @@ set top_layer         M7
 # ----------------------------------------------------------------------------
 
 set port_buffer            BUFx4_ASAP7_75t_L
+set port_delay_buffer      HB4xp67_ASAP7_75t_R
+set delayed_port_inputs    {stream_in_* report_in_*}
 set register_column_width  8.0
 set place_density          0.60
 set cell_padding           1
@@ -141,6 +150,12 @@ set clock_delay_step    25.0
 set clock_root_depth    3.0
 set clock_sram_band     20.0
 set clock_wire_layer    M5
+
+# The west port registers take the stream and report inputs. Their hold
+# paths start at the early arrival of the port budgets' reference, so their
+# branch gets no delay buffers unless it is over 50 ps ahead at SS.
+set clock_port_registers  u_stream_pipe.west_*
+set clock_port_advance    50.0
 
 # Slew aim at every clock pin at the slow corner, on placement estimates.
 # Routed wires added up to 3 ps over the estimates in r9, so the aim keeps
@@ -252,10 +267,14 @@ proc merge_gds {def gds} {
 # several SRAMs share, breaks the slew limit. repair_design mends those with
 # the delay cells barred again. A second hold pass after it added 2,000
 # buffers for the few picoseconds that four resized cells gave back.
+# Ends that already meet the margin should get no padding: in r8 the routed
+# round found 12 ends under it and still added 1,061 cells, most on scan
+# links that met hold by 12 ps without them.
 proc repair_hold {} {
   global hold_cells hold_margin
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
+  global hold_extra_options
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_extra_options
   set_dont_use $hold_cells
   repair_design
 }

@@ -5,10 +5,14 @@
 include = "signoff/sorrel_bpe.limits.toml"
 design  = "design.json"
 
+# A layout run of its own folder is judged with -D layout=build/NAME.
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/sorrel_bpe.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
