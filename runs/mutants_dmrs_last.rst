@@ -1,9 +1,9 @@
 .. ============================================================================
-.. mutants_r9.rst : DMRS_LAST mutant and the bench runs that catch it
+.. mutants_dmrs_last.rst : DMRS_LAST mutant and the bench runs that catch it
 .. ============================================================================
 
 ==============================================
-Mutant Check r9: a DMRS_LAST Bit That Survived
+Mutant Check: a DMRS_LAST Bit That Survived
 ==============================================
 
 1 Failure
@@ -70,15 +70,14 @@ is the machine's load.
 ========
 
 The check ran twice on the new bench, with bench, mutants and coverage only,
-in ``build/h_bench/r9_mutants`` and ``build/h_bench/r9_mutants_2``. The draw
-was the same as on r8, and mutant 5 was caught by the config run in both::
+in ``build/h_bench/m1`` and ``build/h_bench/m2``. The draw was the same as on r8, and mutant 5 was caught by the config run in both::
 
   5,all,caught,test=config,"rtl/bpe_ahb.sv:128: u_ahb.cfg[22] inverted in ..."
 
 The table compares the figures.
 
 ==============================  =============  =============  ===============
-Figure                          r8 (full run)  r9_mutants     r9_mutants_2
+Figure                          r8 (full run)  m1             m2
 ==============================  =============  =============  ===============
 Mutants, all                    96.7% (29/30)  100% (30/30)   100% (30/30)
 Mutants, control                100% (20/20)   95% (19/20)    100% (20/20)
@@ -89,7 +88,7 @@ Coverage, branches              100% (300)     100% (300)     100% (300)
 Bench                           PASS           PASS           PASS
 ==============================  =============  =============  ===============
 
-A run with bench and coverage only (``build/h_bench/r9_bench``) also passed,
+A run with bench and coverage only (``build/h_bench/b1``) also passed,
 with the same coverage.
 
 5 Mutant 97
@@ -109,9 +108,9 @@ a new symbol starts at position 0, so a value held over the reset is
 overwritten before it is read.
 
 The check's own proof agrees. It proved the mutant equivalent on r8 in 13.2 s
-and in the second r9 run in 19.1 s. In the first r9 run, on a loaded machine,
-it reached its 24 s CPU limit without a result, and an undecided proof counts
-as a survivor. The final figures are those of ``build/h_bench/r9_mutants_2``.
+and in run m2 in 19.1 s. In run m1, on a
+loaded machine, it reached its 24 s CPU limit without a result, and an undecided proof counts
+as a survivor. The final figures are those of ``build/h_bench/m2``.
 
 6 Not checked
 =============
