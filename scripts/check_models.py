@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import hashlib
 import os
 import sys
 
@@ -153,6 +154,14 @@ def check_corner(corner, arguments, block_ports, models):
     return (compared, worst), failures + arc_failures
 
 
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 def main():
     arguments = parse_arguments()
     os.makedirs(arguments.work, exist_ok=True)
@@ -183,6 +192,11 @@ def main():
         if failures or summary is None or summary[1] is None:
             failed = True
             details += [f"{corner}: {failure}" for failure in failures] or [f"{corner}: no arc compared"]
+
+    timed = [arguments.netlist, arguments.spef]
+    timed += [models.get(corner, os.path.join(arguments.views, f"sorrel_bpe_{corner}.lib")) for corner in CORNERS]
+    report += ["", "Files compared (sha256):"]
+    report += [f"{file_digest(path)}  {path}" if os.path.exists(path) else f"{'missing':<64}  {path}" for path in timed]
 
     text = "\n".join(report)
     if details:

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -27,6 +28,7 @@ def parse_arguments():
     parser.add_argument("--views", required=True, help="folder of sorrel_bpe_CORNER.lib")
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
                         help="a model to use in place of the one in --views")
+    parser.add_argument("--lef", help="abstract of the block (default: sorrel_bpe.lef in --views)")
     parser.add_argument("--work", required=True)
     return parser.parse_args()
 
@@ -46,6 +48,68 @@ def boundary(ports):
     if len(inputs) != len(pairs):
         raise ValueError(f"{len(inputs)} west inputs against {len(pairs)} east outputs")
     return pairs
+
+
+def edge_pins(lef):
+    """Signal pins on the west and east edges of the abstract: {edge: {name: direction}}."""
+    edges = {"west": {}, "east": {}}
+    width = None
+    pin = None
+    with open(lef) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SIZE" and len(words) >= 4 and width is None:
+                width = float(words[1])
+            elif words[0] == "PIN" and len(words) > 1:
+                pin = {"name": words[1], "direction": None, "use": "SIGNAL", "rects": []}
+            elif pin is None:
+                continue
+            elif words[0] == "DIRECTION":
+                pin["direction"] = words[1].lower()
+            elif words[0] == "USE":
+                pin["use"] = words[1]
+            elif words[0] == "RECT":
+                pin["rects"].append([float(value) for value in words[1:5]])
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin["name"]:
+                if pin["use"] == "SIGNAL":
+                    if width is None:
+                        raise ValueError(f"{lef}: pin {pin['name']} comes before the block's SIZE")
+                    for left, _, right, _ in pin["rects"]:
+                        if abs(left) < 1e-6:
+                            edges["west"][pin["name"]] = pin["direction"]
+                        if abs(right - width) < 1e-6:
+                            edges["east"][pin["name"]] = pin["direction"]
+                pin = None
+    if width is None:
+        raise ValueError(f"{lef}: no SIZE")
+    return edges
+
+
+def edge_directions(lef, pairs):
+    """Lines of the report on the signals across the shared edge, and the problems found."""
+    edges = edge_pins(lef)
+    outputs = {name for name, _ in pairs}
+    inputs = {name for _, name in pairs}
+    east_in = sorted(name for name, direction in edges["east"].items() if direction != "output")
+    west_out = sorted(name for name, direction in edges["west"].items() if direction != "input")
+    problems = [f"{name}: {edges['east'][name]} on the east edge, a path from the east copy that is not timed"
+                for name in east_in]
+    problems += [f"{name}: {edges['west'][name]} on the west edge, a path into the west copy that is not timed"
+                 for name in west_out]
+    problems += [f"{name}: edge output that is not on the east edge" for name in sorted(outputs - set(edges["east"]))]
+    problems += [f"{name}: edge input that is not on the west edge" for name in sorted(inputs - set(edges["west"]))]
+    problems += [f"{name}: on the east edge but not joined to the east copy"
+                 for name in sorted(set(edges["east"]) - outputs - set(east_in))]
+    problems += [f"{name}: on the west edge but not joined to the west copy"
+                 for name in sorted(set(edges["west"]) - inputs - set(west_out))]
+    lines = [
+        f"Signals across the shared edge, from the pins of {os.path.basename(lef)}:",
+        f"{'west to east':<16}{len(pairs):>8}  east edge outputs of the west copy into the east copy",
+        f"{'east to west':<16}{len(east_in) + len(west_out):>8}  east edge inputs and west edge outputs",
+    ]
+    return lines, problems, len(east_in) + len(west_out)
 
 
 def pair_nets(ports):
@@ -175,6 +239,24 @@ def read_slacks(path, pairs):
     return slacks, unannotated
 
 
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_path_report(path):
+    if not os.path.exists(path):
+        raise ValueError(f"{path} was not written")
+    with open(path) as handle:
+        body = handle.read()
+    if "Startpoint" not in body or "slack" not in body:
+        raise ValueError(f"{path} holds no path")
+    return body
+
+
 def main():
     arguments = parse_arguments()
     os.makedirs(arguments.work, exist_ok=True)
@@ -186,7 +268,8 @@ def main():
             sys.exit(f"--lib {item}: give CORNER=FILE with CORNER ss or ff")
         models[corner] = path
 
-    missing = [path for path in [arguments.netlist, arguments.spef] + list(models.values())
+    lef = arguments.lef or os.path.join(arguments.views, "sorrel_bpe.lef")
+    missing = [path for path in [arguments.netlist, arguments.spef, lef] + list(models.values())
                if not os.path.exists(path)]
     if missing:
         print(f"abutted pair: FAIL (missing {', '.join(missing)})")
@@ -198,18 +281,25 @@ def main():
     except ValueError as error:
         print(f"abutted pair: FAIL ({error})")
         return 1
+    try:
+        directions, problems, reverse = edge_directions(lef, pairs)
+    except (OSError, ValueError) as error:
+        print(f"abutted pair: FAIL ({error})")
+        return 1
     top = os.path.join(arguments.work, "sorrel_bpe_pair.v")
     top_spef = os.path.join(arguments.work, "sorrel_bpe_pair.spef")
     write_pair(top, top_spef, ports)
 
     rows = []
-    problems = []
     slacks = {}
+    paths = []
     for method, corner, check in SESSIONS:
         name = f"{method}_{corner}_{check}"
         out = os.path.join(arguments.work, f"{name}.tsv")
-        if os.path.exists(out):
-            os.remove(out)
+        path_report = os.path.join(arguments.work, f"{name}.rpt")
+        for stale in (out, path_report):
+            if os.path.exists(stale):
+                os.remove(stale)
         environment = {
             "PAIR_METHOD": method,
             "PAIR_CORNER": corner,
@@ -220,12 +310,14 @@ def main():
             "PAIR_TOP_SPEF": top_spef,
             "PAIR_MODEL": models[corner],
             "PAIR_OUT": out,
+            "PAIR_PATH_REPORT": path_report,
         }
         problem = run_timer(arguments.timer, "scripts/check_pair.tcl", environment, os.path.join(arguments.work, f"{name}.log"),
                             SESSION_TIMEOUT_S)
         if problem is None:
             try:
                 slacks[name], unannotated = read_slacks(out, pairs)
+                paths.append((name, read_path_report(path_report)))
             except ValueError as error:
                 problem = str(error)
         if problem:
@@ -261,6 +353,10 @@ def main():
                 gap, output = max(gaps, key=lambda item: abs(item[0]))
                 report.append(f"model less flat, {check} at {corner}: largest {gap:.2f} ps at {output}")
 
+    report += [""] + directions
+    report += ["", "Files timed (sha256):"]
+    report += [f"{file_digest(path)}  {path}" for path in [arguments.netlist, arguments.spef, lef, models["ss"], models["ff"]]]
+
     failed = bool(problems) or any(row[5] == "FAIL" for row in rows)
     text = "\n".join(report)
     if problems:
@@ -270,6 +366,17 @@ def main():
     text += f"\n\nabutted pair: {'FAIL' if failed else 'PASS'} ({len(pairs)} edge bits)\n"
     with open(os.path.join(arguments.work, "report.txt"), "w") as handle:
         handle.write(text)
+    with open(os.path.join(arguments.work, "worst_paths.rpt"), "w") as handle:
+        for name, body in paths:
+            method, corner, check = name.split("_")
+            title = f"{method}, {check} at {corner.upper()}: worst path from the west copy into the east copy"
+            handle.write(f"{'=' * 78}\n{title}\n{'=' * 78}\n\n{body.rstrip()}\n\n")
+        handle.write(f"{'=' * 78}\nPaths from the east copy into the west copy\n{'=' * 78}\n\n")
+        if reverse:
+            handle.write(f"{reverse} signals cross the shared edge from east to west and are not timed here.\n\n")
+        else:
+            handle.write("No signal crosses the shared edge from east to west, so no path runs that way.\n\n")
+        handle.write("\n".join(directions) + "\n")
     print(text, end="")
     return 1 if failed else 0
 

@@ -82,3 +82,11 @@ foreach pin $edge_pins {
 
 puts $out_file "end"
 close $out_file
+
+# ----------------------------------------------------------------------------
+# Worst path across the edge
+# ----------------------------------------------------------------------------
+
+report_checks -through $edge_pins -path_delay $path_delay -group_path_count 1 \
+  -format full_clock_expanded -fields {slew capacitance input_pin} -digits 2 \
+  > $::env(PAIR_PATH_REPORT)
