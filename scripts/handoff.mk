@@ -1,23 +1,100 @@
 # ============================================================================
-# handoff.mk : views and constraints handed to chip integration
+# handoff.mk : views, constraints and reports handed to chip integration
 # ============================================================================
 
-LAYOUT_DIR ?= build/layout
+LAYOUT_DIR       ?= build/layout
+VIEW_LAYOUT_DIR  ?= $(LAYOUT_DIR)
+HANDOFF_DIR      ?= build/handoff
+HANDOFF_WORK_DIR ?= build/handoff_work
+PYTHON           ?= python3
+
+HANDOFF_MODES   := func shift
+HANDOFF_SDC_DIR := $(HANDOFF_WORK_DIR)/sdc
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SDC_DIR)/sorrel_bpe_$(mode)_$(corner).sdc))
+HANDOFF_REPORTS := sorrel_bpe_models.rpt sorrel_bpe_pair.rpt sorrel_bpe_pair_paths.rpt sorrel_bpe_sdc_check.rpt
+HANDOFF_FILES   := sorrel_bpe.gds sorrel_bpe.lef sorrel_bpe.v sorrel_bpe.spef \
+                   $(notdir $(VIEW_LIBS)) $(notdir $(HANDOFF_SDCS)) $(HANDOFF_REPORTS)
+
+.PHONY: handoff check-handoff-sdc test-check-handoff-sdc test-check-pair-edges
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Constraints by mode and corner
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR := build/handoff
+# The port delays of constraints/ count from a register clock pin that is
+# chosen on the routed block at each corner, and it differs between SS, TT
+# and FF, so every mode is written once per corner.
+$(HANDOFF_SDC_DIR)/sorrel_bpe_%.sdc: $(VIEW_ODB) $(VIEW_SPEF) scripts/handoff_sdc.tcl flow/corners.tcl \
+                                     $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+	@test -n "$(PNR)" || { echo "hand-off SDC: FAIL (PNR is unset)"; exit 1; }
+	@mkdir -p $(@D)
+	HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
+	  HANDOFF_LAYOUT_DIR=$(VIEW_LAYOUT_DIR) HANDOFF_SDC=$@ \
+	  $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_SDC_DIR)/$*.log; exit 1; }
 
-.PHONY: handoff
+SDC_CHECK_DIR := $(HANDOFF_WORK_DIR)/sdc_check
+SDC_CHECK      = $(PYTHON) scripts/check_handoff_sdc.py --timer "$(PNR)" --layout $(VIEW_LAYOUT_DIR)
 
-# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints by mode
-handoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef views
-	mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/final.gds   $(HANDOFF_DIR)/sorrel_bpe.gds
-	cp $(LAYOUT_DIR)/final.v     $(HANDOFF_DIR)/sorrel_bpe.v
-	cp $(LAYOUT_DIR)/final.spef  $(HANDOFF_DIR)/sorrel_bpe.spef
-	cp $(VIEW_LEF) $(VIEW_LIBS)  $(HANDOFF_DIR)/
-	cp constraints/func.sdc      $(HANDOFF_DIR)/sorrel_bpe_func.sdc
-	cp constraints/shift.sdc     $(HANDOFF_DIR)/sorrel_bpe_shift.sdc
+check-handoff-sdc: $(HANDOFF_SDCS) $(VIEW_ODB) $(VIEW_SPEF) scripts/check_handoff_sdc.py scripts/check_handoff_sdc.tcl
+	@test -n "$(PNR)" || { echo "hand-off SDC check: FAIL (PNR is unset)"; exit 1; }
+	$(SDC_CHECK) --handoff $(HANDOFF_SDC_DIR) --work $(SDC_CHECK_DIR)
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+
+# The pair check reads the pin sides from the abstract.
+check-pair: $(VIEW_LEF)
+
+# Nothing is copied until every check has passed, and the MANIFEST is written
+# last, so a folder without one is an unfinished hand-off.
+handoff: $(VIEW_LAYOUT_DIR)/final.gds $(VIEW_NETLIST) $(VIEW_SPEF) views $(HANDOFF_SDCS) \
+         check-handoff-sdc check-models check-pair scripts/manifest.py
+	@mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/MANIFEST
+	cp $(VIEW_LAYOUT_DIR)/final.gds  $(HANDOFF_DIR)/sorrel_bpe.gds
+	cp $(VIEW_NETLIST)               $(HANDOFF_DIR)/sorrel_bpe.v
+	cp $(VIEW_SPEF)                  $(HANDOFF_DIR)/sorrel_bpe.spef
+	cp $(VIEW_LEF) $(VIEW_LIBS)      $(HANDOFF_DIR)/
+	cp $(HANDOFF_SDCS)               $(HANDOFF_DIR)/
+	cp $(VIEWS_DIR)/check/report.txt $(HANDOFF_DIR)/sorrel_bpe_models.rpt
+	cp $(PAIR_DIR)/report.txt        $(HANDOFF_DIR)/sorrel_bpe_pair.rpt
+	cp $(PAIR_DIR)/worst_paths.rpt   $(HANDOFF_DIR)/sorrel_bpe_pair_paths.rpt
+	cp $(SDC_CHECK_DIR)/report.txt   $(HANDOFF_DIR)/sorrel_bpe_sdc_check.rpt
+	$(PYTHON) scripts/manifest.py --layout $(VIEW_LAYOUT_DIR) $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+# ----------------------------------------------------------------------------
+# Checks on bad inputs
+# ----------------------------------------------------------------------------
+
+# A copy of the functional SS constraints with three faults: the sign-off
+# helper sourced again, a stream output 6 ps later and a hold check removed.
+# The FF constraints read at SS must fail too.
+SDC_BAD_DIR := $(HANDOFF_WORK_DIR)/sdc_bad
+
+test-check-handoff-sdc: $(HANDOFF_SDC_DIR)/sorrel_bpe_func_ss.sdc $(HANDOFF_SDC_DIR)/sorrel_bpe_func_ff.sdc
+	@mkdir -p $(SDC_BAD_DIR)
+	{ echo "source /opt/signoff/sdc.tcl"; \
+	  sed -e '/-max .*{stream_out_iq\[5\]}\]$$/s/^set_output_delay 444\.0000 /set_output_delay 450.0000 /' $<; \
+	  echo "set_false_path -hold -to [get_ports {ahb_resp}]"; } > $(SDC_BAD_DIR)/sorrel_bpe_func_ss.sdc
+	! $(SDC_CHECK) --only func_ss --handoff $(SDC_BAD_DIR) --work $(SDC_BAD_DIR)/faults > $(SDC_BAD_DIR)/faults.txt
+	grep -q "func ss: line 1: source is not an SDC command" $(SDC_BAD_DIR)/faults.txt
+	grep -q "func ss: stream_out_iq\[5\] setup rise: .* with the hand-off SDC" $(SDC_BAD_DIR)/faults.txt
+	grep -q "func ss: ahb_resp hold rise: .* untimed with the hand-off SDC" $(SDC_BAD_DIR)/faults.txt
+	! $(SDC_CHECK) --only func_ss --handoff $(HANDOFF_SDC_DIR) --sdc func_ss=$(lastword $^) \
+	  --work $(SDC_BAD_DIR)/corner > $(SDC_BAD_DIR)/corner.txt
+	grep -q "^func    ss .* FAIL$$" $(SDC_BAD_DIR)/corner.txt
+
+# The abstract with one east edge output turned into an input must fail the
+# pair check, which times the west to east direction alone.
+PAIR_BAD_DIR := $(HANDOFF_WORK_DIR)/pair_bad
+
+test-check-pair-edges: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_NETLIST) $(VIEW_SPEF)
+	@mkdir -p $(PAIR_BAD_DIR)
+	sed -e '/^  PIN stream_out_iq\[0\]$$/,/^  END stream_out_iq\[0\]$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' \
+	  $(VIEW_LEF) > $(PAIR_BAD_DIR)/sorrel_bpe.lef
+	! $(PYTHON) scripts/check_pair.py --timer "$(PNR)" --netlist $(VIEW_NETLIST) --spef $(VIEW_SPEF) \
+	  --views $(VIEWS_DIR) --lef $(PAIR_BAD_DIR)/sorrel_bpe.lef --work $(PAIR_BAD_DIR) > $(PAIR_BAD_DIR)/faults.txt
+	grep -q "stream_out_iq\[0\]: input on the east edge" $(PAIR_BAD_DIR)/faults.txt
+	grep -q "^east to west  *1 " $(PAIR_BAD_DIR)/faults.txt
