@@ -38,12 +38,12 @@ if {[info exists ::env(CLOCK_TREE_SPEF)]} {
     sta::set_path_divider $divider
   }
   read_spef $::env(CLOCK_TREE_SPEF)
-  with_output_to_variable annotation [list report_parasitic_annotation]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation match partial]} {
-    error "cannot read the parasitic annotation report"
-  }
-  puts $out_file "annotation\t$unannotated\t$partial"
+
+  # An output that drives nothing has no wire to extract, so only drivers
+  # with a load count.
+  source [file join [file dirname [info script]] parasitics.tcl]
+  set missing [unannotated_loaded_drivers]
+  puts $out_file "annotation\t[llength $missing]\t0"
 }
 
 # ----------------------------------------------------------------------------

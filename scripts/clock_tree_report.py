@@ -281,8 +281,8 @@ def judge(result, arguments, limit_clocks, where):
         rows.append((clock, len(sinks), registers, macros, shortest[0], longest[0], skew, verdict))
 
     if result["annotation"] and sum(result["annotation"]):
-        failures.append(f"{where}: parasitics leave {result['annotation'][0]} drivers unannotated and "
-                        f"{result['annotation'][1]} partly annotated")
+        failures.append(f"{where}: parasitics leave {result['annotation'][0]} loaded drivers unannotated or "
+                        f"partly annotated")
 
     for pin in result["unclocked"][:5]:
         failures.append(f"{where}: register clock pin {pin} is reached by no clock")
