@@ -10,12 +10,17 @@ open_stage $layout_dir/4_route.odb
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# The routed wires are extracted once and timing is repaired on them, since
-# hold read 5 to 6 ps worse extracted than on the global routes.
-extract_wires $layout_dir/4_route.spef
-report_worst_slack -max
-report_worst_slack -min
-repair_routed $layout_dir
+# The routed wires are extracted and timing is repaired on them, since hold
+# read 5 to 6 ps worse extracted than on the global routes. The round's own
+# cells on the SRAM write data, nets that run past all nine SRAMs, lost 5 to
+# 8 ps when those nets were routed again (r16 and r18), so a second round
+# on the new extraction mends what the first one lost.
+foreach round {1 2} {
+  extract_wires $layout_dir/5_repair_$round.spef
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_routed $layout_dir
+}
 check_antennas -report_file $layout_dir/5_antenna.rpt
 
 # ----------------------------------------------------------------------------
