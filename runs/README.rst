@@ -38,10 +38,36 @@ r7    syn2 + scan  GDS        +23.3     0         +9.3      0         0        2
 r8    syn2 + scan  GDS        +38.5     0         +10.5     0         0        24,602   79,454
       by gate                 (sign-off           (sign-off
                               SS)                 FF)
+r9    syn2 + scan  GDS        +24.0     0         +11.0     0         0        24,647   79,701
+r10   syn2 + scan  GDS        +23.9     0         +10.8     0         0        24,597   78,788
+r11   syn2 + scan  GDS        +39.8     0         +7.8      0         0        24,531   77,531
+r12   syn2 + scan  GDS        +29.1     0         +10.1     0         0        24,421   75,988
+r13   syn2 + scan  GDS        +20.7     0         +10.1     0         0        24,401   75,760
+r14   syn2 + scan  GDS        +34.3     0         +10.1     0         0        24,543   78,498
+r15   syn2 + scan  GDS        +27.1     0         +10.1     0         0        24,453   76,713
+r16   syn2 + scan  GDS        +27.0     0         +3.6      0         0        24,384   75,605
+                              (sign-off           (sign-off
+                              SS)                 FF)
+r17   syn2 + scan  placement  stopped   n/a       n/a       n/a       n/a      n/a      n/a
+r18   syn2 + scan  GDS        +20.8     0         +2.5      0         0        24,391   75,592
+r19   syn2 + scan  GDS        +20.8     0         +9.0      0         0        24,460   n/a
+r20   syn2 + scan  GDS        +31.9     0         +9.6      0         0        24,473   76,373
+                              (sign-off           (sign-off
+                              SS)                 FF)
+r21   syn2 + scan  GDS        +20.8     0         +10.1     0         0        24,391   75,593
 ===== ============ ========== ========= ========= ========= ========= ======== ======== ==================
 
 syn2 is the synthesis of the RTL at the commit that instantiates the reset
 bypass cell (65,851 cells, 22,114 um2, of which 12,383 um2 are SRAMs).
+
+From r9 on, the die is the frozen outline of r8. The runs r9 to r21 changed
+the clock tree and the hold repair, as ``layout_r21_clock_hold.rst`` tells:
+r9 added the clock-pin slew limit to the constraints, r10 the sizing of
+clock drivers, r11 the port register branch and the hold repair without
+padding, r12 to r16 the delay cells as port buffers, r18 a second hold pass,
+r19 and r20 two ways of widening the SRAM hold margin, both dropped, and r21
+a second routed round. r17 was stopped at placement because the settings
+changed while it ran.
 
 2 Records
 =========
@@ -60,4 +86,8 @@ Record                           Subject
 ``layout_r8_scan_order.rst``     Scan chains stitched clock gate by clock gate
 ``signoff_r7.rst``               Whole sign-off run on r7
 ``signoff_r8.rst``               Whole sign-off run on r8, SIGNOFF PASS
+``mutants_dmrs_last.rst``        A DMRS_LAST mutant that lived, and the bench steps that catch it
+``hold_cells_r8.rst``            Hold cells of r8 by class, and of r21 after the fixes
+``layout_r21_clock_hold.rst``    Frozen outline, clock-pin slew at SS and the hold repair
+``worst_paths_r8.rst``           Worst path of each path group on r8
 ================================ ===================================================

@@ -33,7 +33,7 @@ Scan, same group     937    903       -12.4  +13.2   +0.6   -4.4   31.7   28.9  
 Scan, other gate     68     53        -8.5   +11.5   -0.3   4.8    35.4   29.7     32
 Functional           556    342       -9.7   +13.5   +1.6   6.0    38.3   30.9     184
 SRAM pins            109    80        -0.4   +20.4   +8.5   53.0   73.8   40.5     49
-Total                4,243                                                     2,409
+Total                4,243                                                         2,409
 ==================== ====== ========= ====== ======= ====== ====== ====== ======== ============
 
 "Still needed" is the script's estimate of how many of the cells would keep a
@@ -162,3 +162,28 @@ The estimates assume that removing a cell leaves the wires in place, so they
 can be a few ps off. Shift mode was not timed on its own. Only FF and SS were
 timed, and only the eight worst paths to each endpoint were read. No fix above
 has been built or signed off.
+
+6 Result
+========
+
+Not one of the fixes above went in as written. The cause found in section 3,
+padding of endpoints that met the margin, was removed at its source in every
+repair round, and the port buffers of section 2 became delay cells, which
+serve the hold need of the ports without a cell of their own. The west port
+registers also got a clock branch that arrives early. The layout record of
+r9 to r21 (``layout_r21_clock_hold.rst``) gives the changes and the runs. The
+table compares the classes, from the same script at FF.
+
+====================  =======  =======
+Class                 r8       r21
+====================  =======  =======
+Input port            2,573    10
+Scan, same gate       937      105
+Scan, other gate      68       36
+Functional            556      144
+SRAM pins             109      202
+Total                 4,243    497
+====================  =======  =======
+
+The SRAM class grew because the repair now aims at the margin on the write
+data and no longer leaves it to cells that padded other endpoints.
