@@ -1,10 +1,11 @@
 // ============================================================================
-// icg_model.v : ASAP7 integrated clock gate for simulation
+// icg_model.v : ASAP7 integrated clock gates for simulation
 // ============================================================================
 
-// The Liberty view describes this cell by a state table, which the cell model
-// generator leaves out, so the latch-based gate is written here.
-module ICGx1_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+// The Liberty view describes these cells by a state table, which the cell
+// model generator leaves out, so the latch-based gate is written here. The
+// clock tree sizes the gates from ICGx1 up to ICGx5, which share the function.
+module icg_latch_gate (CLK, ENA, SE, GCLK);
 
   input  CLK;
   input  ENA;
@@ -19,4 +20,38 @@ module ICGx1_ASAP7_75t_L (CLK, ENA, SE, GCLK);
 
   assign GCLK = CLK & enable_latched;
 
+endmodule
+
+// ----------------------------------------------------------------------------
+// Sizes
+// ----------------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input  CLK, ENA, SE;
+  output GCLK;
+  icg_latch_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx2_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input  CLK, ENA, SE;
+  output GCLK;
+  icg_latch_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx3_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input  CLK, ENA, SE;
+  output GCLK;
+  icg_latch_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx4_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input  CLK, ENA, SE;
+  output GCLK;
+  icg_latch_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx5_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input  CLK, ENA, SE;
+  output GCLK;
+  icg_latch_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 endmodule
