@@ -1,8 +1,9 @@
 # ============================================================================
-# block_ports.py : ports of the block from its netlist and model
+# block_ports.py : block ports, timer sessions and their files
 # ============================================================================
 
 import gzip
+import hashlib
 import os
 import re
 import shlex
@@ -97,7 +98,6 @@ def model_ports(liberty, cell):
     return ports
 
 
-
 def buses(ports):
     """Group bit-level ports into {base: (direction, [bits] or None)}."""
     grouped = {}
@@ -130,3 +130,43 @@ def run_timer(timer, script, environment, log, timeout):
     if result.returncode != 0:
         return f"the timer ended with {result.returncode} (log {log})"
     return None
+
+
+def timer_error(log):
+    """The first error line of a timer log, or None."""
+    with open(log, errors="replace") as handle:
+        for line in handle:
+            if line.startswith(("[ERROR", "Error")):
+                return line.rstrip("\n")
+    return None
+
+
+def table_lines(path):
+    """(line number, text) of each line of a session's table, which must hold an 'end' line."""
+    if not os.path.exists(path):
+        raise ValueError(f"{path} was not written")
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if line == "end":
+                ended = True
+            else:
+                yield number, line
+    if not ended:
+        raise ValueError(f"{path} ends early")
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def shortened(lines, most=40):
+    """The first lines of a list, and how many more there are."""
+    shown = lines[:most]
+    more = len(lines) - len(shown)
+    return "\n".join(shown) + (f"\n... and {more} more" if more > 0 else "")

@@ -9,15 +9,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-LIB_GROUPS = (
-    "asap7sc7p5t_AO_{flavour}_TT_nldm_211120.lib.gz",
-    "asap7sc7p5t_INVBUF_{flavour}_TT_nldm_220122.lib.gz",
-    "asap7sc7p5t_OA_{flavour}_TT_nldm_211120.lib.gz",
-    "asap7sc7p5t_SIMPLE_{flavour}_TT_nldm_211120.lib.gz",
-    "asap7sc7p5t_SEQ_{flavour}_TT_nldm_220123.lib",
-)
-FLAVOURS         = ("LVT", "RVT", "SLVT")
-LEF_FLAVOURS     = ("L", "R", "SL")
+from kit_files import KitError, cell_lefs, corner_libraries
+
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 
 
@@ -25,17 +18,9 @@ class ModelError(Exception):
     pass
 
 
-def platform_dir():
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        raise ModelError("FLOW_HOME is not set, so the ASAP7 platform cannot be found")
-    return Path(os.environ.get("PLATFORM_DIR", Path(flow_home) / "platforms" / "asap7"))
-
-
 def physical_masters():
     masters = []
-    for flavour in LEF_FLAVOURS:
-        lef = platform_dir() / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"
+    for lef in map(Path, cell_lefs()):
         if not lef.is_file():
             raise ModelError(f"missing LEF file {lef}")
         master = None
@@ -55,11 +40,7 @@ def physical_masters():
 def build(folder, timeout=600):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
-    lib_dir = platform_dir() / "lib" / "NLDM"
-    libraries = [lib_dir / group.format(flavour=flavour) for flavour in FLAVOURS for group in LIB_GROUPS]
-    missing = [str(path) for path in libraries if not path.is_file()]
-    if missing:
-        raise ModelError("missing Liberty files: " + ", ".join(missing))
+    libraries = corner_libraries("tt", sram=False)
 
     # Cells whose outputs have no function (the clock gates) are skipped here
     # and modelled by hand beside each bench.
@@ -98,6 +79,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except ModelError as error:
+    except (ModelError, KitError) as error:
         print(f"cell models: {error}", file=sys.stderr)
         sys.exit(1)

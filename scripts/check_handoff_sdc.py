@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-from block_ports import run_timer
+from block_ports import run_timer, shortened, table_lines
 
 MODES = ("func", "shift")
 CORNERS = ("ss", "tt", "ff")
@@ -106,25 +106,17 @@ def foreign_commands(path):
 
 def read_slacks(path):
     """{key: value or None} for every port and the design totals."""
-    if not os.path.exists(path):
-        raise ValueError(f"{path} was not written")
     values = {}
-    ended = False
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.rstrip("\n").split("\t")
-            if fields == ["end"]:
-                ended = True
-            elif fields[0] == "port" and len(fields) == 6:
-                for slack, text in zip(SLACKS, fields[2:]):
-                    values[(fields[1], slack)] = None if text == "untimed" else float(text)
-            elif fields[0] == "design" and len(fields) == 5:
-                values[("design", fields[1])] = float(fields[2])
-                values[("design", fields[3])] = float(fields[4])
-            else:
-                raise ValueError(f"{path}:{number}: cannot read '{line.rstrip()}'")
-    if not ended:
-        raise ValueError(f"{path} ends early")
+    for number, line in table_lines(path):
+        fields = line.split("\t")
+        if fields[0] == "port" and len(fields) == 6:
+            for slack, text in zip(SLACKS, fields[2:]):
+                values[(fields[1], slack)] = None if text == "untimed" else float(text)
+        elif fields[0] == "design" and len(fields) == 5:
+            values[("design", fields[1])] = float(fields[2])
+            values[("design", fields[3])] = float(fields[4])
+        else:
+            raise ValueError(f"{path}:{number}: cannot read '{line.rstrip()}'")
     if not any(key[0] != "design" for key in values):
         raise ValueError(f"{path} holds no port")
     return values
@@ -234,9 +226,7 @@ def main():
 
     text = "\n".join(report)
     if details:
-        shown = details[:40]
-        more = len(details) - len(shown)
-        text += "\n\n" + "\n".join(shown) + (f"\n... and {more} more" if more > 0 else "")
+        text += "\n\n" + shortened(details)
     verdict = "FAIL" if details else "PASS"
     text += f"\n\nhand-off SDC check: {verdict} (limit {arguments.limit:g} ps)\n"
     with open(os.path.join(arguments.work, "report.txt"), "w") as handle:

@@ -4,11 +4,10 @@
 # ============================================================================
 
 import argparse
-import hashlib
 import os
 import sys
 
-from block_ports import buses, declaration, model_ports, netlist_ports, run_timer
+from block_ports import buses, declaration, file_digest, model_ports, netlist_ports, run_timer, shortened, table_lines
 
 CORNERS = ("ss", "tt", "ff")
 SESSION_TIMEOUT_S = 900
@@ -53,28 +52,19 @@ def write_wrapper(path, ports, connected):
         handle.write("\n".join(lines) + "\n")
 
 
-
 def read_timing(path):
     """{(port, kind): value or None}, and the drivers that lack parasitics."""
-    if not os.path.exists(path):
-        raise ValueError(f"{path} was not written")
     timing = {}
     unannotated = []
-    ended = False
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.rstrip("\n").split("\t")
-            if fields == ["end"]:
-                ended = True
-            elif fields[0] == "unannotated" and len(fields) == 2:
-                unannotated.append(fields[1])
-            elif len(fields) == 4 and fields[1] in ("setup", "hold", "output_max", "output_min"):
-                value = None if fields[3] == "untimed" else float(fields[3])
-                timing[(fields[0], fields[1])] = value
-            else:
-                raise ValueError(f"{path}:{number}: cannot read '{line.rstrip()}'")
-    if not ended:
-        raise ValueError(f"{path} ends early")
+    for number, line in table_lines(path):
+        fields = line.split("\t")
+        if fields[0] == "unannotated" and len(fields) == 2:
+            unannotated.append(fields[1])
+        elif len(fields) == 4 and fields[1] in ("setup", "hold", "output_max", "output_min"):
+            value = None if fields[3] == "untimed" else float(fields[3])
+            timing[(fields[0], fields[1])] = value
+        else:
+            raise ValueError(f"{path}:{number}: cannot read '{line.rstrip()}'")
     return timing, unannotated
 
 
@@ -154,14 +144,6 @@ def check_corner(corner, arguments, block_ports, models):
     return (compared, worst), failures + arc_failures
 
 
-def file_digest(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
 def main():
     arguments = parse_arguments()
     os.makedirs(arguments.work, exist_ok=True)
@@ -200,9 +182,7 @@ def main():
 
     text = "\n".join(report)
     if details:
-        shown = details[:40]
-        more = len(details) - len(shown)
-        text += "\n\n" + "\n".join(shown) + (f"\n... and {more} more" if more > 0 else "")
+        text += "\n\n" + shortened(details)
     verdict = "FAIL" if failed else "PASS"
     text += f"\n\nmodel check: {verdict} (limit {arguments.limit:g} ps)\n"
     with open(os.path.join(arguments.work, "report.txt"), "w") as handle:

@@ -4,12 +4,11 @@
 # ============================================================================
 
 import argparse
-import hashlib
 import os
 import re
 import sys
 
-from block_ports import buses, declaration, netlist_ports, run_timer
+from block_ports import buses, declaration, file_digest, netlist_ports, run_timer, shortened, table_lines
 
 SESSION_TIMEOUT_S = 1800
 SESSIONS = (
@@ -212,39 +211,22 @@ def write_pair(verilog, spef, ports):
         handle.write("\n".join(head + body))
 
 
-
 def read_slacks(path, pairs):
     """{east output: slack or None} and the drivers that lack parasitics."""
-    if not os.path.exists(path):
-        raise ValueError(f"{path} was not written")
     slacks = {}
     unannotated = []
-    ended = False
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.rstrip("\n").split("\t")
-            if fields == ["end"]:
-                ended = True
-            elif fields[0] == "unannotated" and len(fields) == 2:
-                unannotated.append(fields[1])
-            elif fields[0] == "edge" and len(fields) == 3:
-                slacks[fields[1]] = None if fields[2] == "untimed" else float(fields[2])
-            else:
-                raise ValueError(f"{path}:{number}: cannot read '{line.rstrip()}'")
-    if not ended:
-        raise ValueError(f"{path} ends early")
+    for number, line in table_lines(path):
+        fields = line.split("\t")
+        if fields[0] == "unannotated" and len(fields) == 2:
+            unannotated.append(fields[1])
+        elif fields[0] == "edge" and len(fields) == 3:
+            slacks[fields[1]] = None if fields[2] == "untimed" else float(fields[2])
+        else:
+            raise ValueError(f"{path}:{number}: cannot read '{line.rstrip()}'")
     missing = [output for output, _ in pairs if output not in slacks]
     if missing:
         raise ValueError(f"{path} lacks {len(missing)} edge bits, {missing[0]} first")
     return slacks, unannotated
-
-
-def file_digest(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def read_path_report(path):
@@ -360,9 +342,7 @@ def main():
     failed = bool(problems) or any(row[5] == "FAIL" for row in rows)
     text = "\n".join(report)
     if problems:
-        shown = problems[:40]
-        more = len(problems) - len(shown)
-        text += "\n\n" + "\n".join(shown) + (f"\n... and {more} more" if more > 0 else "")
+        text += "\n\n" + shortened(problems)
     text += f"\n\nabutted pair: {'FAIL' if failed else 'PASS'} ({len(pairs)} edge bits)\n"
     with open(os.path.join(arguments.work, "report.txt"), "w") as handle:
         handle.write(text)

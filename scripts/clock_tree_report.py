@@ -6,60 +6,18 @@
 import argparse
 import concurrent.futures
 import math
-import os
-import shlex
-import subprocess
 import sys
 from pathlib import Path
+
+from block_ports import run_timer, timer_error
+from kit_files import CORNER_TAGS, KitError, corner_libraries, kit_lefs, platform_dir
 
 SCRIPT_DIR = Path(__file__).resolve().parent
 TCL_HELPER = SCRIPT_DIR / "clock_tree.tcl"
 
-# ----------------------------------------------------------------------------
-# Kit files
-# ----------------------------------------------------------------------------
-
-CORNER_TAGS = {"ss": "SS", "tt": "TT", "ff": "FF"}
-FLAVOURS    = ("LVT", "RVT", "SLVT")
-LIB_GROUPS  = (
-    "asap7sc7p5t_AO_{flavour}_{tag}_nldm_211120.lib.gz",
-    "asap7sc7p5t_INVBUF_{flavour}_{tag}_nldm_220122.lib.gz",
-    "asap7sc7p5t_OA_{flavour}_{tag}_nldm_211120.lib.gz",
-    "asap7sc7p5t_SIMPLE_{flavour}_{tag}_nldm_211120.lib.gz",
-    "asap7sc7p5t_SEQ_{flavour}_{tag}_nldm_220123.lib",
-)
-SRAM_MASTER = "fakeram_256x128"
-
 
 class CheckError(Exception):
     pass
-
-
-def platform_dir():
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        raise CheckError("FLOW_HOME is not set, so the ASAP7 platform cannot be found")
-    return Path(os.environ.get("PLATFORM_DIR", Path(flow_home) / "platforms" / "asap7"))
-
-
-def corner_libraries(corner):
-    lib_dir = platform_dir() / "lib" / "NLDM"
-    tag = CORNER_TAGS[corner]
-    names = [group.format(flavour=flavour, tag=tag) for flavour in FLAVOURS for group in LIB_GROUPS]
-    names.append(f"{SRAM_MASTER}.lib")
-    paths = [lib_dir / name for name in names]
-    missing = [str(path) for path in paths if not path.is_file()]
-    if missing:
-        raise CheckError("missing Liberty files: " + ", ".join(missing))
-    return [str(path) for path in paths]
-
-
-def default_lefs():
-    lef_dir = platform_dir() / "lef"
-    paths = [lef_dir / "asap7_tech_1x_201209.lef"]
-    paths += [lef_dir / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
-    paths.append(lef_dir / f"{SRAM_MASTER}.lef")
-    return [str(path) for path in paths]
 
 
 # ----------------------------------------------------------------------------
@@ -149,11 +107,12 @@ def run_session(arguments, lefs, corner, mode, sdc_files, spef_file):
     if table.exists():
         table.unlink()
 
-    environment = dict(os.environ)
-    environment["CLOCK_TREE_OUT"] = str(table.resolve())
-    environment["CLOCK_TREE_LEFS"] = " ".join(lefs)
-    environment["CLOCK_TREE_LIBS"] = " ".join(corner_libraries(corner))
-    environment["CLOCK_TREE_SDC"] = " ".join(sdc_files)
+    environment = {
+        "CLOCK_TREE_OUT":  str(table.resolve()),
+        "CLOCK_TREE_LEFS": " ".join(lefs),
+        "CLOCK_TREE_LIBS": " ".join(corner_libraries(corner)),
+        "CLOCK_TREE_SDC":  " ".join(sdc_files),
+    }
     if arguments.def_file:
         environment["CLOCK_TREE_DEF"] = str(Path(arguments.def_file).resolve())
     else:
@@ -164,21 +123,10 @@ def run_session(arguments, lefs, corner, mode, sdc_files, spef_file):
     if arguments.estimate:
         environment["CLOCK_TREE_SET_RC"] = str(platform_dir() / "setRC.tcl")
 
-    command = shlex.split(arguments.timer) + [str(TCL_HELPER)]
-    try:
-        with open(log, "w") as log_file:
-            result = subprocess.run(command, env=environment, stdout=log_file, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout_s)
-    except FileNotFoundError:
-        raise CheckError(f"timer command not found: {command[0]}")
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"{mode}/{corner}: timer timed out after {arguments.timeout_s} s, see {log}")
-
-    if result.returncode != 0:
-        raise CheckError(f"{mode}/{corner}: timer exited with {result.returncode}, see {log}")
-    errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith(("[ERROR", "Error"))]
-    if errors:
-        raise CheckError(f"{mode}/{corner}: {errors[0]}")
+    problem = (run_timer(arguments.timer, str(TCL_HELPER), environment, str(log), arguments.timeout_s)
+               or timer_error(log))
+    if problem:
+        raise CheckError(f"{mode}/{corner}: {problem}")
     if not table.is_file():
         raise CheckError(f"{mode}/{corner}: timer wrote no table, see {log}")
     return parse_table(table, f"{mode}/{corner}")
@@ -409,7 +357,7 @@ def main():
     design = arguments.def_file or arguments.verilog
     if not Path(design).is_file():
         raise CheckError(f"missing design file {design}")
-    lefs = arguments.lef or default_lefs()
+    lefs = arguments.lef or kit_lefs()
     for lef in lefs:
         if not Path(lef).is_file():
             raise CheckError(f"missing LEF file {lef}")
@@ -434,7 +382,7 @@ def main():
         for future in concurrent.futures.as_completed(futures):
             try:
                 results[futures[future]] = future.result()
-            except CheckError as error:
+            except (CheckError, KitError) as error:
                 errors.append(str(error))
     if errors:
         raise CheckError("; ".join(sorted(errors)))
@@ -479,6 +427,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except CheckError as error:
+    except (CheckError, KitError) as error:
         print(f"clock tree: FAIL ({error})", file=sys.stderr)
         sys.exit(1)

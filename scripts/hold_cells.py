@@ -6,31 +6,16 @@
 import argparse
 import concurrent.futures
 import collections
-import os
 import re
-import shlex
 import statistics
-import subprocess
 import sys
 from pathlib import Path
 
+from block_ports import run_timer, timer_error
+from kit_files import CORNER_TAGS, SRAM_MASTER, KitError, corner_libraries, kit_lefs
+
 SCRIPT_DIR = Path(__file__).resolve().parent
 TCL_HELPER = SCRIPT_DIR / "hold_cells.tcl"
-
-# ----------------------------------------------------------------------------
-# Kit files
-# ----------------------------------------------------------------------------
-
-CORNER_TAGS = {"ss": "SS", "tt": "TT", "ff": "FF"}
-FLAVOURS    = ("LVT", "RVT", "SLVT")
-LIB_GROUPS  = (
-    "asap7sc7p5t_AO_{flavour}_{tag}_nldm_211120.lib.gz",
-    "asap7sc7p5t_INVBUF_{flavour}_{tag}_nldm_220122.lib.gz",
-    "asap7sc7p5t_OA_{flavour}_{tag}_nldm_211120.lib.gz",
-    "asap7sc7p5t_SIMPLE_{flavour}_{tag}_nldm_211120.lib.gz",
-    "asap7sc7p5t_SEQ_{flavour}_{tag}_nldm_220123.lib",
-)
-SRAM_MASTER = "fakeram_256x128"
 
 # The repair names every buffer that it inserts for hold holdN.
 HOLD_NAME      = re.compile(r"^hold\d+$")
@@ -52,33 +37,6 @@ CLASSES = (
 
 class CheckError(Exception):
     pass
-
-
-def platform_dir():
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        raise CheckError("FLOW_HOME is not set, so the ASAP7 platform cannot be found")
-    return Path(os.environ.get("PLATFORM_DIR", Path(flow_home) / "platforms" / "asap7"))
-
-
-def corner_libraries(corner):
-    lib_dir = platform_dir() / "lib" / "NLDM"
-    tag = CORNER_TAGS[corner]
-    names = [group.format(flavour=flavour, tag=tag) for flavour in FLAVOURS for group in LIB_GROUPS]
-    names.append(f"{SRAM_MASTER}.lib")
-    paths = [lib_dir / name for name in names]
-    missing = [str(path) for path in paths if not path.is_file()]
-    if missing:
-        raise CheckError("missing Liberty files: " + ", ".join(missing))
-    return [str(path) for path in paths]
-
-
-def default_lefs():
-    lef_dir = platform_dir() / "lef"
-    paths = [lef_dir / "asap7_tech_1x_201209.lef"]
-    paths += [lef_dir / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
-    paths.append(lef_dir / f"{SRAM_MASTER}.lef")
-    return [str(path) for path in paths]
 
 
 # ----------------------------------------------------------------------------
@@ -329,8 +287,7 @@ def run_session(arguments, corner, lefs, sdc_files, endpoint_file):
     if table.exists():
         table.unlink()
 
-    environment = dict(os.environ)
-    environment.update({
+    environment = {
         "HOLD_CELLS_OUT":       str(table.resolve()),
         "HOLD_CELLS_LEFS":      " ".join(lefs),
         "HOLD_CELLS_LIBS":      " ".join(corner_libraries(corner)),
@@ -341,21 +298,11 @@ def run_session(arguments, corner, lefs, sdc_files, endpoint_file):
         "HOLD_CELLS_CLOCK":     arguments.clock,
         "HOLD_CELLS_PATHS":     str(arguments.paths),
         "HOLD_CELLS_ENDPOINTS": str(endpoint_file.resolve()),
-    })
-    command = shlex.split(arguments.timer) + [str(TCL_HELPER)]
-    try:
-        with open(log, "w") as log_file:
-            result = subprocess.run(command, env=environment, stdout=log_file, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout_s)
-    except FileNotFoundError:
-        raise CheckError(f"timer command not found: {command[0]}")
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"{corner}: timer timed out after {arguments.timeout_s} s, see {log}")
-    if result.returncode != 0:
-        raise CheckError(f"{corner}: timer exited with {result.returncode}, see {log}")
-    errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith(("[ERROR", "Error"))]
-    if errors:
-        raise CheckError(f"{corner}: {errors[0]}")
+    }
+    problem = (run_timer(arguments.timer, str(TCL_HELPER), environment, str(log), arguments.timeout_s)
+               or timer_error(log))
+    if problem:
+        raise CheckError(f"{corner}: {problem}")
     if not table.is_file():
         raise CheckError(f"{corner}: timer wrote no table, see {log}")
     return parse_table(table, corner)
@@ -728,7 +675,7 @@ def main():
     for path in (arguments.def_file, arguments.netlist, arguments.spef, TCL_HELPER):
         if not Path(path).is_file():
             raise CheckError(f"missing file {path}")
-    lefs = default_lefs()
+    lefs = kit_lefs()
     for lef in lefs:
         if not Path(lef).is_file():
             raise CheckError(f"missing LEF file {lef}")
@@ -784,7 +731,7 @@ def main():
         for future in concurrent.futures.as_completed(futures):
             try:
                 results[futures[future]] = future.result()
-            except CheckError as error:
+            except (CheckError, KitError) as error:
                 errors.append(str(error))
     if errors:
         raise CheckError("; ".join(sorted(errors)))
@@ -873,6 +820,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except CheckError as error:
+    except (CheckError, KitError) as error:
         print(f"hold cells: FAIL ({error})", file=sys.stderr)
         sys.exit(1)

@@ -4,10 +4,11 @@
 # ============================================================================
 
 import argparse
-import hashlib
 import os
 import subprocess
 import sys
+
+from block_ports import file_digest
 
 MANIFEST = "MANIFEST"
 
@@ -18,14 +19,6 @@ def parse_arguments():
     parser.add_argument("files", nargs="+", help="names of the hand-off files in the folder")
     parser.add_argument("--layout", required=True, help="folder of the routed block that was handed off")
     return parser.parse_args()
-
-
-def file_digest(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def source_revision():

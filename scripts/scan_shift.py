@@ -14,6 +14,7 @@ from pathlib import Path
 import numpy
 
 import cell_models
+from kit_files import KitError
 
 REPOSITORY  = Path(__file__).resolve().parent.parent
 BENCH_DIR   = REPOSITORY / "tests" / "scan"
@@ -224,7 +225,7 @@ def main():
 
     try:
         models = cell_models.build(work / "cells", arguments.timeout_s)
-    except cell_models.ModelError as error:
+    except (cell_models.ModelError, KitError) as error:
         raise CheckError(str(error))
     directions = port_directions([*models, *BENCH_FILES])
     instances, aliases = read_netlist(arguments.netlist, arguments.top)

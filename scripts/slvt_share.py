@@ -4,11 +4,12 @@
 # ============================================================================
 
 import argparse
-import os
 import re
 import sys
 from collections import Counter
 from pathlib import Path
+
+from kit_files import KitError, kit_lefs
 
 # Fill, decap, tap and end cells are physical only and are left out, as are
 # macros. A cell is left out when its LEF class says so, or when its master
@@ -29,16 +30,6 @@ class CheckError(Exception):
 # ----------------------------------------------------------------------------
 # LEF classes
 # ----------------------------------------------------------------------------
-
-def default_lefs():
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        raise CheckError("FLOW_HOME is not set, so the ASAP7 cell LEFs cannot be found")
-    lef_dir = Path(os.environ.get("PLATFORM_DIR", Path(flow_home) / "platforms" / "asap7")) / "lef"
-    paths = [lef_dir / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
-    paths.append(lef_dir / "fakeram_256x128.lef")
-    return paths
-
 
 def read_lef_classes(paths):
     classes = {}
@@ -130,7 +121,7 @@ def main():
     design_file = arguments.def_file or arguments.verilog
     if not Path(design_file).is_file():
         raise CheckError(f"missing design file {design_file}")
-    classes = read_lef_classes(arguments.lef or default_lefs())
+    classes = read_lef_classes(arguments.lef or kit_lefs(technology=False))
     if arguments.def_file:
         masters = def_masters(arguments.def_file)
     else:
@@ -176,6 +167,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except CheckError as error:
+    except (CheckError, KitError) as error:
         print(f"slvt share: FAIL ({error})", file=sys.stderr)
         sys.exit(1)

@@ -11,7 +11,7 @@ import sys
 import time
 from pathlib import Path
 
-from block_ports import run_timer
+from block_ports import run_timer, timer_error
 
 SCRIPT_DIR        = Path(__file__).resolve().parent
 TCL_HELPER        = SCRIPT_DIR / "worst_paths.tcl"
@@ -102,12 +102,9 @@ def run_session(arguments, check, corner, delay):
         "WORST_PATHS_REPORTS": str(work.resolve()),
         "WORST_PATHS_OUT":     str(table.resolve()),
     }
-    problem = run_timer(arguments.timer, str(TCL_HELPER), environment, str(log), SESSION_TIMEOUT_S)
+    problem = run_timer(arguments.timer, str(TCL_HELPER), environment, str(log), SESSION_TIMEOUT_S) or timer_error(log)
     if problem:
         raise PathsError(f"{check} at {corner}: {problem}")
-    errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith(("[ERROR", "Error"))]
-    if errors:
-        raise PathsError(f"{check} at {corner}: {errors[0]}")
     return read_table(table, f"{check} at {corner}")
 
 
