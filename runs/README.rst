@@ -38,23 +38,25 @@ r7    syn2 + scan  GDS        +23.3     0         +9.3      0         0        2
 r8    syn2 + scan  GDS        +38.5     0         +10.5     0         0        24,602   79,454
       by gate                 (sign-off           (sign-off
                               SS)                 FF)
-r9    syn2 + scan  GDS        +24.0     0         +11.0     0         0        24,647   79,701
-r10   syn2 + scan  GDS        +23.9     0         +10.8     0         0        24,597   78,788
-r11   syn2 + scan  GDS        +39.8     0         +7.8      0         0        24,531   77,531
-r12   syn2 + scan  GDS        +29.1     0         +10.1     0         0        24,421   75,988
-r13   syn2 + scan  GDS        +20.7     0         +10.1     0         0        24,401   75,760
-r14   syn2 + scan  GDS        +34.3     0         +10.1     0         0        24,543   78,498
-r15   syn2 + scan  GDS        +27.1     0         +10.1     0         0        24,453   76,713
-r16   syn2 + scan  GDS        +27.0     0         +3.6      0         0        24,384   75,605
+r9    syn2 + scan  GDS        +24.0     0         +11.0     0         0        24,647   79,692
+r10   syn2 + scan  GDS        +23.9     0         +10.8     0         0        24,597   78,779
+r11   syn2 + scan  GDS        +39.8     0         +7.8      0         0        24,531   77,522
+r12   syn2 + scan  GDS        +29.1     0         +10.1     0         0        24,421   75,979
+r13   syn2 + scan  GDS        +20.7     0         +10.1     0         0        24,401   75,751
+r14   syn2 + scan  GDS        +34.3     0         +10.1     0         0        24,543   78,489
+r15   syn2 + scan  GDS        +27.1     0         +10.1     0         0        24,453   76,704
+r16   syn2 + scan  GDS        +27.0     0         +3.6      0         0        24,384   75,596
                               (sign-off           (sign-off
                               SS)                 FF)
 r17   syn2 + scan  placement  stopped   n/a       n/a       n/a       n/a      n/a      n/a
-r18   syn2 + scan  GDS        +20.8     0         +2.5      0         0        24,391   75,592
+r18   syn2 + scan  GDS        +20.8     0         +2.5      0         0        24,391   75,583
 r19   syn2 + scan  GDS        +20.8     0         +9.0      0         0        24,460   n/a
-r20   syn2 + scan  GDS        +31.9     0         +9.6      0         0        24,473   76,373
+r20   syn2 + scan  GDS        +31.9     0         +9.6      0         0        24,473   76,364
                               (sign-off           (sign-off
                               SS)                 FF)
-r21   syn2 + scan  GDS        +20.8     0         +10.1     0         0        24,391   75,593
+r21   syn2 + scan  GDS        +26.2     0         +6.3      0         0        24,391   75,584
+                              (sign-off           (sign-off
+                              SS)                 FF)
 ===== ============ ========== ========= ========= ========= ========= ======== ======== ==================
 
 syn2 is the synthesis of the RTL at the commit that instantiates the reset
@@ -90,4 +92,8 @@ Record                           Subject
 ``hold_cells_r8.rst``            Hold cells of r8 by class, and of r21 after the fixes
 ``layout_r21_clock_hold.rst``    Frozen outline, clock-pin slew at SS and the hold repair
 ``worst_paths_r8.rst``           Worst path of each path group on r8
+``worst_paths_r21.rst``          Worst path of each path group on r21
+``signoff_r21.rst``              Whole sign-off run on r21, SIGNOFF PASS
+``handoff_r21.rst``              Hand-off constraints, model check and abutted pair of r21
+``drc_seeds_r21.rst``            Sign-off DRC on r21 with four further seeds
 ================================ ===================================================

@@ -94,7 +94,7 @@ Functional            556      144
 SRAM pins             109      202
 Total hold cells      4,243    497
 Port delay buffers    638      1,183
-Placed cells          79,463   75,593
+Placed cells          79,454   75,584
 ====================  =======  =======
 
 "Port delay buffers" are port buffers that are delay cells, which replace a
