@@ -58,7 +58,7 @@ most 1,023 + 48 cycles.
 -----------------
 
 Let L be the cycle in which the slot's last DMRS sample is at the west pins of
-the head. The table follows from the testbench figures of run r8 (own list
+the head. The table follows from the testbench figures of run r21 (own list
 ready 50 cycles after the last DMRS sample, a merged word 5 cycles after its
 west word) and from the Sorrel-BPE Specification, sections 4.2 and 4.3. Port
 p runs from 0 to 7, and T is taken with WEST_TIMEOUT 64.
@@ -215,26 +215,36 @@ because the abutted pair was timed with one ideal source for both copies. The
 pair's slack across the shared edge is the most skew that the chip's tree may
 add between two neighbouring ``clk`` pins. The hold slack bounds an east copy
 whose clock arrives late, and the setup slack a west copy whose clock arrives
-late. The table gives the figures of run r8. Insertion delay and skew were
-measured on the extracted layout with the 5% derate over every register and
-SRAM clock pin. The mean arrival is that of the sign-off run, over the
-registers only.
+late. The table gives the figures of run r21. Insertion delay and skew were
+measured on the extracted layout with the 5% derate and late arrivals over
+every register and SRAM clock pin, and the worst slew over every pin of the
+tree. The mean arrival, the distance of the port registers from it and the
+slew at the register clock pins are those of the sign-off run, over the
+registers only. Functional and shift mode give the same figures.
 
-====================================  ========  ========  ========  ======
-Figure                                SS        TT        FF        Limit
-====================================  ========  ========  ========  ======
-``clk`` insertion, latest pin (ps)    319.6     not       189.4     350
-                                                recorded
-``clk`` skew (ps)                     33.5      not       26.2      80
-                                                recorded
-``clk`` mean arrival (ps)             278.7     not       not
-                                                recorded  recorded
-Slew at the clock pins (ps)                     27.8                60
-Pair edge hold slack (ps)                                 +75.5
-Pair edge setup slack (ps)            +369.5
-``hclk`` insertion and skew           not       not       not
-                                      recorded  recorded  recorded
-====================================  ========  ========  ========  ======
+==============================================  ========  ========  ========  ======
+Figure                                          SS        TT        FF        Limit
+==============================================  ========  ========  ========  ======
+``clk`` insertion, earliest pin (ps)            273.3     203.4     163.6
+``clk`` insertion, latest pin (ps)              328.7     248.6     203.1     350
+``clk`` skew (ps)                               55.4      45.2      39.5      80
+``clk`` mean arrival (ps)                       275.6     207.3     168.4
+``clk`` port registers (2,377), largest         20.6      16.5      14.4      44.4
+distance from the mean arrival (ps)
+``clk`` worst slew in the tree (ps)             54.7      42.7      42.3      60
+``hclk`` insertion, earliest pin (ps)           87.1      63.5      49.6
+``hclk`` insertion, latest pin (ps)             90.2      66.1      52.4      350
+``hclk`` skew (ps)                              3.0       2.6       2.8       80
+``hclk`` mean arrival (ps)                      80.4      59.0      46.7
+``hclk`` worst slew in the tree (ps)            34.8      26.0      22.1      60
+Slew at the register clock pins (ps)                      32.3                60
+Pair edge hold slack (ps)                                           +76.46
+Pair edge setup slack (ps)                      +456.26
+==============================================  ========  ========  ========  ======
+
+The west port registers (``u_stream_pipe.west_*``) sit on a clock branch of
+their own and are clocked early on purpose. Their early arrival is part of
+the ``clk`` skew.
 
 ``hclk`` is asynchronous to ``clk`` and crosses only through synchronizers, so
 the four ``hclk`` pins need no matching beyond the AHB-Lite budgets.
@@ -340,18 +350,19 @@ synchronizer, so ``rst_n`` drives the compute reset directly. A chain may
 invert between flops, because every flop has an inverted output only, and the
 test patterns must follow the netlist's chain order. The synchronizer flops
 stay off the chains. Only functional and shift modes are constrained. The
-table gives the chains and the shift timing of run r8.
+table gives the chains and the shift timing of run r21. A shift simulation
+of the netlist passed through every chain at 100 MHz.
 
 ================================  ===========================================
 Figure                            Value
 ================================  ===========================================
-Chains 0 to 14, ``clk``           928 or 929 flops each
-Chain 15, ``hclk``                The ``hclk`` registers, length not recorded
+Chains 0 to 14, ``clk``           928 flops each, 929 in chains 7 and 14
+Chain 15, ``hclk``                302 flops
 Flops on the chains               14,224
 Longest load                      929 shift cycles, 9.29 us at 100 MHz
-Shift setup slack, SS             +197.3 ps
-Shift hold slack, FF              +10.5 ps
-Chain ends from the scan pins     Up to 212 um
+Shift setup slack, SS             +201.7 ps
+Shift hold slack, FF              +6.3 ps
+Chain ends from the scan pins     Up to 211 um
 ================================  ===========================================
 
 8 Power
@@ -361,17 +372,19 @@ The supply pins are the M9 straps, 1.6 um wide, with VSS and VDD alternating
 every 5 um across the die. The static IR drop of the block may be at most 3%
 of 0.7 V, or 21 mV, on each rail, measured from these pins. That is the
 block's own share, and the chip's drop up to the pins comes on top of it. The
-table gives the figures of run r8, with 2 mW in each SRAM. The current is the
-power divided by 0.7 V.
+table gives the figures of run r21, with 2 mW in each SRAM. The current is
+the power divided by 0.7 V.
 
 ===================================  =======================================
 Figure                               Value
 ===================================  =======================================
 Supply straps                        18 VDD, 19 VSS
-Power, workload at TT                76.0 mW, estimate
-Current at 0.7 V                     108.5 mA
-Four copies                          304 mW, 434 mA
-Static IR drop, worst rail           0.65% (4.5 mV) of the 3% share,
+Power, workload at TT                75.16 mW, estimate
+Current at 0.7 V                     107.4 mA
+Four copies                          301 mW, 430 mA
+Static IR drop, VDD                  0.52% (3.67 mV) of the 3% share,
+                                     estimate
+Static IR drop, VSS                  0.65% (4.54 mV) of the 3% share,
                                      estimate
 ===================================  =======================================
 
@@ -415,8 +428,8 @@ within that load.
 10.1 Views
 ----------
 
-``make handoff`` collects the views of the routed block. The table gives each
-view and the corner it holds.
+``make handoff`` collects the views of the routed block and the reports of
+its checks. The table gives each file and the corner it holds.
 
 =========================  ==============  ==================================
 View                       Corner          Content
@@ -433,14 +446,31 @@ SPEF                       one set for     Extracted with the kit's rules
                            every corner
 Liberty                    SS, TT, FF      Timing models of the routed block,
                                            each with the typical SRAM view
-Constraints, func          every corner    Port delays resolved, so that the
-                                           file stands alone
-Constraints, shift         every corner    Port delays resolved, so that the
-                                           file stands alone
-Abutted pair report        SS, FF          Edge slack of two copies
+Constraints, func          SS, TT, FF      One file per corner, with the
+                                           port delays resolved
+Constraints, shift         SS, TT, FF      One file per corner, with the
+                                           port delays resolved
+Constraint check report    SS, TT, FF      Hand-off constraints against those
+                                           of the block, port by port
+Abutted pair report        SS, FF          Edge slack and worst edge paths of
+                                           two copies
 Model check report         SS, TT, FF      Models against the flat block
-Manifest                   none            The files of the hand-off
+MANIFEST                   none            Checksum and size of every file
 =========================  ==============  ==================================
+
+The port delays of the block's constraints count from a register clock pin
+that is chosen on the routed block, and that pin differs between SS, TT and
+FF. The hand-off therefore holds the func and shift constraints once per
+corner, as the timer writes them with the delays resolved, and they source
+no helper. They name that clock pin as their reference, so they must be
+read with the netlist and do not apply to the Liberty views. The constraint
+check times the routed block with each hand-off file and with the block's
+own constraints. It fails on a line that is not plain SDC and where the
+slack at any port differs by more than 1 ps.
+
+The target runs the constraint check, the model check and the abutted pair,
+and copies nothing until all three pass. It writes the MANIFEST last, so a
+hand-off folder without one is incomplete.
 
 SS is 0.63 V at 100 C and TT is 0.7 V. The models hold the functional mode
 only. Their setup and hold arcs include the block's derates, 5% on cells and
@@ -467,22 +497,30 @@ output of the west copy driving the twin input of the east copy, so that the
 driver also sees the receiving port wire. Both copies share ``clk`` and
 ``hclk`` from one ideal source, with propagated clocks, the functional case
 analysis, the functional uncertainties (27 ps setup, 8 ps hold) and derates.
-It reports the worst slack through each of the 1,176 edge pins, setup at SS
-and hold at FF, once with the models and once flat with both netlists and the
-block's SPEF.
+It reads the pin sides from the LEF and fails on any signal that runs from
+the east copy into the west copy. It reports the worst slack through each of
+the 1,176 edge pins, setup at SS and hold at FF, once with the models and
+once flat with both netlists and the block's SPEF.
 
-The table gives the results of run r8 with the sign-off timing of the block.
+The table gives the results of run r21 with the sign-off timing of the block.
+The model check compared 4,926 arcs at each corner. In the pair 1,176 signals
+cross the shared edge from west to east, and none from east to west.
 
-======================================  ========================  =========
-Check                                   Result                    Limit
-======================================  ========================  =========
-Model against block, SS / TT / FF       0.51 / 0.32 / 0.31 ps     10 ps
-Pair setup at SS, models / flat         +369.5 / +369.6 ps        >= 0
-Pair hold at FF, models / flat          +75.5 / +75.4 ps          >= 0
-Block setup, func, SS / TT / FF         +38.5 / +174.7 / +231.8   >= 0
-                                        ps
-Block hold, func, SS / TT / FF          +29.9 / +17.4 / +10.5 ps  >= 0
-======================================  ========================  =========
+======================================  ==========================  =========
+Check                                   Result                      Limit
+======================================  ==========================  =========
+Model less block, SS / TT / FF          +0.51 / -0.35 / +0.34 ps    10 ps
+Pair setup at SS, models / flat         +456.26 / +456.78 ps        >= 0
+Pair hold at FF, models / flat          +76.46 / +76.38 ps          >= 0
+Hand-off constraints against the        0.000 ps in all six files   1 ps
+block's own, largest difference
+Block setup, func, SS / TT / FF         +26.2 / +172.9 / +226.9 ps  >= 0
+Block hold, func, SS / TT / FF          +14.3 / +14.9 / +6.3 ps     >= 0
+======================================  ==========================  =========
+
+The worst hold path of the block, at FF, ends at an SRAM write data pin
+(``u_core.u_store.word[45]`` to ``wd_in[45]``). Its hold requirement comes from
+the typical-only SRAM view, so that slack is an estimate.
 
 11 Estimates and open items
 ===========================
@@ -498,18 +536,16 @@ Some figures rest on estimates:
 
 The following items are open:
 
-- The final layout run follows run r8. The tables of sections 2.2, 4.2, 7, 8
-  and 10.2 give the figures of run r8 and are replaced by those of the final
-  run.
-- The hand-off target still copies the constraints as they stand, which call
-  the sign-off command's helper for the mean clock arrival, and it does not
-  yet collect the two check reports and the manifest.
-- The insertion delay and skew of ``clk`` at TT, its mean arrival at TT and
-  FF, the ``hclk`` tree and the length of chain 15 are not recorded.
 - The cell count is above the planned 50,000, at synthesis and as placed
-  (Sorrel-BPE Specification, section 12.4).
-- The sign-off DRC deck ran on 92 of the die's 456 windows. Markers of 16
-  rules that stock blocks also break were not judged. The kit has no antenna
-  rules, and LVS traced the metal to the cell pins without extracting devices.
+  (Sorrel-BPE Specification, section 12.4). It is listed as pending under
+  ``placed_cells``.
+- The sign-off DRC deck runs on 92 of the die's 456 windows in each run. Four
+  further seeds were run on r21, and their results go into the run record of
+  the sign-off DRC on r21. Markers of 16 rules that stock blocks also break
+  were not judged. The kit has no antenna rules, and LVS traced the metal to
+  the cell pins without extracting devices.
 - Equivalence was checked in functional mode only, and it treats an x of the
   RTL as free. The chains are checked by a shift simulation of the netlist.
+- The narrowing logic of the lanes and of the power unit repeats in shape.
+  Each unit has its own copy of the round and saturate function, at its own
+  widths.

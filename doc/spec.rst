@@ -811,7 +811,8 @@ The original estimate was about 50,000 standard cells, the size against which
 ``BEAMS`` was set. It planned about 14,400 flops and 34,700 other cells at
 synthesis, and 5,000 to 8,000 more cells for scan, hold buffers and the clock
 tree as placed. The full design at 8 beams is larger. The table gives the
-standard cells, without the SRAMs, against that estimate.
+standard cells, without the SRAMs, against that estimate, from synthesis to
+the final layout, run r21.
 
 =========================  ===================  ==========  ====================
 Count                      Standard cells       Above       Run
@@ -821,8 +822,10 @@ Original estimate          about 50,000                     plan
 First full synthesis       66,901 (66,910 with  34%         syn1
                            the SRAMs)
 Frozen RTL, synthesized    65,842 (65,851 with  32%         syn2, counted again
-                           the SRAMs)                       at sign-off of r8
+                           the SRAMs)                       at sign-off of r21
 Placed                     79,454               59%         r8
+Placed, final layout       75,584 (75,593 with  51%         r21
+                           the SRAMs)
 Ceiling                    100,000                          locked limits
 =========================  ===================  ==========  ====================
 
@@ -856,9 +859,9 @@ Registers          1,954         2,300
 The unit counts add up to 71,562, more than the design's total, so they show
 where the logic grew rather than a total. The planned counts add up to 49,140.
 
-Layout adds 13,612 cells to the frozen RTL's netlist. Of these, 4,243 are hold
-cells in run r8, after the scan chains were stitched clock gate by clock gate
-(12,142 in run r7).
+Layout adds 9,742 cells to the frozen RTL's netlist in run r21, and 497 of
+them are hold cells. Run r8 had 4,243 hold cells, after the scan chains were
+stitched clock gate by clock gate, and run r7 had 12,142.
 
 The same RTL was synthesized at every legal value of ``BEAMS``, which the
 table lists.
