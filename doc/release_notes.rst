@@ -104,8 +104,8 @@ Cell count 51% above the planned       QN-only scan flops need 11,233 inverters,
 SRAM timing, power and IR are          The SRAM has a typical-only view; the worst hold path
 estimates                              at FF (+6.3 ps) ends on an SRAM write-data pin
 DRC on a sample of windows             The sign-off DRC checks 92 of 456 windows a run; four
-                                       further seeds ran on r21, and the windows that the
-                                       draws share are not known
+                                       further seeds ran on r21 and passed, and the windows
+                                       that the draws share are not known
 x of the RTL taken as free             The equivalence job compares with don't-care x
 Narrowing logic repeats in shape       The lane and power units were frozen before the
                                        logic could be folded

@@ -95,4 +95,5 @@ Record                           Subject
 ``worst_paths_r21.rst``          Worst path of each path group on r21
 ``signoff_r21.rst``              Whole sign-off run on r21, SIGNOFF PASS
 ``handoff_r21.rst``              Hand-off constraints, model check and abutted pair of r21
+``drc_seeds_r21.rst``            Sign-off DRC on r21 with four further seeds
 ================================ ===================================================

@@ -69,8 +69,8 @@ of the runs that decided something is in [runs/README.rst](runs/README.rst).
   them and the power and IR figures are estimates. The worst hold path at FF
   (+6.3 ps) ends on an SRAM write-data pin.
 - The sign-off DRC samples 92 of the die's 456 windows a run. Four further
-  seeds ran on r21 (`runs/drc_seeds_r21.rst`), and which windows the draws
-  share is not read from the command's output.
+  seeds ran on r21 and passed (`runs/drc_seeds_r21.rst`), but which windows
+  the five draws share is not in the command's output.
 - The equivalence job treats an x of the RTL as free.
 - The narrowing logic of `bpe_lane` and `bpe_power` repeats in shape; the RTL
   was frozen before it could be folded.
