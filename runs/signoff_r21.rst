@@ -48,7 +48,8 @@ shift through all 16 chains (14,224 flops), the four-state runs on the RTL and
 the netlist, the model check (0.51 ps at worst) and the abutted pair (+456.3 ps
 setup at SS, +76.5 ps hold at FF). The scan shift first stopped on an ICGx2,
 which the tree now uses and which had no simulation model, and passed once the
-bench had models for every gate size (commit ``9063dc8``).
+bench had models for every gate size (commit ``9063dc8``). The worst path of
+each path group of r21 is in ``worst_paths_r21.rst``.
 
 2 Report lines
 ==============
@@ -114,3 +115,53 @@ The lines below are the command's summary, notes cut at 150 characters::
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       17 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS sorrel_bpe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+3 Clean Clone of Release 1.0
+============================
+
+Release 1.0 is commit ``8d35492``, tagged ``v1.0``. In a clean clone of it,
+``make signoff`` followed by ``make handoff`` ran in 44 minutes. Synthesis and
+layout gave the netlist, DEF, GDS and SPEF of r21 byte for byte, and the whole
+sign-off gave SIGNOFF PASS with 29 checks passing, record among them, since
+the run's figures equal those of ``runs/signoff.csv``. The block's own checks
+then passed: the clock tree with the clock-pin slew and its bad-input test,
+the SLVT share, the scan shift, the four-state runs, the model check and the
+abutted pair. ``make handoff`` wrote its 17 files and the MANIFEST, whose
+checksums equal those of the working build's hand-off. These are the verdict
+lines of that run::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 40 s
+  PASS  size         2 of 2 items passed, 49 s
+  PASS  structure    7 of 7 items passed, 59 s
+  PASS  design       14 of 14 items passed, 62 s
+  PASS  grid         7 of 7 items passed, 70 s
+  PASS  macros       7 of 7 items passed, 94 s
+  PASS  bench        12 of 12 items passed, 133 s
+  PASS  equiv        6 of 6 items passed, 157 s
+  PASS  crossings    7 of 7 items passed, 172 s
+  PASS  coverage     3 of 3 items passed, 178 s
+  PASS  rtl          6 of 6 items passed, 259 s
+  PASS  parasitics   3 of 3 items passed, 269 s
+  PASS  electrical   13 of 13 items passed, 270 s
+  PASS  slack        36 of 36 items passed, 277 s
+  PASS  corners      11 of 11 items passed, 278 s
+  PASS  lvs          7 of 7 items passed, 349 s
+  PASS  routing      6 of 6 items passed, 810 s
+  PASS  drc          3 of 3 items passed, 993 s
+  PASS  power        4 of 4 items passed, 993 s
+  PASS  mutants      2 of 2 items passed, 1079 s
+  PASS  gatesim      16 of 16 items passed, 1098 s
+  PASS  ir           2 of 2 items passed, 1122 s
+  PASS  exceptions   3 of 3 items passed, 1874 s
+  PASS  clocks       16 of 16 items passed, 1874 s
+  PASS  constrained  19 of 19 items passed, 1874 s
+  PASS  sdc          21 of 21 items passed, 1876 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS sorrel_bpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
