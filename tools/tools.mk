@@ -18,7 +18,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 export FLOW_HOME SYNTH_THREADS EQ_THREADS EQ_WALL_S PNR_HOOKS
 
-.PHONY: synth eqcheck eqcheck-layout FORCE
+.PHONY: synth equivalence equivalence-layout FORCE
 
 FORCE:
 
@@ -45,10 +45,10 @@ synth: $(SYNTH_NETLIST)
 # Equivalence
 # ----------------------------------------------------------------------------
 
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	sh tools/eqcheck.sh $(SYNTH_DIR)/eq $(SYNTH_NETLIST) $(SYNTH_DIR)/stages plain $(RTL_FILES)
 
 # The placed netlist carries the scan chains: scan_en is held at 0 and the
 # scan outputs are compared in neither design.
-eqcheck-layout: $(SYNTH_NETLIST)
+equivalence-layout: $(SYNTH_NETLIST)
 	sh tools/eqcheck.sh $(SYNTH_DIR)/eq_layout $(LAYOUT_NETLIST) $(SYNTH_DIR)/stages scan $(RTL_FILES)
