@@ -165,7 +165,7 @@ signoff-bench:
 
 # The test command of the README: model, bench, synthesis, placement,
 # equivalence of the placed netlist, early sign-off and the floorplan targets.
-ci: model-test signoff-bench synth eqcheck place eqcheck-layout early check_floorplan test_check_floorplan
+ci: model-test signoff-bench synth equivalence place equivalence-layout early check_floorplan test_check_floorplan
 
 # The whole sign-off on the routed block, then the block's own checks
 signoff: $(LAYOUT_DIR)/final.gds
