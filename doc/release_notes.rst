@@ -8,11 +8,11 @@ Sorrel-BPE Release Notes
 Release 1.0 hands ``sorrel_bpe`` to chip integration. The block is the uplink
 DMRS beam power estimator at 1.125 GHz, with eight beams per copy, nine
 256x128 SRAMs and an AHB-Lite register file at 400 MHz, and four copies abut
-in one row. The release is commit ``8d35492``, tagged ``v1.0``. Its layout
-is run r21, built by ``make layout`` in the frozen outline, and the whole
-sign-off run on it gave SIGNOFF PASS. A clean clone of the release commit
-rebuilt the same layout, passed the whole sign-off and the block's own checks,
-and wrote the same hand-off. The RTL is the one frozen at commit ``a7955f4``.
+in one row. The release is commit ``8d35492``. Its layout is run r21, built
+by ``make layout`` in the frozen outline, and the whole sign-off run on it gave
+SIGNOFF PASS. A clean clone of the release commit rebuilt the same layout,
+passed the whole sign-off and the block's own checks, and wrote the same
+hand-off. The RTL is the one frozen at commit ``a7955f4``.
 
 2 Content
 =========

@@ -119,7 +119,7 @@ The lines below are the command's summary, notes cut at 150 characters::
 3 Clean Clone of Release 1.0
 ============================
 
-Release 1.0 is commit ``8d35492``, tagged ``v1.0``. In a clean clone of it,
+Release 1.0 is commit ``8d35492``. In a clean clone of it,
 ``make signoff`` followed by ``make handoff`` ran in 44 minutes. Synthesis and
 layout gave the netlist, DEF, GDS and SPEF of r21 byte for byte, and the whole
 sign-off gave SIGNOFF PASS with 29 checks passing, record among them, since

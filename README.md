@@ -10,15 +10,16 @@ strongest beams per port into a report that travels east. The block holds nine
 
 ![Routed layout (run r21)](doc/images/layout.png)
 
-This is release 1.0 of the block, commit `8d35492`, tagged `v1.0`. Its layout is
-run r21, built by `make layout` in the frozen outline of 187.7 x 236.3 um from
-commit `14c1f0d` (RTL frozen at `a7955f4`), and the whole sign-off run on it gave
+This is release 1.0 of the block, commit `8d35492`. Its layout is run r21, built
+by `make layout` in the frozen outline of 187.7 x 236.3 um from commit `14c1f0d`
+(RTL frozen at `a7955f4`), and the whole sign-off run on it gave
 **SIGNOFF PASS**, the outline goal `die_area_um2` included, with the figures that
 `runs/signoff.csv` holds. In a clean clone of `8d35492`, `make signoff` rebuilt
 r21 byte for byte and gave SIGNOFF PASS again, the block's own checks passed,
-and `make handoff` wrote the same hand-off (`runs/signoff_r21.rst`). One planning figure is missed: the cell count, which stands in
-`signoff/pending`. The release notes are in
-[doc/release_notes.rst](doc/release_notes.rst).
+and `make handoff` wrote the same hand-off (`runs/signoff_r21.rst`). The
+commits after it add that record and rename two make targets. One planning
+figure is missed: the cell count, which stands in `signoff/pending`. The
+release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
