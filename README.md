@@ -86,7 +86,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, sign-off of lock, design, bench, mutants and coverage, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `da1127f` ran it in 12 minutes with an empty HOME |
+| `make ci` | The test command (run by `.ci/run`): model tests, sign-off of lock, design, bench, mutants and coverage, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `1148ee6` ran it in 13 minutes with an empty HOME |
 | `make synth` | Netlist in `build/synth/` |
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
 | `make eco` | One timing repair round on the routed database |
