@@ -42,8 +42,14 @@ module bpe_beam_select #(
     end
   end
 
+  // The lane register holds the complement, so the west register's inverted
+  // output reaches it without an inverter.
+  logic [BEAMS-1:0][31:0] lane_iq_n;
+
   always_ff @(posedge gated_clk) begin
-    lane_iq <= selected;
+    lane_iq_n <= ~selected;
   end
+
+  assign lane_iq = ~lane_iq_n;
 
 endmodule

@@ -127,11 +127,21 @@ module bpe_merge
     end
   end
 
+  // The word is held as its complement, which passes from the west register
+  // and on to the entries without an inverter on the inverted flop output.
+  logic [2:0]           arrive_port_n;
+  logic [7:0]           arrive_slot_n;
+  logic [LIST_BITS-1:0] arrive_list_n;
+
   always_ff @(posedge clk) begin
-    arrive_port <= west_port;
-    arrive_slot <= west_slot;
-    arrive_list <= west_list;
+    arrive_port_n <= ~west_port;
+    arrive_slot_n <= ~west_slot;
+    arrive_list_n <= ~west_list;
   end
+
+  assign arrive_port = ~arrive_port_n;
+  assign arrive_slot = ~arrive_slot_n;
+  assign arrive_list = ~arrive_list_n;
 
   // --------------------------------------------------------------------------
   // Clock gate

@@ -44,18 +44,27 @@ module bpe_stream_pipe (
   // East register
   // --------------------------------------------------------------------------
 
+  // The east register holds the complement. The scan flops have only an
+  // inverted output, so the stream then passes both registers without an
+  // inverter.
+  logic [1023:0] east_iq_n;
+  logic [15:0]   east_side_n;
+
   always_ff @(posedge clk) begin
-    stream_out_iq         <= west_iq;
-    stream_out_side[15:1] <= west_side[15:1];
+    east_iq_n         <= ~west_iq;
+    east_side_n[15:1] <= ~west_side[15:1];
   end
 
   // Only the valid bit of the outgoing stream is cleared by reset
   always_ff @(posedge clk) begin
     if (rst) begin
-      stream_out_side[0] <= 1'b0;
+      east_side_n[0] <= 1'b1;
     end else begin
-      stream_out_side[0] <= west_side[0];
+      east_side_n[0] <= ~west_side[0];
     end
   end
+
+  assign stream_out_iq   = ~east_iq_n;
+  assign stream_out_side = ~east_side_n;
 
 endmodule
