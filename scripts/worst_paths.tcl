@@ -95,7 +95,7 @@ set power_accum_cells [matching [concat $flops $clock_gates] $power_accum_patter
 set crossing_cells    [matching [concat $flops $clock_gates] $crossing_patterns]
 set ahb_registers     [matching $flops $ahb_patterns]
 set west_registers    [matching $flops {u_stream_pipe.west_*}]
-set east_registers    [matching $flops {u_stream_pipe.stream_out_*}]
+set east_registers    [matching $flops {u_stream_pipe.east_*}]
 
 # The core starts at every clk flop that no other group claims, and ends
 # there too, at the clock gates' enables and at the SRAM inputs.
@@ -175,7 +175,7 @@ proc group_of {path_end} {
   if {$end_port && [any_match [list $end] {stream_out_* report_out_*}]} {
     return east_out
   }
-  if {[string match u_stream_pipe.west_* $start] && [string match u_stream_pipe.stream_out_* $end]} {
+  if {[string match u_stream_pipe.west_* $start] && [string match u_stream_pipe.east_* $end]} {
     return west_east
   }
   if {!$start_port && !$end_port && $start_clock eq "clk"} {
