@@ -24,55 +24,60 @@ module bpe_slot_end #(
   output logic [7:0][25:0]            candidate_power
 );
 
-  localparam int         STEPS     = 19;
   localparam logic [2:0] LANE_LAST = 3'(BEAMS - 1);
+  localparam logic [5:0] READ_LAST = 6'(8 * BEAMS - 1);
 
   // ==========================================================================
   // Control
   // ==========================================================================
 
   logic       dividing;
-  logic [4:0] steps_left;
-  logic       debias_active;
-  logic [2:0] debias_lane;
-  logic       debias_step;
-  logic       d1_valid;
-  logic       d1_first;
-  logic       d1_last;
-  logic [2:0] d1_lane;
-  logic       divide_end;
+  logic [2:0] divide_step;
+  logic [2:0] divide_lane;
+  logic       divide_done;
+  logic       divide_load;
+  logic [2:0] load_lane;
+  logic       reading;
+  logic       read_start;
+  logic [5:0] read_index;
+  logic       read_valid;
+  logic       debias_valid;
+  logic [2:0] debias_port;
+  logic       candidate_end;
 
-  assign divide_end  = dividing & (steps_left == 5'd1);
-  assign debias_step = debias_active;
+  // The divider takes 8 cycles per beam and the reads 8 per beam, so the
+  // reads start 7 cycles after the first load and each beam's ports meet its
+  // mean one cycle later, in the debias stage.
+  assign divide_done   = dividing & (divide_step == 3'd7);
+  assign divide_load   = start | (divide_done & (divide_lane != LANE_LAST));
+  assign load_lane     = start ? 3'd0 : divide_lane + 3'd1;
+  assign read_start    = dividing & (divide_lane == 3'd0) & (divide_step == 3'd6);
+  assign candidate_end = debias_valid & (debias_port == 3'd7);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      dividing      <= 1'b0;
-      steps_left    <= '0;
-      debias_active <= 1'b0;
-      debias_lane   <= '0;
-      d1_valid      <= 1'b0;
+      dividing        <= 1'b0;
+      reading         <= 1'b0;
+      read_valid      <= 1'b0;
+      debias_valid    <= 1'b0;
       candidate_valid <= 1'b0;
-      list_pending  <= 1'b0;
+      list_pending    <= 1'b0;
     end else begin
       if (start) begin
-        dividing   <= 1'b1;
-        steps_left <= 5'(STEPS);
-      end else if (dividing) begin
-        dividing   <= ~divide_end;
-        steps_left <= steps_left - 5'd1;
+        dividing <= 1'b1;
+      end else if (divide_done) begin
+        dividing <= divide_lane != LANE_LAST;
       end
 
-      if (divide_end) begin
-        debias_active <= 1'b1;
-        debias_lane   <= '0;
-      end else if (debias_active) begin
-        debias_active <= debias_lane != LANE_LAST;
-        debias_lane   <= debias_lane + 3'd1;
+      if (read_start) begin
+        reading <= 1'b1;
+      end else if (reading) begin
+        reading <= read_index != READ_LAST;
       end
 
-      d1_valid        <= debias_step;
-      candidate_valid <= d1_valid;
+      read_valid      <= reading;
+      debias_valid    <= read_valid;
+      candidate_valid <= candidate_end;
 
       if (start) begin
         list_pending <= 1'b1;
@@ -91,7 +96,7 @@ module bpe_slot_end #(
   logic unit_load;
   logic unit_clk;
 
-  assign unit_load = start | dividing | debias_active | d1_valid | rst;
+  assign unit_load = start | dividing | reading | read_valid | debias_valid | rst;
 
   bpe_clock_gate u_gate (
     .clk         (clk),
@@ -100,8 +105,26 @@ module bpe_slot_end #(
     .gated_clk   (unit_clk)
   );
 
+  always_ff @(posedge unit_clk) begin
+    if (start) begin
+      divide_step <= '0;
+      divide_lane <= '0;
+    end else if (dividing) begin
+      divide_step <= divide_step + 3'd1;
+      if (divide_done) begin
+        divide_lane <= divide_lane + 3'd1;
+      end
+    end
+
+    if (read_start) begin
+      read_index <= '0;
+    end else if (reading) begin
+      read_index <= read_index + 6'd1;
+    end
+  end
+
   // ==========================================================================
-  // Dividers, two quotient bits per cycle
+  // Divider, five quotient bits per cycle, one beam at a time
   // ==========================================================================
 
   // mean = floor((2 noise + n) / 2n) for n unused codes
@@ -116,63 +139,75 @@ module bpe_slot_end #(
     divisor = {unused, 1'b0};
   end
 
-  logic [BEAMS-1:0][37:0] quotient;
-  logic [BEAMS-1:0][3:0]  remainder;
-
-  for (genvar b = 0; b < BEAMS; b++) begin : divider
-    logic [4:0] high_trial;
-    logic [4:0] high_rest;
-    logic       high_bit;
-    logic [4:0] low_trial;
-    logic [4:0] low_rest;
-    logic       low_bit;
-
-    always_comb begin
-      high_trial = {remainder[b], quotient[b][37]};
-      high_bit   = high_trial >= divisor;
-      high_rest  = high_bit ? high_trial - divisor : high_trial;
-      low_trial  = {high_rest[3:0], quotient[b][36]};
-      low_bit    = low_trial >= divisor;
-      low_rest   = low_bit ? low_trial - divisor : low_trial;
-    end
-
-    always_ff @(posedge unit_clk) begin
-      if (start) begin
-        quotient[b]  <= {noise_sum[b], 1'b0} + 38'(unused);
-        remainder[b] <= '0;
-      end else if (dividing) begin
-        quotient[b]  <= {quotient[b][35:0], high_bit, low_bit};
-        remainder[b] <= low_rest[3:0];
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Debias and clamp, one beam per cycle
-  // ==========================================================================
-
-  logic [7:0][33:0] debiased;
-  logic [7:0][33:0] d1_value;
+  logic [39:0] quotient;
+  logic [3:0]  remainder;
+  logic [39:0] quotient_next;
+  logic [3:0]  remainder_next;
+  logic [37:0] mean;
 
   always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      logic [37:0] difference;
-      difference = {4'd0, port_sum[debias_lane][p]} - quotient[debias_lane];
-      if (!port_mask[p] || difference[37]) begin
-        debiased[p] = '0;
-      end else begin
-        debiased[p] = difference[33:0];
+    logic [3:0] rest;
+    logic [4:0] trial;
+    logic [4:0] bits;
+    rest = remainder;
+    for (int s = 0; s < 5; s++) begin
+      trial     = {rest, quotient[39-s]};
+      bits[4-s] = trial >= divisor;
+      if (bits[4-s]) begin
+        trial = trial - divisor;
       end
+      rest = trial[3:0];
     end
+    quotient_next  = {quotient[34:0], bits};
+    remainder_next = rest;
   end
 
   always_ff @(posedge unit_clk) begin
-    if (debias_step) begin
-      d1_value <= debiased;
-      d1_lane  <= debias_lane;
-      d1_first <= debias_lane == 3'd0;
-      d1_last  <= debias_lane == LANE_LAST;
+    if (divide_load) begin
+      quotient  <= 40'({noise_sum[load_lane], 1'b0} + 38'(unused));
+      remainder <= '0;
+    end else begin
+      quotient  <= quotient_next;
+      remainder <= remainder_next;
     end
+
+    if (divide_done) begin
+      mean <= quotient_next[37:0];
+    end
+  end
+
+  // ==========================================================================
+  // Port sum read, one beam and port per cycle
+  // ==========================================================================
+
+  logic [33:0] read_sum;
+  logic [2:0]  read_port;
+  logic [2:0]  read_lane;
+
+  always_ff @(posedge unit_clk) begin
+    read_sum  <= port_sum[read_index[5:3]][read_index[2:0]];
+    read_port <= read_index[2:0];
+    read_lane <= read_index[5:3];
+  end
+
+  // ==========================================================================
+  // Debias and clamp
+  // ==========================================================================
+
+  logic [37:0] difference;
+  logic [33:0] debias_value;
+  logic [2:0]  debias_lane;
+
+  assign difference = {4'd0, read_sum} - mean;
+
+  always_ff @(posedge unit_clk) begin
+    if (!port_mask[read_port] || difference[37]) begin
+      debias_value <= '0;
+    end else begin
+      debias_value <= difference[33:0];
+    end
+    debias_port <= read_port;
+    debias_lane <= read_lane;
   end
 
   // ==========================================================================
@@ -193,14 +228,15 @@ module bpe_slot_end #(
     return shifted[25:0];
   endfunction
 
+  // Port 0 enters first and has shifted down to entry 0 when the beam's
+  // last port is in.
   always_ff @(posedge unit_clk) begin
-    if (d1_valid) begin
-      for (int p = 0; p < 8; p++) begin
-        candidate_power[p] <= narrow(d1_value[p], report_shift);
-      end
-      candidate_lane  <= d1_lane;
-      candidate_first <= d1_first;
-      candidate_last  <= d1_last;
+    candidate_power <= {narrow(debias_value, report_shift), candidate_power[7:1]};
+
+    if (candidate_end) begin
+      candidate_lane  <= debias_lane;
+      candidate_first <= debias_lane == 3'd0;
+      candidate_last  <= debias_lane == LANE_LAST;
     end
   end
 
