@@ -77,8 +77,11 @@ foreach {side ports left right} [list \
 # Global placement
 # ----------------------------------------------------------------------------
 
+# The timing-driven placer's own buffers are taken out again after each
+# pass. Most sat on nets with slack to spare, and the electrical repair below
+# buffers only what the placed wires need.
 set_placement_padding -global -left $cell_padding -right $cell_padding
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # Chains are stitched by location once the flops have their places.
 source flow/scan_stitch.tcl
@@ -92,7 +95,7 @@ source flow/scan_stitch.tcl
 # follows the stitch, which joins the scan ports to the chains directly.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-global_placement -timing_driven -density $place_density -incremental
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 -incremental
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization

@@ -20,7 +20,9 @@ foreach {layer adjustment} $layer_adjustments {
 # so detailed routing never starts on a congested placement.
 global_route -congestion_report_file $layout_dir/4_congestion.rpt
 
+# The port budgets' reference is picked again on the routed estimate.
 estimate_parasitics -global_routing
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 

@@ -231,6 +231,11 @@ proc read_constraints {} {
 # Extraction with the kit's rules, read back into both corners. M8 and M9
 # have no resistance in the platform, which stops the drop analysis, so they
 # get the extraction rules' values first.
+# The port budgets count from the register whose clock arrives nearest the
+# mean, and the constraints pick it when they are read. Read before the
+# wires, they took an SRAM clock pin 14 ps after the mean at FF, which hid a
+# 0.4 ps hold miss at a scan input from the routed repair (a3), so they are
+# read again on the extracted wires.
 proc extract_wires {spef} {
   global rc_rules m8_resistance m9_resistance
   set_layer_rc -layer M8 -resistance $m8_resistance
@@ -244,6 +249,7 @@ proc extract_wires {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  read_constraints
 }
 
 # KLayout places each cell's own layout, from the kit's GDS, under the DEF's
