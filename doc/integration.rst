@@ -58,23 +58,23 @@ most 1,023 + 48 cycles.
 -----------------
 
 Let L be the cycle in which the slot's last DMRS sample is at the west pins of
-the head. The table follows from the testbench figures of run r21 (own list
-ready 50 cycles after the last DMRS sample, a merged word 5 cycles after its
-west word) and from the Sorrel-BPE Specification, sections 4.2 and 4.3. Port
+the head. The table follows from the testbench figures of run m11 on the
+release 1.1 RTL (own list ready 95 cycles after the last DMRS sample, a merged
+word 5 cycles after its west word) and from the Sorrel-BPE Specification, sections 4.2 and 4.3. Port
 p runs from 0 to 7, and T is taken with WEST_TIMEOUT 64.
 
-======  ============  ===========  ===========  ============  ============
-Copy    Last DMRS     Own list     West word p  Own word p    Timeout
-        sample        ready (R)    arrives      leaves        (R + T)
-======  ============  ===========  ===========  ============  ============
-0       L             L + 50       ignored      L + 51 + p    not used
-1       L + 2         L + 52       L + 51 + p   L + 56 + p    L + 132
-2       L + 4         L + 54       L + 56 + p   L + 61 + p    L + 150
-3       L + 6         L + 56       L + 61 + p   L + 66 + p    L + 168
-======  ============  ===========  ===========  ============  ============
+======  ============  ===========  ============  ============  ============
+Copy    Last DMRS     Own list     West word p   Own word p    Timeout
+        sample        ready (R)    arrives       leaves        (R + T)
+======  ============  ===========  ============  ============  ============
+0       L             L + 95       ignored       L + 96 + p    not used
+1       L + 2         L + 97       L + 96 + p    L + 101 + p   L + 177
+2       L + 4         L + 99       L + 101 + p   L + 106 + p   L + 195
+3       L + 6         L + 101      L + 106 + p   L + 111 + p   L + 213
+======  ============  ===========  ============  ============  ============
 
 The receiver gets the last DMRS sample in cycle L + 8 and the report word of
-port p in cycle L + 66 + p. A west word is merged for certain when it arrives
+port p in cycle L + 111 + p. A west word is merged for certain when it arrives
 by R + T - 2. The latest west word arrives 6 cycles after R in copy 1, 9 in
 copy 2 and 12 in copy 3, so a timeout of at least 8, 11 and 14 cycles is
 needed there, which 16 x BEAM_GROUP alone provides.

@@ -148,8 +148,9 @@ write. For each beam, with n unused codes (1 to 8), the mean noise per code is
 
 which is the noise sum divided by n and rounded half up. Each port sum then
 becomes max(0, port sum - mean), narrowed to 26 bits by REPORT_SHIFT. The codes
-that PORT_MASK leaves unused report power 0. One sequential divider per beam
-computes the mean.
+that PORT_MASK leaves unused report power 0. One divider, shared by the eight
+beams, computes the means in turn at five quotient bits per cycle, one beam
+ahead of the debias, which takes one beam and port per cycle.
 
 2.8 Ranking
 -----------
@@ -273,12 +274,15 @@ Cycle              Step
                    code energy
 10 + l, 11 + l     Port-sum update, noise-sum update
 19                 Slot end starts (pending visible from 20)
-20 to 38           Dividers, 2 quotient bits per cycle
-39 + b to 41 + b   Debias, narrowing from 34 to 26 bits, ranking
-49                 Own list ready
+20 + 8b to 27 + 8b Divider, 5 quotient bits per cycle
+27 + j             Port-sum read of beam b and port p (j = 8b + p)
+28 + j             Debias and clamp
+29 + j             Narrowing from 34 to 26 bits
+37 + 8b            Ranking
+94                 Own list ready
 =================  =========================================================
 
-R is therefore 50 cycles after the last DMRS sample at the pins. A merged word
+R is therefore 95 cycles after the last DMRS sample at the pins. A merged word
 leaves 5 cycles after its west word is at the pins when its port is next in
 order and the own list is held. Words that arrive before R leave from R + 4 + p
 in port order.

@@ -57,6 +57,11 @@ r20   syn2 + scan  GDS        +31.9     0         +9.6      0         0        2
 r21   syn2 + scan  GDS        +26.2     0         +6.3      0         0        24,391   75,584
                               (sign-off           (sign-off
                               SS)                 FF)
+syn3  RTL 1.1      synthesis  n/a       n/a       n/a       n/a       n/a      21,106   54,656 (synth)
+a1    a1 + scan    GDS        +27.2     0         +9.2      0         0        24,139   70,942
+a2    syn3 + scan  GDS        +26.6     0         +7.1      0         0        23,389   65,111
+a3    syn3 + scan  GDS        +27.8     0         -0.4      0         0        23,363   64,152
+a4    syn3 + scan  GDS        +26.3     0         +7.3      0         0        23,356   64,107
 ===== ============ ========== ========= ========= ========= ========= ======== ======== ==================
 
 syn2 is the synthesis of the RTL at the commit that instantiates the reset
@@ -70,6 +75,14 @@ padding, r12 to r16 the delay cells as port buffers, r18 a second hold pass,
 r19 and r20 two ways of widening the SRAM hold margin, both dropped, and r21
 a second routed round. r17 was stopped at placement because the settings
 changed while it ran.
+
+Release 1.1 recovers cells in three attempts, each with a record. a1 is the
+RTL whose east stream, lane and merge arrival registers hold the complement,
+synthesized at the highest effort (60,470 cells with the SRAMs). syn3 adds
+the slot end with one shared divider, and a2 is its layout with the flow of
+release 1.0. a3 takes the placer's buffers out, and a4 also reads the
+constraints again on the routed wires. The slack of a1 to a4 is the sign-off
+figure, SS for setup and FF for hold.
 
 2 Records
 =========
@@ -96,4 +109,9 @@ Record                           Subject
 ``signoff_r21.rst``              Whole sign-off run on r21, SIGNOFF PASS
 ``handoff_r21.rst``              Hand-off constraints, model check and abutted pair of r21
 ``drc_seeds_r21.rst``            Sign-off DRC on r21 with four further seeds
+``cells_r21.rst``                Cells of r21 and of its netlist by class, the baseline of release 1.1
+``cells_a1_polarity.rst``        Attempt a1: registers that hold the complement, synthesis effort
+``cells_a2_slot_end.rst``        Attempt a2: one shared divider and debias path in the slot end
+``cells_a3_layout.rst``          Attempt a3: cells that the layout adds, and the port budgets' reference
+``mutants_1_1.rst``              Mutant draw of the release 1.1 RTL and its two survivors
 ================================ ===================================================
