@@ -816,7 +816,7 @@ The original estimate was about 50,000 standard cells, the size against which
 synthesis, and 5,000 to 8,000 more cells for scan, hold buffers and the clock
 tree as placed. The full design at 8 beams is larger. The table gives the
 standard cells, without the SRAMs, against that estimate, from synthesis to
-the final layout, run r21.
+the layout of release 1.1, run r22.
 
 =========================  ===================  ==========  ====================
 Count                      Standard cells       Above       Run
@@ -828,7 +828,11 @@ First full synthesis       66,901 (66,910 with  34%         syn1
 Frozen RTL, synthesized    65,842 (65,851 with  32%         syn2, counted again
                            the SRAMs)                       at sign-off of r21
 Placed                     79,454               59%         r8
-Placed, final layout       75,584 (75,593 with  51%         r21
+Placed, release 1.0        75,584 (75,593 with  51%         r21
+                           the SRAMs)
+Release 1.1 RTL,           54,647 (54,656 with  9%          syn3
+synthesized                the SRAMs)
+Placed, release 1.1        64,107 (64,116 with  28%         r22
                            the SRAMs)
 Ceiling                    100,000                          locked limits
 =========================  ===================  ==========  ====================
@@ -866,6 +870,34 @@ where the logic grew rather than a total. The planned counts add up to 49,140.
 Layout adds 9,742 cells to the frozen RTL's netlist in run r21, and 497 of
 them are hold cells. Run r8 had 4,243 hold cells, after the scan chains were
 stitched clock gate by clock gate, and run r7 had 12,142.
+
+Release 1.1 recovers 11,477 cells as placed against release 1.0. The east
+stream, lane and merge arrival registers hold the complement of their value,
+so the stream and the report words pass from the west register without
+inverters, and synthesis runs at its highest effort. The slot end shares one
+divider and one debias path over the beams and ports, which makes the own
+list ready after 95 cycles instead of 50. The placement's own buffers are
+taken out after each pass. The table gives the cells of both releases by
+class, counted by ``make cell-classes`` on the routed netlists.
+
+============================  ==========  ==========
+Class                         r21         r22
+============================  ==========  ==========
+Flops and clock gates         14,306      13,860
+Register polarity inverters   7,450       4,432
+Logic of the units            43,668      36,582
+Clock tree                    1,032       872
+Port buffers                  2,464       2,465
+Repair buffers                6,121       4,293
+Hold cells                    497         1,557
+Tie cells                     46          46
+Total                         75,584      64,107
+============================  ==========  ==========
+
+The count stays 28% above the estimate after the three attempts that the
+run records give. Flops and the units' logic account for 50,442 cells,
+register polarity for 4,432, and the clock tree, port, repair and hold cells
+for 9,187.
 
 The same RTL was synthesized at every legal value of ``BEAMS``, which the
 table lists.

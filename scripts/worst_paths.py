@@ -32,7 +32,7 @@ GROUPS = (
     ("east_out",    "East register to output",
      "From any register to a stream_out_* or report_out_* port."),
     ("west_east",   "West to east register",
-     "From u_stream_pipe.west_* to u_stream_pipe.stream_out_*, the stream pass-through."),
+     "From u_stream_pipe.west_* to u_stream_pipe.east_*, the stream pass-through."),
     ("core",        "Core register to register",
      "Every other clk path between flops, clock gate enables and SRAM inputs."),
     ("sram_read",   "SRAM read",
