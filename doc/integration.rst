@@ -215,7 +215,7 @@ because the abutted pair was timed with one ideal source for both copies. The
 pair's slack across the shared edge is the most skew that the chip's tree may
 add between two neighbouring ``clk`` pins. The hold slack bounds an east copy
 whose clock arrives late, and the setup slack a west copy whose clock arrives
-late. The table gives the figures of run r21. Insertion delay and skew were
+late. The table gives the figures of run r22. Insertion delay and skew were
 measured on the extracted layout with the 5% derate and late arrivals over
 every register and SRAM clock pin, and the worst slew over every pin of the
 tree. The mean arrival, the distance of the port registers from it and the
@@ -225,19 +225,19 @@ registers only. Functional and shift mode give the same figures.
 ==============================================  ========  ========  ========  ======
 Figure                                          SS        TT        FF        Limit
 ==============================================  ========  ========  ========  ======
-``clk`` insertion, earliest pin (ps)            273.3     203.4     163.6
-``clk`` insertion, latest pin (ps)              328.7     248.6     203.1     350
-``clk`` skew (ps)                               55.4      45.2      39.5      80
-``clk`` mean arrival (ps)                       275.6     207.3     168.4
-``clk`` port registers (2,377), largest         20.6      16.5      14.4      44.4
+``clk`` insertion, earliest pin (ps)            256.8     189.1     150.8
+``clk`` insertion, latest pin (ps)              303.9     230.6     189.9     350
+``clk`` skew (ps)                               47.1      41.5      39.1      80
+``clk`` mean arrival (ps)                       251.6     187.3     151.2
+``clk`` port registers (2,377), largest         11.1      8.6       7.4       44.4
 distance from the mean arrival (ps)
-``clk`` worst slew in the tree (ps)             54.7      42.7      42.3      60
-``hclk`` insertion, earliest pin (ps)           87.1      63.5      49.6
-``hclk`` insertion, latest pin (ps)             90.2      66.1      52.4      350
-``hclk`` skew (ps)                              3.0       2.6       2.8       80
-``hclk`` mean arrival (ps)                      80.4      59.0      46.7
-``hclk`` worst slew in the tree (ps)            34.8      26.0      22.1      60
-Slew at the register clock pins (ps)                      32.3                60
+``clk`` worst slew in the tree (ps)             49.2      40.8      39.0      60
+``hclk`` insertion, earliest pin (ps)           85.2      62.1      48.7
+``hclk`` insertion, latest pin (ps)             87.7      64.3      51.2      350
+``hclk`` skew (ps)                              2.4       2.2       2.6       80
+``hclk`` mean arrival (ps)                      78.6      57.9      45.9
+``hclk`` worst slew in the tree (ps)            32.5      24.2      20.4      60
+Slew at the register clock pins (ps)                      30.6                60
 Pair edge hold slack (ps)                                           +76.46
 Pair edge setup slack (ps)                      +456.26
 ==============================================  ========  ========  ========  ======
@@ -350,19 +350,20 @@ synchronizer, so ``rst_n`` drives the compute reset directly. A chain may
 invert between flops, because every flop has an inverted output only, and the
 test patterns must follow the netlist's chain order. The synchronizer flops
 stay off the chains. Only functional and shift modes are constrained. The
-table gives the chains and the shift timing of run r21. A shift simulation
+table gives the chains and the shift timing of run r22. A shift simulation
 of the netlist passed through every chain at 100 MHz.
 
 ================================  ===========================================
 Figure                            Value
 ================================  ===========================================
-Chains 0 to 14, ``clk``           928 flops each, 929 in chains 7 and 14
+Chains 0 to 14, ``clk``           898 flops each, 899 in chains 2, 4, 7, 9, 12
+                                  and 14
 Chain 15, ``hclk``                302 flops
-Flops on the chains               14,224
-Longest load                      929 shift cycles, 9.29 us at 100 MHz
-Shift setup slack, SS             +201.7 ps
-Shift hold slack, FF              +6.3 ps
-Chain ends from the scan pins     Up to 211 um
+Flops on the chains               13,778
+Longest load                      899 shift cycles, 8.99 us at 100 MHz
+Shift setup slack, SS             +204.9 ps
+Shift hold slack, FF              +7.3 ps
+Chain ends from the scan pins     Up to 230 um
 ================================  ===========================================
 
 8 Power
@@ -372,19 +373,19 @@ The supply pins are the M9 straps, 1.6 um wide, with VSS and VDD alternating
 every 5 um across the die. The static IR drop of the block may be at most 3%
 of 0.7 V, or 21 mV, on each rail, measured from these pins. That is the
 block's own share, and the chip's drop up to the pins comes on top of it. The
-table gives the figures of run r21, with 2 mW in each SRAM. The current is
+table gives the figures of run r22, with 2 mW in each SRAM. The current is
 the power divided by 0.7 V.
 
 ===================================  =======================================
 Figure                               Value
 ===================================  =======================================
 Supply straps                        18 VDD, 19 VSS
-Power, workload at TT                75.16 mW, estimate
-Current at 0.7 V                     107.4 mA
-Four copies                          301 mW, 430 mA
-Static IR drop, VDD                  0.52% (3.67 mV) of the 3% share,
+Power, workload at TT                74.87 mW, estimate
+Current at 0.7 V                     107.0 mA
+Four copies                          299 mW, 428 mA
+Static IR drop, VDD                  0.55% (3.88 mV) of the 3% share,
                                      estimate
-Static IR drop, VSS                  0.65% (4.54 mV) of the 3% share,
+Static IR drop, VSS                  0.66% (4.64 mV) of the 3% share,
                                      estimate
 ===================================  =======================================
 
@@ -502,24 +503,24 @@ the east copy into the west copy. It reports the worst slack through each of
 the 1,176 edge pins, setup at SS and hold at FF, once with the models and
 once flat with both netlists and the block's SPEF.
 
-The table gives the results of run r21 with the sign-off timing of the block.
+The table gives the results of run r22 with the sign-off timing of the block.
 The model check compared 4,926 arcs at each corner. In the pair 1,176 signals
 cross the shared edge from west to east, and none from east to west.
 
 ======================================  ==========================  =========
 Check                                   Result                      Limit
 ======================================  ==========================  =========
-Model less block, SS / TT / FF          +0.51 / -0.35 / +0.34 ps    10 ps
-Pair setup at SS, models / flat         +456.26 / +456.78 ps        >= 0
-Pair hold at FF, models / flat          +76.46 / +76.38 ps          >= 0
+Model less block, SS / TT / FF          0.49 / 0.33 / 0.29 ps       10 ps
+Pair setup at SS, models / flat         +446.74 / +447.26 ps        >= 0
+Pair hold at FF, models / flat          +65.20 / +65.13 ps          >= 0
 Hand-off constraints against the        0.000 ps in all six files   1 ps
 block's own, largest difference
-Block setup, func, SS / TT / FF         +26.2 / +172.9 / +226.9 ps  >= 0
-Block hold, func, SS / TT / FF          +14.3 / +14.9 / +6.3 ps     >= 0
+Block setup, func, SS / TT / FF         +26.3 / +202.6 / +249.0 ps  >= 0
+Block hold, func, SS / TT / FF          +23.1 / +16.3 / +7.3 ps     >= 0
 ======================================  ==========================  =========
 
 The worst hold path of the block, at FF, ends at an SRAM write data pin
-(``u_core.u_store.word[45]`` to ``wd_in[45]``). Its hold requirement comes from
+(``u_core.u_store.word[116]`` to ``wd_in[116]`` of SRAM 2). Its hold requirement comes from
 the typical-only SRAM view, so that slack is an estimate.
 
 11 Estimates and open items
@@ -540,8 +541,9 @@ The following items are open:
   (Sorrel-BPE Specification, section 12.4). It is listed as pending under
   ``placed_cells``.
 - The sign-off DRC deck runs on 92 of the die's 456 windows in each run. Four
-  further seeds were run on r21 and passed, but the windows that the five
-  draws share are not known. Markers of 16 rules that stock blocks also break
+  further seeds were run on r21 of release 1.0 and passed, but the windows
+  that the five draws share are not known, and r22 ran with the default seed
+  alone. Markers of 16 rules that stock blocks also break
   were not judged. The kit has no antenna rules, and LVS traced the metal to
   the cell pins without extracting devices.
 - Equivalence was checked in functional mode only, and it treats an x of the

@@ -2,7 +2,108 @@
 Sorrel-BPE Release Notes
 ==============================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 recovers cells, area and power of ``sorrel_bpe`` without a
+change of function, outline, pins, budgets or bench. Its layout is run r22,
+built by ``make layout`` in the frozen outline, and the whole sign-off run on
+it gave SIGNOFF PASS, the lock and the outline goal included. The placed
+cells fell from 75,584 to 64,107 and the cell area from 11,663.7 to
+10,628.1 um2. The planned 50,000 cells are still missed by 28%, and the
+pending row ``placed_cells`` keeps the figure with its classes.
+
+The hand-off holds the same files as in release 1.0 (section 7). The own list
+is now ready 95 cycles after the last DMRS sample instead of 50, so the
+report words of a row leave 45 cycles later (Sorrel-BPE Integration Notes,
+Report timing). Every other port figure is unchanged.
+
+2 Changes Since Release 1.0
+===========================
+
+The table lists the changes and what each gained, in the order of the
+attempts that made them.
+
+=====================================  ========================================================
+Change                                 Effect
+=====================================  ========================================================
+East stream, lane and merge arrival    The stream and report words pass from the west
+registers hold the complement          register without inverters; 2,891 cells at synthesis
+Synthesis at its highest effort        About 2,500 cells at the same estimated slack
+One shared divider and debias path     Slot end from about 8,400 to 2,800 cells; own list
+in the slot end                        ready after 95 cycles
+Placer's buffers taken out after       Repair buffers from 6,249 to 4,293
+each placement pass
+Port budgets read again on routed      The routed repair sees the port hold that sign-off
+wires                                  sees
+``make cell-classes``                  Cells and area of a netlist by class, failing on a
+                                       cell it cannot class
+=====================================  ========================================================
+
+3 Figures
+=========
+
+The table gives the main figures of the whole sign-off runs on r21 and r22
+and of the block's own checks on them. ``runs/release_1_1.rst`` has the cells
+by class and every corner and mode.
+
+=========================================  ========================  ========================
+Figure                                     Release 1.0 (r21)         Release 1.1 (r22)
+=========================================  ========================  ========================
+Setup slack, func, SS / TT / FF            +26.2 / +172.8 / +226.9   +26.3 / +202.6 / +249.0
+                                           ps                        ps
+Hold slack, func, SS / TT / FF             +14.3 / +14.9 / +6.3 ps   +23.1 / +16.3 / +7.3 ps
+Setup / hold slack, shift                  +201.7 ps at SS / +6.3    +204.9 ps at SS / +7.3
+                                           ps at FF                  ps at FF
+Clock insertion, ``clk``, SS / TT / FF     328.7 / 248.6 / 203.1 ps  303.9 / 230.6 / 189.9 ps
+Clock skew, ``clk``, SS / TT / FF          55.4 / 45.2 / 39.5 ps     47.1 / 41.5 / 39.1 ps
+Clock-pin slew, SS / TT / FF               54.7 / 42.7 / 42.3 ps     49.2 / 40.8 / 39.0 ps
+Power, workload at TT (estimate)           75.2 mW                   74.9 mW
+Static IR drop, VDD / VSS (estimate)       0.52% / 0.65%             0.55% / 0.66%
+Model check, SS / TT / FF                  0.51 / 0.35 / 0.34 ps     0.49 / 0.33 / 0.29 ps
+Abutted pair, setup at SS / hold at FF     +456.3 / +76.5 ps         +446.7 / +65.2 ps
+Own list ready / merge per west word       50 / 5 to 6 cycles        95 / 5 to 6 cycles
+Coverage, lines and branches               100% / 100%               100% / 100%
+Mutants, all / control                     100% / 100%               96.7% / 95%
+Cells, synthesized / placed                65,842 / 75,584           54,647 / 64,107
+Cell area                                  11,663.7 um2              10,628.1 um2
+Hold cells                                 497                       1,557
+SLVT share                                 3.6%                      6.7%
+=========================================  ========================  ========================
+
+4 Open Items
+============
+
+The items below stay open in release 1.1, each with its cause.
+
+=====================================  ========================================================
+Item                                   Cause
+=====================================  ========================================================
+Cell count 28% above the planned       Three attempts took it from 75,584 to 64,107; flops
+50,000 (``placed_cells`` in            and logic are 50,442, register polarity 4,432 and the
+``signoff/pending``)                   layout's own cells 9,187 (``runs/release_1_1.rst``)
+Two mutant survivors                   No bench run makes a MASK_REJECT event, and a lane's
+                                       comb sums need no reset (``runs/mutants_1_1.rst``);
+                                       the bench is locked
+Hold cells on the stream inputs        The port registers' clock branch arrives last, so
+                                       1,165 inputs need a hold cell beside the delay cell
+SRAM timing, power and IR are          The SRAM has a typical-only view; the worst hold path
+estimates                              at FF (+7.3 ps) ends on an SRAM write-data pin
+DRC on a sample of windows             The sign-off DRC checks 92 of 456 windows a run, and
+                                       r22 ran with the default seed only
+x of the RTL taken as free             The equivalence job compares with don't-care x
+Narrowing logic repeats in shape       The lane and power units keep their own copies
+=====================================  ========================================================
+
+5 Rebuilding Release 1.0
+========================
+
+Release 1.0 is rebuilt from its commit, ``8d35492``. A clean clone of that
+commit, with the locked files beside it, runs ``make signoff`` and then
+``make handoff``. Its layout is r21, and its figures are those of sections
+6 to 10.
+
+6 Release 1.0
 =============
 
 Release 1.0 hands ``sorrel_bpe`` to chip integration. The block is the uplink
@@ -14,8 +115,8 @@ SIGNOFF PASS. A clean clone of the release commit rebuilt the same layout,
 passed the whole sign-off and the block's own checks, and wrote the same
 hand-off. The RTL is the one frozen at commit ``a7955f4``.
 
-2 Content
-=========
+7 Content of Release 1.0
+========================
 
 ``make handoff`` writes the hand-off into ``build/handoff``, and its MANIFEST
 lists each file with its checksum and size. The table gives the files.
@@ -41,8 +142,8 @@ The Sorrel-BPE Specification, the Sorrel-BPE Interface Specification and the
 Sorrel-BPE Integration Notes describe the block, its ports and registers, and
 its use in the row.
 
-3 Changes Since Layout r8
-=========================
+8 Changes of Release 1.0 Since Layout r8
+========================================
 
 The table lists the changes of this release against layout r8, the first
 layout that passed sign-off. The RTL did not change.
@@ -64,8 +165,8 @@ Pair and model reports in the          Worst edge paths, models and flat, per co
 hand-off
 =====================================  ========================================================
 
-4 Figures
-=========
+9 Figures of Release 1.0
+========================
 
 The table gives the main figures of the whole sign-off run on r21 and of the
 block's own checks on it.
@@ -73,7 +174,7 @@ block's own checks on it.
 =========================================  ==================================
 Figure                                     r21
 =========================================  ==================================
-Setup slack, func, SS / TT / FF            +26.2 / +172.9 / +226.9 ps
+Setup slack, func, SS / TT / FF            +26.2 / +172.8 / +226.9 ps
 Hold slack, func, SS / TT / FF             +14.3 / +14.9 / +6.3 ps
 Setup / hold slack, shift                  +201.7 ps at SS / +6.3 ps at FF
 Clock insertion, ``clk``, SS / TT / FF     328.7 / 248.6 / 203.1 ps
@@ -92,8 +193,8 @@ SLVT share                                 3.6%
 Die                                        187.704 x 236.250 um (44,345.1 um2)
 =========================================  ==================================
 
-5 Open Items
-============
+10 Open Items of Release 1.0
+============================
 
 The items below stay open in this release, each with its cause.
 

@@ -256,31 +256,31 @@ each step in cycles after the slot's last DMRS sample is in the west register,
 which is one cycle after it is at the pins. Lane l (0 to 7) and beam b take the
 offsets shown.
 
-=================  =========================================================
-Cycle              Step
-=================  =========================================================
-0                  Slot and symbol start, configuration take, beam select
-                   multiplexer, partial products of c_init
-1                  Lane sample register, symbol classification and
-                   counters, upper 14 bits of c_init
-2                  aI + bQ and aQ - bI, lane start state and sequence bits,
-                   per-lane control copies
-3                  Descrambling and despreading sums, PRB end, SRAM read
-                   issue (lane l at 3 + l)
-4                  Narrowing from 20 to 16 bits into the holding registers
-5 + l              Word serializer, SRAM write (first symbol) or read
-                   register (second symbol)
-6 + l to 9 + l     Time-domain cover, narrowing to 12 bits, squarer rows,
-                   code energy
-10 + l, 11 + l     Port-sum update, noise-sum update
-19                 Slot end starts (pending visible from 20)
-20 + 8b to 27 + 8b Divider, 5 quotient bits per cycle
-27 + j             Port-sum read of beam b and port p (j = 8b + p)
-28 + j             Debias and clamp
-29 + j             Narrowing from 34 to 26 bits
-37 + 8b            Ranking
-94                 Own list ready
-=================  =========================================================
+====================  =========================================================
+Cycle                 Step
+====================  =========================================================
+0                     Slot and symbol start, configuration take, beam select
+                      multiplexer, partial products of c_init
+1                     Lane sample register, symbol classification and
+                      counters, upper 14 bits of c_init
+2                     aI + bQ and aQ - bI, lane start state and sequence bits,
+                      per-lane control copies
+3                     Descrambling and despreading sums, PRB end, SRAM read
+                      issue (lane l at 3 + l)
+4                     Narrowing from 20 to 16 bits into the holding registers
+5 + l                 Word serializer, SRAM write (first symbol) or read
+                      register (second symbol)
+6 + l to 9 + l        Time-domain cover, narrowing to 12 bits, squarer rows,
+                      code energy
+10 + l, 11 + l        Port-sum update, noise-sum update
+19                    Slot end starts (pending visible from 20)
+20 + 8b to 27 + 8b    Divider, 5 quotient bits per cycle
+27 + j                Port-sum read of beam b and port p (j = 8b + p)
+28 + j                Debias and clamp
+29 + j                Narrowing from 34 to 26 bits
+37 + 8b               Ranking
+94                    Own list ready
+====================  =========================================================
 
 R is therefore 95 cycles after the last DMRS sample at the pins. A merged word
 leaves 5 cycles after its west word is at the pins when its port is next in

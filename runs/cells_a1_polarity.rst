@@ -2,9 +2,9 @@
 .. cells_a1_polarity.rst : attempt 1, register polarity and synthesis effort
 .. ============================================================================
 
-=================================================
+==================================================
 Attempt a1: Register Polarity and Synthesis Effort
-=================================================
+==================================================
 
 1 Cause
 =======

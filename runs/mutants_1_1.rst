@@ -25,12 +25,12 @@ The check passed on it, with two survivors, in run m11 (``signoff run
 
 The table gives the figures against release 1.0.
 
-================  ============  ============  =========
-Draw              Release 1.0   Release 1.1   Bar
-================  ============  ============  =========
-All modules       100% (30/30)  96.7% (29/30)  85%
-Control logic     100% (20/20)  95% (19/20)    70%
-================  ============  ============  =========
+================  ==============  ==============  =========
+Draw              Release 1.0     Release 1.1     Bar
+================  ==============  ==============  =========
+All modules       100% (30/30)    96.7% (29/30)   85%
+Control logic     100% (20/20)    95% (19/20)     70%
+================  ==============  ==============  =========
 
 Coverage stayed at 100% of 898 lines and 307 branches. Neither survivor lies
 in a module that release 1.1 changed. The draw of release 1.0 did not hold
