@@ -11,7 +11,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 from kit_files import SRAM_MASTER, KitError, kit_lefs
-from slvt_share import EXCLUDED_CLASSES, EXCLUDED_NAMES, FLAVOUR_NAMES, FLAVOUR_SUFFIX
+from slvt_share import EXCLUDED_CLASSES, EXCLUDED_NAMES, FLAVOUR_NAMES, FLAVOUR_SUFFIX, VERILOG_KEYWORDS
 
 REGISTER_MASTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|ICG)")
 TIE_MASTER      = re.compile(r"^TIE(HI|LO)")
@@ -47,10 +47,6 @@ PORT_UNITS = (("stream_out_", "stream pipe"), ("report_out_", "merge"), ("ahb_",
 
 CLASSES = (["flops and clock gates", "SRAMs", "register polarity"] + [f"logic, {unit}" for unit, _ in UNITS]
            + ["clock tree", "port buffers", "repair buffers", "hold cells", "tie cells"])
-
-VERILOG_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
-                    "parameter", "localparam", "tri", "logic"}
-
 
 class CheckError(Exception):
     pass
