@@ -825,8 +825,8 @@ Count                      Standard cells       Above       Run
 Original estimate          about 50,000                     plan
 First full synthesis       66,901 (66,910 with  34%         syn1
                            the SRAMs)
-Frozen RTL, synthesized    65,842 (65,851 with  32%         syn2, counted again
-                           the SRAMs)                       at sign-off of r21
+Release 1.0 RTL,           65,842 (65,851 with  32%         syn2, counted again
+synthesized                the SRAMs)                       at sign-off of r21
 Placed                     79,454               59%         r8
 Placed, release 1.0        75,584 (75,593 with  51%         r21
                            the SRAMs)

@@ -56,7 +56,7 @@ Placed cells                 75,584                      70,942
 Register polarity, placed    7,450                       4,898
 Repair buffers               6,121                       6,517
 Hold cells                   497                         754
-Cell area, placed (um2)      11,663.6                    11,411.3
+Cell area, placed (um2)      11,663.7                    11,411.3
 Utilization (flow)           57%                         56%
 Setup at SS, placement       +27.1 ps                    +45.4 ps
 Setup at SS, sign-off        +26.2 ps                    +27.2 ps

@@ -82,3 +82,40 @@ The worst path of each path group on r22 is in ``worst_paths_r22.rst``. The
 worst setup path of the block is in the power unit (+22.5 ps on the flow's
 extraction), and the two paths that limited r21, from the squarer input
 registers and from the DMRS sequence register, gained 9.1 and 8.2 ps.
+
+5 Every Attempt by Class
+========================
+
+The table gives the cells by class of the synthesized netlists and of the
+routed layouts of every attempt, from ``make cell-classes``. syn2 is the
+netlist of release 1.0, pol2 has the register polarity alone at the default
+effort, a1 syn adds the highest effort and syn3 the shared slot end. The
+layouts are r21 (release 1.0), a1 and a2 with the flow of release 1.0, a3
+without the placer's buffers, and a4 with the constraints read again on the
+routed wires, which is r22.
+
+============================  =========  =========  =========  =========  =========  =========  =========  =========  =========
+Class                         syn2       pol2       a1 syn     syn3       r21        a1         a2         a3         a4 = r22
+============================  =========  =========  =========  =========  =========  =========  =========  =========  =========
+Flops and clock gates         14,306     14,306     14,306     13,860     14,306     14,306     13,860     13,860     13,860
+Register polarity             7,751      5,222      5,089      4,449      7,450      4,898      4,285      4,434      4,432
+Logic, stream pipe            2          1          1          1          0          1          1          1          1
+Logic, beam select            524        524        523        524        518        519        517        523        523
+Logic, control                364        363        346        353        347        334        341        351        350
+Logic, sequence               2,957      2,936      2,874      2,895      2,952      2,872      2,882      2,907      2,907
+Logic, lanes                  4,930      4,923      4,711      4,698      4,946      4,711      4,683      4,798      4,793
+Logic, store                  9,505      9,248      8,255      8,137      9,341      8,063      7,953      8,120      8,118
+Logic, power unit             8,633      8,633      8,193      8,224      8,622      8,189      8,187      8,300      8,291
+Logic, accumulator            3,938      3,865      3,812      3,816      3,975      3,871      3,801      3,894      3,869
+Logic, slot end               7,049      7,007      6,696      2,078      7,025      6,686      2,076      2,085      2,081
+Logic, ranker                 2,184      2,196      2,026      2,021      2,275      2,039      2,013      2,065      2,058
+Logic, merge                  2,730      2,763      2,709      2,672      2,708      2,709      2,643      2,685      2,682
+Logic, registers              952        947        903        902        959        912        898        909        909
+Clock tree                    0          0          0          0          1,032      1,050      1,005      872        872
+Port buffers                  0          0          0          0          2,464      2,465      2,464      2,465      2,465
+Repair buffers                0          0          0          0          6,121      6,517      6,249      4,293      4,293
+Hold cells                    0          0          0          0          497        754        1,207      1,544      1,557
+Tie cells                     17         17         17         17         46         46         46         46         46
+Total                         65,842     62,951     60,461     54,647     75,584     70,942     65,111     64,152     64,107
+Cell area (um2)               9,730.7    9,604.5    9,423.2    8,723.0    11,663.7   11,411.3   10,661.3   10,635.4   10,628.1
+============================  =========  =========  =========  =========  =========  =========  =========  =========  =========
