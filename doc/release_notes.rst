@@ -6,9 +6,12 @@ Sorrel-BPE Release Notes
 =============
 
 Release 1.1 recovers cells, area and power of ``sorrel_bpe`` without a
-change of function, outline, pins, budgets or bench. Its layout is run r22,
-built by ``make layout`` in the frozen outline, and the whole sign-off run on
-it gave SIGNOFF PASS, the lock and the outline goal included. The placed
+change of function, outline, pins, budgets or bench. The release is commit
+``839b13b``. Its layout is run r22, built by ``make layout`` in the frozen
+outline, and the whole sign-off run on it gave SIGNOFF PASS, the lock and the
+outline goal included. A clean clone of the release commit rebuilt the same
+layout, passed the whole sign-off and the block's own checks, and wrote the
+same hand-off. The placed
 cells fell from 75,584 to 64,107 and the cell area from 11,663.7 to
 10,628.1 um2. The planned 50,000 cells are still missed by 28%, and the
 pending row ``placed_cells`` keeps the figure with its classes.

@@ -118,3 +118,55 @@ The lines below are the command's summary, notes cut at 150 characters::
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       17 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS sorrel_bpe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+3 Clean Clone of Release 1.1
+============================
+
+Release 1.1 is commit ``839b13b``. In a clean clone of it, with the locked
+files beside it, ``make signoff`` followed by ``make handoff`` ran in 49
+minutes, beside a CI run. Synthesis and layout gave the netlist, DEF, GDS and
+SPEF of r22 byte for byte, and the whole sign-off gave SIGNOFF PASS with 29
+checks passing, the lock and record among them, since the run's figures equal
+those of ``runs/signoff.csv``. The block's own checks then passed: the clock
+tree with the clock-pin slew and its bad-input test, the SLVT share, the scan
+shift, the four-state runs, the model check and the abutted pair. ``make
+handoff`` wrote its 17 files and the MANIFEST, whose checksums equal those of
+the working build's hand-off. Only the MANIFEST's line that names the source
+revision differs, since the working build was made before the release commit.
+These are the verdict lines of that run::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 46 s
+  PASS  size         2 of 2 items passed, 51 s
+  PASS  structure    7 of 7 items passed, 74 s
+  PASS  grid         7 of 7 items passed, 90 s
+  PASS  design       14 of 14 items passed, 91 s
+  PASS  macros       7 of 7 items passed, 170 s
+  PASS  equiv        6 of 6 items passed, 240 s
+  PASS  bench        12 of 12 items passed, 241 s
+  PASS  crossings    7 of 7 items passed, 244 s
+  PASS  coverage     3 of 3 items passed, 253 s
+  PASS  parasitics   3 of 3 items passed, 344 s
+  PASS  electrical   13 of 13 items passed, 347 s
+  PASS  slack        36 of 36 items passed, 362 s
+  PASS  corners      11 of 11 items passed, 363 s
+  PASS  lvs          7 of 7 items passed, 438 s
+  PASS  rtl          6 of 6 items passed, 521 s
+  PASS  routing      6 of 6 items passed, 774 s
+  PASS  power        4 of 4 items passed, 963 s
+  PASS  drc          3 of 3 items passed, 1231 s
+  PASS  ir           2 of 2 items passed, 1235 s
+  PASS  gatesim      16 of 16 items passed, 1285 s
+  PASS  mutants      2 of 2 items passed, 1314 s
+  PASS  exceptions   3 of 3 items passed, 2066 s
+  PASS  constrained  19 of 19 items passed, 2067 s
+  PASS  clocks       16 of 16 items passed, 2067 s
+  PASS  sdc          21 of 21 items passed, 2070 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS sorrel_bpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

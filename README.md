@@ -10,11 +10,14 @@ strongest beams per port into a report that travels east. The block holds nine
 
 ![Routed layout (run r22)](doc/images/layout.png)
 
-This is release 1.1 of the block. Its layout is run r22, built by `make layout`
-in the frozen outline of 187.7 x 236.3 um from commit `3475cd6`, and the whole
-sign-off run on it gave **SIGNOFF PASS**, the lock and the outline goal
-`die_area_um2` included, with the figures that `runs/signoff.csv` holds
-(`runs/signoff_r22.rst`). Release 1.1 recovers cells without a change of
+This is release 1.1 of the block, commit `839b13b`. Its layout is run r22,
+built by `make layout` in the frozen outline of 187.7 x 236.3 um from commit
+`3475cd6`, and the whole sign-off run on it gave **SIGNOFF PASS**, the lock and
+the outline goal `die_area_um2` included, with the figures that
+`runs/signoff.csv` holds. In a clean clone of `839b13b`, `make signoff`
+rebuilt r22 byte for byte and gave SIGNOFF PASS again, the block's own checks
+passed, and `make handoff` wrote the same hand-off (`runs/signoff_r22.rst`).
+The commits after it add that record and correct records and documents. Release 1.1 recovers cells without a change of
 function, outline, pins, budgets or bench: the placed cells fell from 75,584
 to 64,107 (`runs/release_1_1.rst`). One planning figure is still missed, the
 cell count, which stands in `signoff/pending`. The release notes are in
@@ -99,7 +102,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, sign-off of lock, design, bench, mutants and coverage, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `1148ee6` ran it in 13 minutes with an empty HOME |
+| `make ci` | The test command (run by `.ci/run`): model tests, sign-off of lock, design, bench, mutants and coverage, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `839b13b` ran it in 18 minutes with an empty HOME, beside a whole sign-off run |
 | `make synth` | Netlist in `build/synth/` |
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
 | `make eco` | One timing repair round on the routed database |
