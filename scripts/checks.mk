@@ -10,9 +10,9 @@ CHECK_SPEF    ?= $(LAYOUT_DIR)/final.spef
 CHECK_TIMER   ?= $(PNR)
 PYTHON        ?= python3
 
-.PHONY: checks check-clock-tree check-slvt check-scan check-four-state
+.PHONY: checks check-clock-tree check-slvt check-scan test-scan check-four-state
 
-checks: check-clock-tree test-clock-tree check-slvt check-scan check-four-state
+checks: check-clock-tree test-clock-tree check-slvt check-scan test-scan check-four-state
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -54,6 +54,15 @@ check-slvt:
 
 check-scan:
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/scan
+
+# Chain 12 of the bad netlist has its scan enable stuck, so the shift must
+# fail there and only there.
+test-scan:
+	@mkdir -p $(CHECKS_DIR)
+	! $(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_chains_broken.v \
+	  --work $(CHECKS_DIR)/scan_broken > $(CHECKS_DIR)/scan_broken.txt 2>&1
+	grep -q "^FAIL chain 12: first mismatch" $(CHECKS_DIR)/scan_broken.txt
+	test "$$(grep -c '^FAIL chain' $(CHECKS_DIR)/scan_broken.txt)" = 1
 
 check-four-state:
 	@test -n "$(FOUR_STATE_SIM)" || { echo "four state: FAIL (FOUR_STATE_SIM is unset)"; exit 1; }

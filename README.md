@@ -107,7 +107,7 @@ synthesis, layout, simulation and equivalence tools listed in
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
 | `make eco` | One timing repair round on the routed database |
 | `make signoff` | The whole sign-off, then the block's own checks and views |
-| `make checks` | Clock tree with clock-pin slew and its bad-input test, SLVT share, scan shift and four-state checks |
+| `make checks` | Clock tree with clock-pin slew and its bad-input test, SLVT share, scan shift and its broken-chain test (`test-scan`), four-state checks |
 | `make views check-models check-pair` | LEF and Liberty views, model check, abutted pair |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty and stand-alone func and shift SDC at SS, TT and FF, the model, pair and SDC check reports and a MANIFEST in `build/handoff/` |
 | `make test-check-handoff-sdc test-check-pair-edges` | The hand-off SDC and pair checks, each seen to fail on a bad input |
