@@ -61,7 +61,7 @@ Utilization (flow)           57%                         56%
 Setup at SS, placement       +27.1 ps                    +45.4 ps
 Setup at SS, sign-off        +26.2 ps                    +27.2 ps
 Hold at FF, sign-off         +6.3 ps                     +9.2 ps
-Power at TT, workload        75.2 mW                     see section 4
+Power at TT, workload        75.2 mW                     75.0 mW
 ===========================  ============  ============  ============
 
 Equivalence of the new netlist to the RTL passed (run a1, exit 0), and the
@@ -71,9 +71,3 @@ Of the 257 further hold cells, 223 lie between the lane register's inverted
 output and the lanes' sample registers. That link lost its inverter, and the
 lanes' clock gates clock the sample registers later than the beam-select
 gate clocks the lane register.
-
-4 Power
-=======
-
-The TT power of the workload on a1 is given in ``runs/release_1_1.rst``
-with the other attempts.

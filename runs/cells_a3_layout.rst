@@ -100,7 +100,7 @@ Utilization (flow)           54%           54%           54%
 Setup at SS, placement       +28.3 ps      +32.3 ps      +32.3 ps
 Setup at SS, sign-off        +26.6 ps      +27.8 ps      +26.3 ps
 Hold at FF, sign-off         +7.1 ps       -0.4 ps       +7.3 ps
-Power at TT, workload        75.2 mW       74.9 mW       see r22
+Power at TT, workload        75.2 mW       74.9 mW       74.9 mW (r22)
 ===========================  ============  ============  ============
 
 In a3 and a4 the port branch arrived last, so 1,165 of the hold cells lie on
