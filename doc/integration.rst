@@ -541,9 +541,8 @@ The following items are open:
   (Sorrel-BPE Specification, section 12.4). It is listed as pending under
   ``placed_cells``.
 - The sign-off DRC deck runs on 92 of the die's 456 windows in each run. Four
-  further seeds were run on r21 of release 1.0 and passed, but the windows
-  that the five draws share are not known, and r22 ran with the default seed
-  alone. Markers of 16 rules that stock blocks also break
+  further seeds were run on r22 and passed, but the windows that the five
+  draws share are not known. Markers of 16 rules that stock blocks also break
   were not judged. The kit has no antenna rules, and LVS traced the metal to
   the cell pins without extracting devices.
 - Equivalence was checked in functional mode only, and it treats an x of the

@@ -92,8 +92,9 @@ Hold cells on the stream inputs        The port registers' clock branch arrives 
                                        1,165 inputs need a hold cell beside the delay cell
 SRAM timing, power and IR are          The SRAM has a typical-only view; the worst hold path
 estimates                              at FF (+7.3 ps) ends on an SRAM write-data pin
-DRC on a sample of windows             The sign-off DRC checks 92 of 456 windows a run, and
-                                       r22 ran with the default seed only
+DRC on a sample of windows             The sign-off DRC checks 92 of 456 windows a run; four
+                                       further seeds ran on r22 and passed, and the windows
+                                       that the draws share are not known
 x of the RTL taken as free             The equivalence job compares with don't-care x
 Narrowing logic repeats in shape       The lane and power units keep their own copies
 =====================================  ========================================================

@@ -114,4 +114,8 @@ Record                           Subject
 ``cells_a2_slot_end.rst``        Attempt a2: one shared divider and debias path in the slot end
 ``cells_a3_layout.rst``          Attempt a3: cells that the layout adds, and the port budgets' reference
 ``mutants_1_1.rst``              Mutant draw of the release 1.1 RTL and its two survivors
+``worst_paths_r22.rst``          Worst path of each path group on r22
+``signoff_r22.rst``              Whole sign-off run on r22, SIGNOFF PASS, and the clean clone of release 1.1
+``release_1_1.rst``              Release 1.0 against release 1.1, and every attempt by class
+``drc_seeds_r22.rst``            Sign-off DRC on r22 with four further seeds
 ================================ ===================================================

@@ -88,8 +88,9 @@ the run table with the records of the runs that decided something is in
 - The SRAMs have a typical-only timing and power view, so every path through
   them and the power and IR figures are estimates. The worst hold path at FF
   (+7.3 ps) ends on an SRAM write-data pin.
-- The sign-off DRC samples 92 of the die's 456 windows a run, and r22 ran with
-  the default seed only.
+- The sign-off DRC samples 92 of the die's 456 windows a run. Four further
+  seeds ran on r22 and passed (`runs/drc_seeds_r22.rst`), but which windows
+  the five draws share is not in the command's output.
 - The equivalence job treats an x of the RTL as free.
 - The narrowing logic of `bpe_lane` and `bpe_power` repeats in shape.
 
