@@ -17,9 +17,11 @@ the outline goal `die_area_um2` included, with the figures that
 `runs/signoff.csv` holds. In a clean clone of `839b13b`, `make signoff`
 rebuilt r22 byte for byte and gave SIGNOFF PASS again, the block's own checks
 passed, and `make handoff` wrote the same hand-off (`runs/signoff_r22.rst`).
-The commits after it add that record and correct records and documents. Release 1.1 recovers cells without a change of
-function, outline, pins, budgets or bench: the placed cells fell from 75,584
-to 64,107 (`runs/release_1_1.rst`). One planning figure is still missed, the
+The commits after it add that record, four further DRC seeds and a
+broken-chain test of the scan shift, and correct records and documents; none
+changes an input of the layout or of the sign-off. Release 1.1 recovers cells
+without a change of function, outline, pins, budgets or bench: the placed
+cells fell from 75,584 to 64,107 (`runs/release_1_1.rst`). One planning figure is still missed, the
 cell count, which stands in `signoff/pending`. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
@@ -82,9 +84,9 @@ the run table with the records of the runs that decided something is in
   no reset (`runs/mutants_1_1.rst`). The bench is locked, so they stay open.
 - The port registers' clock branch arrives last in r22, so 1,165 stream and
   report inputs carry a hold cell beside their delay cell. An early branch by
-  design moved the hold cells to the links behind the west register and
-  brought the skew and the clock-pin slew to their limits
-  (`runs/cells_a3_layout.rst`).
+  design moved the hold cells to the links behind the west register, brought
+  the skew to 78.2 ps of its 80 ps limit and put three clock pins over the
+  slew limit (`runs/cells_a3_layout.rst`).
 - The SRAMs have a typical-only timing and power view, so every path through
   them and the power and IR figures are estimates. The worst hold path at FF
   (+7.3 ps) ends on an SRAM write-data pin.
