@@ -98,3 +98,30 @@ test-check-pair-edges: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_NETLIST) $(VIEW_SPEF)
 	  --views $(VIEWS_DIR) --lef $(PAIR_BAD_DIR)/sorrel_bpe.lef --work $(PAIR_BAD_DIR) > $(PAIR_BAD_DIR)/faults.txt
 	grep -q "stream_out_iq\[0\]: input on the east edge" $(PAIR_BAD_DIR)/faults.txt
 	grep -q "^east to west  *1 " $(PAIR_BAD_DIR)/faults.txt
+
+# ----------------------------------------------------------------------------
+# Commits after a release
+# ----------------------------------------------------------------------------
+
+RELEASE_COMMIT ?= 839b13b
+RELEASE_REPORT ?= $(SIGNOFF_DIR)/full/report.json
+RELEASE_OUT    ?= build/release/inputs.txt
+
+.PHONY: release-inputs test-release-inputs
+
+# Files changed since the release commit, each against the synthesis inputs,
+# the layout's stage stamps and the inputs that the sign-off run lists.
+release-inputs:
+	@mkdir -p $(dir $(RELEASE_OUT))
+	$(PYTHON) scripts/release_inputs.py --release $(RELEASE_COMMIT) --stamps $(LAYOUT_DIR) \
+	  --report $(RELEASE_REPORT) > $(RELEASE_OUT) || { cat $(RELEASE_OUT); exit 1; }
+	@cat $(RELEASE_OUT)
+
+# Release 1.1 changed the RTL and the synthesis script of release 1.0.
+test-release-inputs:
+	@mkdir -p $(dir $(RELEASE_OUT))
+	! $(PYTHON) scripts/release_inputs.py --release 8d35492 --to 839b13b > $(RELEASE_OUT).bad
+	grep -q "rtl/bpe_slot_end.sv  *input of synthesis" $(RELEASE_OUT).bad
+	grep -q "tools/synth.tcl  *input of synthesis" $(RELEASE_OUT).bad
+	grep -q "flow/place.tcl  *input of layout" $(RELEASE_OUT).bad
+	grep -q "release inputs: FAIL" $(RELEASE_OUT).bad

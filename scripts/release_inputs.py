@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+# ============================================================================
+# release_inputs.py : files changed since a release, against build inputs
+# ============================================================================
+
+import argparse
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+
+class CheckError(Exception):
+    pass
+
+
+def git(*arguments):
+    result = subprocess.run(["git", *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"git {' '.join(arguments)}: {result.stderr.strip()}")
+    return result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+def synthesis_inputs(commit):
+    design = json.loads(git("show", f"{commit}:design.json"))
+    if "files" not in design:
+        raise CheckError("design.json has no files list")
+    return {"design.json", "constraints/func.sdc", "tools/synth.tcl", *design["files"]}
+
+
+def layout_inputs(stamp_dir):
+    stamps = sorted(Path(stamp_dir).glob("*.sha256"))
+    if not stamps:
+        raise CheckError(f"no stage stamps in {stamp_dir}")
+    files = set()
+    for stamp in stamps:
+        for number, line in enumerate(stamp.read_text().splitlines(), 1):
+            fields = line.split()
+            if len(fields) != 2 or len(fields[0]) != 64:
+                raise CheckError(f"{stamp}:{number}: unparsed line {line!r}")
+            if not fields[1].startswith("build/"):
+                files.add(fields[1])
+    return files
+
+
+def signoff_inputs(report_path):
+    report = json.loads(Path(report_path).read_text())
+    if not isinstance(report.get("inputs"), dict) or not report["inputs"]:
+        raise CheckError(f"{report_path} lists no inputs")
+    return {path for path in report["inputs"] if not path.startswith("build/")}
+
+
+# Folders whose every file the layout, the sign-off configuration or the
+# bench reads, whatever the runs name
+INPUT_FOLDERS = {"flow/": "layout", "rtl/": "sign-off", "tb/": "sign-off", "tests/cases/": "sign-off",
+                 "constraints/": "sign-off", "signoff/": "sign-off"}
+BUILD_SCRIPTS = ("Makefile", "scripts/", "tools/", ".ci/")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="List the files changed since a release and fail on a build input.")
+    parser.add_argument("--release", required=True, help="commit of the release")
+    parser.add_argument("--to", default="HEAD")
+    parser.add_argument("--stamps", help="layout folder whose stage stamps list the layout's inputs")
+    parser.add_argument("--report", help="report.json of the sign-off run")
+    arguments = parser.parse_args()
+
+    try:
+        inputs = {path: "synthesis" for path in synthesis_inputs(arguments.release)}
+        if arguments.stamps:
+            inputs.update({path: "layout" for path in layout_inputs(arguments.stamps) if path not in inputs})
+        if arguments.report:
+            inputs.update({path: "sign-off" for path in signoff_inputs(arguments.report) if path not in inputs})
+        changed = [line for line in git("diff", "--name-only", arguments.release, arguments.to).splitlines() if line]
+    except (CheckError, OSError, ValueError) as error:
+        print(f"release inputs: FAIL ({error})")
+        return 1
+
+    print(f"Files changed from {arguments.release} to {arguments.to}: {len(changed)}")
+    hits = 0
+    for path in changed:
+        owner = inputs.get(path)
+        for folder, folder_owner in INPUT_FOLDERS.items():
+            if owner is None and path.startswith(folder):
+                owner = folder_owner
+        if owner:
+            hits += 1
+            kind = f"input of {owner}"
+        elif path.startswith(BUILD_SCRIPTS):
+            kind = "build script, read by neither run"
+        else:
+            kind = "not an input"
+        print(f"  {path:48s} {kind}")
+    print(f"Inputs counted: {len(inputs)} files named by the runs, and every file under {' '.join(INPUT_FOLDERS)}")
+    if hits:
+        print(f"release inputs: FAIL ({hits} changed files are inputs of the layout or the sign-off)")
+        return 1
+    print("release inputs: PASS (no changed file is an input of the layout or the sign-off)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
