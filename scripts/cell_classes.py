@@ -247,32 +247,36 @@ def read_power(path):
 
 
 # ----------------------------------------------------------------------------
-# Main
+# Classes
 # ----------------------------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser(description="Count a flat netlist's cells and their area by class.")
-    parser.add_argument("--netlist", required=True, help="flat gate netlist (synthesized or routed)")
-    parser.add_argument("--lef", action="append", help="cell and macro LEF files (default: ASAP7 L, R, SL and SRAM)")
-    parser.add_argument("--run", default="", help="run name for the title")
-    parser.add_argument("--power-report", help="sign-off report.json whose total power is printed beside the table")
-    arguments = parser.parse_args()
+class Netlist:
+    def __init__(self, masters, outputs, instances):
+        self.masters = masters
+        self.outputs = outputs
+        self.instances = instances
+        self.classes = {}
+        self.left_out = 0
+        self.drivers = {}
+        self.polarity_registers = {}
 
-    if not Path(arguments.netlist).is_file():
-        raise CheckError(f"missing netlist {arguments.netlist}")
-    power = read_power(arguments.power_report) if arguments.power_report else None
-    masters = read_masters(arguments.lef or kit_lefs(technology=False))
-    outputs, instances = read_netlist(arguments.netlist)
+
+def class_cells(netlist_path, lef_paths=None):
+    if not Path(netlist_path).is_file():
+        raise CheckError(f"missing netlist {netlist_path}")
+    masters = read_masters(lef_paths or kit_lefs(technology=False))
+    outputs, instances = read_netlist(netlist_path)
+    netlist = Netlist(masters, outputs, instances)
+    classes = netlist.classes
+    drivers = netlist.drivers
 
     # Classes by master and name
-    classes = {}
-    left_out = 0
     for name, (master, pins) in instances.items():
         if master not in masters:
             raise CheckError(f"cannot class {name}: its master {master} is in no LEF")
         lef_class = masters[master]["class"]
         if lef_class in EXCLUDED_CLASSES - {"BLOCK"} or EXCLUDED_NAMES.match(master):
-            left_out += 1
+            netlist.left_out += 1
         elif master == SRAM_MASTER:
             classes[name] = "SRAMs"
         elif REGISTER_MASTER.match(master):
@@ -287,7 +291,6 @@ def main():
             classes[name] = next((label for label, pattern in NAMED_CLASSES if pattern.match(name)), None)
 
     # Drivers
-    drivers = {}
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
             pin_direction = direction(masters, master, pin)
@@ -306,6 +309,7 @@ def main():
                 driver, pin = drivers.get(instances[driver][1].get("A"), ("", ""))
             if pin == "QN" and classes.get(driver) == "flops and clock gates":
                 classes[name] = "register polarity"
+                netlist.polarity_registers[name] = driver
 
     # Logic by unit
     combinational = {name for name, label in classes.items() if label not in ("SRAMs", "flops and clock gates",
@@ -318,6 +322,26 @@ def main():
                 raise CheckError(f"cannot class {name} ({instances[name][0]}): it feeds no register, SRAM or "
                                  f"output port of a unit")
             classes[name] = f"logic, {UNITS[nearest[name][1]][0]}"
+    return netlist
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Count a flat netlist's cells and their area by class.")
+    parser.add_argument("--netlist", required=True, help="flat gate netlist (synthesized or routed)")
+    parser.add_argument("--lef", action="append", help="cell and macro LEF files (default: ASAP7 L, R, SL and SRAM)")
+    parser.add_argument("--run", default="", help="run name for the title")
+    parser.add_argument("--power-report", help="sign-off report.json whose total power is printed beside the table")
+    arguments = parser.parse_args()
+
+    if not Path(arguments.netlist).is_file():
+        raise CheckError(f"missing netlist {arguments.netlist}")
+    power = read_power(arguments.power_report) if arguments.power_report else None
+    netlist = class_cells(arguments.netlist, arguments.lef)
+    masters, instances, classes, left_out = netlist.masters, netlist.instances, netlist.classes, netlist.left_out
 
     # Table
     counts = Counter(classes.values())

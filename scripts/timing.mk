@@ -71,3 +71,64 @@ test-cell-classes:
 	@mkdir -p $(dir $(CELLS_TEST_OUT))
 	! $(PYTHON) scripts/cell_classes.py --netlist tests/cases/cell_classes_unknown.v > $(CELLS_TEST_OUT) 2>&1
 	grep -q "FAIL (cannot class u_core.u_ctrl.mode_latch: DHLx1_ASAP7_75t_L is clocked" $(CELLS_TEST_OUT)
+
+# ----------------------------------------------------------------------------
+# Power by class
+# ----------------------------------------------------------------------------
+
+POWER_RUN      ?= build/signoff/full
+POWER_NAME     ?= $(notdir $(POWER_RUN))
+POWER_CONFIG   ?= signoff/sorrel_bpe.toml
+POWER_OUT      ?= build/timing/power_classes_$(POWER_NAME).txt
+POWER_TEST_OUT ?= build/timing/power_classes_test.txt
+
+.PHONY: power-classes test-power-classes
+
+# Power of a sign-off run by class, unit and clock gate, from the run's own
+# netlist, power table, SRAM Liberty and activity. POWER_RUN may be a whole
+# run or one of --only power.
+power-classes:
+	@mkdir -p $(dir $(POWER_OUT))
+	$(PYTHON) scripts/power_classes.py --run-dir $(POWER_RUN) --config $(POWER_CONFIG) \
+	  --run $(POWER_NAME) > $(POWER_OUT).new
+	@mv $(POWER_OUT).new $(POWER_OUT)
+	@cat $(POWER_OUT)
+
+# A power table row that the netlist does not hold must fail.
+test-power-classes:
+	@mkdir -p $(dir $(POWER_TEST_OUT))
+	! $(PYTHON) scripts/power_classes.py --run-dir tests/cases --netlist tests/cases/power_classes_stray.v \
+	  --instances tests/cases/power_classes_stray.tsv > $(POWER_TEST_OUT) 2>&1
+	grep -q "FAIL (rebuffer812 (BUFx2_ASAP7_75t_R) of the power table is not in the netlist)" $(POWER_TEST_OUT)
+
+# ----------------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------------
+
+GATE_ENABLES_DIR      ?= build/timing/gate_enables
+GATE_ENABLES_NETLIST  ?= $(LAYOUT_DIR)/final.v
+GATE_ENABLES_SPEF     ?= $(LAYOUT_DIR)/final.spef
+GATE_ENABLES_JOBS     ?= 4
+GATE_ENABLES_ARGS     ?=
+GATE_ENABLES_TEST_DIR ?= build/timing/gate_enables_test
+
+.PHONY: gate-enables test-gate-enables
+
+# Setup at SS and hold at FF on the enable of every clock gate, in func and
+# shift, on the layout in LAYOUT_DIR. GATE_ENABLES_ARGS takes further options
+# such as --sdc func=FILE[,FILE].
+gate-enables:
+	@test -n "$(PNR)" || { echo "gate enables: FAIL (no timer command, PNR is unset)"; exit 1; }
+	$(PYTHON) scripts/gate_enables.py --timer "$(PNR)" --netlist $(GATE_ENABLES_NETLIST) \
+	  --spef $(GATE_ENABLES_SPEF) --jobs $(GATE_ENABLES_JOBS) --work $(GATE_ENABLES_DIR) $(GATE_ENABLES_ARGS)
+
+# A false path to the enable of bank 3's gate must fail as untimed in func.
+test-gate-enables:
+	@test -n "$(PNR)" || { echo "gate enables: FAIL (no timer command, PNR is unset)"; exit 1; }
+	@mkdir -p $(GATE_ENABLES_TEST_DIR)
+	! $(PYTHON) scripts/gate_enables.py --timer "$(PNR)" --netlist $(GATE_ENABLES_NETLIST) \
+	  --spef $(GATE_ENABLES_SPEF) --jobs $(GATE_ENABLES_JOBS) --work $(GATE_ENABLES_TEST_DIR) \
+	  --sdc func=constraints/func.sdc,tests/cases/gate_enables_false_path.sdc \
+	  > $(GATE_ENABLES_TEST_DIR)/output.txt 2>&1
+	grep -qx "gate enables: FAIL (u_core.u_store.bank\[3\].u_sram.u_gate.u_icg untimed in func (setup at SS, hold at FF))" \
+	  $(GATE_ENABLES_TEST_DIR)/output.txt
