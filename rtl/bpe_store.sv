@@ -203,6 +203,7 @@ module bpe_store #(
   for (genvar i = 0; i < SRAMS; i++) begin : bank
     bpe_sram u_sram (
       .clk       (clk),
+      .scan_en   (scan_en),
       .scan_mode (scan_mode),
       .ce        (ram_ce[i]),
       .we        (ram_we),
