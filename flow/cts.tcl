@@ -33,17 +33,29 @@ proc centre_of {inst} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins leave the net while the tree is built, or the builder
-# gives them a macro tree of their own that arrives far from the registers
-# beside them. They join the register tree after it is built.
-set sram_clock_pins {}
+# Each SRAM is clocked through a gate of its own, which stands at the SRAM's
+# clock pin and drives a strong buffer there, two stages in all. Hung on the
+# trunk like the other gates, the nine gates along the SRAM row made the
+# trunk 40 ps later for every branch (layout b3), and hung beside the leaf
+# buffers they clocked the SRAMs over 350 ps (b1). The gates therefore have
+# a trunk buffer and tree of their own, whose branches are far shorter than
+# the registers' leaves, and the branch balance pads each gate to the rest.
+set sram_gates {}
 foreach inst $srams {
-  set iterm [$inst findITerm clk]
-  lappend sram_clock_pins $iterm
-  $iterm disconnect
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "SRAM [$inst getName] is not clocked by a clock gate"
+  }
+  set gate    [$driver getInst]
+  set pin_box [[$inst findITerm clk] getBBox]
+  lappend sram_gates $gate
+  $gate swapMaster [[ord::get_db] findMaster $clock_sram_gate]
+  place_inst -name [$gate getName] -status PLACED \
+    -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+                    [expr {$sram_top + $sram_row_halo + 1.0}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -51,16 +63,20 @@ foreach inst $srams {
 # ----------------------------------------------------------------------------
 
 # A root buffer under the north centre pin drives the trunk. The trunk feeds
-# one buffer for each region (the west column, the centre, the east column
-# and the band of logic above the SRAM row) and every clock gate, so that a
-# gated register and a free one pass the same number of stages. Each free
-# register clock pin moves to the buffer of its region, placed at the centre
-# of its sinks.
+# one buffer for each region (the west column, the centre, the east column,
+# the band of logic above the SRAM row, the port registers and the SRAM
+# gates) and every other clock gate, so that a gated register and a free
+# one pass the same number of stages. Each free register clock pin moves to
+# the buffer of its region, placed at the centre of its sinks.
 set clock_net [[$block findBTerm clk] getNet]
-set regions   {west centre east sram ports}
-set sinks     [dict create west {} centre {} east {} sram {} ports {}]
+set regions   {west centre east sram ports sram_gates}
+set sinks     [dict create west {} centre {} east {} sram {} ports {} sram_gates {}]
 set gates     {}
 foreach iterm [$clock_net getITerms] {
+  if {[$iterm getInst] in $sram_gates} {
+    dict lappend sinks sram_gates $iterm
+    continue
+  }
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     lappend gates $iterm
     continue
@@ -129,7 +145,7 @@ puts "Clock trunk: [llength $gates] clock gates"
 
 # Nets behind clock gates get their own trees, as does the fabric clock.
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
     lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -145,37 +161,21 @@ clock_tree_synthesis \
 # SRAM clock buffers
 # ----------------------------------------------------------------------------
 
-# An SRAM clock pin loads 25 fF, as much as a whole leaf of registers. Each
-# SRAM gets a strong buffer of its own, driven from the net that feeds the
-# leaf buffer of the nearest register, so the SRAM is clocked at the same
-# stage as the registers that feed it. Driven one level higher, the SRAMs
-# came 60 ps ahead of the registers and set the skew.
-foreach iterm $sram_clock_pins {
-  set sram    [$iterm getInst]
-  set pin_box [$iterm getBBox]
-  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-  set nearest_leaf     NULL
-  set nearest_distance 1e9
-  foreach sink [dict get $sinks sram] {
-    lassign [centre_of [$sink getInst]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest_distance $distance
-      set nearest_leaf     [[$sink getNet] getFirstOutput]
-    }
-  }
-  set leaf_buffer [$nearest_leaf getInst]
-  set feed_net    [[$leaf_buffer findITerm A] getNet]
-  set name        [string map {\\ {} [ _ ] {} . _} [$sram getName]]
+# An SRAM clock pin loads 25 fF, as much as a whole leaf of registers, and
+# no clock gate drives it within the slew limit (72 ps at SS from ICGx5 in
+# layout b1). Each SRAM gate drives a strong buffer beside it instead.
+foreach gate $sram_gates sram $srams {
+  set iterm    [$sram findITerm clk]
+  set gate_net [$iterm getNet]
+  set name     [string map {\\ {} [ _ ] {} . _} [$sram getName]]
+  $iterm disconnect
   make_net clk_sram_$name
   make_instance clk_sram_buf_$name $clock_sram_buffer
-  connect_pin [$feed_net getName] clk_sram_buf_$name/A
+  connect_pin [$gate_net getName] clk_sram_buf_$name/A
   connect_pin clk_sram_$name clk_sram_buf_$name/Y
   $iterm connect [$block findNet clk_sram_$name]
-  place_inst -name clk_sram_buf_$name -status PLACED \
-    -location [list $pin_x [expr {$sram_top + $sram_row_halo + 1.0}]]
-  puts [format "SRAM clock: %s from %s" [$sram getName] [$feed_net getName]]
+  place_inst -name clk_sram_buf_$name -status PLACED -location [lrange [centre_of $gate] 0 1]
+  puts [format "SRAM clock: %s through %s" [$sram getName] [$gate getName]]
 }
 detailed_placement
 
@@ -291,12 +291,15 @@ proc mean_arrival {net} {
 
 set branches {}
 foreach region $regions {
-  if {[$block findInst clk_trunk_$region] ne "NULL"} {
+  if {[$block findInst clk_trunk_$region] ne "NULL" && $region ne "sram_gates"} {
     lappend branches [list clk_trunk_$region A Y]
   }
 }
 foreach iterm $gates {
   lappend branches [list [[$iterm getInst] getName] CLK GCLK]
+}
+foreach gate $sram_gates {
+  lappend branches [list [$gate getName] CLK GCLK]
 }
 
 # A gate that arrives more than a step after the median is an outlier, such
@@ -328,6 +331,33 @@ foreach branch $branches arrival $arrivals {
   $pin connect $feed_net
   puts [format "Clock balance 0: %-44s %6.1f ps, median %.1f ps, moved to %s" \
     $name $arrival $median [$feed_net getName]]
+}
+
+# A tree buffer that drove only moved gates would toggle for nothing (two
+# in layout b4), so buffers left without a load go, up the tree.
+set orphans {}
+while {1} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+      lappend orphans $inst
+    }
+  }
+  if {[llength $orphans] == 0} {
+    break
+  }
+  foreach inst $orphans {
+    set net [[$inst findITerm Y] getNet]
+    puts "Clock balance 0: [$inst getName] has no load and is removed"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set orphans {}
 }
 
 repair_clock_slew

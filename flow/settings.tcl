@@ -144,6 +144,7 @@ set cell_padding           1
 set clock_root_buffer   BUFx24_ASAP7_75t_L
 set clock_buffer        BUFx12f_ASAP7_75t_L
 set clock_sram_buffer   BUFx12f_ASAP7_75t_L
+set clock_sram_gate     ICGx2_ASAP7_75t_L
 set clock_leaf_buffers  {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer  BUFx4_ASAP7_75t_L
 set clock_delay_step    25.0
