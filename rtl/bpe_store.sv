@@ -196,9 +196,14 @@ module bpe_store #(
   // ==========================================================================
 
   logic [SRAMS-1:0][127:0] ram_data;
+  logic [127:0]            ram_wdata;
   logic [127:0]            read_data;
   logic                    read_load;
   logic                    read_clk;
+
+  // The write bus runs past all nine SRAMs, and the word register also
+  // serves the reads of second symbols, so the bus is held low between writes
+  assign ram_wdata = word & {128{ram_we}};
 
   for (genvar i = 0; i < SRAMS; i++) begin : bank
     bpe_sram u_sram (
@@ -208,7 +213,7 @@ module bpe_store #(
       .ce        (ram_ce[i]),
       .we        (ram_we),
       .addr      (ram_address),
-      .wdata     (word),
+      .wdata     (ram_wdata),
       .rdata     (ram_data[i])
     );
   end
