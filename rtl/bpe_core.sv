@@ -102,7 +102,7 @@ module bpe_core
   // ==========================================================================
 
   logic [BEAMS-1:0][31:0]  lane_iq;
-  logic [BEAMS-1:0][127:0] lane_word;
+  logic [BEAMS-1:0][159:0] lane_sums;
 
   bpe_beam_select #(
     .BEAMS (BEAMS)
@@ -129,8 +129,7 @@ module bpe_core
       .kprime         (lane_kprime[l]),
       .first          (lane_first[l]),
       .seq_ab         (seq_ab[l]),
-      .despread_shift (cfg_back.despread_shift),
-      .word           (lane_word[l])
+      .sums           (lane_sums[l])
     );
   end
 
@@ -154,7 +153,8 @@ module bpe_core
     .rst            (rst),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .lane_word      (lane_word),
+    .lane_sums      (lane_sums),
+    .despread_shift (cfg_back.despread_shift),
     .prb_end        (prb_end),
     .prb_write      (prb_write),
     .prb_in_range   (prb_in_range),

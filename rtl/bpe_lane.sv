@@ -14,8 +14,7 @@ module bpe_lane (
   input  logic         kprime,
   input  logic         first,
   input  logic [1:0]   seq_ab,
-  input  logic [2:0]   despread_shift,
-  output logic [127:0] word
+  output logic [159:0] sums
 );
 
   // ==========================================================================
@@ -128,32 +127,15 @@ module bpe_lane (
   end
 
   // ==========================================================================
-  // Narrowing to the stored word
+  // Sums to the holding registers
   // ==========================================================================
 
-  function automatic logic [15:0] narrow(input logic signed [19:0] value, input logic [2:0] shift);
-    logic signed [20:0] rounded;
-    logic signed [20:0] shifted;
-    rounded = 21'(value);
-    if (shift != 3'd0) begin
-      rounded = rounded + (21'sd1 <<< (shift - 3'd1));
-    end
-    shifted = rounded >>> shift;
-    if (shifted > 21'sd32767) begin
-      return 16'h7fff;
-    end
-    if (shifted < -21'sd32768) begin
-      return 16'h8000;
-    end
-    return shifted[15:0];
-  endfunction
-
-  // Value 2d + f sits in bits 32(2d+f)+31 to 32(2d+f), imaginary above real
+  // Value 2d + f sits in bits 40(2d+f)+39 to 40(2d+f), imaginary above real
   always_comb begin
     for (int d = 0; d < 2; d++) begin
       for (int f = 0; f < 2; f++) begin
-        word[64*d+32*f +: 16]    = narrow(signed'(acc_real[d][f]), despread_shift);
-        word[64*d+32*f+16 +: 16] = narrow(signed'(acc_imag[d][f]), despread_shift);
+        sums[80*d+40*f +: 20]    = acc_real[d][f];
+        sums[80*d+40*f+20 +: 20] = acc_imag[d][f];
       end
     end
   end

@@ -10,7 +10,8 @@ module bpe_store #(
   input  logic                    rst,
   input  logic                    scan_en,
   input  logic                    scan_mode,
-  input  logic [BEAMS-1:0][127:0] lane_word,
+  input  logic [BEAMS-1:0][159:0] lane_sums,
+  input  logic [2:0]              despread_shift,
   input  logic                    prb_end,
   input  logic                    prb_write,
   input  logic                    prb_in_range,
@@ -64,8 +65,11 @@ module bpe_store #(
   // Holding registers
   // ==========================================================================
 
-  // The lane sums are final in the cycle after the last sample of a PRB
-  logic [BEAMS-1:0][127:0] holding;
+  // The lane sums are final in the cycle after the last sample of a PRB. They
+  // are held at full width and narrowed one lane at a time by the serializer,
+  // since narrowing in every lane toggled on each sample.
+  logic [BEAMS-1:0][159:0] holding;
+  logic [2:0]              holding_shift;
   logic                    holding_load;
   logic                    holding_clk;
 
@@ -79,7 +83,8 @@ module bpe_store #(
   );
 
   always_ff @(posedge holding_clk) begin
-    holding <= lane_word;
+    holding       <= lane_sums;
+    holding_shift <= despread_shift;
   end
 
   // ==========================================================================
@@ -116,8 +121,33 @@ module bpe_store #(
     .gated_clk   (word_clk)
   );
 
+  function automatic logic [15:0] narrow(input logic signed [19:0] value, input logic [2:0] shift);
+    logic signed [20:0] rounded;
+    logic signed [20:0] shifted;
+    rounded = 21'(value);
+    if (shift != 3'd0) begin
+      rounded = rounded + (21'sd1 <<< (shift - 3'd1));
+    end
+    shifted = rounded >>> shift;
+    if (shifted > 21'sd32767) begin
+      return 16'h7fff;
+    end
+    if (shifted < -21'sd32768) begin
+      return 16'h8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+  logic [127:0] narrowed;
+
+  always_comb begin
+    for (int v = 0; v < 8; v++) begin
+      narrowed[16*v +: 16] = narrow(signed'(holding[step_lane][20*v +: 20]), holding_shift);
+    end
+  end
+
   always_ff @(posedge word_clk) begin
-    word <= holding[step_lane];
+    word <= narrowed;
   end
 
   // ==========================================================================
