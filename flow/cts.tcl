@@ -263,7 +263,8 @@ proc repair_clock_slew {} {
 # The leaf trees differ in depth, and a clock gate adds a stage, so the
 # branches arrive apart. Late outliers first move one level up the trunk.
 # Each early branch then gets delay buffers in front of its region buffer or
-# clock gate, in two rounds against its mean arrival at the slow corner.
+# behind its clock gate, in two rounds against its mean arrival at the slow
+# corner. Behind a gate they toggle only while the gate is open.
 proc clock_sinks {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -420,14 +421,22 @@ foreach settings_of_round $rounds {
     set inst [$block findInst $name]
     lassign [centre_of $inst] x y
     for {set i 0} {$i < $count} {incr i} {
-      set feed_net [[$inst findITerm $input] getNet]
-      set tag      [string map {\\ {} [ _ ] {} . _} $name]_${round}_$i
+      set tag [string map {\\ {} [ _ ] {} . _} $name]_${round}_$i
       make_net clk_delay_$tag
       make_instance clk_delay_buf_$tag $cell
-      connect_pin [$feed_net getName] clk_delay_buf_$tag/A
-      connect_pin clk_delay_$tag clk_delay_buf_$tag/Y
-      [$inst findITerm $input] disconnect
-      [$inst findITerm $input] connect [$block findNet clk_delay_$tag]
+      if {$output eq "GCLK"} {
+        set out_net [[$inst findITerm $output] getNet]
+        [$inst findITerm $output] disconnect
+        [$inst findITerm $output] connect [$block findNet clk_delay_$tag]
+        connect_pin clk_delay_$tag clk_delay_buf_$tag/A
+        connect_pin [$out_net getName] clk_delay_buf_$tag/Y
+      } else {
+        set feed_net [[$inst findITerm $input] getNet]
+        connect_pin [$feed_net getName] clk_delay_buf_$tag/A
+        connect_pin clk_delay_$tag clk_delay_buf_$tag/Y
+        [$inst findITerm $input] disconnect
+        [$inst findITerm $input] connect [$block findNet clk_delay_$tag]
+      }
       place_inst -name clk_delay_buf_$tag -location [list $x $y] -status PLACED
     }
   }
