@@ -309,7 +309,8 @@ foreach gate $sram_gates {
 # that it no longer sets the delay that every other branch is padded to.
 # Region buffers stand at the centre of their sinks and stay: moved up, the
 # east one in r12 hung on a 100 um trunk net, came 20 ps later and broke the
-# clock-pin slew limit.
+# clock-pin slew limit. An early gate moves up once it is later than the
+# median less the advance.
 estimate_parasitics -placement
 set arrivals {}
 foreach branch $branches {
@@ -319,7 +320,11 @@ foreach branch $branches {
 set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
 foreach branch $branches arrival $arrivals {
   lassign $branch name input output
-  if {$arrival < $median + $clock_delay_step || [string match clk_trunk_* $name]} {
+  set limit [expr {$median + $clock_delay_step}]
+  if {$name in $clock_early_gates} {
+    set limit [expr {$median - $clock_port_advance}]
+  }
+  if {$arrival < $limit || [string match clk_trunk_* $name]} {
     continue
   }
   set pin    [[$block findInst $name] findITerm $input]
@@ -367,7 +372,9 @@ repair_clock_slew
 # measured). Both round down, so that no branch passes the latest one and the
 # insertion delay stays that of the deepest branch. A third, finer round was
 # tried and widened the spread, since each insertion also loads the trunk
-# that feeds every branch.
+# that feeds every branch. The advanced branches round to the nearest step,
+# since their target lies below the latest branch. Rounded down, the port
+# registers of layout p3 came 67 ps ahead of it and set the skew at 76.2 ps.
 set rounds [list \
   [list $clock_delay_buffer $clock_delay_step] \
   [list $clock_delay_buffer 0] \
@@ -409,12 +416,14 @@ foreach settings_of_round $rounds {
   set counts {}
   foreach branch $branches arrival $arrivals {
     lassign $branch name input output
-    set target $latest
-    if {$name eq "clk_trunk_ports"} {
-      set target [expr {$latest - $clock_port_advance}]
+    set target  $latest
+    set rounded 0.0
+    if {$name eq "clk_trunk_ports" || $name in $clock_early_gates} {
+      set target  [expr {$latest - $clock_port_advance}]
+      set rounded 0.5
     }
     set deficit [expr {max(0.0, ($target - $arrival) / $step)}]
-    set count   [expr {int($deficit)}]
+    set count   [expr {int($deficit + $rounded)}]
     lappend counts $count
     puts [format "Clock balance %d: %-44s %6.1f ps, %d x %s of %.1f ps" \
       $round $name $arrival $count $cell $step]

@@ -158,6 +158,11 @@ set clock_wire_layer    M5
 set clock_port_registers  u_stream_pipe.west_*
 set clock_port_advance    50.0
 
+# The store's holding registers take the lane sums straight from the lanes'
+# registers, with no logic between them, so in layout p3 they needed 1,246
+# hold cells. Their gate gets the same advance as the port registers.
+set clock_early_gates     {u_core.u_store.u_holding_gate.u_icg}
+
 # Slew aim at every clock pin at the slow corner, on placement estimates.
 # Routed wires added up to 3 ps over the estimates in r9, so the aim keeps
 # ten below the 60 ps limit of the constraints.
