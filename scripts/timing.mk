@@ -132,3 +132,36 @@ test-gate-enables:
 	  > $(GATE_ENABLES_TEST_DIR)/output.txt 2>&1
 	grep -qx "gate enables: FAIL (u_core.u_store.bank\[3\].u_sram.u_gate.u_icg untimed in func (setup at SS, hold at FF))" \
 	  $(GATE_ENABLES_TEST_DIR)/output.txt
+
+# ----------------------------------------------------------------------------
+# SRAM input hold
+# ----------------------------------------------------------------------------
+
+SRAM_HOLD_RUN ?= build/signoff/full
+SRAM_HOLD_SDC ?= constraints/func.sdc
+SRAM_HOLD_OUT ?= build/timing/sram_hold_$(notdir $(SRAM_HOLD_RUN)).txt
+
+.PHONY: sram-hold test-sram-hold
+
+# Worst hold slack at FF into each kind of SRAM input, on the netlist and FF
+# parasitics of a sign-off run. A missing kind, an unread line or a negative
+# slack fails.
+sram-hold:
+	@test -n "$(PNR)" || { echo "SRAM hold: FAIL (PNR is unset)"; exit 1; }
+	@mkdir -p $(dir $(SRAM_HOLD_OUT))
+	SRAM_HOLD_CORNER=ff SRAM_HOLD_NETLIST=$(SRAM_HOLD_RUN)/layout/final.v \
+	  SRAM_HOLD_SPEF=$(SRAM_HOLD_RUN)/parasitics/FF.spef SRAM_HOLD_SDC=$(SRAM_HOLD_SDC) \
+	  $(PNR) scripts/sram_hold.tcl > $(SRAM_HOLD_OUT).log 2>&1 || { tail -5 $(SRAM_HOLD_OUT).log; exit 1; }
+	@awk '/^(hold|untimed|end)( |$$)/' $(SRAM_HOLD_OUT).log > $(SRAM_HOLD_OUT)
+	@cat $(SRAM_HOLD_OUT)
+	@grep -q '^end$$' $(SRAM_HOLD_OUT) || { echo "SRAM hold: FAIL (the report ends early)"; exit 1; }
+	@test "$$(grep -c '^hold ' $(SRAM_HOLD_OUT))" = 4 || { echo "SRAM hold: FAIL (an SRAM input kind is untimed)"; exit 1; }
+	@awk '$$1 == "hold" && $$3 < 0 { bad = 1 } END { exit bad }' $(SRAM_HOLD_OUT) \
+	  || { echo "SRAM hold: FAIL (negative slack)"; exit 1; }
+	@echo "SRAM hold: PASS"
+
+# A hold uncertainty of 60 ps must make the SRAM inputs fail.
+test-sram-hold:
+	! $(MAKE) --no-print-directory sram-hold SRAM_HOLD_SDC=constraints/func.sdc,tests/cases/sram_hold_uncertainty.sdc \
+	  SRAM_HOLD_OUT=build/timing/sram_hold_test.txt > build/timing/sram_hold_test.out 2>&1
+	grep -q "SRAM hold: FAIL (negative slack)" build/timing/sram_hold_test.out
