@@ -8,6 +8,7 @@ import os
 import re
 import shlex
 import subprocess
+from pathlib import Path
 
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_][\w$]*)\s*;")
 GROUP_HEAD = re.compile(r'^\s*(bus|pin|type|cell)\s*\(\s*"?([^")]+?)"?\s*\)\s*\{')
@@ -114,6 +115,20 @@ def declaration(direction, base, bits):
     if bits is None:
         return f"  {direction} {base};"
     return f"  {direction} [{max(bits)}:{min(bits)}] {base};"
+
+
+def session_environment(corner, delay, netlist, top, spef, sdc_files, reports, out):
+    """Environment of scripts/timer_session.tcl for one corner and one check."""
+    return {
+        "SESSION_CORNER":  corner,
+        "SESSION_DELAY":   delay,
+        "SESSION_NETLIST": str(Path(netlist).resolve()),
+        "SESSION_TOP":     top,
+        "SESSION_SPEF":    str(Path(spef).resolve()),
+        "SESSION_SDC":     " ".join(str(Path(path).resolve()) for path in sdc_files),
+        "SESSION_REPORTS": str(Path(reports).resolve()),
+        "SESSION_OUT":     str(Path(out).resolve()),
+    }
 
 
 def run_timer(timer, script, environment, log, timeout):

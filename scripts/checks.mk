@@ -12,7 +12,9 @@ PYTHON        ?= python3
 
 .PHONY: checks check-clock-tree check-slvt check-scan test-scan check-four-state
 
-checks: check-clock-tree test-clock-tree check-slvt check-scan test-scan check-four-state
+checks: check-clock-tree test-clock-tree check-slvt check-scan test-scan check-four-state \
+        gate-enables test-gate-enables sram-hold test-sram-hold power-classes test-power-classes \
+        test-cell-classes test-release-inputs
 
 # ----------------------------------------------------------------------------
 # Layout

@@ -11,7 +11,7 @@ import sys
 import time
 from pathlib import Path
 
-from block_ports import run_timer, table_lines, timer_error
+from block_ports import session_environment, run_timer, table_lines, timer_error
 
 SCRIPT_DIR      = Path(__file__).resolve().parent
 TCL_HELPER      = SCRIPT_DIR / "gate_enables.tcl"
@@ -97,16 +97,8 @@ def run_session(arguments, mode, sdc_files, check, corner, delay):
 
     table = work / "gates.tsv"
     log = work / "timer.log"
-    environment = {
-        "GATE_ENABLES_CORNER":  corner,
-        "GATE_ENABLES_DELAY":   delay,
-        "GATE_ENABLES_NETLIST": str(Path(arguments.netlist).resolve()),
-        "GATE_ENABLES_TOP":     arguments.top,
-        "GATE_ENABLES_SPEF":    str(Path(arguments.spef).resolve()),
-        "GATE_ENABLES_SDC":     " ".join(str(Path(path).resolve()) for path in sdc_files),
-        "GATE_ENABLES_REPORTS": str(work.resolve()),
-        "GATE_ENABLES_OUT":     str(table.resolve()),
-    }
+    environment = session_environment(corner, delay, arguments.netlist, arguments.top, arguments.spef,
+                                      sdc_files, work, table)
     problem = (run_timer(arguments.timer, str(TCL_HELPER), environment, str(log), arguments.timeout_s)
                or timer_error(log))
     if problem:

@@ -2,33 +2,7 @@
 # gate_enables.tcl : worst enable path of each clock gate
 # ============================================================================
 
-source flow/corners.tcl
-source scripts/parasitics.tcl
-
-set corner     $::env(GATE_ENABLES_CORNER)
-set path_delay $::env(GATE_ENABLES_DELAY)
-set report_dir $::env(GATE_ENABLES_REPORTS)
-set_thread_count 4
-
-# ----------------------------------------------------------------------------
-# Design
-# ----------------------------------------------------------------------------
-
-read_corner_libraries $corner
-read_verilog $::env(GATE_ENABLES_NETLIST)
-link_design  $::env(GATE_ENABLES_TOP)
-
-set out_file [open $::env(GATE_ENABLES_OUT) w]
-
-read_spef $::env(GATE_ENABLES_SPEF)
-foreach driver [unannotated_loaded_drivers] {
-  puts $out_file "unannotated\t$driver"
-}
-
-set ::clock_tree_built 1
-foreach sdc $::env(GATE_ENABLES_SDC) {
-  read_sdc $sdc
-}
+source scripts/timer_session.tcl
 
 # ----------------------------------------------------------------------------
 # Enable path of each gate

@@ -11,7 +11,7 @@ import sys
 import time
 from pathlib import Path
 
-from block_ports import run_timer, timer_error
+from block_ports import session_environment, run_timer, timer_error
 
 SCRIPT_DIR        = Path(__file__).resolve().parent
 TCL_HELPER        = SCRIPT_DIR / "worst_paths.tcl"
@@ -92,16 +92,8 @@ def run_session(arguments, check, corner, delay):
 
     table = work / "paths.tsv"
     log = work / "timer.log"
-    environment = {
-        "WORST_PATHS_CORNER":  corner,
-        "WORST_PATHS_DELAY":   delay,
-        "WORST_PATHS_NETLIST": str(Path(arguments.netlist).resolve()),
-        "WORST_PATHS_TOP":     arguments.top,
-        "WORST_PATHS_SPEF":    str(Path(arguments.spef).resolve()),
-        "WORST_PATHS_SDC":     str(Path(arguments.sdc).resolve()),
-        "WORST_PATHS_REPORTS": str(work.resolve()),
-        "WORST_PATHS_OUT":     str(table.resolve()),
-    }
+    environment = session_environment(corner, delay, arguments.netlist, arguments.top, arguments.spef,
+                                      [arguments.sdc], work, table)
     problem = run_timer(arguments.timer, str(TCL_HELPER), environment, str(log), SESSION_TIMEOUT_S) or timer_error(log)
     if problem:
         raise PathsError(f"{check} at {corner}: {problem}")

@@ -2,31 +2,7 @@
 # worst_paths.tcl : worst path of each path group at one corner
 # ============================================================================
 
-source flow/corners.tcl
-source scripts/parasitics.tcl
-
-set corner     $::env(WORST_PATHS_CORNER)
-set path_delay $::env(WORST_PATHS_DELAY)
-set report_dir $::env(WORST_PATHS_REPORTS)
-set_thread_count 4
-
-# ----------------------------------------------------------------------------
-# Design
-# ----------------------------------------------------------------------------
-
-read_corner_libraries $corner
-read_verilog $::env(WORST_PATHS_NETLIST)
-link_design  $::env(WORST_PATHS_TOP)
-
-set out_file [open $::env(WORST_PATHS_OUT) w]
-
-read_spef $::env(WORST_PATHS_SPEF)
-foreach driver [unannotated_loaded_drivers] {
-  puts $out_file "unannotated\t$driver"
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(WORST_PATHS_SDC)
+source scripts/timer_session.tcl
 
 # ----------------------------------------------------------------------------
 # Objects of the groups
