@@ -59,8 +59,10 @@ most 1,023 + 48 cycles.
 
 Let L be the cycle in which the slot's last DMRS sample is at the west pins of
 the head. The table follows from the testbench figures of run m11 on the
-release 1.1 RTL (own list ready 95 cycles after the last DMRS sample, a merged
-word 5 cycles after its west word) and from the Sorrel-BPE Specification, sections 4.2 and 4.3. Port
+release 1.1 RTL, which the whole sign-off run of release 1.2 (run r23) gave
+again (own list ready 95 cycles after the last DMRS sample, a merged word 5
+cycles after its west word), and from the Sorrel-BPE Specification, sections
+4.2 and 4.3. Port
 p runs from 0 to 7, and T is taken with WEST_TIMEOUT 64.
 
 ======  ============  ===========  ============  ============  ============
@@ -215,7 +217,7 @@ because the abutted pair was timed with one ideal source for both copies. The
 pair's slack across the shared edge is the most skew that the chip's tree may
 add between two neighbouring ``clk`` pins. The hold slack bounds an east copy
 whose clock arrives late, and the setup slack a west copy whose clock arrives
-late. The table gives the figures of run r22. Insertion delay and skew were
+late. The table gives the figures of run r23. Insertion delay and skew were
 measured on the extracted layout with the 5% derate and late arrivals over
 every register and SRAM clock pin, and the worst slew over every pin of the
 tree. The mean arrival, the distance of the port registers from it and the
@@ -225,21 +227,21 @@ registers only. Functional and shift mode give the same figures.
 ==============================================  ========  ========  ========  ======
 Figure                                          SS        TT        FF        Limit
 ==============================================  ========  ========  ========  ======
-``clk`` insertion, earliest pin (ps)            256.8     189.1     150.8
-``clk`` insertion, latest pin (ps)              303.9     230.6     189.9     350
-``clk`` skew (ps)                               47.1      41.5      39.1      80
-``clk`` mean arrival (ps)                       251.6     187.3     151.2
-``clk`` port registers (2,377), largest         11.1      8.6       7.4       44.4
+``clk`` insertion, earliest pin (ps)            261.5     192.9     154.6
+``clk`` insertion, latest pin (ps)              330.1     245.1     200.0     350
+``clk`` skew (ps)                               68.6      52.2      45.4      80
+``clk`` mean arrival (ps)                       283.8     210.8     169.2
+``clk`` port registers (2,378), largest         40.9      30.7      24.2      44.4
 distance from the mean arrival (ps)
-``clk`` worst slew in the tree (ps)             49.2      40.8      39.0      60
-``hclk`` insertion, earliest pin (ps)           85.2      62.1      48.7
-``hclk`` insertion, latest pin (ps)             87.7      64.3      51.2      350
-``hclk`` skew (ps)                              2.4       2.2       2.6       80
-``hclk`` mean arrival (ps)                      78.6      57.9      45.9
-``hclk`` worst slew in the tree (ps)            32.5      24.2      20.4      60
-Slew at the register clock pins (ps)                      30.6                60
-Pair edge hold slack (ps)                                           +76.46
-Pair edge setup slack (ps)                      +456.26
+``clk`` worst slew in the tree (ps)             51.2      47.5      47.2      60
+``hclk`` insertion, earliest pin (ps)           85.0      61.7      48.2
+``hclk`` insertion, latest pin (ps)             87.4      64.6      51.5      350
+``hclk`` skew (ps)                              2.4       2.9       3.3       80
+``hclk`` mean arrival (ps)                      78.3      57.5      45.7
+``hclk`` worst slew in the tree (ps)            32.6      24.4      20.7      60
+Slew at the register clock pins (ps)                      30.9                60
+Pair edge hold slack (ps)                                           +80.24
+Pair edge setup slack (ps)                      +390.80
 ==============================================  ========  ========  ========  ======
 
 The west port registers (``u_stream_pipe.west_*``) sit on a clock branch of
@@ -350,20 +352,20 @@ synchronizer, so ``rst_n`` drives the compute reset directly. A chain may
 invert between flops, because every flop has an inverted output only, and the
 test patterns must follow the netlist's chain order. The synchronizer flops
 stay off the chains. Only functional and shift modes are constrained. The
-table gives the chains and the shift timing of run r22. A shift simulation
+table gives the chains and the shift timing of run r23. A shift simulation
 of the netlist passed through every chain at 100 MHz.
 
 ================================  ===========================================
 Figure                            Value
 ================================  ===========================================
-Chains 0 to 14, ``clk``           898 flops each, 899 in chains 2, 4, 7, 9, 12
-                                  and 14
+Chains 0 to 14, ``clk``           916 flops each, 915 in chains 0, 3, 6, 9 and
+                                  12
 Chain 15, ``hclk``                302 flops
-Flops on the chains               13,778
-Longest load                      899 shift cycles, 8.99 us at 100 MHz
-Shift setup slack, SS             +204.9 ps
-Shift hold slack, FF              +7.3 ps
-Chain ends from the scan pins     Up to 230 um
+Flops on the chains               14,037
+Longest load                      916 shift cycles, 9.16 us at 100 MHz
+Shift setup slack, SS             +211.1 ps
+Shift hold slack, FF              +8.6 ps
+Chain ends from the scan pins     Up to 230 um (run r22)
 ================================  ===========================================
 
 8 Power
@@ -373,19 +375,22 @@ The supply pins are the M9 straps, 1.6 um wide, with VSS and VDD alternating
 every 5 um across the die. The static IR drop of the block may be at most 3%
 of 0.7 V, or 21 mV, on each rail, measured from these pins. That is the
 block's own share, and the chip's drop up to the pins comes on top of it. The
-table gives the figures of run r22, with 2 mW in each SRAM. The current is
-the power divided by 0.7 V.
+table gives the figures of run r23, with 2 mW in each SRAM. The current is
+the power divided by 0.7 V. Each SRAM is clocked only on its own accesses, so
+the SRAMs take 20.6 mW of the block's power, 18 mW of it the 2 mW each, and
+the SRAM clock pins 1.3 mW (27.3 mW in release 1.1).
 
 ===================================  =======================================
 Figure                               Value
 ===================================  =======================================
 Supply straps                        18 VDD, 19 VSS
-Power, workload at TT                74.87 mW, estimate
-Current at 0.7 V                     107.0 mA
-Four copies                          299 mW, 428 mA
-Static IR drop, VDD                  0.55% (3.88 mV) of the 3% share,
+Power, workload at TT                47.92 mW, estimate (74.87 mW in
+                                     release 1.1, run r22)
+Current at 0.7 V                     68.5 mA
+Four copies                          192 mW, 274 mA
+Static IR drop, VDD                  0.60% (4.19 mV) of the 3% share,
                                      estimate
-Static IR drop, VSS                  0.66% (4.64 mV) of the 3% share,
+Static IR drop, VSS                  0.72% (5.02 mV) of the 3% share,
                                      estimate
 ===================================  =======================================
 
@@ -503,25 +508,26 @@ the east copy into the west copy. It reports the worst slack through each of
 the 1,176 edge pins, setup at SS and hold at FF, once with the models and
 once flat with both netlists and the block's SPEF.
 
-The table gives the results of run r22 with the sign-off timing of the block.
+The table gives the results of run r23 with the sign-off timing of the block.
 The model check compared 4,926 arcs at each corner. In the pair 1,176 signals
 cross the shared edge from west to east, and none from east to west.
 
 ======================================  ==========================  =========
 Check                                   Result                      Limit
 ======================================  ==========================  =========
-Model less block, SS / TT / FF          0.49 / 0.33 / 0.29 ps       10 ps
-Pair setup at SS, models / flat         +446.74 / +447.26 ps        >= 0
-Pair hold at FF, models / flat          +65.20 / +65.13 ps          >= 0
+Model less block, SS / TT / FF          0.53 / 0.35 / 0.33 ps       10 ps
+Pair setup at SS, models / flat         +390.80 / +391.32 ps        >= 0
+Pair hold at FF, models / flat          +80.24 / +80.19 ps          >= 0
 Hand-off constraints against the        0.000 ps in all six files   1 ps
 block's own, largest difference
-Block setup, func, SS / TT / FF         +26.3 / +202.6 / +249.0 ps  >= 0
-Block hold, func, SS / TT / FF          +23.1 / +16.3 / +7.3 ps     >= 0
+Block setup, func, SS / TT / FF         +29.4 / +172.4 / +226.6 ps  >= 0
+Block hold, func, SS / TT / FF          +25.3 / +15.9 / +8.6 ps     >= 0
 ======================================  ==========================  =========
 
-The worst hold path of the block, at FF, ends at an SRAM write data pin
-(``u_core.u_store.word[116]`` to ``wd_in[116]`` of SRAM 2). Its hold requirement comes from
-the typical-only SRAM view, so that slack is an estimate.
+The worst hold path of the block, at FF, is a scan link into the store's
+holding registers (+8.6 ps). The SRAM inputs have at least +10.5 ps of hold
+at FF, at an address pin of SRAM 4. Their hold requirement comes from the
+typical-only SRAM view, so that slack is an estimate.
 
 11 Estimates and open items
 ===========================
@@ -547,6 +553,6 @@ The following items are open:
   the cell pins without extracting devices.
 - Equivalence was checked in functional mode only, and it treats an x of the
   RTL as free. The chains are checked by a shift simulation of the netlist.
-- The narrowing logic of the lanes and of the power unit repeats in shape.
+- The narrowing logic of the store and of the power unit repeats in shape.
   Each unit has its own copy of the round and saturate function, at its own
   widths.

@@ -2,7 +2,118 @@
 Sorrel-BPE Release Notes
 ==============================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 recovers power of ``sorrel_bpe`` without a change of function,
+outline, pins, budgets, bench or cycle figures. Its layout is run r23, built
+by ``make layout`` in the frozen outline, and the whole sign-off run on it
+gave SIGNOFF PASS, the lock and the outline goal included. The power of the
+workload at TT fell from 74.9 to 47.9 mW, mostly because each SRAM is now
+clocked only on its own accesses.
+The placed cells fell from 64,107 to 58,194, and the synthesized netlist,
+49,552 cells, is below the planned 50,000.
+
+The hand-off holds the same files as in release 1.1. The block's ports,
+pins, port budgets and cycle figures are unchanged. The clock insertion and
+skew rose within their limits, and the integration notes give the new
+figures of the clock, scan chains, power and the abutted pair.
+
+2 Changes Since Release 1.1
+===========================
+
+The table lists the changes and what each gained, in the order of the
+attempts that made them.
+
+=====================================  ========================================================
+Change                                 Effect
+=====================================  ========================================================
+A clock gate for each SRAM, enabled    SRAM clock pins from 27.3 to 1.3 mW, block from 74.9
+by the bank's access, on a trunk       to 49.1 mW (layout b4)
+branch of its own
+SRAM write bus held low between        0.32 mW less in the logic behind the SRAM inputs
+writes                                 (layout p2)
+Lane sums narrowed once, behind the    Store logic from 8,217 to 2,502 cells, 0.58 mW less
+store's serializer                     in the block (layout p3)
+Delay buffers of the branch balance    Delay buffers from 0.567 to 0.219 mW (layouts p4, p5)
+behind the gates
+Holding registers' gate advanced,      Hold cells from 1,779 to 514 (layout p5)
+advanced branches rounded to the
+nearest step
+Four checks of the release             ``make power-classes``, ``gate-enables``,
+                                       ``sram-hold`` and ``release-inputs``, each seen to
+                                       fail on a bad input
+=====================================  ========================================================
+
+3 Figures
+=========
+
+The table gives the main figures of the whole sign-off runs on r22 and r23
+and of the block's own checks on them. The record "Release 1.1 (r22) and
+Release 1.2 (r23)" has the power by class and unit, the cells by class and
+every corner and mode.
+
+=========================================  ========================  ========================
+Figure                                     Release 1.1 (r22)         Release 1.2 (r23)
+=========================================  ========================  ========================
+Power, workload at TT (estimate)           74.9 mW                   47.9 mW
+SRAM clock pins                            27.3 mW                   1.3 mW
+Setup slack, func, SS / TT / FF            +26.3 / +202.6 / +249.0   +29.4 / +172.4 / +226.6
+                                           ps                        ps
+Hold slack, func, SS / TT / FF             +23.1 / +16.3 / +7.3 ps   +25.3 / +15.9 / +8.6 ps
+Setup / hold slack, shift                  +204.9 ps at SS / +7.3    +211.1 ps at SS / +8.6
+                                           ps at FF                  ps at FF
+SRAM input hold at FF                      +7.4 ps                   +10.5 ps
+Clock insertion, ``clk``, SS / TT / FF     303.9 / 230.6 / 189.9 ps  330.1 / 245.1 / 200.0 ps
+Clock skew, ``clk``, SS / TT / FF          47.1 / 41.5 / 39.1 ps     68.6 / 52.2 / 45.4 ps
+Clock-pin slew, SS / TT / FF               49.2 / 40.8 / 39.0 ps     51.2 / 47.5 / 47.2 ps
+Port register skew, SS                     11.1 ps                   40.9 ps (limit 44.4)
+Static IR drop, VDD / VSS (estimate)       0.55% / 0.66%             0.60% / 0.72%
+Model check, SS / TT / FF                  0.49 / 0.33 / 0.29 ps     0.53 / 0.35 / 0.33 ps
+Abutted pair, setup at SS / hold at FF     +446.7 / +65.2 ps         +390.8 / +80.2 ps
+Own list ready / merge per west word       95 / 5 to 6 cycles        95 / 5 to 6 cycles
+Coverage, lines and branches               100% / 100%               100% / 100%
+Mutants, all / control                     96.7% / 95%               96.7% / 95%
+Cells, synthesized / placed                54,647 / 64,107           49,552 / 58,194
+Cell area                                  10,628.1 um2              9,955.3 um2
+Hold cells                                 1,557                     514
+SLVT share                                 6.7%                      7.4%
+=========================================  ========================  ========================
+
+4 Open Items
+============
+
+The items below stay open in release 1.2, each with its cause.
+
+=====================================  ========================================================
+Item                                   Cause
+=====================================  ========================================================
+Cell count 16% above the planned       The synthesized netlist is below it, but the layout
+50,000 as placed (``placed_cells``     adds 8,570 cells and the register polarity 4,942
+in ``signoff/pending``)
+Two mutant survivors                   No bench run makes a MASK_REJECT event, and a lane's
+                                       comb sums need no reset; the bench is locked
+Port register skew near its limit      The port branch is balanced 50 ps ahead of a latest
+                                       branch that came later on this placement: 40.9 of
+                                       44.4 ps at SS
+SRAM timing, power and IR are          The SRAM has a typical-only view, whose clock energy
+estimates                              depends neither on slew nor on the chip enable
+DRC on a sample of windows             The sign-off DRC checks 92 of 456 windows a run, and
+                                       no further seed ran on r23
+x of the RTL taken as free             The equivalence job compares with don't-care x
+Narrowing logic repeats in shape       The store and the power unit keep their own copies
+=====================================  ========================================================
+
+5 Rebuilding Releases 1.0 and 1.1
+=================================
+
+Each release is rebuilt from its commit: ``8d35492`` for release 1.0 and
+``839b13b`` for release 1.1. A clean clone of the commit, with the locked
+files beside it, runs ``make signoff`` and then ``make handoff``. Release
+1.1's layout is r22 and release 1.0's is r21. Their figures are those of
+sections 6 to 9 and 11 to 15.
+
+6 Release 1.1
 =============
 
 Release 1.1 recovers cells, area and power of ``sorrel_bpe`` without a
@@ -16,12 +127,12 @@ cells fell from 75,584 to 64,107 and the cell area from 11,663.7 to
 10,628.1 um2. The planned 50,000 cells are still missed by 28%, and the
 pending row ``placed_cells`` keeps the figure with its classes.
 
-The hand-off holds the same files as in release 1.0 (section 7). The own list
+The hand-off holds the same files as in release 1.0 (section 12). The own list
 is now ready 95 cycles after the last DMRS sample instead of 50, so the
 report words of a row leave 45 cycles later (Sorrel-BPE Integration Notes,
 Report timing). Every other port figure is unchanged.
 
-2 Changes Since Release 1.0
+7 Changes Since Release 1.0
 ===========================
 
 The table lists the changes and what each gained, in the order of the
@@ -43,7 +154,7 @@ wires                                  sees
                                        cell it cannot class
 =====================================  ========================================================
 
-3 Figures
+8 Figures
 =========
 
 The table gives the main figures of the whole sign-off runs on r21 and r22
@@ -74,7 +185,7 @@ Hold cells                                 497                       1,557
 SLVT share                                 3.6%                      6.7%
 =========================================  ========================  ========================
 
-4 Open Items
+9 Open Items
 ============
 
 The items below stay open in release 1.1, each with its cause.
@@ -99,16 +210,16 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The lane and power units keep their own copies
 =====================================  ========================================================
 
-5 Rebuilding Release 1.0
-========================
+10 Rebuilding Release 1.0
+=========================
 
 Release 1.0 is rebuilt from its commit, ``8d35492``. A clean clone of that
 commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Its layout is r21, and its figures are those of sections
-6 to 10.
+11 to 15.
 
-6 Release 1.0
-=============
+11 Release 1.0
+==============
 
 Release 1.0 hands ``sorrel_bpe`` to chip integration. The block is the uplink
 DMRS beam power estimator at 1.125 GHz, with eight beams per copy, nine
@@ -119,8 +230,8 @@ SIGNOFF PASS. A clean clone of the release commit rebuilt the same layout,
 passed the whole sign-off and the block's own checks, and wrote the same
 hand-off. The RTL is the one frozen at commit ``a7955f4``.
 
-7 Content of Release 1.0
-========================
+12 Content of Release 1.0
+=========================
 
 ``make handoff`` writes the hand-off into ``build/handoff``, and its MANIFEST
 lists each file with its checksum and size. The table gives the files.
@@ -146,8 +257,8 @@ The Sorrel-BPE Specification, the Sorrel-BPE Interface Specification and the
 Sorrel-BPE Integration Notes describe the block, its ports and registers, and
 its use in the row.
 
-8 Changes of Release 1.0 Since Layout r8
-========================================
+13 Changes of Release 1.0 Since Layout r8
+=========================================
 
 The table lists the changes of this release against layout r8, the first
 layout that passed sign-off. The RTL did not change.
@@ -169,8 +280,8 @@ Pair and model reports in the          Worst edge paths, models and flat, per co
 hand-off
 =====================================  ========================================================
 
-9 Figures of Release 1.0
-========================
+14 Figures of Release 1.0
+=========================
 
 The table gives the main figures of the whole sign-off run on r21 and of the
 block's own checks on it.
@@ -197,7 +308,7 @@ SLVT share                                 3.6%
 Die                                        187.704 x 236.250 um (44,345.1 um2)
 =========================================  ==================================
 
-10 Open Items of Release 1.0
+15 Open Items of Release 1.0
 ============================
 
 The items below stay open in this release, each with its cause.

@@ -214,8 +214,9 @@ Control            ``bpe_ctrl``           Framing, pairing, PRB and comb counts,
                                           valid bits, replicated lane controls
 Sequence           ``bpe_gold``           Gold sequence and jump-ahead engine
 Lane (x BEAMS)     ``bpe_lane``           Descrambler and despreader of one beam
-Store              ``bpe_store``          Holding registers, access serializer,
-                                          SRAMs, read multiplexer
+Store              ``bpe_store``          Holding registers, access serializer
+                                          and narrowing, SRAMs and their clock
+                                          gates, read multiplexer
 Power unit         ``bpe_power``          Time-domain cover, squarers
 Accumulator        ``bpe_accum``          Port and noise sums per beam
 Slot end           ``bpe_slot_end``       Dividers, debias, clamp, narrowing
@@ -267,9 +268,9 @@ Cycle                 Step
                       per-lane control copies
 3                     Descrambling and despreading sums, PRB end, SRAM read
                       issue (lane l at 3 + l)
-4                     Narrowing from 20 to 16 bits into the holding registers
-5 + l                 Word serializer, SRAM write (first symbol) or read
-                      register (second symbol)
+4                     Lane sums at 20 bits into the holding registers
+5 + l                 Word serializer with narrowing from 20 to 16 bits, SRAM
+                      write (first symbol) or read register (second symbol)
 6 + l to 9 + l        Time-domain cover, narrowing to 12 bits, squarer rows,
                       code energy
 10 + l, 11 + l        Port-sum update, noise-sum update
@@ -576,23 +577,37 @@ In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
 
 Clock gates are ICG cells behind ``bpe_clock_gate``, with the test enable tied
 to ``scan_en`` so that every gated register shifts. The table lists the gated
-groups and their enables.
+groups, their enables and the fraction of the cycles on which each is open
+in the workload of the testbench (run r23, sign-off activity of release
+1.2). The workload holds 16 DMRS symbols and 8 data symbols, and its DMRS
+symbols take 0.661 of the cycles.
 
-===================  ========================================================
-Group                Enable
-===================  ========================================================
-Lanes                Valid bits that travel with the lane data
-Store                Valid bits of the held words and accesses
-Power unit           Valid bits of its stages
-Accumulator, beam b  Update of beam b
-Slot end, ranker     Slot end in progress
-Merge                West word arriving or buffered, own list pending or
-                     held
-===================  ========================================================
+===================  =========================================  ===================
+Group                Enable                                     Open on the
+                                                                workload (r23)
+===================  =========================================  ===================
+Beam select          Sideband flags of a DMRS sample            0.662
+Sequence             Sideband flags and valid bits, and the     0.662, engine
+                     jump-ahead engine's own steps              0.0055
+Lanes                Valid bits that travel with the lane data  0.662, comb sums
+                                                                0.331
+Store                Valid bits of the held words and accesses  Word 0.441, read
+                                                                0.221, holding
+                                                                0.056
+SRAM bank i          Registered chip enable of bank i           0.052, bank 8
+                                                                0.027
+Power unit           Valid bits of its stages                   0.221
+Accumulator, beam b  Update of beam b                           0.028
+Slot end, ranker     Slot end in progress                       0.0042, 0.0009
+Merge                West word arriving or buffered, own list   0.0048, entries
+                     pending or held                            below 0.0001
+===================  =========================================  ===================
 
-Every functional enable is ORed with the internal compute reset, so that the
-synchronous reset reaches every gated register. The stream pipe and the
-``hclk`` registers are not gated.
+Every functional enable of a register group is ORed with the internal compute
+reset, so that the synchronous reset reaches every gated register. An SRAM
+has no reset, so its gate opens on its accesses alone, and ``scan_en`` opens
+it in shift while the chip enable stays low. The stream pipe and the ``hclk``
+registers are not gated.
 
 11 Floorplan
 ============
@@ -717,11 +732,16 @@ supply pins are its M9 straps.
 --------------------
 
 ``clk`` enters at the north centre and is built as a designed trunk to the
-west column, the centre, the east column and the SRAM row. The SRAM clock pins
-hang on the register tree, so that their skew is balanced with the registers
-that drive and capture them. The registers at the stream and report ports are
-balanced to the mean clock arrival, to which the port budgets refer. ``hclk``
-has a small tree near the north centre.
+west column, the centre, the east column, the band above the SRAM row, the
+port registers, the SRAM clock gates and every other clock gate. Each SRAM
+gate stands at its SRAM's clock pin and drives it through a strong buffer,
+and the SRAM gates have a trunk branch of their own, so that the branch
+balance pads them to the registers that drive and capture the SRAMs. Delay
+buffers of a gated branch stand behind its gate. The port registers and the
+store's holding registers are balanced 50 ps ahead of the latest branch, the
+port registers for the port budgets' hold and the holding registers for the
+lane sums, which reach them with no logic between. ``hclk`` has a small tree
+near the north centre.
 
 The table gives the clock limits. Each holds at every corner and mode over
 every register and SRAM clock pin.
@@ -800,10 +820,28 @@ therefore corrupt no register in that mode.
 12.3 Power and IR drop
 ----------------------
 
-Power is estimated at about 100 mW at TT (0.7 V), of which the nine SRAMs take
-2 mW each. This is about 143 mA. The static IR drop may be at most 3% of
-0.7 V, or 21 mV, on each rail, measured from the block's M9 supply pins. The
-figure is the block's own share of the chip's drop.
+Power was planned at about 100 mW at TT (0.7 V), of which the nine SRAMs take
+2 mW each, or about 143 mA. The static IR drop may be at most 3% of 0.7 V, or
+21 mV, on each rail, measured from the block's M9 supply pins. The figure is
+the block's own share of the chip's drop.
+
+The SRAM view charges its clock energy on every clock edge whatever the chip
+enable, so each SRAM is clocked through its own gate (section 10.3). The
+table gives the figures of the workload at TT from the whole sign-off runs of
+releases 1.1 (r22) and 1.2 (r23). All are estimates, because the SRAM view is
+typical only and the activity has no glitches.
+
+==========================  ================  ================
+Figure                      r22               r23
+==========================  ================  ================
+Power                       74.9 mW           47.9 mW
+Current at 0.7 V            107.0 mA          68.5 mA
+SRAM clock pins             27.3 mW           1.3 mW
+SRAM addition, 9 x 2 mW     18.0 mW           18.0 mW
+Standard cells              28.3 mW           27.3 mW
+Static IR drop, VDD         0.55%             0.60%
+Static IR drop, VSS         0.66%             0.72%
+==========================  ================  ================
 
 12.4 Cells
 ----------
@@ -816,7 +854,7 @@ The original estimate was about 50,000 standard cells, the size against which
 synthesis, and 5,000 to 8,000 more cells for scan, hold buffers and the clock
 tree as placed. The full design at 8 beams is larger. The table gives the
 standard cells, without the SRAMs, against that estimate, from synthesis to
-the layout of release 1.1, run r22.
+the layout of release 1.2, run r23.
 
 =========================  ===================  ==========  ====================
 Count                      Standard cells       Above       Run
@@ -833,6 +871,10 @@ Placed, release 1.0        75,584 (75,593 with  51%         r21
 Release 1.1 RTL,           54,647 (54,656 with  9%          syn3
 synthesized                the SRAMs)
 Placed, release 1.1        64,107 (64,116 with  28%         r22
+                           the SRAMs)
+Release 1.2 RTL,           49,552 (49,561 with  below       syn6
+synthesized                the SRAMs)
+Placed, release 1.2        58,194 (58,203 with  16%         r23
                            the SRAMs)
 Ceiling                    100,000                          locked limits
 =========================  ===================  ==========  ====================
@@ -880,24 +922,26 @@ list ready after 95 cycles instead of 50. The placement's own buffers are
 taken out after each pass. The table gives the cells of both releases by
 class, counted by ``make cell-classes`` on the routed netlists.
 
-============================  ==========  ==========
-Class                         r21         r22
-============================  ==========  ==========
-Flops and clock gates         14,306      13,860
-Register polarity inverters   7,450       4,432
-Logic of the units            43,668      36,582
-Clock tree                    1,032       872
-Port buffers                  2,464       2,465
-Repair buffers                6,121       4,293
-Hold cells                    497         1,557
-Tie cells                     46          46
-Total                         75,584      64,107
-============================  ==========  ==========
+============================  ==========  ==========  ==========
+Class                         r21         r22         r23
+============================  ==========  ==========  ==========
+Flops and clock gates         14,306      13,860      14,128
+Register polarity inverters   7,450       4,432       4,942
+Logic of the units            43,668      36,582      30,554
+Clock tree                    1,032       872         1,199
+Port buffers                  2,464       2,465       2,465
+Repair buffers                6,121       4,293       4,346
+Hold cells                    497         1,557       514
+Tie cells                     46          46          46
+Total                         75,584      64,107      58,194
+============================  ==========  ==========  ==========
 
-The count stays 28% above the estimate after the three attempts that the
-run records give. Flops and the units' logic account for 50,442 cells,
-register polarity for 4,432, and the clock tree, port, repair and hold cells
-for 9,187.
+Release 1.2 gates the SRAM clocks for power, and its narrowing of the lane
+sums behind the store's serializer takes the store's logic from 8,217 to
+2,502 cells, for 256 more holding flops. The synthesized netlist is now
+below the estimate, and the placed count stays 16% above it. Flops and the
+units' logic account for 44,682 cells, register polarity for 4,942, and the
+clock tree, port, repair and hold cells for 8,570.
 
 The same RTL was synthesized at every legal value of ``BEAMS``, which the
 table lists.

@@ -62,6 +62,20 @@ a1    a1 + scan    GDS        +27.2     0         +9.2      0         0        2
 a2    syn3 + scan  GDS        +26.6     0         +7.1      0         0        23,389   65,111
 a3    syn3 + scan  GDS        +27.8     0         -0.4      0         0        23,363   64,152
 a4    syn3 + scan  GDS        +26.3     0         +7.3      0         0        23,356   64,107
+syn4  RTL p1       synthesis  n/a       n/a       n/a       n/a       n/a      21,129   54,902 (synth)
+b1    syn4 + scan  GDS        +38.4     0         +6.3      0         0        23,363   63,676
+b2    syn4 + scan  GDS        +26.8     0         +10.2     0         0        23,362   63,629
+                              (flow)              (flow)
+b3    syn4 + scan  GDS        +30.7     0         +10.0     0         0        23,354   63,620
+                              (flow)              (flow)
+b4    syn4 + scan  GDS        +35.7     0         +9.3      0         0        23,335   63,363
+syn5  RTL p2       synthesis  n/a       n/a       n/a       n/a       n/a      21,168   55,564 (synth)
+p2    syn5 + scan  GDS        +37.2     0         +9.1      0         0        23,369   63,689
+syn6  RTL 1.2      synthesis  n/a       n/a       n/a       n/a       n/a      20,475   49,561 (synth)
+p3    syn6 + scan  GDS        +48.0     0         +8.5      0         0        22,773   59,541
+p4    syn6 + scan  GDS        +36.0     0         +8.6      0         0        22,730   58,728
+p5    syn6 + scan  GDS        +29.4     0         +8.6      0         0        22,683   58,194
+r23   syn6 + scan  GDS        +29.4     0         +8.6      0         0        22,683   58,194
 ===== ============ ========== ========= ========= ========= ========= ======== ======== ==================
 
 syn2 is the synthesis of the RTL at the commit that instantiates the reset
@@ -83,6 +97,16 @@ the slot end with one shared divider, and a2 is its layout with the flow of
 release 1.0. a3 takes the placer's buffers out, and a4 also reads the
 constraints again on the routed wires. The slack of a1 to a4 is the sign-off
 figure, SS for setup and FF for hold.
+
+Release 1.2 recovers power in four attempts, each with a record. syn4 adds a
+clock gate to each SRAM, and b1 to b4 are four ways of clocking the gates, of
+which b4 was kept. syn5 holds the SRAM write bus low between writes (p2), and
+syn6 narrows the lane sums behind the store (p3). p4 puts the balance's delay
+buffers behind the gates, and p5 also advances the holding registers' gate
+and rounds advanced branches to the nearest step. r23 is p5 rebuilt by
+``make layout`` from the release's commits, byte for byte. The slack of b1,
+b4 and p2 to r23 is the sign-off figure, and b2 and b3 were dropped after
+the tree and carry the flow's figure.
 
 2 Records
 =========
@@ -118,4 +142,12 @@ Record                           Subject
 ``signoff_r22.rst``              Whole sign-off run on r22, SIGNOFF PASS, and the clean clone of release 1.1
 ``release_1_1.rst``              Release 1.0 against release 1.1, and every attempt by class
 ``drc_seeds_r22.rst``            Sign-off DRC on r22 with four further seeds
+``power_r22.rst``                Power of r22 by class, unit and clock gate, the baseline of release 1.2
+``power_p1_sram_clocks.rst``     Attempt p1: a clock gate for each SRAM, layouts b1 to b4
+``power_p2_write_bus.rst``       Attempt p2: the SRAM write bus held low between writes
+``power_p3_narrowing.rst``       Attempt p3: lane sums narrowed once, behind the store
+``power_p4_clock_tree.rst``      Attempt p4: delay buffers behind the gates, layouts p4 and p5
+``worst_paths_r23.rst``          Worst path of each path group on r23
+``signoff_r23.rst``              Whole sign-off run on r23 and the clean clone of release 1.2
+``release_1_2.rst``              Release 1.1 against release 1.2, every attempt and the next consumers
 ================================ ===================================================

@@ -3,16 +3,16 @@ sorrel_bpe,bench_list_ready_cycles,95
 sorrel_bpe,bench_merge_cycles,5
 sorrel_bpe,bench_passthrough_cycles,2
 sorrel_bpe,bench_symbol_cycles,3276
-sorrel_bpe,cell_area_um2,10628.1
+sorrel_bpe,cell_area_um2,9955.3
 sorrel_bpe,core_area_um2,27202.6
 sorrel_bpe,die_area_um2,44345.1
 sorrel_bpe,excepted_endpoints,2907
 sorrel_bpe,exceptions,17
-sorrel_bpe,hold_slack_ns,0.007272
+sorrel_bpe,hold_slack_ns,0.008592
 sorrel_bpe,max_delays_ns,10.8888
 sorrel_bpe,period_ns,0.8888
-sorrel_bpe,power_mw,74.8743
-sorrel_bpe,setup_slack_ns,0.026268
-sorrel_bpe,synth_cells,54647
-sorrel_bpe,timed_endpoints,60112
-sorrel_bpe,wire_length_um,767013
+sorrel_bpe,power_mw,47.9157
+sorrel_bpe,setup_slack_ns,0.029374
+sorrel_bpe,synth_cells,49552
+sorrel_bpe,timed_endpoints,61166
+sorrel_bpe,wire_length_um,724013
