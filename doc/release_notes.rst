@@ -6,9 +6,12 @@ Sorrel-BPE Release Notes
 =============
 
 Release 1.2 recovers power of ``sorrel_bpe`` without a change of function,
-outline, pins, budgets, bench or cycle figures. Its layout is run r23, built
-by ``make layout`` in the frozen outline, and the whole sign-off run on it
-gave SIGNOFF PASS, the lock and the outline goal included. The power of the
+outline, pins, budgets, bench or cycle figures. The release is commit
+``18bdf0e``. Its layout is run r23, built by ``make layout`` in the frozen
+outline, and the whole sign-off run on it gave SIGNOFF PASS, the lock and the
+outline goal included. A clean clone of the release commit rebuilt the same
+layout, passed the whole sign-off and the block's own checks, and wrote the
+same hand-off. The power of the
 workload at TT fell from 74.9 to 47.9 mW, mostly because each SRAM is now
 clocked only on its own accesses.
 The placed cells fell from 64,107 to 58,194, and the synthesized netlist,

@@ -131,4 +131,61 @@ The lines below are the command's summary, notes cut at 150 characters::
 3 Clean Clone of Release 1.2
 ============================
 
-To be run on the release commit.
+Release 1.2 is commit ``18bdf0e``. In a clean clone of it, with the locked
+files beside it, ``make signoff`` followed by ``make handoff`` ran in 51
+minutes, beside a CI run and two DRC seeds. Synthesis and layout gave the
+netlist, DEF, GDS and SPEF of r23 byte for byte, and the whole sign-off gave
+SIGNOFF PASS with 29 checks passing, the lock and record among them, since
+the run's figures equal those of ``runs/signoff.csv``. The block's own checks
+then passed: the clock tree with the clock-pin slew and its bad-input test,
+the SLVT share, the scan shift and its broken-chain test, the four-state
+runs, the enables of all 81 clock gates and their bad-input test, the SRAM
+input hold and its bad-input test, the power by class (47.916 of 47.916 mW)
+and its bad-input test, the cell classes' and release inputs' bad-input
+tests, the model check and the abutted pair. ``make handoff`` wrote its 17
+files and the MANIFEST, whose checksums equal those of the working build's
+hand-off. Only the MANIFEST's line that names the source revision differs,
+since the working build was made before the release commit.
+
+The release commit differs from the layout's commit ``c3a6bff`` in two files
+that ``make release-inputs`` counts as sign-off inputs: the ``placed_cells``
+row of ``signoff/pending``, whose text now gives r23's cells, and the new
+test case of ``make sram-hold``. The whole run of section 1 read the older
+files, and this run read the release's own. These are the verdict lines of
+that run::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 39 s
+  PASS  size         2 of 2 items passed, 47 s
+  PASS  structure    7 of 7 items passed, 63 s
+  PASS  grid         7 of 7 items passed, 87 s
+  PASS  design       14 of 14 items passed, 102 s
+  PASS  macros       7 of 7 items passed, 135 s
+  PASS  bench        12 of 12 items passed, 157 s
+  PASS  coverage     3 of 3 items passed, 199 s
+  PASS  equiv        6 of 6 items passed, 212 s
+  PASS  crossings    7 of 7 items passed, 213 s
+  PASS  parasitics   3 of 3 items passed, 320 s
+  PASS  electrical   13 of 13 items passed, 322 s
+  PASS  rtl          6 of 6 items passed, 329 s
+  PASS  corners      11 of 11 items passed, 331 s
+  PASS  slack        36 of 36 items passed, 332 s
+  PASS  lvs          7 of 7 items passed, 404 s
+  PASS  power        4 of 4 items passed, 1107 s
+  PASS  routing      6 of 6 items passed, 1252 s
+  PASS  ir           2 of 2 items passed, 1401 s
+  PASS  drc          3 of 3 items passed, 1419 s
+  PASS  mutants      2 of 2 items passed, 1498 s
+  PASS  gatesim      16 of 16 items passed, 1644 s
+  PASS  exceptions   3 of 3 items passed, 2309 s
+  PASS  clocks       16 of 16 items passed, 2309 s
+  PASS  constrained  19 of 19 items passed, 2309 s
+  PASS  sdc          21 of 21 items passed, 2312 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS sorrel_bpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -10,11 +10,14 @@ strongest beams per port into a report that travels east. The block holds nine
 
 ![Routed layout (run r23)](doc/images/layout.png)
 
-This is release 1.2 of the block. Its layout is run r23, built by `make
-layout` in the frozen outline of 187.7 x 236.3 um from commit `c3a6bff`, and
-the whole sign-off run on it gave **SIGNOFF PASS**, the lock and the outline
-goal `die_area_um2` included, with the figures that `runs/signoff.csv` holds
-(`runs/signoff_r23.rst`). Release 1.2 recovers power without a change of
+This is release 1.2 of the block, commit `18bdf0e`. Its layout is run r23,
+built by `make layout` in the frozen outline of 187.7 x 236.3 um from commit
+`c3a6bff`, and the whole sign-off run on it gave **SIGNOFF PASS**, the lock
+and the outline goal `die_area_um2` included, with the figures that
+`runs/signoff.csv` holds (`runs/signoff_r23.rst`). In a clean clone of
+`18bdf0e`, `make signoff` rebuilt r23 byte for byte and gave SIGNOFF PASS
+again, the block's own checks passed, and `make handoff` wrote the same
+hand-off. Release 1.2 recovers power without a change of
 function, outline, pins, budgets, bench or cycle figures: each SRAM is
 clocked through a gate of its own, so the block's power on the workload fell
 from 74.9 to 47.9 mW (`runs/release_1_2.rst`). One planning figure is still
@@ -112,7 +115,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, sign-off of lock, design, bench, mutants and coverage, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `839b13b` ran it in 18 minutes with an empty HOME, beside a whole sign-off run |
+| `make ci` | The test command (run by `.ci/run`): model tests, sign-off of lock, design, bench, mutants and coverage, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `18bdf0e` ran it in 18 minutes with an empty HOME, beside a whole sign-off run |
 | `make synth` | Netlist in `build/synth/` |
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
 | `make eco` | One timing repair round on the routed database |
