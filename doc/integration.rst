@@ -543,11 +543,14 @@ Some figures rest on estimates:
 
 The following items are open:
 
-- The cell count is above the planned 50,000, at synthesis and as placed
-  (Sorrel-BPE Specification, section 12.4). It is listed as pending under
-  ``placed_cells``.
+- The cell count is above the planned 50,000 as placed, though the
+  synthesized netlist is below it (Sorrel-BPE Specification, section 12.4).
+  It is listed as pending under ``placed_cells``.
+- The port registers' clock is 40.9 ps ahead of the mean arrival at SS in
+  run r23, within the 44.4 ps that the port budgets allow, with 3.5 ps to
+  spare.
 - The sign-off DRC deck runs on 92 of the die's 456 windows in each run. Four
-  further seeds were run on r22 and passed, but the windows that the five
+  further seeds were run on r23 and passed, but the windows that the five
   draws share are not known. Markers of 16 rules that stock blocks also break
   were not judged. The kit has no antenna rules, and LVS traced the metal to
   the cell pins without extracting devices.

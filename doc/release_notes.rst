@@ -101,8 +101,9 @@ Port register skew near its limit      The port branch is balanced 50 ps ahead o
                                        44.4 ps at SS
 SRAM timing, power and IR are          The SRAM has a typical-only view, whose clock energy
 estimates                              depends neither on slew nor on the chip enable
-DRC on a sample of windows             The sign-off DRC checks 92 of 456 windows a run, and
-                                       no further seed ran on r23
+DRC on a sample of windows             The sign-off DRC checks 92 of 456 windows a run; four
+                                       further seeds ran on r23 and passed, and the windows
+                                       that the draws share are not known
 x of the RTL taken as free             The equivalence job compares with don't-care x
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================

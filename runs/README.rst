@@ -150,4 +150,5 @@ Record                           Subject
 ``worst_paths_r23.rst``          Worst path of each path group on r23
 ``signoff_r23.rst``              Whole sign-off run on r23 and the clean clone of release 1.2
 ``release_1_2.rst``              Release 1.1 against release 1.2, every attempt and the next consumers
+``drc_seeds_r23.rst``            Sign-off DRC on r23 with four further seeds
 ================================ ===================================================

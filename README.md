@@ -100,9 +100,9 @@ that decided something in [runs/README.rst](runs/README.rst).
 - The SRAMs have a typical-only timing and power view, so every path through
   them and the power and IR figures are estimates. The view's clock energy
   depends neither on slew nor on the chip enable.
-- The sign-off DRC samples 92 of the die's 456 windows a run. No further
-  seed ran on r23, and which windows the draws share is not in the command's
-  output.
+- The sign-off DRC samples 92 of the die's 456 windows a run. Four further
+  seeds ran on r23 and passed (`runs/drc_seeds_r23.rst`), but which windows
+  the five draws share is not in the command's output.
 - The equivalence job treats an x of the RTL as free.
 - The narrowing logic of `bpe_store` and `bpe_power` repeats in shape.
 
