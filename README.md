@@ -33,6 +33,11 @@ the files changed since a release against the synthesis inputs, the layout's
 stage stamps and the inputs that the sign-off run names. The eleven files
 changed between `839b13b` and the last commit of release 1.1 were records,
 documents and `scripts/checks.mk`, none an input of r22's layout or sign-off.
+The commits after `18bdf0e` add the clean-clone record, four further DRC
+seeds and this paragraph. `make release-inputs RELEASE_COMMIT=18bdf0e`, run
+on the commit before this paragraph with r23's stamps and sign-off report,
+listed six changed files, all records and documents, and none an input of
+r23's layout or sign-off.
 
 ## Targets and results
 
