@@ -17,8 +17,8 @@ and the outline goal `die_area_um2` included, with the figures that
 `runs/signoff.csv` holds (`runs/signoff_r23.rst`). In a clean clone of
 `18bdf0e`, `make signoff` rebuilt r23 byte for byte and gave SIGNOFF PASS
 again, the block's own checks passed, and `make handoff` wrote the same
-hand-off. Release 1.2 recovers power without a change of
-function, outline, pins, budgets, bench or cycle figures: each SRAM is
+hand-off. Release 1.2 recovers power without a change of function, outline,
+pins, budgets, bench or cycle figures: each SRAM is
 clocked through a gate of its own, so the block's power on the workload fell
 from 74.9 to 47.9 mW (`runs/release_1_2.rst`). One planning figure is still
 missed, the cell count as placed, which stands in `signoff/pending`. The
@@ -27,12 +27,13 @@ release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 Release 1.1 is commit `839b13b`, with layout r22, and release 1.0 is commit
 `8d35492`, with layout r21. A clean clone of either commit, with the locked
 files beside it, rebuilds that release with `make signoff` and `make
-handoff`, as the release notes describe. The commits after `839b13b` and up
-to release 1.2's layout were checked with `make release-inputs`, which lists
-the files changed since a release against the synthesis inputs, the layout's
-stage stamps and the inputs that the sign-off run names. The eleven files
-changed between `839b13b` and the last commit of release 1.1 were records,
-documents and `scripts/checks.mk`, none an input of r22's layout or sign-off.
+handoff`, as the release notes describe. The commits that followed each
+release were checked with `make release-inputs`, which lists the files
+changed since a release against the synthesis inputs, the layout's stage
+stamps and the inputs that the sign-off run names. The eleven files changed
+between `839b13b` and the last commit of release 1.1 (`ee916b2`) were
+records, documents and `scripts/checks.mk`, none an input of r22's layout or
+sign-off.
 The commits after `18bdf0e` add the clean-clone record, four further DRC
 seeds and this paragraph. `make release-inputs RELEASE_COMMIT=18bdf0e`, run
 on the commit before this paragraph with r23's stamps and sign-off report,
