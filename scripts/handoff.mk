@@ -106,6 +106,7 @@ test-check-pair-edges: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_NETLIST) $(VIEW_SPEF)
 RELEASE_COMMIT ?= 839b13b
 RELEASE_REPORT ?= $(SIGNOFF_DIR)/full/report.json
 RELEASE_OUT    ?= build/release/inputs.txt
+RELEASE_ARGS   ?=
 
 .PHONY: release-inputs test-release-inputs
 
@@ -114,7 +115,7 @@ RELEASE_OUT    ?= build/release/inputs.txt
 release-inputs:
 	@mkdir -p $(dir $(RELEASE_OUT))
 	$(PYTHON) scripts/release_inputs.py --release $(RELEASE_COMMIT) --stamps $(LAYOUT_DIR) \
-	  --report $(RELEASE_REPORT) > $(RELEASE_OUT) || { cat $(RELEASE_OUT); exit 1; }
+	  --report $(RELEASE_REPORT) $(RELEASE_ARGS) > $(RELEASE_OUT) || { cat $(RELEASE_OUT); exit 1; }
 	@cat $(RELEASE_OUT)
 
 # Release 1.1 changed the RTL and the synthesis script of release 1.0.
@@ -125,3 +126,6 @@ test-release-inputs:
 	grep -q "tools/synth.tcl  *input of synthesis" $(RELEASE_OUT).bad
 	grep -q "flow/place.tcl  *input of layout" $(RELEASE_OUT).bad
 	grep -q "release inputs: FAIL" $(RELEASE_OUT).bad
+	! $(PYTHON) scripts/release_inputs.py --release 8d35492 --to 839b13b --bench-release > $(RELEASE_OUT).bench
+	grep -q "rtl/bpe_slot_end.sv  *input of synthesis" $(RELEASE_OUT).bench
+	grep -q "release inputs: FAIL" $(RELEASE_OUT).bench

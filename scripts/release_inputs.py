@@ -60,6 +60,18 @@ INPUT_FOLDERS = {"flow/": "layout", "rtl/": "sign-off", "tb/": "sign-off", "test
                  "constraints/": "sign-off", "signoff/": "sign-off"}
 BUILD_SCRIPTS = ("Makefile", "scripts/", "tools/", ".ci/")
 
+# A bench release may change the testbench and its case files, which only
+# the sign-off's function checks read
+BENCH_FOLDERS = ("tb/", "tests/cases/")
+
+
+def design_outside_bench(release, to):
+    """Keys of design.json, other than the bench's, that differ between two commits."""
+    old = json.loads(git("show", f"{release}:design.json"))
+    new = json.loads(git("show", f"{to}:design.json"))
+    keys = sorted(set(old) | set(new))
+    return [key for key in keys if key != "bench" and old.get(key) != new.get(key)]
+
 
 # ----------------------------------------------------------------------------
 # Main
@@ -71,6 +83,8 @@ def main():
     parser.add_argument("--to", default="HEAD")
     parser.add_argument("--stamps", help="layout folder whose stage stamps list the layout's inputs")
     parser.add_argument("--report", help="report.json of the sign-off run")
+    parser.add_argument("--bench-release", action="store_true",
+                        help="allow changes to the testbench, its case files and the bench entry of design.json")
     arguments = parser.parse_args()
 
     try:
@@ -80,20 +94,28 @@ def main():
         if arguments.report:
             inputs.update({path: "sign-off" for path in signoff_inputs(arguments.report) if path not in inputs})
         changed = [line for line in git("diff", "--name-only", arguments.release, arguments.to).splitlines() if line]
+        design_keys = design_outside_bench(arguments.release, arguments.to) if "design.json" in changed else []
     except (CheckError, OSError, ValueError) as error:
         print(f"release inputs: FAIL ({error})")
         return 1
 
     print(f"Files changed from {arguments.release} to {arguments.to}: {len(changed)}")
     hits = 0
+    bench = 0
     for path in changed:
         owner = inputs.get(path)
         for folder, folder_owner in INPUT_FOLDERS.items():
             if owner is None and path.startswith(folder):
                 owner = folder_owner
-        if owner:
+        bench_file = path.startswith(BENCH_FOLDERS) or (path == "design.json" and not design_keys)
+        if owner and arguments.bench_release and bench_file:
+            bench += 1
+            kind = "input of the bench only"
+        elif owner:
             hits += 1
             kind = f"input of {owner}"
+            if path == "design.json" and design_keys:
+                kind += f" (changed keys: {' '.join(design_keys)})"
         elif path.startswith(BUILD_SCRIPTS):
             kind = "build script, read by neither run"
         else:
@@ -103,6 +125,10 @@ def main():
     if hits:
         print(f"release inputs: FAIL ({hits} changed files are inputs of the layout or the sign-off)")
         return 1
+    if bench:
+        print(f"release inputs: PASS ({bench} changed files are inputs of the bench alone, "
+              "none of the synthesis, the layout or the rest of the sign-off)")
+        return 0
     print("release inputs: PASS (no changed file is an input of the layout or the sign-off)")
     return 0
 
