@@ -13,6 +13,7 @@ LAYOUT_NETLIST ?= build/layout/2_place.v
 PNR            := laypnr -no_splash -exit
 PNR_HOOKS      := tools/pnr_hooks.tcl
 FOUR_STATE_SIM := sh tools/four_state.sh
+INJECT_SIM     := sh tools/inject.sh
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
