@@ -7,6 +7,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/handoff.mk
 include scripts/timing.mk
+include tests/inject/inject.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_DIR   ?= build/layout

@@ -56,7 +56,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=head", "+test=west", "+test=errors", "+test=ahb", "+test=resets",
-                 "+test=band", "+test=config"]
+                 "+test=band", "+test=config", "+test=counters"]
   },
   "spec": "doc/spec.rst",
   "model": "model/bpe_model.py",

@@ -184,6 +184,15 @@ class Instance:
         self.held = config
         self.pending = True
 
+    def replace_held_mask(self, port_mask):
+        # Stands for a holding set changed behind the handshake, as a fault
+        # injection forces it. The check at the take then decides.
+        if not self.pending:
+            raise ValueError("no set is pending")
+        if not 0 <= port_mask < 1 << FIELD_WIDTHS["port_mask"]:
+            raise ValueError(f"port_mask {port_mask} does not fit 8 bits")
+        self.held = dataclasses.replace(self.held, port_mask=port_mask)
+
     def register_words(self):
         counters = self.counters
         return {

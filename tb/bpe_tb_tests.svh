@@ -1033,3 +1033,112 @@
     end
     check_report_errors("config");
   endtask
+
+  // ==========================================================================
+  // counters: status fields, counters at 255, compute resets in a pair
+  // ==========================================================================
+
+  // Plan without an own list, read at once
+  task automatic void_plan(int plan);
+    int last_sample;
+    run_plan(plan, last_sample);
+    wait_stream_idle();
+    check_errors(plan);
+  endtask
+
+  // West words dropped as DUPLICATE (port 0) and LATE (port 7)
+  task automatic drop_words(int plan, int count);
+    int start;
+    start = cycle + 20;
+    for (int i = 0; i < count; i++) begin
+      send_west(start + 2 * i, 0, plan_slot(plan), west_word(plan, 0));
+      send_west(start + 2 * i + 1, 7, plan_slot(plan), west_word(plan, 7));
+    end
+    wait_until(start + 2 * count + 10);
+    expect_duplicate = expect_duplicate + count > 255 ? 255 : expect_duplicate + count;
+    expect_late      = expect_late + count > 255 ? 255 : expect_late + count;
+  endtask
+
+  // Compute reset in the last queued symbol of a plan, then the next slot in full
+  task automatic reset_in_pair(int plan, int last, int offset);
+    int first_id;
+    int dmrs_id;
+
+    queue_symbols(plan, 0, last, first_id, dmrs_id);
+    wait_symbol_start(dmrs_id);
+    wait_clk(offset);
+    source_hold = 1;
+    compute_reset(16);
+    clear_report_errors();
+    source_busy = 0;
+    source_hold = 0;
+    wait_clk(100);
+    wait_status();
+    bus_expect(ADDR_STATUS, 32'h6, 32'h1_000F, $sformatf("held set requested again after the reset in plan %0d", plan));
+    bus_expect(ADDR_ERRORS0, 32'h0, '1, $sformatf("ERRORS0 after the reset in plan %0d", plan));
+    bus_expect(ADDR_ERRORS1, 32'h0, '1, $sformatf("ERRORS1 after the reset in plan %0d", plan));
+    check_report_errors($sformatf("reset in plan %0d", plan));
+    expect_no_words(plan_slot(plan), cycle, "slot cut by a compute reset");
+    head_plan(plan + 1);
+  endtask
+
+  task automatic test_counters();
+    int first_id;
+    int dmrs_id;
+    int take;
+    int ready;
+    int last_sample;
+    int arrival [PORTS];
+
+    load_case("counters");
+
+    // PENDING and HELD before the take, LIST_SLOT 255 after it
+    write_set(0);
+    apply();
+    bus_expect(ADDR_STATUS, 32'h6, '1, "STATUS after APPLY before a slot start");
+    head_plan(0);
+    bus_expect(ADDR_STATUS, 32'h1_FF05, '1, "STATUS after the list of slot 255");
+
+    // SHORT to 253, to 255, then held
+    for (int plan = 1; plan <= 5; plan++)
+      void_plan(plan);
+
+    // SKIPPED and UNPAIRED to 252, to 255, then held, all while READY is low
+    apply_set(1);
+    queue_plan(6, first_id, dmrs_id);
+    wait_symbol_start(first_id);
+    take = first_tag[first_id];
+    wait_stream_idle();
+    check_errors(6);
+    for (int plan = 7; plan <= 11; plan++)
+      void_plan(plan);
+    bus_expect(ADDR_STATUS, 32'h0, 32'h1, "READY after the skipped symbols");
+    check(cycle < take + 2800, $sformatf("skipped symbols ran to cycle %0d, %0d after the take", cycle, cycle - take));
+    wait_until(take + SUBCARRIERS + 48);
+    wait_hclk(3);
+    bus_expect(ADDR_STATUS, 32'h1, 32'h1, "READY one symbol after a take at CRB_OFFSET 2199");
+
+    // DUPLICATE and LATE to 200, to 255, then held
+    apply_set(2);
+    run_plan(12, last_sample);
+    ready = ready_after(last_sample);
+    for (int port = 0; port < PORTS; port++)
+      arrival[port] = port < 4 ? ready - 1 + port : -1;
+    row_words(12, ready, int'(sets[2].west_timeout) + 16 * int'(sets[2].beam_group), arrival);
+    wait_stream_idle();
+    check_errors(12);
+    check_list_status(12);
+    check_report_errors("timeouts");
+    drop_words(12, 200);
+    check_report_errors("200 duplicate and late words");
+    drop_words(12, 55);
+    check_report_errors("255 duplicate and late words");
+    drop_words(12, 10);
+    check_report_errors("265 duplicate and late words");
+
+    // Resets in the first and in the second DMRS symbol of a slot
+    apply_set(0);
+    reset_in_pair(13, 1, 1501);
+    reset_in_pair(15, 2, 1507);
+    check_report_errors("counters");
+  endtask

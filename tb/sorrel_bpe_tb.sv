@@ -155,6 +155,7 @@ module sorrel_bpe_tb;
   `include "bpe_tb_ahb.svh"
   `include "bpe_tb_flow.svh"
   `include "bpe_tb_tests.svh"
+  `include "bpe_tb_inject.svh"
 
   // ==========================================================================
   // Watchdog
@@ -201,6 +202,8 @@ module sorrel_bpe_tb;
       "resets":   test_resets();
       "band":     test_band();
       "config":   test_config();
+      "counters": test_counters();
+      "inject":   test_inject();
       default:    fail($sformatf("unknown test %0s", test_name));
     endcase
 

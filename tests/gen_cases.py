@@ -634,13 +634,95 @@ def configuration():
     return case
 
 
-RUNS = (workload, head, west, errors, ahb, resets, band, configuration)
+def short_pairs(slot, config, seed, count, ready=True):
+    # count one-sample DMRS symbols, alternately first and second of a pair
+    layout = [("dmrs", 1 + index % 2, 1) for index in range(count)]
+    return slot_symbols(slot, config, seed, layout, ready={1: ready, 2: ready}, strong_on=False)
+
+
+def counters():
+    case = CaseFile("counters")
+    base = dict(enable=True, beam_group=3, n_id=965, port_mask=0x6A, dmrs_last=2)
+    head = case.add_set(head=True, crb_offset=3, **base)
+    far = case.add_set(head=True, crb_offset=2199, **base)
+    row = case.add_set(head=False, crb_offset=3, west_timeout=40, **base)
+
+    # Own list of slot 255
+    case.apply(head)
+    case.plan(slot_symbols(255, case.sets[head], 12000, ONE_PAIR), head=True)
+
+    # SHORT to 253, to 255 with a full second symbol, then held
+    for slot, count in ((128, 126), (129, 126), (130, 2)):
+        case.plan(short_pairs(slot, case.sets[head], 12100, count), head=True)
+    case.plan(slot_symbols(131, case.sets[head], 12200, [("dmrs", 1, 1), ("dmrs", 2)]), head=True)
+    case.plan(short_pairs(132, case.sets[head], 12300, 100), head=True)
+
+    # SKIPPED and UNPAIRED together, within the jump-ahead after one take
+    case.apply(far)
+    for index, count in enumerate((126, 126, 126, 126, 6, 20)):
+        case.plan(short_pairs(140 + index, case.sets[far], 12400, count, ready=False), head=True)
+
+    # Own list for DUPLICATE and LATE, ports 4 to 7 timed out
+    case.apply(row)
+    _, own = case.plan(slot_symbols(150, case.sets[row], 12500, ONE_PAIR), west=True, west_seed=150)
+    assert own is not None, "slot 150 gives no own list"
+
+    # Compute resets in the first and in the second DMRS symbol
+    case.apply(head)
+    for slot, fed in ((160, 1), (162, 2)):
+        interrupted = slot_symbols(slot, case.sets[head], 12600 + 10 * slot, ONE_PAIR)
+        case.plan(interrupted[:fed + 1], fed=fed)
+        case.model.reset()
+        case.plan(slot_symbols(slot + 1, case.sets[head], 12610 + 10 * slot, ONE_PAIR), head=True)
+    return case
+
+
+def inject(name="inject", forced=True):
+    # The masks of sets 2 and 3 are forced onto the holding set of set 1 by
+    # the fault injection top. With forced False the first of them is left
+    # out of the model, which gives the wrong expectation of the bad input.
+    case = CaseFile(name)
+    base = dict(enable=True, head=True, beam_group=1, n_id=808, crb_offset=12, dmrs_last=2)
+    old = case.add_set(port_mask=0x0F, **base)
+    new = case.add_set(port_mask=0x3C, report_shift=7, **base)
+    eight = case.add_set(port_mask=0xFF, report_shift=7, **base)
+    seven = case.add_set(port_mask=0xFE, report_shift=7, **base)
+
+    case.apply(old)
+    case.plan(slot_symbols(110, case.sets[old], 11000, ONE_PAIR), head=True)
+
+    # Eight ports at the take: rejected, and the old set stays
+    case.apply(new)
+    if forced:
+        case.model.replace_held_mask(case.sets[eight].port_mask)
+    case.plan(slot_symbols(111, case.sets[old], 11020, ONE_PAIR), head=True)
+
+    # Seven ports at the take: taken, and still in force after the release
+    case.apply(new)
+    case.model.replace_held_mask(case.sets[seven].port_mask)
+    case.plan(slot_symbols(112, case.sets[new], 11040, ONE_PAIR), head=True)
+    case.plan(slot_symbols(113, case.sets[new], 11060, ONE_PAIR), head=True)
+
+    # Rejects up to the counter's limit and one beyond, so that every bit of
+    # MASK_REJECT is read as 1, then a slot of the set still in force
+    for index in range(255):
+        case.apply(new)
+        case.model.replace_held_mask(case.sets[eight].port_mask)
+        case.plan([data_symbol(114 + index % 2, samples=12)])
+    case.plan(slot_symbols(116, case.sets[new], 11080, ONE_PAIR), head=True)
+    return case
+
+
+RUNS = (workload, head, west, errors, ahb, resets, band, configuration, counters)
 
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for run in RUNS:
         case = run()
+        case.write()
+        print(f"{case.name}: {len(case.sets)} sets, {case.plans} plans, {len(case.records)} records")
+    for case in (inject(), inject("inject_bad", forced=False)):
         case.write()
         print(f"{case.name}: {len(case.sets)} sets, {case.plans} plans, {len(case.records)} records")
 

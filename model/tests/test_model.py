@@ -349,6 +349,34 @@ def test_mask_of_eight_ports_rejected_at_take(samples):
     assert not any(power for _, power in own.entries[1])
 
 
+def test_forced_mask_decided_at_take(samples):
+    instance = configured(Config(enable=True, port_mask=0x0F))
+    instance.symbol(0, 0, False)
+    instance.apply(Config(enable=True, port_mask=0x3C))
+    instance.replace_held_mask(0xFF)
+    _, own = run_pair(instance, 1, 2, 3, samples)
+    assert instance.counters["MASK_REJECT"] == 1
+    assert not instance.pending
+    assert instance.config.port_mask == 0x0F
+    assert any(power for _, power in own.entries[0])
+    assert not any(power for _, power in own.entries[4])
+
+    instance.apply(Config(enable=True, port_mask=0x3C))
+    instance.replace_held_mask(0x7F)
+    _, own = run_pair(instance, 2, 2, 3, samples)
+    assert instance.counters["MASK_REJECT"] == 1
+    assert instance.config == Config(enable=True, port_mask=0x7F)
+    assert any(power for _, power in own.entries[0])
+    assert not any(power for _, power in own.entries[7])
+
+
+def test_held_mask_needs_a_pending_set():
+    instance = configured(ENABLED)
+    instance.symbol(0, 0, False)
+    with pytest.raises(ValueError):
+        instance.replace_held_mask(0x0F)
+
+
 @pytest.mark.parametrize("fields", [
     {"prb_count": 0}, {"prb_start": 200, "prb_count": 74}, {"crb_offset": 2200},
     {"beam_group": 4}, {"despread_shift": 8}, {"port_mask": 0x100},
