@@ -8,6 +8,7 @@ include scripts/views.mk
 include scripts/handoff.mk
 include scripts/timing.mk
 include tests/inject/inject.mk
+include formal/formal.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_DIR   ?= build/layout

@@ -1,0 +1,136 @@
+// ============================================================================
+// accum_miter.sv : accumulator copies fed as the power proof gives
+// ============================================================================
+
+module accum_miter #(
+  parameter bit LEMMAS = 1'b1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             energy_valid,
+  input  logic [7:0]       port_mask,
+  input  logic [5:0]       tags_design,
+  input  logic [5:0]       tags_mutant,
+  input  logic [7:0][23:0] energy_design,
+  input  logic [7:0][23:0] energy_mutant
+);
+
+  localparam int BEAMS = 8;
+
+  logic [BEAMS-1:0][7:0][33:0] port_sum_design;
+  logic [BEAMS-1:0][36:0]      noise_sum_design;
+  logic                        sums_done_design;
+
+  logic [BEAMS-1:0][7:0][33:0] port_sum_mutant;
+  logic [BEAMS-1:0][36:0]      noise_sum_mutant;
+  logic                        sums_done_mutant;
+
+  bpe_accum #(
+    .BEAMS (BEAMS)
+  ) u_accum_design (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (1'b0),
+    .energy_valid     (energy_valid),
+    .energy_lane      (tags_design[5:3]),
+    .energy_in_range  (tags_design[2]),
+    .energy_first_sum (tags_design[1]),
+    .energy_last      (tags_design[0]),
+    .energy           (energy_design),
+    .port_mask        (port_mask),
+    .port_sum         (port_sum_design),
+    .noise_sum        (noise_sum_design),
+    .sums_done        (sums_done_design)
+  );
+
+  bpe_accum #(
+    .BEAMS (BEAMS)
+  ) u_accum_mutant (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (1'b0),
+    .energy_valid     (energy_valid),
+    .energy_lane      (tags_mutant[5:3]),
+    .energy_in_range  (tags_mutant[2]),
+    .energy_first_sum (tags_mutant[1]),
+    .energy_last      (tags_mutant[0]),
+    .energy           (energy_mutant),
+    .port_mask        (port_mask),
+    .port_sum         (port_sum_mutant),
+    .noise_sum        (noise_sum_mutant),
+    .sums_done        (sums_done_mutant)
+  );
+
+  // --------------------------------------------------------------------------
+  // Reset of three cycles at the start
+  // --------------------------------------------------------------------------
+
+  logic [1:0] cycles = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (cycles != 2'd3) begin
+      cycles <= cycles + 2'd1;
+    end
+  end
+
+  always_comb begin
+    if (cycles != 2'd3) begin
+      assume (rst);
+    end
+  end
+
+  // The power proof gives equal tags and energies whenever energy_valid is
+  // high
+  always_comb begin
+    if ((cycles == 2'd3) & energy_valid) begin
+      assume (tags_design == tags_mutant);
+      assume (energy_design == energy_mutant);
+    end
+  end
+
+  // The noise tree and the adders are cut from their inputs for the proof,
+  // and each copy's outputs are assumed equal whenever its inputs are, which
+  // holds for every combinational function.
+  always_comb begin
+    if (energy_design == energy_mutant) begin
+      assume (u_accum_design.noise_row_sum == u_accum_mutant.noise_row_sum);
+      assume (u_accum_design.noise_row_carry == u_accum_mutant.noise_row_carry);
+    end
+    if ((u_accum_design.port_base == u_accum_mutant.port_base) & (energy_design == energy_mutant)) begin
+      assume (u_accum_design.port_next == u_accum_mutant.port_next);
+    end
+    if (u_accum_design.noise_add_rows == u_accum_mutant.noise_add_rows) begin
+      assume (u_accum_design.noise_next == u_accum_mutant.noise_next);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sums read by the slot end
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    if (cycles == 2'd3) begin
+      accumulators : assert ({port_sum_design, noise_sum_design, sums_done_design}
+                             == {port_sum_mutant, noise_sum_mutant, sums_done_mutant});
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Invariants for induction
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    if (LEMMAS & (cycles == 2'd3)) begin
+      assert ({u_accum_design.noise_valid, u_accum_design.noise_update}
+              == {u_accum_mutant.noise_valid, u_accum_mutant.noise_update});
+      assert (u_accum_design.noise_valid | ~u_accum_design.noise_update);
+      if (u_accum_design.noise_valid) begin
+        assert ({u_accum_design.noise_sum_reg, u_accum_design.noise_carry_reg, u_accum_design.noise_lane,
+                 u_accum_design.noise_first_sum, u_accum_design.noise_last}
+                == {u_accum_mutant.noise_sum_reg, u_accum_mutant.noise_carry_reg, u_accum_mutant.noise_lane,
+                    u_accum_mutant.noise_first_sum, u_accum_mutant.noise_last});
+      end
+    end
+  end
+
+endmodule
