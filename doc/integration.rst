@@ -273,12 +273,15 @@ Reset        Assertion and release       Minimum length
              inputs
 ===========  ==========================  ===============================
 
-The two resets may assert and release in any order. At power-up the following
-order brings a copy into operation:
+Once both have acted after power-up, the two resets may assert and release in
+any order. At power-up the following order brings a copy into operation:
 
 1. Start ``clk`` and ``hclk``.
 2. Assert ``rst_n`` and ``hresetn``, each for at least its minimum length.
-3. Release both, in either order.
+   ``hresetn`` must be sampled low by ``hclk`` before ``rst_n`` rises, or a
+   request left from power-up can reach the compute side (Sorrel-BPE
+   Specification, section 9.4).
+3. Release both. ``hresetn`` may rise before or after ``rst_n``.
 4. Write the settings of section 2.1, then write APPLY. APPLY is answered
    with ERROR while PENDING reads 1, so read PENDING first, or repeat APPLY
    after an ERROR.

@@ -321,6 +321,13 @@ status fields read zero until the next snapshot, which restores the compute
 side's values, and that PENDING may read 1 until the compute side has dropped
 its acknowledge.
 
+7.3 Power-up
+------------
+
+Both resets must be asserted at power-up. ``hresetn`` must be sampled low by
+``hclk`` before ``rst_n`` rises, so that no request from before the resets
+reaches the compute side (Sorrel-BPE Specification, section 9.4).
+
 8 Requests that meet
 ====================
 

@@ -544,6 +544,18 @@ the registers, and the two edges together flush the two stages of each fabric
 side synchronizer, so that no value sampled before the reset drives the
 crossing logic afterwards.
 
+9.4 Power-up
+------------
+
+Both resets must be asserted at power-up, and the fabric reset must act
+while ``rst_n`` is still low, that is, ``hresetn`` must be low at a rising
+edge of ``hclk`` before ``rst_n`` rises. The release synchronizer then holds
+the compute reset for at least two more ``clk`` edges, which flush the
+request's synchronizer. Without this order the request's synchronizer can
+keep its power-up value past the compute reset, and a holding set that was
+never applied would be taken at the next slot start. The port mask of such a
+set is checked again at the take, but its other settings are not.
+
 10 Modes and test
 =================
 

@@ -109,9 +109,12 @@ edge and then stops while ``hclk`` gives its third and fourth. The compute
 reset ends with a stale ``req_sync``, and a holding set of 8'hFF is taken. This needs a clock that stops during the reset, which the
 specification does not rule out, but it does not happen with free-running
 clocks. The mask is checked again at the take, so such a set would only be
-counted MASK_REJECT. The specification does not state the order of the two
-resets. It could say that the compute reset ends at least two ``clk`` cycles
-after the first ``hclk`` edge of the fabric reset.
+counted MASK_REJECT, but its other settings would be used. The
+specification did not state the order of the two resets at power-up. It now
+does (Sorrel-BPE Specification, section 9.4, and Interface Specification,
+section 7.3): ``hresetn`` must be sampled low by ``hclk`` before ``rst_n``
+rises, and the release synchronizer then holds the compute reset for the two
+``clk`` edges that the proof assumes. The RTL is unchanged.
 
 3 Survivor 31
 =============
