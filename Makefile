@@ -156,7 +156,7 @@ clean_layout:
 SIGNOFF_CONFIG := signoff/sorrel_bpe.toml
 SIGNOFF_DIR    := build/signoff
 
-.PHONY: model-test signoff-bench ci signoff
+.PHONY: model-test signoff-bench function-checks ci signoff
 
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest model/tests -q -p no:cacheprovider
@@ -165,14 +165,21 @@ model-test:
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_DIR)/bench
 
-# The test command of the README: model, bench, synthesis, placement,
-# equivalence of the placed netlist, early sign-off and the floorplan targets.
-ci: model-test signoff-bench synth equivalence place equivalence-layout early check_floorplan test_check_floorplan
+# Proofs and the injection run, each with its bad inputs
+function-checks:
+	$(MAKE) -j2 proofs test-proofs
+	$(MAKE) inject inject-verilator test-inject
+
+# The test command of the README: model, bench, proofs and injection run,
+# synthesis, placement, equivalence of the placed netlist, early sign-off and
+# the floorplan targets.
+ci: model-test signoff-bench function-checks synth equivalence place equivalence-layout early check_floorplan \
+    test_check_floorplan
 
 # The whole sign-off on the routed block, then the block's own checks
 signoff: $(LAYOUT_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
-	$(MAKE) checks views check-models check-pair
+	$(MAKE) checks views check-models check-pair function-checks
 
 # ----------------------------------------------------------------------------
 # Pictures for the documents
