@@ -65,24 +65,18 @@ module accum_miter #(
   // Reset of three cycles at the start
   // --------------------------------------------------------------------------
 
-  logic [1:0] cycles = 2'd0;
+  logic settled;
 
-  always_ff @(posedge clk) begin
-    if (cycles != 2'd3) begin
-      cycles <= cycles + 2'd1;
-    end
-  end
-
-  always_comb begin
-    if (cycles != 2'd3) begin
-      assume (rst);
-    end
-  end
+  start_reset u_start (
+    .clk     (clk),
+    .rst     (rst),
+    .settled (settled)
+  );
 
   // The power proof gives equal tags and energies whenever energy_valid is
   // high
   always_comb begin
-    if ((cycles == 2'd3) & energy_valid) begin
+    if (settled & energy_valid) begin
       assume (tags_design == tags_mutant);
       assume (energy_design == energy_mutant);
     end
@@ -109,7 +103,7 @@ module accum_miter #(
   // --------------------------------------------------------------------------
 
   always_comb begin
-    if (cycles == 2'd3) begin
+    if (settled) begin
       accumulators : assert ({port_sum_design, noise_sum_design, sums_done_design}
                              == {port_sum_mutant, noise_sum_mutant, sums_done_mutant});
     end
@@ -120,7 +114,7 @@ module accum_miter #(
   // --------------------------------------------------------------------------
 
   always_comb begin
-    if (LEMMAS & (cycles == 2'd3)) begin
+    if (LEMMAS & settled) begin
       assert ({u_accum_design.noise_valid, u_accum_design.noise_update}
               == {u_accum_mutant.noise_valid, u_accum_mutant.noise_update});
       assert (u_accum_design.noise_valid | ~u_accum_design.noise_update);

@@ -5,17 +5,18 @@
 FORMAL_DIR     := build/formal
 FORMAL_MUTANTS := $(FORMAL_DIR)/mutants
 FORMAL_PROOF   := $(PYTHON) formal/run_proof.py --out $(FORMAL_DIR)
+FORMAL_CONE    := $(PYTHON) formal/mutant_cone.py --out $(FORMAL_DIR)/cone
 
 .PHONY: proofs test-proofs proof-mask-legality proof-mask-reach proof-lane-ctrl proof-store \
-        proof-power proof-accum test-proof-mask-legality test-proof-lane-outputs \
-        test-proof-lane-ctrl test-proof-store test-proof-power test-proof-accum
+        proof-power proof-accum proof-cone test-proof-mask-legality test-proof-lane-outputs \
+        test-proof-lane-ctrl test-proof-store test-proof-power test-proof-accum test-proof-cone
 
 # Each proof prints one line: name, engine, result and seconds. Under make -j2
 # they run side by side.
-proofs: proof-mask-legality proof-mask-reach proof-lane-ctrl proof-store proof-power proof-accum
+proofs: proof-mask-legality proof-mask-reach proof-lane-ctrl proof-store proof-power proof-accum proof-cone
 
 test-proofs: test-proof-mask-legality test-proof-lane-outputs test-proof-lane-ctrl test-proof-store \
-             test-proof-power test-proof-accum
+             test-proof-power test-proof-accum test-proof-cone
 
 # ----------------------------------------------------------------------------
 # Copies with one change, made at run time
@@ -65,6 +66,13 @@ $(FORMAL_MUTANTS)/update_open/bpe_accum.sv: rtl/bpe_accum.sv
 	grep -q "port_update = 1'b1;" $@.new
 	mv $@.new $@
 
+# A bit of lane 1's comb 1 sums also starts the slot end
+$(FORMAL_DIR)/cone/slot_start/bpe_core.sv: rtl/bpe_core.sv
+	@mkdir -p $(@D)
+	sed "s/\.start             (sums_done),/.start             (sums_done | lane_sums[1][80]),/" $< > $@.new
+	grep -q "(sums_done | lane_sums\[1\]\[80\])" $@.new
+	mv $@.new $@
+
 # ----------------------------------------------------------------------------
 # Proofs
 # ----------------------------------------------------------------------------
@@ -86,6 +94,10 @@ proof-power:
 
 proof-accum:
 	$(FORMAL_PROOF) accum formal/accum.sby --task design
+
+# Structural: survivor 98 reaches no port past the proved boundaries
+proof-cone:
+	$(FORMAL_CONE) cone
 
 # ----------------------------------------------------------------------------
 # The same proofs on bad inputs, each of which must fail
@@ -110,3 +122,6 @@ test-proof-power: $(FORMAL_MUTANTS)/stage_early/bpe_power.sv
 
 test-proof-accum: $(FORMAL_MUTANTS)/update_open/bpe_accum.sv
 	$(FORMAL_PROOF) accum_update_open formal/accum.sby --task update_open --expect fail --assertion accumulators
+
+test-proof-cone: $(FORMAL_DIR)/cone/slot_start/bpe_core.sv
+	$(FORMAL_CONE) cone_slot_start --replace rtl/bpe_core.sv=$< --expect fail --finding sums_at_prb_end

@@ -108,19 +108,13 @@ module lane_ctrl_miter
   // Reset of three cycles at the start
   // --------------------------------------------------------------------------
 
-  logic [1:0] cycles = 2'd0;
+  logic settled;
 
-  always_ff @(posedge clk) begin
-    if (cycles != 2'd3) begin
-      cycles <= cycles + 2'd1;
-    end
-  end
-
-  always_comb begin
-    if (cycles != 2'd3) begin
-      assume (rst);
-    end
-  end
+  start_reset u_start (
+    .clk     (clk),
+    .rst     (rst),
+    .settled (settled)
+  );
 
   // --------------------------------------------------------------------------
   // Sums at each PRB end
@@ -138,7 +132,7 @@ module lane_ctrl_miter
   end
 
   always_comb begin
-    if ((cycles == 2'd3) & prb_done) begin
+    if (settled & prb_done) begin
       sums_at_prb_end : assert (sums_design == sums_mutant);
     end
   end
@@ -184,7 +178,7 @@ module lane_ctrl_miter
   end
 
   always_comb begin
-    if (LEMMAS & (cycles == 2'd3)) begin
+    if (LEMMAS & settled) begin
       assert (u_lane_design.held_iq == u_lane_mutant.held_iq);
       assert (u_lane_design.sum_iq == u_lane_mutant.sum_iq);
       assert (u_lane_design.diff_iq == u_lane_mutant.diff_iq);

@@ -80,23 +80,17 @@ module power_miter #(
   // Reset of three cycles at the start
   // --------------------------------------------------------------------------
 
-  logic [1:0] cycles = 2'd0;
+  logic settled;
 
-  always_ff @(posedge clk) begin
-    if (cycles != 2'd3) begin
-      cycles <= cycles + 2'd1;
-    end
-  end
-
-  always_comb begin
-    if (cycles != 2'd3) begin
-      assume (rst);
-    end
-  end
+  start_reset u_start (
+    .clk     (clk),
+    .rst     (rst),
+    .settled (settled)
+  );
 
   // The store proof gives equal tags and words whenever code_valid is high
   always_comb begin
-    if ((cycles == 2'd3) & code_valid) begin
+    if (settled & code_valid) begin
       assume (tags_design == tags_mutant);
       assume (first_word_design == first_word_mutant);
       assume (second_word_design == second_word_mutant);
@@ -126,7 +120,7 @@ module power_miter #(
   // --------------------------------------------------------------------------
 
   always_comb begin
-    if (cycles == 2'd3) begin
+    if (settled) begin
       energy_valid : assert (energy_valid_design == energy_valid_mutant);
       if (energy_valid_design) begin
         energy_values : assert ({energy_lane_design, energy_in_range_design, energy_first_sum_design,
@@ -146,7 +140,7 @@ module power_miter #(
   assign valid = u_power_design.valid;
 
   always_comb begin
-    if (LEMMAS & (cycles == 2'd3)) begin
+    if (LEMMAS & settled) begin
       assert (u_power_design.valid == u_power_mutant.valid);
       for (int s = 0; s < 4; s++) begin
         if (valid[s]) begin

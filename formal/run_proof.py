@@ -71,7 +71,8 @@ def main():
             detail += f" step {step.group(1)}"
 
     engine = engine_of(log_text)
-    print(f"{args.name:<26} {engine:<14} {result:<8} {seconds:7.1f} s  {detail}".rstrip())
+    print(f"{args.name:<26} {engine:<14} {result:<8} {seconds:7.1f} s  {detail}".rstrip()
+          + (", on a bad input that must fail" if args.expect == "fail" else ""))
 
     if args.expect == "pass":
         ok = result == "PASS"

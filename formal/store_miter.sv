@@ -105,24 +105,18 @@ module store_miter #(
   // Reset of three cycles at the start
   // --------------------------------------------------------------------------
 
-  logic [1:0] cycles = 2'd0;
+  logic settled;
 
-  always_ff @(posedge clk) begin
-    if (cycles != 2'd3) begin
-      cycles <= cycles + 2'd1;
-    end
-  end
-
-  always_comb begin
-    if (cycles != 2'd3) begin
-      assume (rst);
-    end
-  end
+  start_reset u_start (
+    .clk     (clk),
+    .rst     (rst),
+    .settled (settled)
+  );
 
   // The lane proof gives equal sums whenever the holding registers load
   // outside reset.
   always_comb begin
-    if ((cycles == 2'd3) & u_store_design.done_1) begin
+    if (settled & u_store_design.done_1) begin
       assume (sums_design == sums_mutant);
     end
   end
@@ -134,7 +128,7 @@ module store_miter #(
   // The address register has no reset, so it is compared only while a bank
   // is enabled.
   always_comb begin
-    if (cycles == 2'd3) begin
+    if (settled) begin
       sram_ce : assert (u_store_design.ram_ce == u_store_mutant.ram_ce);
       sram_we : assert (u_store_design.ram_we == u_store_mutant.ram_we);
       sram_wdata : assert (u_store_design.ram_wdata == u_store_mutant.ram_wdata);
@@ -169,7 +163,7 @@ module store_miter #(
   end
 
   always_comb begin
-    if (LEMMAS & (cycles == 2'd3)) begin
+    if (LEMMAS & settled) begin
       assert ({u_store_design.done_1, u_store_design.done_2, u_store_design.word_active,
                u_store_design.word_lane, u_store_design.issue_active, u_store_design.issue_left,
                u_store_design.issue_write, u_store_design.address_count, u_store_design.bank_count,

@@ -16,25 +16,28 @@ the mutant draw (record "Mutant Check on the Release 1.1 RTL") changes bits
 11:10 of the ERRORS1 read and nothing else. Survivor 98 reaches no port of the
 block: a chain of four unbounded proofs carries the equality of the design
 and the mutant from the lane through the store, the power unit and the
-accumulators, and everything after the accumulators reads only their sums.
+accumulators, and a structural check of the whole block shows that every
+path from the mutated registers to a port, or to a register outside those
+four units, passes a boundary that the proofs hold equal.
 
 The proofs live in ``formal/`` and run with ``make proofs``. ``make
 test-proofs`` runs each of them on a copy of one RTL file with one change,
 made under ``build/formal/mutants/`` at run time, and passes only when every
 one of those runs fails with a counterexample. The table gives the run of
 ``make -j2 proofs test-proofs`` (build folder ``build/formal``), which took
-2 minutes 33 seconds of wall time with at most four solver processes. Run one
-after another, ``make proofs test-proofs`` took 4 minutes 6 seconds.
+1 minute 32 seconds of wall time with at most four solver processes. Run one
+after another, ``make proofs test-proofs`` took 3 minutes 20 seconds.
 
 ========================  ==============  ========  =======  ===========================
 Proof                     Engine          Depth     Time     Result
 ========================  ==============  ========  =======  ===========================
-mask_legality             abc pdr         frame 2   0.9 s    PASS
-mask_reach (cover)        smtbmc z3       12 steps  2.5 s    PASS, reached
-lane_ctrl                 smtbmc z3       k = 3     15.2 s   PASS
-store                     smtbmc z3       k = 3     151.6 s  PASS
-power                     smtbmc yices    k = 1     29.9 s   PASS
-accum                     smtbmc z3       k = 1     31.2 s   PASS
+mask_legality             abc pdr         frame 2   0.8 s    PASS
+mask_reach (cover)        smtbmc z3       12 steps  1.4 s    PASS, reached
+lane_ctrl                 smtbmc z3       k = 3     8.7 s    PASS
+store                     smtbmc z3       k = 3     90.1 s   PASS
+power                     smtbmc yices    k = 1     18.6 s   PASS
+accum                     smtbmc z3       k = 1     17.3 s   PASS
+cone (structural)         yosys           none      3.7 s    PASS, no path past the cuts
 ========================  ==============  ========  =======  ===========================
 
 Each bad input is a copy of one RTL file, and the table gives the change and
@@ -43,12 +46,14 @@ the assertion that failed.
 ========================  ===========================================  ======  ==========================
 Run                       Change                                       Time    Failed assertion
 ========================  ===========================================  ======  ==========================
-mask_legality_unchecked   APPLY without the port mask check            1.3 s   take_mask_legal, step 12
-lane_outputs              comb 1 load without ``rst`` (survivor 98)    0.9 s   lane_sums_equal, step 3
-lane_ctrl_first_clear     first sample no longer clears the sums       13.5 s  sums_at_prb_end, step 19
-store_holding_open        holding registers load in every cycle        6.2 s   code_second_word, step 7
-power_stage_early         squarer inputs load on code_valid            14.7 s  energy_values, step 7
-accum_update_open         port sums update in every cycle              3.8 s   accumulators, step 4
+mask_legality_unchecked   APPLY without the port mask check            1.0 s   take_mask_legal, step 12
+lane_outputs              comb 1 load without ``rst`` (survivor 98)    0.5 s   lane_sums_equal, step 3
+lane_ctrl_first_clear     first sample no longer clears the sums       7.3 s   sums_at_prb_end, step 19
+store_holding_open        holding registers load in every cycle        3.4 s   code_second_word, step 7
+power_stage_early         squarer inputs load on code_valid            9.8 s   energy_values, step 7
+accum_update_open         port sums update in every cycle              2.7 s   accumulators, step 4
+cone_slot_start           a lane 1 sum bit also starts the slot end    3.5 s   sums_at_prb_end read in
+                                                                               ``bpe_core``, 5 ports
 ========================  ===========================================  ======  ==========================
 
 2 Port Mask of a Taken Set
@@ -243,21 +248,94 @@ left it open. After the cuts, the widest sum in that model is the 24-bit
 energy adder, far from the 64-bit sums on which the installed Yices is known
 to pass a false property. Its bad input fails on Yices as it should.
 
-4.3 What remains
-----------------
+4.3 From the lane to the ports
+------------------------------
 
-Everything after the accumulators (the slot end, the ranker and the merge)
-reads the port sums, the noise sums and ``sums_done``, which are equal in
-every cycle, and signals of the control and the crossing, which the mutant
-does not touch. From equal start states these units therefore behave
-identically, and so do the ports of the block. This step rests on reading
-``rtl/bpe_core.sv`` and ``rtl/sorrel_bpe.sv``, not on a proof. The lanes'
-sums feed only the store, the store's outputs only the power unit and the
-SRAMs, and the power unit's only the accumulators. Survivor 98 is thus
-equivalent at the block's ports, in mode ``func`` and from a power-up reset
-of at least three cycles.
+The step beyond the chain is checked on the structure of the whole block by
+``make proof-cone`` (``formal/mutant_cone.py``, build folder
+``build/formal/cone``). Yosys reads the files of ``design.json`` with
+``read_slang``, top ``sorrel_bpe``, with the clock gate cell, the reset bypass
+cell and the SRAM macro as black boxes. The design is flattened, ``scan_en``
+and ``scan_mode`` are tied low, and the fan-out of lane 1's comb 1 sum
+registers and of their clock gate enable (``load``) is followed bit by bit.
+Every cell is taken to pass each input to each of its outputs, which can
+only widen the cone. The boundaries are named as in the miters' assertions.
+The walk stops at a boundary that is asserted in every cycle. A boundary
+asserted only under a condition is followed into the proved unit that reads
+it, and any other reader is a finding unless it samples the boundary only
+under that condition. The SRAM macro, which samples its address only with
+``ce_in`` high, is the one such reader allowed, and only if ``ce_in`` is the
+bank's ``ram_ce`` bit.
 
-4.4 The equivalence checker
+The check passes only if all of the following hold:
+
+* the cone reaches no cell outside the four proved units and no output port,
+* every input that a miter shares between its two copies lies outside the
+  cone, including the control of the lane proof and the SRAM read word of
+  the store proof,
+* every input that a miter pairs is driven by the boundary before it,
+* no cut that is read outside the proved units can differ before cycle 3,
+  from which the proofs assert. From equal start states the enable can
+  differ first in cycle 0 and the comb 1 sums in cycle 1, and each register
+  on a path adds a cycle.
+
+The table gives the report of the passing run.
+
+==================================================  ==============================
+Item                                                Result
+==================================================  ==============================
+Bits in the cone                                    50,374
+Cut at ``sram_wdata``                               first reached in cycle 3
+Cut at ``accumulators``                             first reached in cycle 6
+``sums_at_prb_end`` followed into the store         from cycle 1
+``code_second_word`` followed into the power unit   from cycle 3
+``energy_values`` followed into the accumulators    from cycle 5
+Other boundaries (``ram_ce``, ``ram_we``,           not reached
+``ram_address``, ``code_valid``, the code tags,
+``first_word``, ``energy_valid``)
+Cells outside the four units reached                0
+Output ports reached                                0
+Shared input bits in the cone                       0 of 2,451
+==================================================  ==============================
+
+``make test-proof-cone`` runs the same check on a copy of
+``rtl/bpe_core.sv``, made at run time under ``build/formal/cone/slot_start/``,
+in which the slot end's ``start`` is ``sums_done | lane_sums[1][80]``. It
+fails as it must (``build/formal/cone/cone_slot_start/report.txt``)::
+
+  $flatten\u_core.$0 ($or, u_core) reads u_core.lane_sums, held equal only
+  while u_core.u_store.done_1 is high (sums_at_prb_end), from cycle 1
+  output port report_out_valid is reached
+
+The report goes on to ``report_out_port``, ``report_out_slot``,
+``report_out_list`` and ``ahb_rdata``. Two scratch copies, not kept as make
+targets, fail as well. With bit 5 of ``second_word`` in place of the sums
+bit (``build/formal/cone/scratch_second_word``) the finding is a read of
+``code_second_word`` outside ``code_valid``. With three sums bits XORed into
+the power unit's ``code_shift`` (``build/formal/cone/scratch_code_shift``)
+the findings are that read and three shared inputs of the power proof in the
+cone, and no port is reached.
+
+4.4 Result for survivor 98
+--------------------------
+
+The chain of section 4.2 and the check of section 4.3 together show survivor
+98 equivalent to the design at every port of the block in every cycle, under
+these conditions:
+
+* both start from equal states, the SRAM contents included,
+* mode ``func`` (``scan_en`` and ``scan_mode`` low),
+* the compute reset is high in the first three cycles, which the
+  specification's 16 cycles cover, and is free afterwards,
+* the assumptions of section 4.2, of which the shared inputs and the SRAM
+  read word are now checked to lie outside the cone.
+
+Logic outside the cone is the same in both and sees the same inputs. The
+cone meets that logic only at boundaries that the proofs hold equal from
+cycle 3 on and that cannot differ earlier. Section 5 lists what this rests on
+that no tool checked.
+
+4.5 The equivalence checker
 ---------------------------
 
 The project's equivalence checker compares a netlist with a reference of the
@@ -278,8 +356,21 @@ in ``tools/logs/lane_mutant_equivalence.txt``.
 5 Not Checked
 =============
 
-* The step from the accumulators to the ports of the block (section 4.3) is
-  argued from the RTL, not proved.
+* The boundaries and the paired and shared inputs that the structural check
+  uses are copied by hand from the miters into ``formal/mutant_cone.py``. A
+  change of a miter needs the same change there.
+* The store proof assumes the lane sums equal while its own ``done_1`` is
+  high. The lane proof asserts them under a register of ``prb_end`` that its
+  miter builds like ``done_1``. That the two are the same signal is read from
+  the RTL.
+* The SRAM macro is a black box in the structural check. That it samples its
+  address only with ``ce_in`` high, and that its read word depends only on its
+  pins and contents, is taken from its behavioral model. The address lies
+  outside the cone, so this part of the check was never exercised, and no bad
+  input covers the cycle 3 rule either.
+* The structural check reads the RTL with ``read_slang --keep-hierarchy``,
+  which the frontend's help calls experimental. The proofs read it without
+  that option.
 * The proofs of survivor 98 cover lane 1, where the draw placed the mutant,
   with the other lanes as free inputs, and the RTL, not the mutated netlist.
 * The power proof rests on Yices alone (section 4.2).
