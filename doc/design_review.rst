@@ -42,11 +42,11 @@ DR-4    serious    With a release synchronizer on          hresetn is synchronou
                    lost, because the register file was
                    still in reset when its address phase
                    was sampled.
-DR-5    serious    A second APPLY, or a fabric reset,      APPLY while a request is pending is     Bench ``test=ahb``
-                   while the compute side loaded the       answered with ERROR. The holding set
-                   holding set could tear it. A mask of    has no reset, so a fabric reset only
-                   0x7F followed by 0xFE gave 0xFF, and    withdraws the request. The compute
-                   the slot end divided by zero.           side checks the mask again.
+DR-5    serious    A second APPLY, or a fabric reset,      APPLY while a request is pending is     Bench ``test=ahb``, the
+                   while the compute side loaded the       answered with ERROR. The holding set    injection run (``make
+                   holding set could tear it. A mask of    has no reset, so a fabric reset only    inject``) and the proof
+                   0x7F followed by 0xFE gave 0xFF, and    withdraws the request. The compute      ``mask_legality`` (``make
+                   the slot end divided by zero.           side checks the mask again.             proofs``)
 DR-6    serious    DMRS at symbols 0 and 1 right after an  A skipped DMRS symbol ends its pair,    Bench ``test=config``
                    APPLY with CRB_OFFSET 2,199. Symbol 0   and its partner is dropped and
                    was skipped during the jump-ahead, and  counted.
@@ -92,8 +92,8 @@ R2-1    serious    With the same timeout in every          The timeout is WEST_T
                    after instance 1's, had already timed
                    out and dropped them as LATE, so the
                    row lost every upstream list.
-R2-2    serious    A compute reset while the lanes,        Every functional clock gate enable is   Bench ``test=resets``
-                   accumulators, ranker or merge were      ORed with the compute reset. The merge
+R2-2    serious    A compute reset while the lanes,        Every functional clock gate enable is   Bench ``test=resets`` and
+                   accumulators, ranker or merge were      ORed with the compute reset. The merge  ``test=counters``
                    idle found their clocks gated off, so   clock also runs while a west word
                    the synchronous reset did not reach     arrives or is buffered and while an
                    them and old lists and merge state      own list is pending or held.
@@ -101,8 +101,8 @@ R2-2    serious    A compute reset while the lanes,        Every functional cloc
                    after a slot end, so a west word for a
                    slot without an own list was not
                    forwarded.
-R2-3    serious    A compute reset after a fabric reset,   HELD is set by an accepted APPLY and    Bench ``test=resets``
-                   or the first compute reset after        cleared by the fabric reset. The held
+R2-3    serious    A compute reset after a fabric reset,   HELD is set by an accepted APPLY and    Bench ``test=resets`` and
+                   or the first compute reset after        cleared by the fabric reset. The held   ``test=counters``
                    power-up, made the compute side         set is requested again only when HELD
                    request the holding set again. That     is set, and otherwise the compute side
                    set has no reset and had not been       stays unconfigured until APPLY.
@@ -133,3 +133,34 @@ R2-6    serious    An APPLY taken at the slot start after  Front settings, loade
                                                            ready.
 ======  =========  ======================================  ======================================  ===============================
 
+
+2 Findings of the Mutant Check and the Proofs
+=============================================
+
+The mutant check of release 1.1 left two mutants alive, and release 1.3
+followed them with new runs and proofs. The table lists what was found, in
+the same form as the review items.
+
+======  =========  ======================================  ======================================  ===============================
+Item    Severity   Failing case                            Fix or reason                           Covered by
+======  =========  ======================================  ======================================  ===============================
+V-1     moderate   No run raised MASK_REJECT, so the       A fault-injection run forces the        The injection run (``make
+                   check of the port mask at the take was  holding set's mask while a request is   inject``, ``make
+                   never tested, and a mutant that read    pending. A proof shows that the ports   inject-verilator``) and the
+                   ERRORS1 bits 11:10 as zero survived.    cannot raise the event.                 proof ``mask_legality``
+V-2     moderate   The order of the two resets at          The Sorrel-BPE Specification, section   The proof ``mask_legality``,
+                   power-up was not stated. A compute      9.4, requires ``hresetn`` to be         whose start assumption is
+                   reset that ended before the fabric      sampled low before ``rst_n`` rises.     this order
+                   reset acted, with ``clk`` stopped, let  The RTL is unchanged.
+                   a request left from power-up take a
+                   holding set that was never applied.
+V-3     moderate   The bench never read STATUS.PENDING as  Bench run ``test=counters``, with five  Bench ``test=counters``
+                   1, nor LIST_SLOT bit 7, and took only   counters held at 255 and compute
+                   one counter to 255, so faults in those  resets that clear them.
+                   bits and in saturation were unseen.
+V-4     none       A lane's comb sums lose the compute     No fault. The reset term follows the    Proofs ``lane_ctrl``,
+                   reset in their load (mutant 98), and    rule of R2-2 for every functional       ``store``, ``power``,
+                   no run can see it.                      gate. The sums have no reset and need   ``accum`` and the structural
+                                                           none, because the first sample of       check ``cone``
+                                                           every PRB starts them from zero.
+======  =========  ======================================  ======================================  ===============================

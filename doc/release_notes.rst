@@ -2,7 +2,109 @@
 Sorrel-BPE Release Notes
 ==============================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 strengthens the testbench of ``sorrel_bpe`` and signs off layout
+r23 of release 1.2 again with it. The RTL, constraints, flow and layout do not
+change, and neither do the hand-off, the ports, the budgets or any figure of
+the layout. The whole sign-off run on r23 with the new bench gave SIGNOFF
+PASS, the lock and the outline goal included.
+
+The release answers the two mutant survivors of release 1.1. Survivor 31
+acts on bits 11:10 of the ERRORS1 read, that is, on MASK_REJECT counts of 4
+and more. An unbounded proof shows that no set with eight ports can be taken
+from the ports, so MASK_REJECT stays 0 in operation and the mutant changes no
+port. A fault-injection run, which forces the mask of the holding set, now
+tests the check at the take as designed and catches the mutant. Survivor 98
+changes no port: a chain of proofs through the store, the power unit and the
+accumulators, and a structural check of its fan-out over the whole block,
+show it equivalent to the design at the block's ports.
+The same kind of hole was looked for in every counter, status bit and
+register field, and a ninth bench run closes the gaps that were found.
+
+2 Changes Since Release 1.2
+===========================
+
+The table lists the changes and what each gained.
+
+=====================================  ========================================================
+Change                                 Effect
+=====================================  ========================================================
+Bench run ``counters``                 SHORT, SKIPPED, UNPAIRED, DUPLICATE and LATE taken to
+                                       255 and held there; STATUS.PENDING, STATUS.HELD and
+                                       LIST_SLOT bit 7 read and checked; compute resets
+                                       inside a first and a second DMRS symbol
+Fault-injection run (``make inject``   The port mask check at the take tested as designed,
+and ``inject-verilator``)              in the simulator and in Verilator; MASK_REJECT taken
+                                       to 255; survivor 31 caught on a copy of the RTL
+Proofs (``make proofs``,               No taken set has eight ports (unbounded); survivor
+``test-proofs``)                       98's difference carried through the lane, store,
+                                       power unit and accumulators; each proof seen to fail
+                                       on a copy with one change
+Order of the resets at power-up        Stated in the Sorrel-BPE Specification, section 9.4,
+                                       and the Interface Specification, section 7.3, where
+                                       the mask proof showed it was needed
+Release-inputs check, bench mode       ``RELEASE_ARGS=--bench-release`` allows changes to the
+                                       bench and its cases, and fails on any other input
+=====================================  ========================================================
+
+3 Figures
+=========
+
+The table gives the figures of the bench in the whole sign-off runs of
+release 1.2 and release 1.3 on r23. Every figure of the layout is unchanged
+(section 8).
+
+=========================================  ========================  ========================
+Figure                                     Release 1.2               Release 1.3
+=========================================  ========================  ========================
+Bench runs                                 8                         9
+RTL simulation of all runs                 10.6 s                    11.1 s
+Coverage, lines and branches               100% / 100%               100% / 100%
+Mutants, all / control                     96.7% / 95%               96.7% / 95%
+Survivors                                  31, 98                    31, 98 (see section 1)
+Counters taken to 255 by a run             UNMERGED                  UNMERGED, SHORT, SKIPPED,
+                                                                     UNPAIRED, DUPLICATE, LATE,
+                                                                     MASK_REJECT (injection)
+=========================================  ========================  ========================
+
+4 Open Items
+============
+
+The items below stay open in release 1.3, each with its cause. The items of
+release 1.2 other than the mutant survivors stay as they were.
+
+=====================================  ========================================================
+Item                                   Cause
+=====================================  ========================================================
+Cell count 16% above the planned       As in release 1.2 (``placed_cells`` in
+50,000 as placed                       ``signoff/pending``)
+Survivors 31 and 98 in the sign-off    The command's mutant runs use only the bench of the
+count                                  design description, which must not reach inside the
+                                       design. 31 is caught only by the injection run
+                                       outside it, and 98 is proved equivalent
+EXTRA, CUT and TIMEOUT not taken to    255 of their events would cost 210,000 to 1,670,000
+255                                    cycles; the upper bits of their read paths are not
+                                       checked by a run
+Port register skew near its limit      40.9 of 44.4 ps at SS, as in release 1.2
+SRAM timing, power and IR are          The SRAM has a typical-only view
+estimates
+DRC on a sample of windows             92 of 456 windows a run
+x of the RTL taken as free             The equivalence job compares with don't-care x
+Narrowing logic repeats in shape       The store and the power unit keep their own copies
+=====================================  ========================================================
+
+5 Rebuilding Releases 1.0 to 1.2
+================================
+
+Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
+``839b13b`` for release 1.1 and ``18bdf0e`` for release 1.2. A clean clone of
+the commit, with the locked files beside it, runs ``make signoff`` and then
+``make handoff``. Release 1.2's layout is r23, release 1.1's r22 and release
+1.0's r21. Their figures are those of sections 6 to 20.
+
+6 Release 1.2
 =============
 
 Release 1.2 recovers power of ``sorrel_bpe`` without a change of function,
@@ -22,7 +124,7 @@ pins, port budgets and cycle figures are unchanged. The clock insertion and
 skew rose within their limits, and the integration notes give the new
 figures of the clock, scan chains, power and the abutted pair.
 
-2 Changes Since Release 1.1
+7 Changes Since Release 1.1
 ===========================
 
 The table lists the changes and what each gained, in the order of the
@@ -48,7 +150,7 @@ Four checks of the release             ``make power-classes``, ``gate-enables``,
                                        fail on a bad input
 =====================================  ========================================================
 
-3 Figures
+8 Figures
 =========
 
 The table gives the main figures of the whole sign-off runs on r22 and r23
@@ -83,7 +185,7 @@ Hold cells                                 1,557                     514
 SLVT share                                 6.7%                      7.4%
 =========================================  ========================  ========================
 
-4 Open Items
+9 Open Items
 ============
 
 The items below stay open in release 1.2, each with its cause.
@@ -108,17 +210,17 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-5 Rebuilding Releases 1.0 and 1.1
-=================================
+10 Rebuilding Releases 1.0 and 1.1
+==================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0 and
 ``839b13b`` for release 1.1. A clean clone of the commit, with the locked
 files beside it, runs ``make signoff`` and then ``make handoff``. Release
 1.1's layout is r22 and release 1.0's is r21. Their figures are those of
-sections 6 to 9 and 11 to 15.
+sections 11 to 14 and 16 to 20.
 
-6 Release 1.1
-=============
+11 Release 1.1
+==============
 
 Release 1.1 recovers cells, area and power of ``sorrel_bpe`` without a
 change of function, outline, pins, budgets or bench. The release is commit
@@ -131,13 +233,13 @@ cells fell from 75,584 to 64,107 and the cell area from 11,663.7 to
 10,628.1 um2. The planned 50,000 cells are still missed by 28%, and the
 pending row ``placed_cells`` keeps the figure with its classes.
 
-The hand-off holds the same files as in release 1.0 (section 12). The own list
+The hand-off holds the same files as in release 1.0 (section 17). The own list
 is now ready 95 cycles after the last DMRS sample instead of 50, so the
 report words of a row leave 45 cycles later (Sorrel-BPE Integration Notes,
 Report timing). Every other port figure is unchanged.
 
-7 Changes Since Release 1.0
-===========================
+12 Changes Since Release 1.0
+============================
 
 The table lists the changes and what each gained, in the order of the
 attempts that made them.
@@ -158,8 +260,8 @@ wires                                  sees
                                        cell it cannot class
 =====================================  ========================================================
 
-8 Figures
-=========
+13 Figures
+==========
 
 The table gives the main figures of the whole sign-off runs on r21 and r22
 and of the block's own checks on them. ``runs/release_1_1.rst`` has the cells
@@ -189,8 +291,8 @@ Hold cells                                 497                       1,557
 SLVT share                                 3.6%                      6.7%
 =========================================  ========================  ========================
 
-9 Open Items
-============
+14 Open Items
+=============
 
 The items below stay open in release 1.1, each with its cause.
 
@@ -214,7 +316,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The lane and power units keep their own copies
 =====================================  ========================================================
 
-10 Rebuilding Release 1.0
+15 Rebuilding Release 1.0
 =========================
 
 Release 1.0 is rebuilt from its commit, ``8d35492``. A clean clone of that
@@ -222,7 +324,7 @@ commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Its layout is r21, and its figures are those of sections
 11 to 15.
 
-11 Release 1.0
+16 Release 1.0
 ==============
 
 Release 1.0 hands ``sorrel_bpe`` to chip integration. The block is the uplink
@@ -234,7 +336,7 @@ SIGNOFF PASS. A clean clone of the release commit rebuilt the same layout,
 passed the whole sign-off and the block's own checks, and wrote the same
 hand-off. The RTL is the one frozen at commit ``a7955f4``.
 
-12 Content of Release 1.0
+17 Content of Release 1.0
 =========================
 
 ``make handoff`` writes the hand-off into ``build/handoff``, and its MANIFEST
@@ -261,7 +363,7 @@ The Sorrel-BPE Specification, the Sorrel-BPE Interface Specification and the
 Sorrel-BPE Integration Notes describe the block, its ports and registers, and
 its use in the row.
 
-13 Changes of Release 1.0 Since Layout r8
+18 Changes of Release 1.0 Since Layout r8
 =========================================
 
 The table lists the changes of this release against layout r8, the first
@@ -284,7 +386,7 @@ Pair and model reports in the          Worst edge paths, models and flat, per co
 hand-off
 =====================================  ========================================================
 
-14 Figures of Release 1.0
+19 Figures of Release 1.0
 =========================
 
 The table gives the main figures of the whole sign-off run on r21 and of the
@@ -312,7 +414,7 @@ SLVT share                                 3.6%
 Die                                        187.704 x 236.250 um (44,345.1 um2)
 =========================================  ==================================
 
-15 Open Items of Release 1.0
+20 Open Items of Release 1.0
 ============================
 
 The items below stay open in this release, each with its cause.

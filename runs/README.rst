@@ -108,6 +108,10 @@ and rounds advanced branches to the nearest step. r23 is p5 rebuilt by
 b4 and p2 to r23 is the sign-off figure, and b2 and b3 were dropped after
 the tree and carry the flow's figure.
 
+Release 1.3 changes only the testbench, so it has no layout run of its own.
+The whole sign-off run of release 1.3 judged r23 again with the new bench
+(``build/signoff/full_r23_13``), with the same figures as r23's row.
+
 2 Records
 =========
 
@@ -151,4 +155,8 @@ Record                           Subject
 ``signoff_r23.rst``              Whole sign-off run on r23 and the clean clone of release 1.2
 ``release_1_2.rst``              Release 1.1 against release 1.2, every attempt and the next consumers
 ``drc_seeds_r23.rst``            Sign-off DRC on r23 with four further seeds
+``register_reach_1_3.rst``       Every counter, status bit and register field against the bench runs
+``inject_1_3.rst``               Fault injection of the port mask check at the take
+``proofs_1_3.rst``               Proofs of the mask check and of survivors 31 and 98
+``mutants_1_3.rst``              Mutant draw and whole sign-off run of release 1.3
 ================================ ===================================================

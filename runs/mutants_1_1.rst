@@ -47,6 +47,11 @@ produces a MASK_REJECT event, so a fault that clears the read of bits 15:8
 alone is never seen. That the mutant acts on those bits alone was inferred
 from this and was not confirmed by a run on the mutated RTL.
 
+Release 1.3 found the exact effect with Yosys on the mutated netlist: the
+mutant forces bits 11:10 of the ERRORS1 read to 0 and nothing else (record
+"Mutant Check and Sign-off of Release 1.3", section 3). Bits 15:8 above were
+too wide.
+
 3 Survivor 98
 =============
 

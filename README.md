@@ -10,40 +10,35 @@ strongest beams per port into a report that travels east. The block holds nine
 
 ![Routed layout (run r23)](doc/images/layout.png)
 
-This is release 1.2 of the block, commit `18bdf0e`. Its layout is run r23,
-built by `make layout` in the frozen outline of 187.7 x 236.3 um from commit
-`c3a6bff`, and the whole sign-off run on it gave **SIGNOFF PASS**, the lock
-and the outline goal `die_area_um2` included, with the figures that
-`runs/signoff.csv` holds (`runs/signoff_r23.rst`). In a clean clone of
-`18bdf0e`, `make signoff` rebuilt r23 byte for byte and gave SIGNOFF PASS
-again, the block's own checks passed, and `make handoff` wrote the same
-hand-off. Release 1.2 recovers power without a change of function, outline,
-pins, budgets, bench or cycle figures: each SRAM is
-clocked through a gate of its own, so the block's power on the workload fell
-from 74.9 to 47.9 mW (`runs/release_1_2.rst`). One planning figure is still
-missed, the cell count as placed, which stands in `signoff/pending`. The
-release notes are in [doc/release_notes.rst](doc/release_notes.rst).
+This is release 1.3 of the block. It signs off layout r23 of release 1.2
+again with a stronger testbench, and changes no RTL, constraint, flow script
+or layout. The whole sign-off run on r23 with the new bench gave **SIGNOFF
+PASS**, the lock and the outline goal `die_area_um2` included, with the same
+figures in `runs/signoff.csv` as release 1.2 (`runs/mutants_1_3.rst`). The
+bench gained a ninth run, `counters`, which takes five event counters to 255
+and reads every status bit, and a fault-injection run (`make inject`) tests
+the port mask check at the take, which no port can reach. Proofs (`make
+proofs`) show that no set with eight ports is ever taken and that the mutant
+98 of the sign-off draw changes no port. One planning figure is still missed,
+the cell count as placed, which stands in `signoff/pending`. The release
+notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
-Release 1.1 is commit `839b13b`, with layout r22, and release 1.0 is commit
-`8d35492`, with layout r21. A clean clone of either commit, with the locked
-files beside it, rebuilds that release with `make signoff` and `make
-handoff`, as the release notes describe. The commits that followed each
-release were checked with `make release-inputs`, which lists the files
-changed since a release against the synthesis inputs, the layout's stage
-stamps and the inputs that the sign-off run names. The eleven files changed
-between `839b13b` and the last commit of release 1.1 (`ee916b2`) were
-records, documents and `scripts/checks.mk`, none an input of r22's layout or
-sign-off.
-The commits after `18bdf0e` add the clean-clone record, four further DRC
-seeds and this paragraph. `make release-inputs RELEASE_COMMIT=18bdf0e`, run
-on the commit before this paragraph with r23's stamps and sign-off report,
-listed six changed files, all records and documents, and none an input of
-r23's layout or sign-off.
+Release 1.2 is commit `18bdf0e`, release 1.1 commit `839b13b` and release
+1.0 commit `8d35492`, with layouts r23, r22 and r21. A clean clone of any of
+these commits, with the locked files beside it, rebuilds that release with
+`make signoff` and `make handoff`, as the release notes describe. The
+commits that followed each release were checked with `make release-inputs`,
+which lists the files changed since a release against the synthesis inputs,
+the layout's stage stamps and the inputs that the sign-off run names. The
+commits after `839b13b` and after `18bdf0e` changed records, documents and
+build scripts, none an input of the layout or sign-off of r22 or r23
+(`runs/signoff_r22.rst`, `runs/signoff_r23.rst`).
 
 ## Targets and results
 
-Every figure comes from run r23 (the whole sign-off run, `runs/signoff_r23.rst`,
-and the checks of `make checks handoff` on it) unless the row names another.
+Every figure comes from run r23 (the whole sign-off runs of releases 1.2 and
+1.3, `runs/signoff_r23.rst` and `runs/mutants_1_3.rst`, and the checks of
+`make checks handoff` on it) unless the row names another.
 
 | Target | Limit | Result |
 |---|---|---|
@@ -74,7 +69,10 @@ and the checks of `make checks handoff` on it) unless the row names another.
 | Abutted pair, setup at SS / hold at FF | >= 0 | +390.8 / +80.2 ps (models), +391.3 / +80.2 ps (flat) |
 | Hand-off SDC against `constraints/`, every port | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF |
 | Coverage, lines and branches | >= 90% | 100%, 100% |
-| Mutants caught, all / control | >= 85% / 70% | 96.7% / 95% (the two survivors of release 1.1) |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 95%; survivor 31 caught by the injection run, 98 proved equivalent (`runs/mutants_1_3.rst`) |
+| Bench runs, RTL simulation | <= 12 runs, 40 s | 9 runs, 11.1 s |
+| Event counters held at 255 by a run | none | 7 of 10 (EXTRA, CUT, TIMEOUT read at 1, 1, 5) |
+| No taken set with eight ports, from the ports | proof | unbounded proof passes (`make proofs`) |
 | Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass |
 | Nine 256x128 SRAMs | 9 | 9 |
 | Standard cells | about 50,000 | 49,552 synthesized, 58,194 placed (**missed** as placed) |
@@ -96,9 +94,15 @@ that decided something in [runs/README.rst](runs/README.rst).
   cells, register polarity inverters 4,942, and the clock tree, port, repair
   and hold cells 8,570 (`runs/release_1_2.rst`). The locked ceiling of
   100,000 holds.
-- Two mutants survive, the same as in release 1.1: no bench run makes a
-  MASK_REJECT event, and a lane's comb sums need no reset
-  (`runs/mutants_1_1.rst`). The bench is locked, so they stay open.
+- The sign-off command still counts mutants 31 and 98 as survivors. Its
+  mutant runs use only the bench of the design description, which must not
+  reach inside the design, while MASK_REJECT can only be raised by forcing
+  the holding set. Survivor 31 is caught by the separate injection run, and
+  98 is proved equivalent at the ports, with three points that rest on
+  reading the RTL (`runs/proofs_1_3.rst`, section 5).
+- EXTRA, CUT and TIMEOUT are not taken to 255 by any run (255 events cost
+  210,000 to 1,670,000 cycles), so the upper bits of their read paths are
+  unchecked.
 - The port registers' clock is 40.9 ps ahead of the mean arrival at SS,
   within the 44.4 ps limit but with far less margin than r22's 11.1 ps. The
   port branch is balanced 50 ps ahead of the latest branch, which came later
@@ -121,11 +125,12 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, sign-off of lock, design, bench, mutants and coverage, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `18bdf0e` ran it in 18 minutes with an empty HOME, beside a whole sign-off run |
+| `make ci` | The test command (run by `.ci/run`): model tests, sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test |
+| `make function-checks` | `proofs test-proofs` (the mask proof, the chain for mutant 98 and the structural check, each with a bad input that must fail) and `inject inject-verilator test-inject` (the fault-injection run in the simulator and in Verilator, and its bad inputs) |
 | `make synth` | Netlist in `build/synth/` |
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
 | `make eco` | One timing repair round on the routed database |
-| `make signoff` | The whole sign-off, then the block's own checks and views |
+| `make signoff` | The whole sign-off, then the block's own checks, the function checks and the views |
 | `make checks` | Clock tree with clock-pin slew and its bad-input test, SLVT share, scan shift and its broken-chain test (`test-scan`), four-state checks, clock gate enables, SRAM input hold, power by class, and the bad-input tests of these and of `cell-classes` and `release-inputs` |
 | `make views check-models check-pair` | LEF and Liberty views, model check, abutted pair |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty and stand-alone func and shift SDC at SS, TT and FF, the model, pair and SDC check reports and a MANIFEST in `build/handoff/` |
@@ -133,7 +138,7 @@ synthesis, layout, simulation and equivalence tools listed in
 | `make worst-paths hold-cells` | Worst path of each path group, and the hold cells by class, in `build/timing/` |
 | `make cell-classes test-cell-classes` | Cells and area of a netlist by class and unit (`CELLS_NETLIST`, default the routed one), and its bad-input test |
 | `make power-classes gate-enables sram-hold` | Power of a sign-off run by class, unit and clock gate (`POWER_RUN`), the enable timing of every clock gate, and the SRAM input hold at FF |
-| `make release-inputs` | Files changed since `RELEASE_COMMIT`, each against the inputs of the layout and of the sign-off run |
+| `make release-inputs` | Files changed since `RELEASE_COMMIT`, each against the inputs of the layout and of the sign-off run; `RELEASE_ARGS=--bench-release` allows the bench and its cases |
 | `make cases` | The bench's expected results, regenerated from the reference model |
 | `make model-test` | Reference model tests |
 
