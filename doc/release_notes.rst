@@ -6,10 +6,12 @@ Sorrel-BPE Release Notes
 =============
 
 Release 1.3 strengthens the testbench of ``sorrel_bpe`` and signs off layout
-r23 of release 1.2 again with it. The RTL, constraints, flow and layout do not
+r23 of release 1.2 again with it. The release is commit ``0c68f07``. The RTL, constraints, flow and layout do not
 change, and neither do the hand-off, the ports, the budgets or any figure of
 the layout. The whole sign-off run on r23 with the new bench gave SIGNOFF
-PASS, the lock and the outline goal included.
+PASS, the lock and the outline goal included. A clean clone of the release
+commit rebuilt the same layout, passed the whole sign-off, the block's own
+checks and the function checks, and wrote the same hand-off.
 
 The release answers the two mutant survivors of release 1.1. Survivor 31
 acts on bits 11:10 of the ERRORS1 read, that is, on MASK_REJECT counts of 4

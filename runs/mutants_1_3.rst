@@ -179,3 +179,34 @@ Outside these, ``tests/inject/`` holds the top that forces the holding set,
 ``formal/`` the proofs, and ``model/bpe_model.py`` one new call that replaces
 the mask of the held set, with two model tests.
 
+
+7 Clean Clone of the Release
+============================
+
+A clean clone of the release commit ``0c68f07``, with the locked files
+beside it, ran ``make signoff`` and then ``make handoff`` in 48 minutes
+(2,864 s). Synthesis and ``make layout`` rebuilt the netlist, DEF, GDS,
+Verilog and SPEF of r23 byte for byte. The whole sign-off run gave SIGNOFF
+PASS with 29 checks passed, the lock and the record among them, with the
+same two survivors::
+
+  PASS  mutants      2 of 2 items passed, 1108 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS sorrel_bpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The block's own checks passed, and so did the new function checks: every
+proof passed, every bad input of the proofs failed as required, and the
+injection run passed in the simulator and in Verilator while its bad inputs
+failed. ``make handoff`` wrote the 17 files and a MANIFEST equal to that of
+release 1.2 except its source-revision line.
+
+CI (``.ci/run``, ``make ci``) passed on a fresh clone of ``0c68f07`` with an
+empty HOME in 16 minutes (967 s), partly beside that run.
+
+``make release-inputs RELEASE_COMMIT=18bdf0e RELEASE_ARGS=--bench-release``,
+with r23's stage stamps and the report of this release's whole run, listed
+52 changed files since release 1.2. Seven are inputs of the bench alone (the
+bench entry of ``design.json``, three files of ``tb/`` and three case
+files), and none is an input of the synthesis, the layout or the rest of
+the sign-off. From ``22ebe91``, the commit of the whole run, to ``0c68f07``
+no input of that run changed.

@@ -10,18 +10,21 @@ strongest beams per port into a report that travels east. The block holds nine
 
 ![Routed layout (run r23)](doc/images/layout.png)
 
-This is release 1.3 of the block. It signs off layout r23 of release 1.2
-again with a stronger testbench, and changes no RTL, constraint, flow script
-or layout. The whole sign-off run on r23 with the new bench gave **SIGNOFF
-PASS**, the lock and the outline goal `die_area_um2` included, with the same
+This is release 1.3 of the block, commit `0c68f07`. It signs off layout r23
+of release 1.2 again with a stronger testbench, and changes no RTL,
+constraint, flow script or layout. The whole sign-off run on r23 with the
+new bench gave **SIGNOFF PASS**, the lock and the outline goal `die_area_um2` included, with the same
 figures in `runs/signoff.csv` as release 1.2 (`runs/mutants_1_3.rst`). The
 bench gained a ninth run, `counters`, which takes five event counters to 255
 and reads every status bit, and a fault-injection run (`make inject`) tests
 the port mask check at the take, which no port can reach. Proofs (`make
 proofs`) show that no set with eight ports is ever taken and that the mutant
 98 of the sign-off draw changes no port. One planning figure is still missed,
-the cell count as placed, which stands in `signoff/pending`. The release
-notes are in [doc/release_notes.rst](doc/release_notes.rst).
+the cell count as placed, which stands in `signoff/pending`. In a clean
+clone of `0c68f07`, `make signoff` rebuilt r23 byte for byte and gave
+SIGNOFF PASS again, the block's own checks and the function checks passed,
+and `make handoff` wrote the same hand-off as release 1.2. The release notes
+are in [doc/release_notes.rst](doc/release_notes.rst).
 
 Release 1.2 is commit `18bdf0e`, release 1.1 commit `839b13b` and release
 1.0 commit `8d35492`, with layouts r23, r22 and r21. A clean clone of any of
@@ -30,9 +33,15 @@ these commits, with the locked files beside it, rebuilds that release with
 commits that followed each release were checked with `make release-inputs`,
 which lists the files changed since a release against the synthesis inputs,
 the layout's stage stamps and the inputs that the sign-off run names. The
-commits after `839b13b` and after `18bdf0e` changed records, documents and
-build scripts, none an input of the layout or sign-off of r22 or r23
-(`runs/signoff_r22.rst`, `runs/signoff_r23.rst`).
+commits after `839b13b`, and those after `18bdf0e` up to `c3a64c6`, changed
+records, documents and build scripts, none an input of the layout or
+sign-off of r22 or r23 (`runs/signoff_r22.rst`, `runs/signoff_r23.rst`).
+Release 1.3 then changed the bench: `make release-inputs
+RELEASE_COMMIT=18bdf0e RELEASE_ARGS=--bench-release` finds seven inputs of
+the bench changed since `18bdf0e`, and none of the synthesis, the layout or
+the rest of the sign-off (`runs/mutants_1_3.rst`, section 7).
+The commit after `0c68f07` adds the clean-clone record and this commit's
+name to the documents.
 
 ## Targets and results
 
@@ -125,7 +134,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test |
+| `make ci` | The test command (run by `.ci/run`): model tests, sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `0c68f07` ran it in 16 minutes with an empty HOME |
 | `make function-checks` | `proofs test-proofs` (the mask proof, the chain for mutant 98 and the structural check, each with a bad input that must fail) and `inject inject-verilator test-inject` (the fault-injection run in the simulator and in Verilator, and its bad inputs) |
 | `make synth` | Netlist in `build/synth/` |
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
