@@ -108,7 +108,8 @@ that decided something in [runs/README.rst](runs/README.rst).
   reach inside the design, while MASK_REJECT can only be raised by forcing
   the holding set. Survivor 31 is caught by the separate injection run, and
   98 is proved equivalent at the ports, with three points that rest on
-  reading the RTL (`runs/proofs_1_3.rst`, section 5).
+  reading the RTL (`runs/proofs_1_3.rst`, section 5). The proof of the power
+  unit was decided by Yices alone, since Z3 and PDR did not finish on it.
 - EXTRA, CUT and TIMEOUT are not taken to 255 by any run (255 events cost
   210,000 to 1,670,000 cycles), so the upper bits of their read paths are
   unchecked.
@@ -128,7 +129,7 @@ that decided something in [runs/README.rst](runs/README.rst).
 ## Building
 
 The project needs the machine's `signoff` command, OpenROAD and KLayout, Verilator,
-Python 3 with NumPy and pytest, the ASAP7 platform under `$FLOW_HOME`, and the
+Yosys with sby, Z3 and Yices, Python 3 with NumPy and pytest, the ASAP7 platform under `$FLOW_HOME`, and the
 synthesis, layout, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst). `build/` may be a link to a cache folder.
 
