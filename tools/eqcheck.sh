@@ -12,6 +12,7 @@ stages=$3
 scan=$4
 shift 4
 rtl_files=$*
+top=${SYNTH_TOP:-sorrel_bpe}
 
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 threads=${EQ_THREADS:-4}
@@ -27,7 +28,7 @@ remove_port=""
 if [ "$scan" = scan ]; then
   remove_port="--remove-port scan_out"
 fi
-gatesyn ref --top sorrel_bpe \
+gatesyn ref --top "$top" \
   --lib "$lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz" \
   --lib "$lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz" \
   --lib "$lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz" \
@@ -72,8 +73,8 @@ fi
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: 'sorrel_bpe'"
-  echo "verilog_design2_top: 'sorrel_bpe'"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
   echo "liberty_files: [$libs]"
   echo "mode: replace"
   echo "golden_x: $golden_x"

@@ -35,8 +35,8 @@ cat "$work/models.txt" > "$file_list"
 
 case "$view" in
   rtl)
-    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" >> "$file_list" \
-      || fail "cannot read the RTL list from design.json"
+    python3 -c "import json; print('\n'.join(json.load(open('${DESIGN_JSON:-design.json}'))['files']))" >> "$file_list" \
+      || fail "cannot read the RTL list from ${DESIGN_JSON:-design.json}"
     ;;
   netlist)
     netlist=${3:?netlist}

@@ -1,10 +1,16 @@
 # ============================================================================
-# synth.tcl : gatesyn synthesis of sorrel_bpe at the slow corner
+# synth.tcl : gatesyn synthesis of a Sorrel-BPE block at the slow corner
 # ============================================================================
 
 # gatesyn tools/synth.tcl OUT_DIR RTL_FILES..
+# The top module is SYNTH_TOP, sorrel_bpe unless the make include names the
+# derivative.
 set out_dir   [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
+set top       sorrel_bpe
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
+  set top $::env(SYNTH_TOP)
+}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
@@ -69,7 +75,7 @@ set_keep_registers
 # Read and constrain
 # ----------------------------------------------------------------------------
 
-read_rtl -top sorrel_bpe {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # ----------------------------------------------------------------------------
@@ -89,4 +95,4 @@ report_results
 report_estimate -path_count 4
 report_cell_usage -flat
 
-write_netlist $out_dir/sorrel_bpe.v
+write_netlist $out_dir/$top.v

@@ -3,21 +3,27 @@
 # ============================================================================
 
 FLOW_HOME      ?= /opt/orfs/flow
-SYNTH_DIR      := build/synth
-SYNTH_NETLIST  := $(SYNTH_DIR)/sorrel_bpe.v
+# BLOCK, BLOCK_BUILD and DESIGN_JSON come from the top Makefile: sorrel_bpe
+# builds in build/, the derivative in a folder of its own.
+BLOCK          ?= sorrel_bpe
+BLOCK_BUILD    ?= build
+DESIGN_JSON    ?= design.json
+SYNTH_TOP      := $(BLOCK)
+SYNTH_DIR      := $(BLOCK_BUILD)/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(BLOCK).v
 SYNTH_THREADS  ?= 4
 EQ_THREADS     ?= 4
 EQ_WALL_S      ?= 1800
-LAYOUT_NETLIST ?= build/layout/2_place.v
+LAYOUT_NETLIST ?= $(BLOCK_BUILD)/layout/2_place.v
 
 PNR            := laypnr -no_splash -exit
 PNR_HOOKS      := tools/pnr_hooks.tcl
 FOUR_STATE_SIM := sh tools/four_state.sh
 INJECT_SIM     := sh tools/inject.sh
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-export FLOW_HOME SYNTH_THREADS EQ_THREADS EQ_WALL_S PNR_HOOKS
+export FLOW_HOME SYNTH_THREADS EQ_THREADS EQ_WALL_S PNR_HOOKS SYNTH_TOP DESIGN_JSON
 
 .PHONY: synth equivalence equivalence-layout FORCE
 
@@ -31,7 +37,7 @@ FORCE:
 # checkout or a touched file does not start synthesis again.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@cat design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl | sha256sum > $@.new
+	@cat $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
