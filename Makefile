@@ -2,6 +2,38 @@
 # Makefile : synthesis, layout stages, pictures and layout checks
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Blocks
+# ----------------------------------------------------------------------------
+
+# Two hardened blocks come from one RTL: sorrel_bpe with 8 beams (released,
+# built in build/) and the derivative sorrel_bpe_b4 with 4 beams, built in a
+# folder of its own. Every target acts on BLOCK; make signoff, handoff and ci
+# run both.
+BLOCKS := sorrel_bpe sorrel_bpe_b4
+BLOCK  ?= sorrel_bpe
+
+ifeq ($(BLOCK),sorrel_bpe)
+BLOCK_BUILD  := build
+DESIGN_JSON  := design.json
+FLOW_VARIANT :=
+else ifeq ($(BLOCK),sorrel_bpe_b4)
+BLOCK_BUILD  := build/sorrel_bpe_b4
+DESIGN_JSON  := design_b4.json
+FLOW_VARIANT := flow/sorrel_bpe_b4.tcl
+else
+$(error BLOCK is $(BLOCK); expected one of $(BLOCKS))
+endif
+
+LAYOUT_DIR     ?= $(BLOCK_BUILD)/layout
+CHECKS_DIR     ?= $(BLOCK_BUILD)/checks
+VIEWS_DIR      ?= $(BLOCK_BUILD)/views
+PAIR_DIR       ?= $(BLOCK_BUILD)/pair
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+SIGNOFF_DIR    := $(BLOCK_BUILD)/signoff
+
+export BLOCK DESIGN_JSON FLOW_VARIANT
+
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/views.mk
@@ -11,7 +43,6 @@ include tests/inject/inject.mk
 include formal/formal.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-LAYOUT_DIR   ?= build/layout
 PYTHON       ?= python3
 
 export PLATFORM_DIR LAYOUT_DIR SYNTH_NETLIST
@@ -23,7 +54,7 @@ export PLATFORM_DIR LAYOUT_DIR SYNTH_NETLIST
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-COMMON_INPUTS    := flow/settings.tcl constraints/func.sdc $(PNR_HOOKS)
+COMMON_INPUTS    := flow/settings.tcl constraints/func.sdc $(PNR_HOOKS) $(FLOW_VARIANT)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
 CTS_INPUTS       := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl
@@ -144,7 +175,7 @@ test_check_floorplan:
 	grep -q "expected the frozen outline" $(LAYOUT_DIR)/check_floorplan_bad.txt
 
 early: $(LAYOUT_DIR)/2_place.odb
-	signoff run signoff/sorrel_bpe.toml --early $(LAYOUT_DIR)/2_place.def -j 4 --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def -j 4 --out $(SIGNOFF_DIR)/early
 
 clean_layout:
 	rm -rf $(LAYOUT_DIR)
@@ -153,8 +184,6 @@ clean_layout:
 # Model, sign-off and continuous integration
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/sorrel_bpe.toml
-SIGNOFF_DIR    := build/signoff
 
 .PHONY: model-test signoff-bench function-checks ci signoff
 
@@ -203,3 +232,24 @@ doc-images: doc/images/layout.png doc/images/placement.png
 # Expected results of the bench's runs, from the reference model
 cases:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tests/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Derivative top
+# ----------------------------------------------------------------------------
+
+.PHONY: derived-top check-derived-top test-derived-top
+
+DERIVE_TOP := $(PYTHON) scripts/derive_top.py --top sorrel_bpe_b4 --beams 4
+
+derived-top:
+	$(DERIVE_TOP) --out rtl/sorrel_bpe_b4.sv
+
+check-derived-top:
+	$(DERIVE_TOP) --out rtl/sorrel_bpe_b4.sv --check
+
+# A copy that still says 8 beams must fail the check.
+test-derived-top:
+	@mkdir -p build/derived_top
+	sed -e 's/parameter int BEAMS = 4/parameter int BEAMS = 8/' rtl/sorrel_bpe_b4.sv > build/derived_top/stale.sv
+	! $(DERIVE_TOP) --out build/derived_top/stale.sv --check > build/derived_top/stale.txt 2>&1
+	grep -q "is not what rtl/sorrel_bpe.sv gives" build/derived_top/stale.txt
