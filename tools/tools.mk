@@ -34,10 +34,12 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 # The stamp changes only when the content of an input changes, so a fresh
-# checkout or a touched file does not start synthesis again.
+# checkout or a touched file does not start synthesis again. The bench's
+# entry of the design description is no input.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@cat $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl | sha256sum > $@.new
+	@{ python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); d.pop('bench'); print(json.dumps(d, sort_keys=True))"; \
+	   cat $(RTL_FILES) constraints/func.sdc tools/synth.tcl; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
