@@ -2,21 +2,62 @@
 # formal.mk : property and mutant proofs
 # ============================================================================
 
-FORMAL_DIR     := build/formal
+FORMAL_DIR     := $(BLOCK_BUILD)/formal
 FORMAL_MUTANTS := $(FORMAL_DIR)/mutants
 FORMAL_PROOF   := $(PYTHON) formal/run_proof.py --out $(FORMAL_DIR)
 FORMAL_CONE    := $(PYTHON) formal/mutant_cone.py --out $(FORMAL_DIR)/cone
 
-.PHONY: proofs test-proofs proof-mask-legality proof-mask-reach proof-lane-ctrl proof-store \
-        proof-power proof-accum proof-cone test-proof-mask-legality test-proof-lane-outputs \
-        test-proof-lane-ctrl test-proof-store test-proof-power test-proof-accum test-proof-cone
+# The mask proof builds the register file with the BEAMS of the block's top.
+# Its sby file has a task set for each width other than 8, so a top of
+# another width stops the run until one is added.
+FORMAL_BEAMS := $(shell sed -n 's/^ *parameter int BEAMS = \([0-9]*\)$$/\1/p' rtl/$(BLOCK).sv)
+ifeq ($(FORMAL_BEAMS),8)
+MASK_TASK :=
+else
+MASK_TASK := _beams$(FORMAL_BEAMS)
+endif
+
+.PHONY: proofs test-proofs proof-mask-legality proof-mask-reach test-proof-mask-legality
 
 # Each proof prints one line: name, engine, result and seconds. Under make -j2
-# they run side by side.
+# they run side by side. The chain for survivor 98 and its structural check
+# belong to the mutant draw of sorrel_bpe and run for that block alone.
+ifeq ($(BLOCK),sorrel_bpe)
 proofs: proof-mask-legality proof-mask-reach proof-lane-ctrl proof-store proof-power proof-accum proof-cone
 
 test-proofs: test-proof-mask-legality test-proof-lane-outputs test-proof-lane-ctrl test-proof-store \
              test-proof-power test-proof-accum test-proof-cone
+else
+proofs: proof-mask-legality proof-mask-reach
+
+test-proofs: test-proof-mask-legality
+endif
+
+# ----------------------------------------------------------------------------
+# Port mask of a taken set
+# ----------------------------------------------------------------------------
+
+# APPLY no longer checks the port mask
+$(FORMAL_MUTANTS)/mask_unchecked/bpe_ahb.sv: rtl/bpe_ahb.sv
+	@mkdir -p $(@D)
+	sed "s/~(&cfg_next.port_mask)/1'b1/" $< > $@.new
+	grep -q "set_legal = 1'b1" $@.new
+	mv $@.new $@
+
+proof-mask-legality:
+	$(FORMAL_PROOF) mask_legality$(MASK_TASK) formal/mask_legality.sby --task legal$(MASK_TASK)
+
+proof-mask-reach:
+	$(FORMAL_PROOF) mask_reach$(MASK_TASK) formal/mask_legality.sby --task reach$(MASK_TASK)
+
+test-proof-mask-legality: $(FORMAL_MUTANTS)/mask_unchecked/bpe_ahb.sv
+	$(FORMAL_PROOF) mask_legality_unchecked$(MASK_TASK) formal/mask_legality.sby --task unchecked$(MASK_TASK) \
+	  --expect fail --assertion take_mask_legal
+
+ifeq ($(BLOCK),sorrel_bpe)
+
+.PHONY: proof-lane-ctrl proof-store proof-power proof-accum proof-cone test-proof-lane-outputs \
+        test-proof-lane-ctrl test-proof-store test-proof-power test-proof-accum test-proof-cone
 
 # ----------------------------------------------------------------------------
 # Copies with one change, made at run time
@@ -36,13 +77,6 @@ $(FORMAL_MUTANTS)/first_clear/bpe_lane_mutant.sv: rtl/bpe_lane.sv
 	sed -e 's/^module bpe_lane (/module bpe_lane_mutant (/' \
 	    -e "s/= first ? '0 : acc_/= 1'b0 ? '0 : acc_/" $< > $@.new
 	test "$$(grep -c "1'b0 ? '0 : acc_" $@.new)" -eq 2
-	mv $@.new $@
-
-# APPLY no longer checks the port mask
-$(FORMAL_MUTANTS)/mask_unchecked/bpe_ahb.sv: rtl/bpe_ahb.sv
-	@mkdir -p $(@D)
-	sed "s/~(&cfg_next.port_mask)/1'b1/" $< > $@.new
-	grep -q "set_legal = 1'b1" $@.new
 	mv $@.new $@
 
 # The holding registers load in every cycle
@@ -74,14 +108,8 @@ $(FORMAL_DIR)/cone/slot_start/bpe_core.sv: rtl/bpe_core.sv
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
-# Proofs
+# Survivor 98, lane to accumulators
 # ----------------------------------------------------------------------------
-
-proof-mask-legality:
-	$(FORMAL_PROOF) mask_legality formal/mask_legality.sby --task legal
-
-proof-mask-reach:
-	$(FORMAL_PROOF) mask_reach formal/mask_legality.sby --task reach
 
 proof-lane-ctrl: $(FORMAL_MUTANTS)/comb_reset/bpe_lane_mutant.sv
 	$(FORMAL_PROOF) lane_ctrl formal/lane_ctrl.sby --task comb_reset
@@ -103,10 +131,6 @@ proof-cone:
 # The same proofs on bad inputs, each of which must fail
 # ----------------------------------------------------------------------------
 
-test-proof-mask-legality: $(FORMAL_MUTANTS)/mask_unchecked/bpe_ahb.sv
-	$(FORMAL_PROOF) mask_legality_unchecked formal/mask_legality.sby --task unchecked \
-	  --expect fail --assertion take_mask_legal
-
 test-proof-lane-outputs: $(FORMAL_MUTANTS)/comb_reset/bpe_lane_mutant.sv
 	$(FORMAL_PROOF) lane_outputs formal/lane_outputs.sby --expect fail --assertion lane_sums_equal
 
@@ -125,3 +149,5 @@ test-proof-accum: $(FORMAL_MUTANTS)/update_open/bpe_accum.sv
 
 test-proof-cone: $(FORMAL_DIR)/cone/slot_start/bpe_core.sv
 	$(FORMAL_CONE) cone_slot_start --replace rtl/bpe_core.sv=$< --expect fail --finding sums_at_prb_end
+
+endif

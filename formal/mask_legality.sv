@@ -4,7 +4,9 @@
 
 module mask_legality
   import bpe_pkg::*;
-(
+#(
+  parameter int BEAMS = 8
+) (
   // Fabric side
   input  logic        hclk,
   input  logic        hresetn,
@@ -47,7 +49,7 @@ module mask_legality
   // --------------------------------------------------------------------------
 
   bpe_ahb #(
-    .BEAMS (8)
+    .BEAMS (BEAMS)
   ) u_ahb (
     .hclk             (hclk),
     .hresetn          (hresetn),
@@ -140,6 +142,14 @@ module mask_legality
   // A take of a seven-port set is reachable, so the assumptions leave room
   always_comb begin
     take_seven_ports : cover (cfg_take & (cfg_hold.port_mask == 8'h7F));
+  end
+
+  // Groups above 3 are refused at eight beams, so a take of the last group
+  // shows that the register file was built with the block's own BEAMS.
+  if (BEAMS < 8) begin : narrow
+    always_comb begin
+      take_last_group : cover (cfg_take & (cfg_hold.beam_group == 3'(STREAM_BEAMS / BEAMS - 1)));
+    end
   end
 
 endmodule

@@ -34,12 +34,17 @@ def main():
     if args.task:
         command.append(args.task)
 
+    # The sby files name their mutant copies under $FORMAL_DIR, so that an
+    # output folder given on the command line brings its own copies.
+    environment = dict(os.environ, FORMAL_DIR=args.out)
+
     Path(args.out).mkdir(parents=True, exist_ok=True)
     log_path = Path(args.out) / f"{args.name}.log"
     start = time.monotonic()
     # sby leaves its solvers running when it is killed, so the whole group goes
     with open(log_path, "w") as log:
-        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True,
+                                   env=environment)
         try:
             status = process.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
