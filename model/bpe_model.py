@@ -24,6 +24,8 @@ MAX_CRB_OFFSET  = 2199
 MAX_PORTS       = 7
 COUNTER_MAX     = 255
 EVENTS          = ("SHORT", "EXTRA", "UNPAIRED", "SKIPPED", "CUT", "MASK_REJECT")
+SRAM_WORDS      = 256
+ID_MAGIC        = 0x5B9E
 
 FIELD_WIDTHS = {
     "beam_group":     3,
@@ -57,6 +59,19 @@ ADDRESS = {
     "REPORT_ERRORS": 0x038,
     "ID":            0x03C,
 }
+
+
+# =============================================================================
+# Size and identity
+# =============================================================================
+
+def sram_count(beams):
+    return -(-beams * PRBS // SRAM_WORDS)
+
+
+def identity(beams):
+    # ID register: magic, SRAMs and beams
+    return ID_MAGIC << 16 | sram_count(beams) << 8 | beams
 
 
 # =============================================================================

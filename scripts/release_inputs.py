@@ -57,12 +57,12 @@ def signoff_inputs(report_path):
 # Folders whose every file the layout, the sign-off configuration or the
 # bench reads, whatever the runs name
 INPUT_FOLDERS = {"flow/": "layout", "rtl/": "sign-off", "tb/": "sign-off", "tests/cases/": "sign-off",
-                 "constraints/": "sign-off", "signoff/": "sign-off"}
+                 "tests/cases_b4/": "sign-off", "constraints/": "sign-off", "signoff/": "sign-off"}
 BUILD_SCRIPTS = ("Makefile", "scripts/", "tools/", ".ci/")
 
 # A bench release may change the testbench and its case files, which only
 # the sign-off's function checks read
-BENCH_FOLDERS = ("tb/", "tests/cases/")
+BENCH_FOLDERS = ("tb/", "tests/cases/", "tests/cases_b4/")
 
 
 def design_outside_bench(release, to):

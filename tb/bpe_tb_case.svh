@@ -20,7 +20,7 @@
 
     for (int i = 0; i < MAX_RECORDS; i++)
       case_records[i] = '0;
-    $readmemh({"tests/cases/", name, ".hex"}, case_records);
+    $readmemh({CASE_FOLDER, "/", name, ".hex"}, case_records);
 
     for (int i = 0; i < MAX_RECORDS; i++) begin
       case (case_records[i][RECORD_BITS-1 -: 8])

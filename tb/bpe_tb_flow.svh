@@ -21,6 +21,26 @@
     symbol_watch   = 1;
   endtask
 
+  // BEAMS and the SRAM count come from ID. The whole word must still match
+  // the block named at build time, so a wrong ID fails every run.
+  task automatic read_identity();
+    logic [31:0] identity;
+    logic [31:0] expected;
+
+    expected = block_identity(DUT_NAME);
+    check(expected != '0, $sformatf("no ID is known for the block %0s", DUT_NAME));
+    bus_read(ADDR_ID, identity);
+    check(identity == expected, $sformatf("ID reads 0x%08h, block %0s has 0x%08h", identity, DUT_NAME, expected));
+    beams = int'(identity[7:0]);
+    srams = int'(identity[15:8]);
+    if (beams < 4 || beams > 8) begin
+      fail($sformatf("ID gives %0d beams, outside 4 to 8", beams));
+      beams = expected != '0 ? int'(expected[7:0]) : 8;
+    end
+    check(srams == sram_count(beams), $sformatf("ID gives %0d SRAMs for %0d beams, not %0d", srams, beams,
+                                                sram_count(beams)));
+  endtask
+
   // Low for exactly length cycles
   task automatic compute_reset(int length);
     @(negedge clk);

@@ -12,6 +12,7 @@ package bpe_tb_pkg;
   localparam int SEQUENCE_BITS = SUBCARRIERS;
   localparam int PORTS         = 8;
   localparam int STREAM_BEAMS  = 32;
+  localparam int PRBS          = 273;
   localparam int RECORD_BITS   = 192;
 
   localparam logic [11:0] ADDR_CTRL          = 12'h000;
@@ -29,6 +30,19 @@ package bpe_tb_pkg;
   localparam logic [11:0] ADDR_ERRORS1       = 12'h034;
   localparam logic [11:0] ADDR_REPORT_ERRORS = 12'h038;
   localparam logic [11:0] ADDR_ID            = 12'h03C;
+
+  // ID of each block that shares this bench, 0 for an unknown one
+  function automatic logic [31:0] block_identity(string name);
+    case (name)
+      "sorrel_bpe":    return 32'h5B9E0908;
+      "sorrel_bpe_b4": return 32'h5B9E0504;
+      default:         return 32'h0;
+    endcase
+  endfunction
+
+  function automatic int sram_count(int beams);
+    return (beams * PRBS + 255) / 256;
+  endfunction
 
   // ==========================================================================
   // Case records
@@ -72,7 +86,8 @@ package bpe_tb_pkg;
 
   typedef struct packed {
     logic [7:0]  kind;
-    logic [57:0] unused;
+    logic [56:0] unused;
+    logic        every_beam;
     logic        ready;
     logic [11:0] crb_offset;
     logic        n_scid;
@@ -173,9 +188,10 @@ package bpe_tb_pkg;
     return value[15:0];
   endfunction
 
-  // One {Q, I} sample
+  // One {Q, I} sample. The strong signal sits on the beams of the set's
+  // group, or on every beam for a row whose copies share one stream.
   function automatic logic [31:0] sample(symbol_record_t symbol, int unsigned key, int beam, int k,
-                                         logic [SEQUENCE_BITS-1:0] code_bits);
+                                         logic [SEQUENCE_BITS-1:0] code_bits, int beams);
     int unsigned hash;
     int unsigned strong_hash;
     int          noise_i;
@@ -205,8 +221,8 @@ package bpe_tb_pkg;
 
     strong_i = 0;
     strong_q = 0;
-    first_lane = 8 * int'(symbol.beam_group);
-    if (symbol.strong_on && beam >= first_lane && beam < first_lane + 8) begin
+    first_lane = beams * int'(symbol.beam_group);
+    if (symbol.strong_on && (symbol.every_beam || (beam >= first_lane && beam < first_lane + beams))) begin
       strong_hash = mix32((32'h4000_0000 | (beam << 8) | symbol.slot) ^ key);
       port = symbol.port_select[3] ? strong_hash[2:0] : symbol.port_select[2:0];
       amplitude = int'(strong_hash[15:3] | 13'h0400) >> symbol.amplitude_shift;

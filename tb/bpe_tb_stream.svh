@@ -61,7 +61,7 @@
     noise = junk(cycle, 32);
     if (source_busy && !source_hold && source_gap == 0) begin
       for (int beam = 0; beam < STREAM_BEAMS; beam++)
-        iq[32*beam +: 32] = sample(source_symbol, source_key, beam, source_sent, source_bits);
+        iq[32*beam +: 32] = sample(source_symbol, source_key, beam, source_sent, source_bits, beams);
       side = {noise[15:14], source_symbol.slot, source_symbol.symbol, source_symbol.dmrs, 1'b1};
       if (source_sent == 0) begin
         first_tag[source_id]    = cycle;

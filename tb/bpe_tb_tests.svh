@@ -62,6 +62,12 @@
   // Arrival -1 means never. A word up to R + T - 2 merges and one from
   // R + T + 2 is late; the cycles between have a free outcome and are not used.
   task automatic row_words(int plan, int ready, int timeout, int arrival [PORTS]);
+    int leave [PORTS];
+    row_words_leave(plan, ready, timeout, arrival, leave);
+  endtask
+
+  // The same, with the cycle in which each word left
+  task automatic row_words_leave(int plan, int ready, int timeout, int arrival [PORTS], output int leave [PORTS]);
     int previous;
     int out_tag;
     int deadline;
@@ -93,6 +99,7 @@
       end
       if (out_tag >= 0)
         previous = out_tag;
+      leave[port] = out_tag;
     end
   endtask
 
@@ -112,6 +119,11 @@
   // Unmerged within 6 cycles
   task automatic expect_forward(int tag, int port, logic [7:0] slot, logic [123:0] list, string what);
     int out_tag;
+    forward_word(tag, port, slot, list, what, out_tag);
+  endtask
+
+  task automatic forward_word(int tag, int port, logic [7:0] slot, logic [123:0] list, string what,
+                              output int out_tag);
     expect_word(slot, port, list, tag + 6, what, out_tag);
     if (out_tag >= 0)
       check(out_tag - tag <= 6, $sformatf("%0s: unmerged word %0d cycles after its west word", what,
@@ -278,7 +290,7 @@
     row_words(7, ready, timeout, arrival);
     check_report_errors("early word");
 
-    // Timeout of beam group 3
+    // Timeout of the east set's beam group
     apply_set(2);
     timeout = int'(sets[2].west_timeout) + 16 * int'(sets[2].beam_group);
     run_plan(8, last_sample);
@@ -368,7 +380,7 @@
     bus_expect(ADDR_ERRORS0, 32'h0, '1, "reset value");
     bus_expect(ADDR_ERRORS1, 32'h0, '1, "reset value");
     bus_expect(ADDR_REPORT_ERRORS, 32'h0, '1, "reset value");
-    bus_expect(ADDR_ID, 32'h5B9E0908, '1, "identity");
+    bus_expect(ADDR_ID, block_identity(DUT_NAME), '1, "identity");
 
     // Each value read back at once and after one and two idle cycles
     for (int i = 0; i < 9; i++) begin
@@ -408,7 +420,7 @@
     bus_expect(ADDR_ERRORS0, 32'h0, '1, "ERRORS0 after a write");
     bus_expect(ADDR_ERRORS1, 32'h0, '1, "ERRORS1 after a write");
     bus_expect(ADDR_REPORT_ERRORS, 32'h0, '1, "REPORT_ERRORS after a write");
-    bus_expect(ADDR_ID, 32'h5B9E0908, '1, "ID after a write");
+    bus_expect(ADDR_ID, block_identity(DUT_NAME), '1, "ID after a write");
 
     // Each write leaves the other settings alone
     foreach (address[i])
@@ -533,18 +545,44 @@
   endtask
 
   task automatic check_illegal_sets();
-    logic [11:0] address [6];
-    logic [31:0] value   [6];
-    logic [31:0] restore [6];
+    logic [11:0] address [4];
+    logic [31:0] value   [4];
+    logic [31:0] restore [4];
+    int          groups  [3];
+    int          group;
+    int          last_group;
+    bit          refused;
+    bit          held;
 
-    address = '{ADDR_PORT_MASK, ADDR_PRB_RANGE, ADDR_PRB_RANGE, ADDR_CRB_OFFSET, ADDR_BEAM_GROUP, ADDR_BEAM_GROUP};
-    value   = '{32'hFF, 32'h0000_0000, 32'h004A_00C8, 32'd2200, 32'd4, 32'd7};
-    restore = '{32'h0F, 32'h0111_0000, 32'h0111_0000, 32'd0, 32'd0, 32'd0};
-    for (int i = 0; i < 6; i++) begin
+    address = '{ADDR_PORT_MASK, ADDR_PRB_RANGE, ADDR_PRB_RANGE, ADDR_CRB_OFFSET};
+    value   = '{32'hFF, 32'h0000_0000, 32'h004A_00C8, 32'd2200};
+    restore = '{32'h0F, 32'h0111_0000, 32'h0111_0000, 32'd0};
+    for (int i = 0; i < 4; i++) begin
       bus_write(address[i], value[i]);
       apply(1);
       bus_expect(ADDR_APPLY, 32'h0, '1, $sformatf("PENDING and HELD after illegal set %0d", i));
       bus_write(address[i], restore[i]);
+    end
+
+    // Groups against BEAM_GROUP <= 32 / BEAMS - 1. A write of 8 keeps only
+    // bits 2:0, so group 8 cannot be set and group 0 is applied instead.
+    groups     = '{4, 7, 8};
+    last_group = STREAM_BEAMS / beams - 1;
+    held       = 0;
+    foreach (groups[i]) begin
+      group   = groups[i] % 8;
+      refused = group > last_group;
+      bus_write(ADDR_BEAM_GROUP, groups[i]);
+      bus_expect(ADDR_BEAM_GROUP, group, '1, $sformatf("BEAM_GROUP after a write of %0d", groups[i]));
+      apply(refused);
+      if (!refused) begin
+        void'(queue_symbol(data_symbol(8'(241 + i % 2), 64)));
+        wait_not_pending(40, $sformatf("group %0d", group));
+        held = 1;
+      end
+      bus_expect(ADDR_APPLY, {30'd0, held, 1'b0}, '1,
+                 $sformatf("PENDING and HELD after an APPLY of group %0d at %0d beams", group, beams));
+      bus_write(ADDR_BEAM_GROUP, 32'd0);
     end
 
     // Write in the data phase of APPLY
@@ -554,7 +592,7 @@
     ahb_list.push_back(ahb_word(1, ADDR_PORT_MASK, 32'h7F));
     ahb_list.push_back(ahb_word(1, ADDR_PRB_RANGE, 32'h0001_0110));
     ahb_list.push_back(ahb_word(1, ADDR_CRB_OFFSET, 32'd2199));
-    ahb_list.push_back(ahb_word(1, ADDR_BEAM_GROUP, 32'd3));
+    ahb_list.push_back(ahb_word(1, ADDR_BEAM_GROUP, last_group));
     ahb_list.push_back(ahb_word(1, ADDR_APPLY, 32'h1));
     ahb_list.push_back(ahb_word(0, ADDR_APPLY));
     ahb_run();
@@ -1141,4 +1179,130 @@
     reset_in_pair(13, 1, 1501);
     reset_in_pair(15, 2, 1507);
     check_report_errors("counters");
+  endtask
+
+  // ==========================================================================
+  // row: report chain of a full row with the head off, played copy by copy,
+  // and a compute reset of the middle copy
+  // ==========================================================================
+
+  // Each copy sees the west copy's words in the cycles in which they left it,
+  // and its own list is ready 2 cycles after the west copy's.
+
+  function automatic int set_timeout(int index);
+    return int'(sets[index].west_timeout) + 16 * int'(sets[index].beam_group);
+  endfunction
+
+  task automatic test_row();
+    int copies;
+    int middle;
+    int plan;
+    int first_id;
+    int dmrs_id;
+    int last_sample;
+    int ready;
+    int timeout;
+    int tag;
+    int arrival     [PORTS];
+    int leave       [PORTS];
+    int offset      [PORTS];
+    int west_offset [PORTS];
+    int forwarded   [PORTS];
+
+    load_case("row");
+    copies = STREAM_BEAMS / beams;
+    middle = copies / 2;
+    check(sets.size() == copies && plans.size() == 2 * copies + 4,
+          $sformatf("case file row holds %0d sets and %0d plans, not %0d and %0d for %0d beams", sets.size(),
+                    plans.size(), copies, 2 * copies + 4, beams));
+
+    // Own list ready time, from a head
+    apply_set(0);
+    head_plan(0);
+
+    // Head off: copy 1 sends its own words at its timeout, and every copy
+    // east of it must merge every west word
+    plan = 1;
+    for (int copy = 1; copy < copies; copy++) begin
+      apply_set(copy);
+      void_plan(plan);
+      run_plan(plan + 1, last_sample);
+      ready   = ready_after(last_sample);
+      timeout = set_timeout(copy);
+      for (int port = 0; port < PORTS; port++) begin
+        arrival[port] = copy == 1 ? -1 : ready + offset[port] - 2;
+        if (copy > 1)
+          check(arrival[port] <= ready + timeout - 2,
+                $sformatf("copy %0d: west word of port %0d at R + %0d, after R + T - 2 = R + %0d", copy, port,
+                          arrival[port] - ready, timeout - 2));
+      end
+      row_words_leave(plan + 1, ready, timeout, arrival, leave);
+      if (copy == 1)
+        $display("NOTE copy 1: no west words, T = %0d, words left at R + %0d to R + %0d", timeout,
+                 leave[0] - ready, leave[PORTS - 1] - ready);
+      else
+        $display("NOTE copy %0d: west words at R + %0d to R + %0d, T = %0d, words left at R + %0d to R + %0d", copy,
+                 arrival[0] - ready, arrival[PORTS - 1] - ready, timeout, leave[0] - ready,
+                 leave[PORTS - 1] - ready);
+      for (int port = 0; port < PORTS; port++)
+        offset[port] = leave[port] - ready;
+      if (copy == middle - 1)
+        west_offset = offset;
+      wait_stream_idle();
+      check_errors(plan + 1);
+      check_list_status(plan + 1);
+      check_report_errors($sformatf("copy %0d of %0d", copy, copies));
+      plan += 2;
+    end
+
+    // Middle copy reset in its second DMRS symbol while the stream runs on.
+    // The west words of the slot then pass unmerged.
+    apply_set(middle);
+    void_plan(plan);
+    queue_plan(plan + 1, first_id, dmrs_id);
+    wait_symbol_start(dmrs_id);
+    wait_clk(1500);
+    compute_reset(16);
+    clear_report_errors();
+    wait_symbol_end(dmrs_id);
+    last_sample = count_tag[dmrs_id];
+    ready       = ready_after(last_sample);
+    for (int port = 0; port < PORTS; port++)
+      send_west(ready + west_offset[port] - 2, port, plan_slot(plan + 1), west_word(plan + 1, port));
+    for (int port = 0; port < PORTS; port++) begin
+      forward_word(ready + west_offset[port] - 2, port, plan_slot(plan + 1), west_word(plan + 1, port),
+                   "copy in reset", tag);
+      forwarded[port] = tag - last_sample;
+    end
+    wait_stream_idle();
+    wait_status();
+    bus_expect(ADDR_STATUS, 32'h6, 32'h1_000F, "held set requested again after a reset in mid-row");
+    check_errors(plan + 1);
+    check_report_errors("copy in reset");
+
+    // Held set taken at the next slot start, west words merged again
+    run_plan(plan + 2, last_sample);
+    ready   = ready_after(last_sample);
+    timeout = set_timeout(middle);
+    for (int port = 0; port < PORTS; port++)
+      arrival[port] = ready + west_offset[port] - 2;
+    row_words(plan + 2, ready, timeout, arrival);
+    wait_stream_idle();
+    check_errors(plan + 2);
+    check_list_status(plan + 2);
+    check_report_errors("copy after its reset");
+
+    // East neighbour: the cut symbol arrives short and voids the slot, and
+    // the words that the reset copy passed leave unmerged again
+    apply_set(middle + 1);
+    void_plan(plan + 3);
+    run_plan(plan + 4, last_sample);
+    for (int port = 0; port < PORTS; port++)
+      send_west(last_sample + forwarded[port] - 2, port, plan_slot(plan + 4), west_word(plan + 4, port));
+    for (int port = 0; port < PORTS; port++)
+      expect_forward(last_sample + forwarded[port] - 2, port, plan_slot(plan + 4), west_word(plan + 4, port),
+                     "east of the copy in reset");
+    wait_stream_idle();
+    check_errors(plan + 4);
+    check_report_errors("east of the copy in reset");
   endtask

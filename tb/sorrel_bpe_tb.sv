@@ -4,6 +4,15 @@
 
 `timescale 1ns/1ps
 
+// Block under test and its case folder
+`ifndef BPE_DUT
+`define BPE_DUT sorrel_bpe
+`endif
+`ifndef BPE_CASES
+`define BPE_CASES tests/cases
+`endif
+`define BPE_TEXT(name) `"name`"
+
 module sorrel_bpe_tb;
 
   import bpe_tb_pkg::*;
@@ -70,7 +79,10 @@ module sorrel_bpe_tb;
   logic [15:0]   scan_in;
   logic [15:0]   scan_out;
 
-  sorrel_bpe dut (
+  localparam string DUT_NAME    = `BPE_TEXT(`BPE_DUT);
+  localparam string CASE_FOLDER = `BPE_TEXT(`BPE_CASES);
+
+  `BPE_DUT dut (
     .stream_in_iq     (stream_in_iq),
     .stream_in_side   (stream_in_side),
     .report_in_valid  (report_in_valid),
@@ -117,6 +129,8 @@ module sorrel_bpe_tb;
   string test_name = "";
   int    failures = 0;
   int    checks   = 0;
+  int    beams    = 8;
+  int    srams    = 9;
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -192,6 +206,7 @@ module sorrel_bpe_tb;
       test_name = "workload";
 
     power_on_reset();
+    read_identity();
 
     case (test_name)
       "workload": test_workload();
@@ -203,6 +218,7 @@ module sorrel_bpe_tb;
       "band":     test_band();
       "config":   test_config();
       "counters": test_counters();
+      "row":      test_row();
       "inject":   test_inject();
       default:    fail($sformatf("unknown test %0s", test_name));
     endcase

@@ -19,10 +19,8 @@ from bpe_model import Config, Instance, merge_instance  # noqa: E402
 # Constants
 # =============================================================================
 
-CASES         = ROOT / "tests" / "cases"
 SUBCARRIERS   = 3276
 STREAM_BEAMS  = 32
-BEAMS         = 8
 PORTS         = 8
 RECORD_BITS   = 192
 MASK32        = 0xFFFFFFFF
@@ -85,6 +83,7 @@ SYMBOL_FIELDS = [
     ("n_scid",          1),
     ("crb_offset",      12),
     ("ready",           1),
+    ("every_beam",      1),
 ]
 
 WORD_FIELDS = [
@@ -154,14 +153,15 @@ class Symbol:
     n_scid:          int  = 0
     crb_offset:      int  = 0
     ready:           bool = True
+    every_beam:      bool = False
 
-    def iq(self):
+    def iq(self, beams):
         count = self.samples
         k = np.arange(count, dtype=np.int64)
-        beams = np.arange(STREAM_BEAMS, dtype=np.int64)
+        stream = np.arange(STREAM_BEAMS, dtype=np.int64)
         key = seed_key(self.seed)
 
-        index = (beams[None, :] << 24) | (self.slot << 16) | (self.symbol << 12) | (k[:, None] & 0xFFF)
+        index = (stream[None, :] << 24) | (self.slot << 16) | (self.symbol << 12) | (k[:, None] & 0xFFF)
         hashed = mix32(index ^ key).astype(np.int64)
         i = np.zeros((count, STREAM_BEAMS), dtype=np.int64)
         q = np.zeros((count, STREAM_BEAMS), dtype=np.int64)
@@ -171,8 +171,9 @@ class Symbol:
 
         if self.strong_on:
             code = symbol_sequence(c_init(self.slot, self.symbol, self.n_id, self.n_scid), self.crb_offset)
-            first = BEAMS * self.beam_group
-            for beam in range(first, first + BEAMS):
+            first = beams * self.beam_group
+            targets = range(STREAM_BEAMS) if self.every_beam else range(first, first + beams)
+            for beam in targets:
                 strong = int(mix32((0x40000000 | beam << 8 | self.slot) ^ key))
                 port = strong & 7 if self.port_select >= HASHED_PORT else self.port_select
                 amplitude = ((strong >> 3) & 0x1FFF | 0x400) >> self.amplitude_shift
@@ -260,10 +261,10 @@ TWO_PAIRS = [("data", 0, 400), ("dmrs", 1), ("dmrs", 2), ("data", 3, 100), ("dmr
              ("data", 6, 100)]
 
 
-def west_lists(own, slot, beam_group, seed):
+def west_lists(own, slot, beam_group, seed, beams):
     # Lists of a west neighbour: beams of other groups, powers around the own
     # ones, with some equal powers to exercise the order by beam index.
-    others = [beam for beam in range(STREAM_BEAMS) if beam // BEAMS != beam_group]
+    others = [beam for beam in range(STREAM_BEAMS) if beam // beams != beam_group]
     words = []
     for port in range(PORTS):
         own_powers = [power for _, power in own.entries[port]] if own is not None else [0]
@@ -289,14 +290,30 @@ def west_lists(own, slot, beam_group, seed):
 # Case files
 # =============================================================================
 
+def feed(model, symbols):
+    # Own list of the last slot end among the symbols, if any
+    own = None
+    for symbol in symbols:
+        if symbol.dmrs:
+            i, q = symbol.iq(model.beams)
+            result = model.symbol(symbol.slot, symbol.symbol, True, i, q, count=symbol.samples,
+                                  ready=symbol.ready)
+        else:
+            result = model.symbol(symbol.slot, symbol.symbol, False, count=symbol.samples)
+        if result is not None:
+            own = result
+    return own
+
+
 class CaseFile:
 
-    def __init__(self, name):
+    def __init__(self, name, beams):
         self.name = name
         self.records = []
         self.sets = []
         self.plans = 0
-        self.model = Instance(beams=BEAMS)
+        self.model = Instance(beams=beams)
+        self.merged = None
 
     def add_set(self, **fields):
         config = Config(**fields)
@@ -307,26 +324,31 @@ class CaseFile:
     def apply(self, index):
         self.model.apply(self.sets[index])
 
-    def plan(self, symbols, west=None, head=False, model=None, west_seed=1, fed=None):
-        # fed symbols reach the model; the rest are cut off by a reset
+    def plan(self, symbols, west=None, head=False, model=None, west_seed=1, fed=None, reset_after=None,
+             west_words=None):
+        # fed symbols reach the model; the rest are cut off by a reset. With
+        # reset_after the compute side is reset after that many symbols and
+        # the stream runs on. west_words, if given, are the west copy's words.
         model = model or self.model
-        own = None
-        for symbol in symbols[:fed]:
-            if symbol.dmrs:
-                i, q = symbol.iq()
-                result = model.symbol(symbol.slot, symbol.symbol, True, i, q, count=symbol.samples,
-                                      ready=symbol.ready)
-            else:
-                result = model.symbol(symbol.slot, symbol.symbol, False, count=symbol.samples)
-            if result is not None:
-                own = result
+        if reset_after is None:
+            own = feed(model, symbols[:fed])
+        else:
+            feed(model, symbols[:reset_after])
+            model.reset()
+
+            # The held set is asked for again only after the rest of the cut
+            # symbol has started a slot, so that slot start does not take it.
+            pending = model.pending
+            model.pending = False
+            own = feed(model, symbols[reset_after:])
+            model.pending = pending
         slot = symbols[0].slot
 
-        west_words = None
         if west:
             group = model.config.beam_group if model.config is not None else 0
-            west_words = west_lists(own, slot, group, west_seed)
+            west_words = west_lists(own, slot, group, west_seed, model.beams)
         merged = merge_instance(own, None if head else west_words, head).words
+        self.merged = merged
 
         registers = model.register_words()
         self.records.append(pack(RECORD_PLAN, PLAN_FIELDS, {
@@ -352,17 +374,17 @@ class CaseFile:
         self.plans += 1
         return self.plans - 1, own
 
-    def write(self):
+    def write(self, folder):
         digits = RECORD_BITS // 4
         lines = [f"// {self.name}.hex: generated by tests/gen_cases.py, do not edit",
                  f"// {len(self.sets)} sets, {self.plans} plans, {len(self.records)} records"]
         lines += [f"{record:0{digits}x}" for record in self.records]
-        (CASES / f"{self.name}.hex").write_text("\n".join(lines) + "\n")
+        (folder / f"{self.name}.hex").write_text("\n".join(lines) + "\n")
 
 
-def fresh(config, take=None):
+def fresh(config, beams, take=None):
     # A model that has taken config, for a slot whose outcome has two forms
-    model = Instance(beams=BEAMS)
+    model = Instance(beams=beams)
     model.apply(config)
     for symbol in take or []:
         model.symbol(symbol.slot, symbol.symbol, False, count=symbol.samples)
@@ -373,13 +395,20 @@ def data_symbol(slot, samples=200, seed=9):
     return Symbol(slot=slot, symbol=0, samples=samples, seed=seed, noise_shift=0)
 
 
+def group_for(number, beams):
+    # Groups 0 to 3 become the last four legal groups, so a block with fewer
+    # beams runs on the groups that 8 beams refuses.
+    return number + STREAM_BEAMS // beams - 4
+
+
 # =============================================================================
 # Runs
 # =============================================================================
 
-def workload():
-    case = CaseFile("workload")
-    common = dict(enable=True, beam_group=1, n_id=0x2A5, crb_offset=17, port_mask=0x3B, dmrs_last=5)
+def workload(beams):
+    case = CaseFile("workload", beams)
+    common = dict(enable=True, beam_group=group_for(1, beams), n_id=0x2A5, crb_offset=17, port_mask=0x3B,
+                  dmrs_last=5)
     head = case.add_set(head=True, **common)
     row = case.add_set(head=False, **common)
     layout = [("data", 0), ("dmrs", 1), ("dmrs", 2), ("data", 3), ("dmrs", 4), ("dmrs", 5)]
@@ -392,11 +421,12 @@ def workload():
     return case
 
 
-def head():
-    case = CaseFile("head")
-    first = case.add_set(enable=True, head=True, beam_group=0, n_id=77, crb_offset=1, port_mask=0x7F, dmrs_last=2)
-    last = case.add_set(enable=True, head=True, beam_group=3, n_id=1000, n_scid=1, crb_offset=100, port_mask=0x81,
-                        dmrs_last=2)
+def head(beams):
+    case = CaseFile("head", beams)
+    first = case.add_set(enable=True, head=True, beam_group=group_for(0, beams), n_id=77, crb_offset=1, port_mask=0x7F,
+                         dmrs_last=2)
+    last = case.add_set(enable=True, head=True, beam_group=group_for(3, beams), n_id=1000, n_scid=1, crb_offset=100,
+                        port_mask=0x81, dmrs_last=2)
 
     case.apply(first)
     case.plan(slot_symbols(7, case.sets[first], 700, ONE_PAIR), head=True)
@@ -407,12 +437,12 @@ def head():
     return case
 
 
-def west():
-    case = CaseFile("west")
+def west(beams):
+    case = CaseFile("west", beams)
     common = dict(enable=True, n_id=4242, crb_offset=5, port_mask=0x5B, dmrs_last=2)
-    head = case.add_set(head=True, beam_group=2, west_timeout=64, **common)
-    row = case.add_set(head=False, beam_group=2, west_timeout=64, **common)
-    east = case.add_set(head=False, beam_group=3, west_timeout=24, **common)
+    head = case.add_set(head=True, beam_group=group_for(2, beams), west_timeout=64, **common)
+    row = case.add_set(head=False, beam_group=group_for(2, beams), west_timeout=64, **common)
+    east = case.add_set(head=False, beam_group=group_for(3, beams), west_timeout=24, **common)
     void = [("data", 0, 400), ("dmrs", 1), ("dmrs", 2, 3000), ("data", 3, 100)]
 
     case.apply(head)
@@ -426,9 +456,10 @@ def west():
     return case
 
 
-def errors():
-    case = CaseFile("errors")
-    base = dict(enable=True, head=True, beam_group=1, n_id=512, crb_offset=7, port_mask=0x0F, dmrs_last=2)
+def errors(beams):
+    case = CaseFile("errors", beams)
+    base = dict(enable=True, head=True, beam_group=group_for(1, beams), n_id=512, crb_offset=7, port_mask=0x0F,
+                dmrs_last=2)
     normal = case.add_set(**base)
     two = case.add_set(**{**base, "dmrs_last": 5})
     far = case.add_set(**{**base, "crb_offset": 2199})
@@ -457,9 +488,9 @@ def errors():
     return case
 
 
-def ahb():
-    case = CaseFile("ahb")
-    common = dict(enable=True, head=True, beam_group=1, n_id=600, dmrs_last=2)
+def ahb(beams):
+    case = CaseFile("ahb", beams)
+    common = dict(enable=True, head=True, beam_group=group_for(1, beams), n_id=600, dmrs_last=2)
     first = case.add_set(crb_offset=4, port_mask=0x7F, report_shift=8, **common)
     second = case.add_set(crb_offset=6, port_mask=0xFE, report_shift=7, **common)
 
@@ -479,13 +510,13 @@ def ahb():
         case.plan(take)
         case.apply(chosen)
         case.plan(symbols, head=True)
-        case.plan(symbols, head=True, model=fresh(case.sets[old], take))
+        case.plan(symbols, head=True, model=fresh(case.sets[old], beams, take))
     return case
 
 
-def resets():
-    case = CaseFile("resets")
-    common = dict(enable=True, beam_group=2, n_id=1234, port_mask=0x1F, dmrs_last=2)
+def resets(beams):
+    case = CaseFile("resets", beams)
+    common = dict(enable=True, beam_group=group_for(2, beams), n_id=1234, port_mask=0x1F, dmrs_last=2)
     head = case.add_set(head=True, crb_offset=9, **common)
     row = case.add_set(head=False, crb_offset=9, **common)
     far = case.add_set(head=False, crb_offset=2199, **common)
@@ -544,14 +575,15 @@ def resets():
             else:
                 symbols = slot_symbols(slot + 2, case.sets[first], 7200 + 10 * index, ONE_PAIR)
                 case.plan(symbols, head=True)
-                case.plan(symbols, head=True, model=fresh(case.sets[second], take))
+                case.plan(symbols, head=True, model=fresh(case.sets[second], beams, take))
             index += 1
     return case
 
 
-def band():
-    case = CaseFile("band")
-    base = dict(enable=True, head=True, beam_group=2, n_id=99, crb_offset=0, port_mask=0x0F, dmrs_last=2)
+def band(beams):
+    case = CaseFile("band", beams)
+    base = dict(enable=True, head=True, beam_group=group_for(2, beams), n_id=99, crb_offset=0, port_mask=0x0F,
+                dmrs_last=2)
     one = case.add_set(**base)
     two = case.add_set(**{**base, "dmrs_last": 5})
     middle = case.add_set(**{**base, "prb_start": 100, "prb_count": 50})
@@ -569,9 +601,11 @@ def band():
     assert own is not None and own.powers.any(), "PRB 272 case gives no power"
 
     # Every sample of one beam at I = Q = -32768
+    first = beams * base["beam_group"]
     case.apply(one)
-    case.plan(slot_symbols(42, case.sets[one], 4040, ONE_PAIR, const_on=True, const_beam=21), head=True)
-    case.plan(slot_symbols(43, case.sets[one], 4060, ONE_PAIR, const_on=True, const_beam=16, noise_shift=NO_NOISE),
+    case.plan(slot_symbols(42, case.sets[one], 4040, ONE_PAIR, const_on=True, const_beam=first + beams - 3),
+              head=True)
+    case.plan(slot_symbols(43, case.sets[one], 4060, ONE_PAIR, const_on=True, const_beam=first, noise_shift=NO_NOISE),
               head=True)
 
     # PRB ranges, with gaps in the stream
@@ -595,9 +629,9 @@ def band():
     return case
 
 
-def configuration():
-    case = CaseFile("config")
-    base = dict(enable=True, head=True, beam_group=0, n_id=31, port_mask=0x0F)
+def configuration(beams):
+    case = CaseFile("config", beams)
+    base = dict(enable=True, head=True, beam_group=group_for(0, beams), n_id=31, port_mask=0x0F)
     near = case.add_set(crb_offset=3, dmrs_last=2, **base)
     far_early = case.add_set(crb_offset=2199, dmrs_last=1, **base)
     far = case.add_set(crb_offset=2199, dmrs_last=2, **base)
@@ -640,9 +674,9 @@ def short_pairs(slot, config, seed, count, ready=True):
     return slot_symbols(slot, config, seed, layout, ready={1: ready, 2: ready}, strong_on=False)
 
 
-def counters():
-    case = CaseFile("counters")
-    base = dict(enable=True, beam_group=3, n_id=965, port_mask=0x6A, dmrs_last=2)
+def counters(beams):
+    case = CaseFile("counters", beams)
+    base = dict(enable=True, beam_group=group_for(3, beams), n_id=965, port_mask=0x6A, dmrs_last=2)
     head = case.add_set(head=True, crb_offset=3, **base)
     far = case.add_set(head=True, crb_offset=2199, **base)
     row = case.add_set(head=False, crb_offset=3, west_timeout=40, **base)
@@ -677,12 +711,12 @@ def counters():
     return case
 
 
-def inject(name="inject", forced=True):
+def inject(beams, name="inject", forced=True):
     # The masks of sets 2 and 3 are forced onto the holding set of set 1 by
     # the fault injection top. With forced False the first of them is left
     # out of the model, which gives the wrong expectation of the bad input.
-    case = CaseFile(name)
-    base = dict(enable=True, head=True, beam_group=1, n_id=808, crb_offset=12, dmrs_last=2)
+    case = CaseFile(name, beams)
+    base = dict(enable=True, head=True, beam_group=group_for(1, beams), n_id=808, crb_offset=12, dmrs_last=2)
     old = case.add_set(port_mask=0x0F, **base)
     new = case.add_set(port_mask=0x3C, report_shift=7, **base)
     eight = case.add_set(port_mask=0xFF, report_shift=7, **base)
@@ -713,18 +747,75 @@ def inject(name="inject", forced=True):
     return case
 
 
+def row(beams):
+    # A whole row played copy by copy on one block. Every copy sees the same
+    # stream, with a strong signal on every beam.
+    case = CaseFile("row", beams)
+    copies = STREAM_BEAMS // beams
+    middle = copies // 2
+    common = dict(enable=True, n_id=3131, crb_offset=11, port_mask=0x6D, dmrs_last=2)
+    head = case.add_set(head=True, beam_group=0, **common)
+    chain = [head] + [case.add_set(beam_group=copy, **common) for copy in range(1, copies)]
+    take = [data_symbol(89)]
+
+    def slot(number, seed):
+        return slot_symbols(number, case.sets[head], seed, ONE_PAIR, every_beam=True)
+
+    def west_of(copy, symbols):
+        # Words that leave the copy west of copy in a row with the head off
+        words = None
+        for number in range(1, copy):
+            own = feed(fresh(case.sets[chain[number]], beams, take), symbols)
+            words = merge_instance(own, words, head=False).words
+        return words
+
+    case.apply(head)
+    case.plan(slot(80, 8000), head=True)
+
+    # Head off: copy 1 times out on every port, the copies east of it merge
+    west = None
+    for copy in range(1, copies):
+        case.apply(chain[copy])
+        case.plan(take)
+        case.plan(slot(90, 9000), west_words=west)
+        if copy == middle:
+            assert west == west_of(middle, slot(90, 9000)), "row model differs from the chain of copies"
+        west = case.merged
+
+    # Middle copy reset in its second DMRS symbol, then its next slot
+    cut = slot(92, 9200)
+    case.apply(chain[middle])
+    case.plan(take)
+    case.plan(cut, reset_after=2, west_words=west_of(middle, cut))
+    recovered = slot(93, 9300)
+    case.plan(recovered, west_words=west_of(middle, recovered))
+
+    # East neighbour of the reset copy: the cut symbol arrives 16 samples short
+    short = [dataclasses.replace(symbol, samples=SUBCARRIERS - 16) if symbol.symbol == 2 else symbol
+             for symbol in cut]
+    case.apply(chain[middle + 1])
+    case.plan(take)
+    case.plan(short, west_words=west_of(middle, cut))
+    return case
+
+
 RUNS = (workload, head, west, errors, ahb, resets, band, configuration, counters)
+
+# Beams, case folder and runs of each block
+BLOCKS = (
+    (8, ROOT / "tests" / "cases",    RUNS),
+    (4, ROOT / "tests" / "cases_b4", RUNS + (row,)),
+)
 
 
 def main():
-    CASES.mkdir(parents=True, exist_ok=True)
-    for run in RUNS:
-        case = run()
-        case.write()
-        print(f"{case.name}: {len(case.sets)} sets, {case.plans} plans, {len(case.records)} records")
-    for case in (inject(), inject("inject_bad", forced=False)):
-        case.write()
-        print(f"{case.name}: {len(case.sets)} sets, {case.plans} plans, {len(case.records)} records")
+    for beams, folder, runs in BLOCKS:
+        folder.mkdir(parents=True, exist_ok=True)
+        cases = [run(beams) for run in runs]
+        cases += [inject(beams), inject(beams, "inject_bad", forced=False)]
+        for case in cases:
+            case.write(folder)
+            print(f"{folder.name}/{case.name}: {len(case.sets)} sets, {case.plans} plans, {len(case.records)} records")
 
 
 if __name__ == "__main__":

@@ -11,7 +11,7 @@ from bpe_datapath import (
     FILL_WORD, SUBCARRIERS, list_entries, list_word, narrow_signed, narrow_unsigned,
 )
 from bpe_gold import symbol_sequence
-from bpe_model import Config, Instance, Symbol, merge_instance, merge_row
+from bpe_model import Config, Instance, Symbol, identity, merge_instance, merge_row, sram_count
 
 # =============================================================================
 # Stimulus
@@ -429,22 +429,26 @@ def test_register_writes():
 # Report row
 # =============================================================================
 
-def row_lists(rng, slot=6):
+def row_lists(rng, slot=6, beams=8):
     lists = []
     i, q = random_samples(rng)
     i2, q2 = random_samples(rng)
-    for group in range(4):
-        instance = configured(Config(enable=True, beam_group=group, head=group == 0, port_mask=0x5F))
+    for group in range(32 // beams):
+        instance = configured(Config(enable=True, beam_group=group, head=group == 0, port_mask=0x5F), beams)
         _, own = run_pair(instance, slot, 2, 3, [(i, q), (i2, q2)])
         lists.append(own)
     return lists
 
 
-def test_row_gives_top_four_of_all_beams():
-    lists = row_lists(np.random.default_rng(2))
+@pytest.mark.parametrize("beams", (8, 4))
+def test_row_gives_top_four_of_all_beams(beams):
+    lists = row_lists(np.random.default_rng(2), beams=beams)
+    assert len(lists) == 32 // beams
     results = merge_row(lists)
     for port in range(8):
-        every = [(8 * own.beam_group + lane, int(own.powers[port, lane])) for own in lists for lane in range(8)]
+        every = [(beams * own.beam_group + lane, int(own.powers[port, lane])) for own in lists
+                 for lane in range(beams)]
+        assert sorted(beam for beam, _ in every) == list(range(32))
         expected = sorted(every, key=lambda entry: (-entry[1], entry[0]))[:4]
         assert list_entries(results[-1].words[port]) == expected
     assert all(result.unmerged == 0 and result.timeouts == 0 for result in results)
@@ -480,3 +484,58 @@ def test_missing_head_times_out_next_instance():
     partial = merge_instance(lists[1], lists[2].words[:4] + [None] * 4, head=False)
     assert partial.timeouts == 4
     assert partial.words[4:] == lists[1].words[4:]
+
+
+def test_row_of_eight_with_the_head_off():
+    lists = row_lists(np.random.default_rng(12), beams=4)
+    lists[0] = None
+    results = merge_row(lists)
+    assert results[1].words == lists[1].words
+    assert results[1].timeouts == 8
+    assert all(result.timeouts == 0 and result.unmerged == 0 for result in results[2:])
+    for port in range(8):
+        every = [(4 * own.beam_group + lane, int(own.powers[port, lane])) for own in lists[1:] for lane in range(4)]
+        expected = sorted(every, key=lambda entry: (-entry[1], entry[0]))[:4]
+        assert list_entries(results[-1].words[port]) == expected
+        assert all(beam >= 4 for beam, _ in list_entries(results[-1].words[port]))
+
+
+# =============================================================================
+# Beams per instance
+# =============================================================================
+
+def test_identity_and_sram_count():
+    assert identity(8) == 0x5B9E0908
+    assert identity(4) == 0x5B9E0504
+    assert [sram_count(beams) for beams in range(4, 9)] == [5, 6, 7, 8, 9]
+
+
+@pytest.mark.parametrize("beams", range(4, 9))
+def test_legal_groups_follow_beams(beams):
+    legal = [group for group in range(8) if not Config(beam_group=group).apply_errors(beams)]
+    assert legal == list(range(32 // beams))
+
+
+def test_group_eight_does_not_fit():
+    with pytest.raises(ValueError):
+        Instance(beams=4).apply(Config(enable=True, beam_group=8))
+
+
+@pytest.mark.parametrize("group", (0, 4, 7))
+def test_four_beam_lane_takes_its_beam(group):
+    port = 5
+    first = 4 * group
+    config = Config(enable=True, beam_group=group, port_mask=1 << port, n_id=321, crb_offset=3)
+    instance = configured(config, beams=4)
+    amplitudes = np.zeros(32, dtype=np.int64)
+    amplitudes[first:first + 4] = [100 * (lane + 1) for lane in range(4)]
+    amplitudes[(first + 4) % 32] = 5000
+    samples = [port_signal(config, 4, symbol, port, amplitudes, second) for symbol, second in ((2, False), (3, True))]
+    _, own = run_pair(instance, 4, 2, 3, samples)
+
+    stored = narrow_signed(12 * 400, 4, 16)
+    code = narrow_signed(2 * stored, 5, 12)
+    expected = narrow_unsigned(273 * code * code, 8, 26)
+    assert own.powers.shape == (8, 4)
+    assert own.entries[port][0] == (first + 3, expected)
+    assert [beam for beam, _ in own.entries[port]] == [first + 3, first + 2, first + 1, first]

@@ -2,13 +2,20 @@
 # inject.mk : holding set injection runs of the testbench
 # ============================================================================
 
-INJECT_DIR      ?= build/inject
+INJECT_DIR      ?= $(BLOCK_BUILD)/inject
 INJECT_RTL      ?= $(RTL_FILES)
 INJECT_SOURCES  := tb/bpe_tb_pkg.sv tb/sorrel_bpe_tb.sv tests/inject/bpe_inject_tb.sv
 INJECT_HEADERS  := $(wildcard tb/*.svh)
 INJECT_PLUSARGS := +test=inject
 INJECT_PERIOD   := +period_ns=0.8888
 INJECT_BENCH    := $(INJECT_DIR)/verilator/obj/bench
+
+# Block under test and case folder, as the design description's bench defines them
+bench_define     = python3 -c "import json; print((json.load(open('$(DESIGN_JSON)'))['bench'].get('defines') \
+                     or {}).get('$(1)', '$(2)'))"
+INJECT_DUT      := $(shell $(call bench_define,BPE_DUT,sorrel_bpe))
+INJECT_CASES    := $(shell $(call bench_define,BPE_CASES,tests/cases))
+INJECT_DEFINES  := +define+BPE_DUT=$(INJECT_DUT) +define+BPE_CASES=$(INJECT_CASES)
 
 # A run passes on the line BENCH PASS with no failure anywhere in its log
 inject_passed = grep -qx 'BENCH PASS' $(1) && ! grep -qE 'FAIL|%Error|Assertion failed' $(1)
@@ -30,15 +37,16 @@ $(INJECT_DIR)/models/models.f: scripts/cell_models.py tests/scan/icg_model.v
 	  || { echo "inject: FAIL (no write found in the SRAM model)"; exit 1; }
 	{ cat $(@D)/cells.txt; echo tests/scan/icg_model.v; echo $(@D)/fakeram_256x128.v; } > $@
 
-$(INJECT_DIR)/files.f: $(INJECT_DIR)/models/models.f design.json FORCE
-	{ cat $<; echo +incdir+tb; for file in $(INJECT_RTL) $(INJECT_SOURCES); do echo $$file; done; } > $@.new
+$(INJECT_DIR)/files.f: $(INJECT_DIR)/models/models.f $(DESIGN_JSON) FORCE
+	{ cat $<; echo +incdir+tb; for define in $(INJECT_DEFINES); do echo $$define; done; \
+	  for file in $(INJECT_RTL) $(INJECT_SOURCES); do echo $$file; done; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------
 # Project simulator
 # ----------------------------------------------------------------------------
 
-inject: $(INJECT_DIR)/files.f tests/cases/inject.hex
+inject: $(INJECT_DIR)/files.f $(INJECT_CASES)/inject.hex
 	@test -n "$(INJECT_SIM)" || { echo "inject: FAIL (INJECT_SIM is unset)"; exit 1; }
 	$(INJECT_SIM) $(INJECT_DIR)/sim $(INJECT_DIR)/files.f $(INJECT_PLUSARGS) $(INJECT_PERIOD)
 
@@ -56,7 +64,7 @@ $(INJECT_BENCH): $(INJECT_DIR)/files.f $(INJECT_RTL) $(INJECT_SOURCES) $(INJECT_
 	  -f $(INJECT_DIR)/files.f > $(INJECT_DIR)/verilator/build.log 2>&1 \
 	  || { tail -20 $(INJECT_DIR)/verilator/build.log; exit 1; }
 
-inject-verilator: $(INJECT_BENCH) tests/cases/inject.hex
+inject-verilator: $(INJECT_BENCH) $(INJECT_CASES)/inject.hex
 	$(INJECT_BENCH) +verilator+seed+1 $(INJECT_PLUSARGS) $(INJECT_PERIOD) > $(INJECT_DIR)/verilator/run.log 2>&1 \
 	  || { tail -20 $(INJECT_DIR)/verilator/run.log; exit 1; }
 	@grep -E '^(FAIL|RESULT)' $(INJECT_DIR)/verilator/run.log | head -20
@@ -73,7 +81,7 @@ inject-verilator: $(INJECT_BENCH) tests/cases/inject.hex
 INJECT_BAD_LINE  := counters after plan 1: expected .* MASK_REJECT 0, read .* MASK_REJECT 1
 INJECT_OFF_LINE  := counters after plan 1: expected .* MASK_REJECT 1, read .* MASK_REJECT 0
 
-test-inject: $(INJECT_DIR)/files.f $(INJECT_BENCH) tests/cases/inject_bad.hex
+test-inject: $(INJECT_DIR)/files.f $(INJECT_BENCH) $(INJECT_CASES)/inject_bad.hex
 	@test -n "$(INJECT_SIM)" || { echo "test-inject: FAIL (INJECT_SIM is unset)"; exit 1; }
 	! $(INJECT_SIM) $(INJECT_DIR)/sim_bad $(INJECT_DIR)/files.f $(INJECT_PLUSARGS) +inject_case=inject_bad \
 	  $(INJECT_PERIOD) > /dev/null
