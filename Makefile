@@ -159,10 +159,31 @@ eco: $(LAYOUT_DIR)/eco/6_eco.odb
 # Checks
 # ----------------------------------------------------------------------------
 
+# A derivative's floorplan is held to its own settings as well.
+FLOORPLAN_VARIANT := $(if $(FLOW_VARIANT),--variant $(FLOW_VARIANT))
+
 check_floorplan: $(LAYOUT_DIR)/2_place.odb
-	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/2_place.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_VARIANT) $(LAYOUT_DIR)/2_place.def
 
 # The checker must fail on a floorplan with known faults, each of them seen.
+ifeq ($(BLOCK),sorrel_bpe_b4)
+test_check_floorplan:
+	@mkdir -p $(LAYOUT_DIR)
+	! $(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_VARIANT) tests/cases/check_floorplan_b4_bad.def \
+	  > $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+	grep -q "expected the frozen outline (0 0) (147.150 185.760) um" $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+	grep -q "at the east, expected it centred" $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+	grep -q "the west column beside the row is 7.000 um" $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+	grep -q "is 6.00 um wide" $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+	grep -q "has no placement blockage" $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+	grep -q "bank.*4.*is FN, expected N" $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+	grep -q "channel_buffer stands .* below the row keep-out" $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+	! grep -q "column_buffer" $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+	grep -q "none beside the SRAM row" $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+	grep -q "west twin at 150.016 um on M6" $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+	grep -q "clk is not at the north centre" $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+	grep -q "signal wires on M8" $(LAYOUT_DIR)/check_floorplan_b4_bad.txt
+else
 test_check_floorplan:
 	@mkdir -p $(LAYOUT_DIR)
 	! $(PYTHON) scripts/check_floorplan.py tests/cases/check_floorplan_bad.def > $(LAYOUT_DIR)/check_floorplan_bad.txt
@@ -173,6 +194,7 @@ test_check_floorplan:
 	grep -q "clk is not at the north centre" $(LAYOUT_DIR)/check_floorplan_bad.txt
 	grep -q "signal wires on M8" $(LAYOUT_DIR)/check_floorplan_bad.txt
 	grep -q "expected the frozen outline" $(LAYOUT_DIR)/check_floorplan_bad.txt
+endif
 
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def -j 4 --out $(SIGNOFF_DIR)/early
@@ -199,16 +221,33 @@ function-checks:
 	$(MAKE) -j2 proofs test-proofs
 	$(MAKE) inject inject-verilator test-inject
 
-# The test command of the README: model, bench, proofs and injection run,
-# synthesis, placement, equivalence of the placed netlist, early sign-off and
-# the floorplan targets.
-ci: model-test signoff-bench function-checks synth equivalence place equivalence-layout early check_floorplan \
-    test_check_floorplan
+# Each block's folders follow from BLOCK, so a sub-make for another block
+# must not inherit this one's layout folder.
+block_make = env -u LAYOUT_DIR $(MAKE) -j1 BLOCK=$(1)
 
-# The whole sign-off on the routed block, then the block's own checks
-signoff: $(LAYOUT_DIR)/final.gds
+# The test command of the README runs, for each block side by side: bench,
+# proofs and injection run, synthesis, placement, equivalence of the placed
+# netlist, early sign-off and the floorplan targets.
+CI_BLOCK := signoff-bench function-checks synth equivalence place equivalence-layout early check_floorplan \
+            test_check_floorplan
+
+.PHONY: ci-block $(addprefix ci-,$(BLOCKS)) signoff-block
+
+ci-block: $(CI_BLOCK)
+
+$(addprefix ci-,$(BLOCKS)): ci-%:
+	$(call block_make,$*) ci-block
+
+ci: model-test check-derived-top test-derived-top
+	$(MAKE) -j2 $(addprefix ci-,$(BLOCKS))
+
+# The whole sign-off on each routed block, then the block's own checks
+signoff-block: $(LAYOUT_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks views check-models check-pair function-checks
+
+signoff:
+	for block in $(BLOCKS); do $(call block_make,$$block) signoff-block || exit 1; done
 
 # ----------------------------------------------------------------------------
 # Pictures for the documents

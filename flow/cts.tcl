@@ -17,11 +17,15 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 set core_width  [expr {$core_right - $core_left}]
 
 set srams {}
-set sram_top 0.0
+set sram_top  0.0
+set row_left  $core_right
+set row_right $core_left
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     lappend srams $inst
-    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax] / double($dbu))}]
+    set sram_top  [expr {max($sram_top, [[$inst getBBox] yMax] / double($dbu))}]
+    set row_left  [expr {min($row_left, [[$inst getBBox] xMin] / double($dbu))}]
+    set row_right [expr {max($row_right, [[$inst getBBox] xMax] / double($dbu))}]
   }
 }
 
@@ -59,6 +63,44 @@ foreach inst $srams {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+
+# Where the placer leaves a gate far from its registers, it is moved to
+# their centre, or just above the SRAM row where that centre lies on it, so
+# that its tree starts among them. In b4_3 the store's read gate stood at
+# the foot of the east column, 230 um of clock wire from the pin, while its
+# 128 registers spread over the whole row, and it set the insertion delay.
+if {$clock_gate_centring} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $sram_gates} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [centre_of [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count == 0} {
+      continue
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    if {$x > $row_left && $x < $row_right && $y < $sram_top + $sram_row_halo} {
+      set y [expr {$sram_top + $sram_row_halo + 1.0}]
+    }
+    place_inst -name [$inst getName] -location [list $x $y] -status PLACED
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Compute clock trunk
 # ----------------------------------------------------------------------------
 
@@ -67,10 +109,19 @@ foreach inst $srams {
 # the band of logic above the SRAM row, the port registers and the SRAM
 # gates) and every other clock gate, so that a gated register and a free
 # one pass the same number of stages. Each free register clock pin moves to
-# the buffer of its region, placed at the centre of its sinks.
+# the buffer of its region, placed at the centre of its sinks. Beside a
+# centred SRAM row, the free registers of each column below the row top
+# can form a region of their own, so that the buffer of the band above the
+# row does not reach across the row to them.
 set clock_net [[$block findBTerm clk] getNet]
 set regions   {west centre east sram ports sram_gates}
-set sinks     [dict create west {} centre {} east {} sram {} ports {} sram_gates {}]
+if {$clock_column_regions} {
+  set regions {west_low east_low west centre east sram ports sram_gates}
+}
+set sinks     [dict create]
+foreach region $regions {
+  dict set sinks $region {}
+}
 set gates     {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm getInst] in $sram_gates} {
@@ -84,6 +135,10 @@ foreach iterm [$clock_net getITerms] {
   lassign [centre_of [$iterm getInst]] x y
   if {[string match $clock_port_registers [[$iterm getInst] getName]]} {
     set region ports
+  } elseif {$clock_column_regions && $y < $sram_top && $x < $row_left} {
+    set region west_low
+  } elseif {$clock_column_regions && $y < $sram_top && $x > $row_right} {
+    set region east_low
   } elseif {$y < $sram_top + $clock_sram_band} {
     set region sram
   } elseif {$x < $core_left + $core_width / 3} {
@@ -138,6 +193,54 @@ foreach region $regions {
     [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 puts "Clock trunk: [llength $gates] clock gates"
+
+# ----------------------------------------------------------------------------
+# Column spines
+# ----------------------------------------------------------------------------
+
+# A region far from the clock pin, such as a register column beside a
+# centred SRAM row, can be fed by a spine of its own instead of the trunk.
+# The spine has a root buffer beside the trunk's and a repeater every
+# clock_spine_step um along its path, first across below the north edge and
+# then down the column. Hung on the trunk, the east column made the builder
+# stretch the trunk for every branch (layout b4_2).
+if {[llength $clock_spine_regions] > 0} {
+  set spine_y [expr {$core_top - $clock_root_depth}]
+  make_net clk_spine
+  make_instance clk_spine_root $clock_root_buffer
+  connect_pin [$clock_net getName] clk_spine_root/A
+  connect_pin clk_spine clk_spine_root/Y
+  place_inst -name clk_spine_root -location [list $clk_x $spine_y] -status PLACED
+}
+foreach region $clock_spine_regions {
+  set buffer [$block findInst clk_trunk_$region]
+  if {$buffer eq "NULL"} {
+    continue
+  }
+  lassign [centre_of $buffer] x y
+  set across  [expr {abs($x - $clk_x)}]
+  set length  [expr {$across + abs($spine_y - $y)}]
+  set count   [expr {int(ceil($length / $clock_spine_step)) - 1}]
+  set feed    clk_spine
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$i * $length / ($count + 1)}]
+    if {$along <= $across} {
+      set location [list [expr {$clk_x + ($x > $clk_x ? $along : -$along)}] $spine_y]
+    } else {
+      set location [list $x [expr {$spine_y - ($along - $across)}]]
+    }
+    make_net clk_spine_${region}_$i
+    make_instance clk_spine_buf_${region}_$i $clock_buffer
+    connect_pin $feed clk_spine_buf_${region}_$i/A
+    connect_pin clk_spine_${region}_$i clk_spine_buf_${region}_$i/Y
+    place_inst -name clk_spine_buf_${region}_$i -location $location -status PLACED
+    set feed clk_spine_${region}_$i
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [$block findNet $feed]
+  puts [format "Clock spine: %-6s %.1f um, %d repeaters" $region $length $count]
+}
 
 # ----------------------------------------------------------------------------
 # Leaf trees

@@ -72,13 +72,22 @@ set core_width  [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
 # The SRAM row with its narrowest channels, and the SRAMs with the west pin
-# band above them, must still fit the frozen core.
+# band above them, must still fit the frozen core. A centred row also
+# leaves a register column and its halo free at both ends, and pins over
+# the whole edge need only the band's height.
 set side_bits   [llength [get_ports {stream_in_* report_in_*}]]
 set pin_band    [expr {ceil($side_bits / 2.0) * $pin_slot_pitch * 1.2}]
 set row_width   [expr {$sram_count * $sram_width + $channel_count * $sram_channel_min}]
+set min_width   $row_width
+if {$sram_row_place eq "centre"} {
+  set min_width [expr {$row_width + 2 * ($register_column_width + $sram_row_halo)}]
+}
 set min_height  [expr {$sram_height + $sram_row_halo + $pin_band}]
-if {$core_width < $row_width - 1e-6} {
-  error [format "frozen core is %.3f um wide, the SRAM row needs %.3f um" $core_width $row_width]
+if {$side_pin_span eq "full_edge"} {
+  set min_height [expr {max($sram_height + $sram_row_halo, $pin_band)}]
+}
+if {$core_width < $min_width - 1e-6} {
+  error [format "frozen core is %.3f um wide, the SRAM row needs %.3f um" $core_width $min_width]
 }
 if {$core_height < $min_height - 1e-6} {
   error [format "frozen core is %.3f um high, the SRAMs and pins need %.3f um" $core_height $min_height]
@@ -99,7 +108,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # Banks in index order from west to east. Pairs stand back to back, the even
 # bank mirrored (MY) so that both pin edges face the channel between them; an
-# odd last bank stands alone in R0 with its own channel to the west.
+# odd last bank stands alone in R0 with its own channel to the west. A
+# spread row starts at the west edge and ends at the east edge, and a
+# centred row starts on a site so that its columns hold whole sites.
 proc bank_index {inst} {
   regexp {\[(\d+)\\?\][^\[]*$} [$inst getName] -> index
   return $index
@@ -108,10 +119,17 @@ set srams [lsort -command {apply {{a b} {expr {[bank_index $a] - [bank_index $b]
 
 set grid          [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
 set channel_width [expr {($core_width - $sram_count * $sram_width) / $channel_count}]
+set row_left      $core_left
+if {$sram_row_place eq "centre"} {
+  set channel_width $sram_channel_min
+  set column_width  [expr {($core_width - $sram_count * $sram_width - $channel_count * $channel_width) / 2}]
+  set row_left      [expr {$core_left + round($column_width / $site_width) * $site_width}]
+}
 set channel_width [expr {floor($channel_width / $grid + 1e-6) * $grid}]
-puts [format "SRAM row: %d banks, %d channels of %.3f um" $sram_count $channel_count $channel_width]
+puts [format "SRAM row: %d banks, %d channels of %.3f um, starting at %.3f um" \
+  $sram_count $channel_count $channel_width $row_left]
 
-set x $core_left
+set x $row_left
 set channels {}
 for {set bank 0} {$bank < $sram_count} {incr bank} {
   set inst [lindex $srams $bank]
@@ -121,7 +139,7 @@ for {set bank 0} {$bank < $sram_count} {incr bank} {
     set orient R0
     set channel_left $x
     set x [expr {$x + $channel_width}]
-    if {$bank == $sram_count - 1} {
+    if {$bank == $sram_count - 1 && $sram_row_place eq "spread"} {
       set x [expr {$core_right - $sram_width}]
     }
     lappend channels [list $channel_left $x]

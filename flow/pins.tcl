@@ -48,8 +48,8 @@ set report_group [concat \
   [port_bits report_in_list*]]
 set side_group [port_bits stream_in_side*]
 
-# North to south: report word, lanes 0 to 3, sideband at mid-height, lanes 4
-# to 7, then the SRAM row.
+# North to south: report word, the first half of the lanes, sideband at
+# mid-height, the second half of the lanes.
 set half [expr {$beams_per_instance / 2}]
 set west_groups [concat \
   [list $report_group] \
@@ -76,6 +76,9 @@ foreach group $west_groups {
   incr slot_count [expr {([llength $group] + 1) / 2}]
 }
 set band_bottom [expr {$sram_top + $sram_row_halo}]
+if {$side_pin_span eq "full_edge"} {
+  set band_bottom $core_bottom
+}
 set band_top    [expr {$core_top - $pin_slot_pitch}]
 set group_gap   [expr {($band_top - $band_bottom - $slot_count * $pin_slot_pitch) / ([llength $west_groups] + 1)}]
 if {$group_gap < 0} {

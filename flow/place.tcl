@@ -58,6 +58,9 @@ foreach inst [$block getInsts] {
   }
 }
 set column_bottom [expr {$sram_top + round($sram_row_halo * $dbu)}]
+if {$side_pin_span eq "full_edge"} {
+  set column_bottom [$core yMin]
+}
 set column_width  [expr {round($register_column_width * $dbu)}]
 
 foreach {side ports left right} [list \
@@ -149,6 +152,13 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
+
+# Port paths
+foreach {edge ports} {-from {stream_in_* report_in_*} -to {stream_out_* report_out_*}} {
+  report_checks -path_delay max -scenes slow $edge [get_ports $ports]
+  report_checks -path_delay min -scenes fast $edge [get_ports $ports]
+}
+
 write_db      $layout_dir/2_place.odb
 write_def     $layout_dir/2_place.def
 write_verilog $layout_dir/2_place.v

@@ -25,6 +25,10 @@ estimate_parasitics -global_routing
 read_constraints
 report_worst_slack -max
 report_worst_slack -min
+foreach {edge ports} {-from {stream_in_* report_in_*} -to {stream_out_* report_out_*}} {
+  report_checks -path_delay max -scenes slow $edge [get_ports $ports]
+  report_checks -path_delay min -scenes fast $edge [get_ports $ports]
+}
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin

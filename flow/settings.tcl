@@ -76,6 +76,11 @@ set sram_master       fakeram_256x128
 set sram_channel_min  7.000
 set sram_row_halo     1.080
 
+# The SRAM row spans the core, bank 0 flush with the west edge and the
+# channels widened to fill it (spread), or keeps its narrowest channels and
+# stands at the centre with free columns at both ends (centre).
+set sram_row_place    spread
+
 set tap_cell          TAPCELL_ASAP7_75t_L
 set tap_distance      25
 set row_min_width     14.0
@@ -91,6 +96,11 @@ set north_pin_layers    {M5 M7}
 set pin_slot_pitch      0.192
 set pin_depth           0.384
 set north_pin_gap       2.000
+
+# The west and east pins, and the register columns behind them, lie above
+# the SRAM row (above_row) or over the whole edge, beside the row too
+# (full_edge).
+set side_pin_span       above_row
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -152,6 +162,13 @@ set clock_root_depth    3.0
 set clock_sram_band     20.0
 set clock_wire_layer    M5
 
+# Column regions, spines and the move of each clock gate to its registers
+# serve a centred SRAM row, and are off here.
+set clock_column_regions  0
+set clock_spine_regions   {}
+set clock_spine_step      60.0
+set clock_gate_centring   0
+
 # The west port registers take the stream and report inputs. Their hold
 # paths start at the early arrival of the port budgets' reference, so their
 # branch gets no delay buffers unless it is over 50 ps ahead at SS.
@@ -200,6 +217,16 @@ foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
+}
+
+# ----------------------------------------------------------------------------
+# Derivative block
+# ----------------------------------------------------------------------------
+
+# A derivative keeps its own figures in a file named by FLOW_VARIANT, read
+# last so that they replace the ones above.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $::env(FLOW_VARIANT)
 }
 
 # ----------------------------------------------------------------------------

@@ -9,17 +9,20 @@ import os
 import re
 import sys
 
+M6_PITCH = 0.064
+
 Component = collections.namedtuple("Component", "name master x y orient")
 Pin = collections.namedtuple("Pin", "name direction layer x y")
 
 
-def read_settings(path):
-    """Plain 'set name value' lines of the flow's settings."""
+def read_settings(paths):
+    """Plain 'set name value' lines of the flow's settings, a later file overriding."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+([^\s{}\[\]$]+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+([^\s{}\[\]$]+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -59,7 +62,7 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "wires": collections.Counter()}
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "wires": collections.Counter(), "m6": []}
     section = None
     with open(path) as handle:
         for statement in statements(handle):
@@ -96,6 +99,8 @@ def read_def(path):
                 for layer, points in re.findall(r"(?:ROUTED|NEW) (\w+)((?: \( [^)]*\))+)", statement):
                     if points.count("(") >= 2:
                         design["wires"][layer] += 1
+                        if layer == "M6":
+                            design["m6"].append((words[1], re.findall(r"\( (\S+) (\S+)", points)[:2]))
     return design
 
 
@@ -113,10 +118,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--variant", default=os.environ.get("FLOW_VARIANT", ""),
+                        help="settings of a derivative, read over --settings")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings_files = [arguments.settings] + ([arguments.variant] if arguments.variant else [])
+    settings = read_settings(settings_files)
+    centred = settings.get("sram_row_place", "spread") == "centre"
+    full_edge = settings.get("side_pin_span", "above_row") == "full_edge"
     lefs = [os.path.join(arguments.platform, "lef", name) for name in (
         "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", settings["sram_master"] + ".lef")]
@@ -165,11 +175,23 @@ def main():
         check.expect(abs(part.y / unit - core[1]) < 1e-3, f"{part.name} is not on the south core edge")
         if index > 0:
             check.expect(part.x > srams[index - 1].x, f"{part.name} is not east of bank {index - 1}")
-    if srams:
+    row_left, row_right = core[0], core[2]
+    if srams and centred:
+        # A centred row leaves a register column and its halo at both ends.
+        row_left, row_right = srams[0].x / unit, srams[-1].x / unit + sram_width
+        west_column, east_column = row_left - core[0], core[2] - row_right
+        check.expect(abs(west_column - east_column) <= float(settings["site_width"]) + 1e-3,
+                     f"the SRAM row leaves {west_column:.3f} um at the west and {east_column:.3f} um at the east, "
+                     f"expected it centred")
+        least = float(settings["register_column_width"]) + float(settings["sram_row_halo"])
+        for side, width in (("west", west_column), ("east", east_column)):
+            check.expect(width >= least - 1e-3, f"the {side} column beside the row is {width:.3f} um, expected {least:.3f} um at least")
+    elif srams:
         check.expect(abs(srams[0].x / unit - core[0]) < 1e-3, "bank 0 is not flush with the west core edge")
         check.expect(abs(srams[-1].x / unit + sram_width - core[2]) < 1e-3, "the last bank is not flush with the east core edge")
     sram_top = core[1] + sram_height
-    keep_out = sram_top + float(settings["sram_row_halo"])
+    halo = float(settings["sram_row_halo"])
+    keep_out = sram_top + halo
 
     # Channels: the gaps in the row, each as wide as the setting at least and
     # covered by a placement blockage.
@@ -180,28 +202,38 @@ def main():
     for left, right in channels:
         check.expect(right - left >= float(settings["sram_channel_min"]) - 0.1,
                      f"channel at {left:.2f} um is {right - left:.2f} um wide")
+        if centred:
+            check.expect(right - left <= float(settings["sram_channel_min"]) + 0.1,
+                         f"channel at {left:.2f} um is {right - left:.2f} um wide, expected {settings['sram_channel_min']} um")
         covered = any(box[0] / unit <= left + 1e-3 and box[2] / unit >= right - 1e-3 and box[3] / unit >= keep_out - 1e-3
                       for box in design["blockages"])
         check.expect(covered, f"channel at {left:.2f} um has no placement blockage")
 
-    # No standard cell in a channel, on the SRAM row or in its halo.
+    # No standard cell in a channel, on the SRAM row or in its halo. Beside a
+    # centred row the columns take cells.
     for part in design["components"].values():
         if part.master == settings["sram_master"] or part.master not in sizes:
             continue
-        if part.y / unit < keep_out - 1e-3:
+        left, right = part.x / unit, part.x / unit + sizes[part.master][0]
+        if part.y / unit < keep_out - 1e-3 and right > row_left - halo + 1e-3 and left < row_right + halo - 1e-3:
             check.expect(False, f"{part.name} stands at {part.x / unit:.2f} {part.y / unit:.2f} um, below the row keep-out")
 
     # ------------------------------------------------------------------------
     # Pins
     # ------------------------------------------------------------------------
 
-    side_layers = settings_list(arguments.settings, "side_pin_layers")
-    north_layers = settings_list(arguments.settings, "north_pin_layers")
+    side_layers = settings_list(settings_files, "side_pin_layers")
+    north_layers = settings_list(settings_files, "north_pin_layers")
+    west_heights = []
     for pin in design["pins"].values():
         x, y = pin.x / unit, pin.y / unit
         if pin.name.startswith(("stream_in_", "report_in_")):
+            west_heights.append(y)
             check.expect(abs(x - die_left) < 1.0, f"{pin.name} is not on the west edge")
-            check.expect(y > sram_top, f"{pin.name} is beside the SRAM row")
+            if full_edge:
+                check.expect(core[1] <= y <= core[3], f"{pin.name} lies outside the core's height")
+            else:
+                check.expect(y > sram_top, f"{pin.name} is beside the SRAM row")
             check.expect(pin.layer in side_layers, f"{pin.name} is on {pin.layer}")
             twin = design["pins"].get(pin.name.replace("_in_", "_out_"))
             if check.expect(twin is not None, f"{pin.name} has no east twin"):
@@ -216,6 +248,9 @@ def main():
     if "clk" in design["pins"]:
         centre = (die_left + die_right) / 2
         check.expect(abs(design["pins"]["clk"].x / unit - centre) < 1.0, "clk is not at the north centre")
+    if full_edge and west_heights:
+        check.expect(min(west_heights) < sram_top,
+                     f"the lowest west pin is at {min(west_heights):.3f} um, none beside the SRAM row")
 
     # ------------------------------------------------------------------------
     # Scan chains
@@ -259,7 +294,7 @@ def main():
                     found.append(("PIN", pin))
                 elif pin == "SI":
                     found.append((instance, pin))
-                elif pin == "A" and master_of(instance).startswith(("BUF", "INV", "HB")):
+                elif pin == "A" and master_of(instance).startswith(("BUF", "INV", "CKINV", "HB")):
                     queue.append(net_of.get((instance, "Y")))
         return found
 
@@ -304,6 +339,8 @@ def main():
 
     print(f"check_floorplan: core {core_width:.2f} x {core_height:.2f} um, utilization {utilization:.3f}, "
           f"{len(srams)} SRAMs, {len(channels)} channels, {len(design['pins'])} pins, chains {lengths}")
+    if design["m6"] and srams:
+        print(row_m6_use(design["m6"], unit, row_left, row_right, core[1], sram_top))
     for failure in check.failures[:50]:
         print(f"FAIL {failure}")
     if check.failures:
@@ -313,12 +350,33 @@ def main():
     return 0
 
 
-def settings_list(path, name):
-    for line in open(path):
-        match = re.match(r"\s*set\s+" + name + r"\s+\{([^}]*)\}", line)
-        if match:
-            return match.group(1).split()
-    return []
+def settings_list(paths, name):
+    found = []
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+" + name + r"\s+\{([^}]*)\}", line)
+            if match:
+                found = match.group(1).split()
+    return found
+
+
+def row_m6_use(segments, unit, left, right, bottom, top):
+    """Signal nets on M6 over the SRAM row, its tracks in use and their length."""
+    nets, tracks, length = set(), set(), 0.0
+    for net, ((x0, y0), (x1, y1)) in segments:
+        x0, y0 = float(x0) / unit, float(y0) / unit
+        x1 = x0 if x1 == "*" else float(x1) / unit
+        y1 = y0 if y1 == "*" else float(y1) / unit
+        if y0 != y1 or not bottom <= y0 <= top:
+            continue
+        covered = min(max(x0, x1), right) - max(min(x0, x1), left)
+        if covered > 0:
+            nets.add(net)
+            tracks.add(y0)
+            length += covered
+    free = int((top - bottom) / M6_PITCH) + 1
+    return (f"check_floorplan: M6 over the SRAM row: {len(nets)} nets on {len(tracks)} of {free} tracks, "
+            f"{length:.0f} um, {length / (free * (right - left)):.1%} of the track length")
 
 
 def layer_range(text):
