@@ -20,13 +20,20 @@ endif
 .PHONY: proofs test-proofs proof-mask-legality proof-mask-reach test-proof-mask-legality
 
 # Each proof prints one line: name, engine, result and seconds. Under make -j2
-# they run side by side. The chain for survivor 98 and its structural check
-# belong to the mutant draw of sorrel_bpe and run for that block alone.
+# they run side by side. Each block's draw has its own survivors to prove:
+# 98 in sorrel_bpe, and 98, 104 and 110 in sorrel_bpe_b4, whose chain for 98
+# runs with miters at 4 beams.
 ifeq ($(BLOCK),sorrel_bpe)
 proofs: proof-mask-legality proof-mask-reach proof-lane-ctrl proof-store proof-power proof-accum proof-cone
 
 test-proofs: test-proof-mask-legality test-proof-lane-outputs test-proof-lane-ctrl test-proof-store \
              test-proof-power test-proof-accum test-proof-cone
+else ifeq ($(BLOCK),sorrel_bpe_b4)
+proofs: proof-mask-legality proof-mask-reach proof-lane-ctrl proof-store proof-power proof-accum proof-cone \
+        proof-rank-last-free proof-rank-last-passed
+
+test-proofs: test-proof-mask-legality test-proof-lane-outputs test-proof-lane-ctrl test-proof-store \
+             test-proof-power test-proof-accum test-proof-cone test-proof-rank-last-free test-proof-rank-last-passed
 else
 proofs: proof-mask-legality proof-mask-reach
 
@@ -53,11 +60,6 @@ proof-mask-reach:
 test-proof-mask-legality: $(FORMAL_MUTANTS)/mask_unchecked/bpe_ahb.sv
 	$(FORMAL_PROOF) mask_legality_unchecked$(MASK_TASK) formal/mask_legality.sby --task unchecked$(MASK_TASK) \
 	  --expect fail --assertion take_mask_legal
-
-ifeq ($(BLOCK),sorrel_bpe)
-
-.PHONY: proof-lane-ctrl proof-store proof-power proof-accum proof-cone test-proof-lane-outputs \
-        test-proof-lane-ctrl test-proof-store test-proof-power test-proof-accum test-proof-cone
 
 # ----------------------------------------------------------------------------
 # Copies with one change, made at run time
@@ -107,6 +109,52 @@ $(FORMAL_DIR)/cone/slot_start/bpe_core.sv: rtl/bpe_core.sv
 	grep -q "(sums_done | lane_sums\[1\]\[80\])" $@.new
 	mv $@.new $@
 
+# Survivor 104 of the 4-beam draw: entry 3 of port 7 never counts as occupied
+$(FORMAL_MUTANTS)/last_free/bpe_rank_mutant.sv: rtl/bpe_rank.sv
+	@mkdir -p $(@D)
+	sed -e 's/^module bpe_rank$$/module bpe_rank_mutant/' \
+	    -e 's/occupied\[i\] = held\[i\] & ~candidate_first;/occupied[i] = held[i] \& ~(candidate_first | ((q == 7) \&\& (i == 3)));/' $< > $@.new
+	grep -q "^module bpe_rank_mutant$$" $@.new
+	grep -q "((q == 7) && (i == 3))" $@.new
+	mv $@.new $@
+
+# Survivor 110 of the 4-beam draw: a candidate always passes entry 3 of port 1
+$(FORMAL_MUTANTS)/last_passed/bpe_rank_mutant.sv: rtl/bpe_rank.sv
+	@mkdir -p $(@D)
+	sed -e 's/^module bpe_rank$$/module bpe_rank_mutant/' \
+	    -e 's/passes\[i\]   = ~occupied\[i\] |/passes[i]   = ~occupied[i] | ((q == 1) \&\& (i == 3)) |/' $< > $@.new
+	grep -q "^module bpe_rank_mutant$$" $@.new
+	grep -q "((q == 1) && (i == 3))" $@.new
+	mv $@.new $@
+
+# The slot end sends every port of a beam as a candidate
+$(FORMAL_MUTANTS)/every_port/bpe_slot_end.sv: rtl/bpe_slot_end.sv
+	@mkdir -p $(@D)
+	sed "s/candidate_valid <= candidate_end;/candidate_valid <= debias_valid;/" $< > $@.new
+	grep -q "candidate_valid <= debias_valid;" $@.new
+	mv $@.new $@
+
+# Miters of the chain for survivor 98 with BEAMS set to 4. The store's miter
+# needs lemmas of its own at 4 beams and has a file of its own.
+$(FORMAL_DIR)/beams4/lane_ctrl_miter.sv $(FORMAL_DIR)/beams4/accum_miter.sv: $(FORMAL_DIR)/beams4/%: formal/%
+	@mkdir -p $(@D)
+	sed 's/^  localparam int BEAMS = 8;$$/  localparam int BEAMS = 4;/' $< > $@.new
+	grep -q "^  localparam int BEAMS = 4;$$" $@.new
+	mv $@.new $@
+
+# The derivative's top under the name that the structural check reads
+$(FORMAL_DIR)/cone/beams4/sorrel_bpe.sv: rtl/sorrel_bpe_b4.sv
+	@mkdir -p $(@D)
+	sed 's/^module sorrel_bpe_b4$$/module sorrel_bpe/' $< > $@.new
+	grep -q "^module sorrel_bpe$$" $@.new
+	grep -q "^  parameter int BEAMS = 4$$" $@.new
+	mv $@.new $@
+
+ifeq ($(BLOCK),sorrel_bpe)
+
+.PHONY: proof-lane-ctrl proof-store proof-power proof-accum proof-cone test-proof-lane-outputs \
+        test-proof-lane-ctrl test-proof-store test-proof-power test-proof-accum test-proof-cone
+
 # ----------------------------------------------------------------------------
 # Survivor 98, lane to accumulators
 # ----------------------------------------------------------------------------
@@ -149,5 +197,76 @@ test-proof-accum: $(FORMAL_MUTANTS)/update_open/bpe_accum.sv
 
 test-proof-cone: $(FORMAL_DIR)/cone/slot_start/bpe_core.sv
 	$(FORMAL_CONE) cone_slot_start --replace rtl/bpe_core.sv=$< --expect fail --finding sums_at_prb_end
+
+endif
+
+ifeq ($(BLOCK),sorrel_bpe_b4)
+
+.PHONY: proof-lane-ctrl proof-store proof-power proof-accum proof-cone proof-rank-last-free proof-rank-last-passed \
+        test-proof-lane-outputs test-proof-lane-ctrl test-proof-store test-proof-power test-proof-accum \
+        test-proof-cone test-proof-rank-last-free test-proof-rank-last-passed
+
+# ----------------------------------------------------------------------------
+# Survivor 98 at 4 beams, lane to accumulators
+# ----------------------------------------------------------------------------
+
+proof-lane-ctrl: $(FORMAL_MUTANTS)/comb_reset/bpe_lane_mutant.sv $(FORMAL_DIR)/beams4/lane_ctrl_miter.sv
+	$(FORMAL_PROOF) lane_ctrl_beams4 formal/chain_beams4.sby --task lane_ctrl
+
+proof-store:
+	$(FORMAL_PROOF) store_beams4 formal/chain_beams4.sby --task store_design
+
+# The power unit has no BEAMS, so its proof is the one of sorrel_bpe
+proof-power:
+	$(FORMAL_PROOF) power formal/power.sby --task design
+
+proof-accum: $(FORMAL_DIR)/beams4/accum_miter.sv
+	$(FORMAL_PROOF) accum_beams4 formal/chain_beams4.sby --task accum_design
+
+proof-cone: $(FORMAL_DIR)/cone/beams4/sorrel_bpe.sv
+	$(FORMAL_CONE) cone_beams4 --replace rtl/sorrel_bpe.sv=$<
+
+# ----------------------------------------------------------------------------
+# Survivors 104 and 110, ranker behind the slot end
+# ----------------------------------------------------------------------------
+
+proof-rank-last-free: $(FORMAL_MUTANTS)/last_free/bpe_rank_mutant.sv
+	$(FORMAL_PROOF) rank_last_free formal/rank.sby --task last_free
+
+proof-rank-last-passed: $(FORMAL_MUTANTS)/last_passed/bpe_rank_mutant.sv
+	$(FORMAL_PROOF) rank_last_passed formal/rank.sby --task last_passed
+
+# ----------------------------------------------------------------------------
+# The same proofs on bad inputs, each of which must fail
+# ----------------------------------------------------------------------------
+
+test-proof-lane-outputs: $(FORMAL_MUTANTS)/comb_reset/bpe_lane_mutant.sv
+	$(FORMAL_PROOF) lane_outputs formal/lane_outputs.sby --expect fail --assertion lane_sums_equal
+
+test-proof-lane-ctrl: $(FORMAL_MUTANTS)/first_clear/bpe_lane_mutant.sv $(FORMAL_DIR)/beams4/lane_ctrl_miter.sv
+	$(FORMAL_PROOF) lane_ctrl_first_clear_beams4 formal/chain_beams4.sby --task lane_first_clear \
+	  --expect fail --assertion sums_at_prb_end
+
+test-proof-store: $(FORMAL_MUTANTS)/holding_open/bpe_store.sv
+	$(FORMAL_PROOF) store_holding_open_beams4 formal/chain_beams4.sby --task store_holding_open --expect fail
+
+test-proof-power: $(FORMAL_MUTANTS)/stage_early/bpe_power.sv
+	$(FORMAL_PROOF) power_stage_early formal/power.sby --task stage_early --expect fail --assertion energy_values
+
+test-proof-accum: $(FORMAL_MUTANTS)/update_open/bpe_accum.sv $(FORMAL_DIR)/beams4/accum_miter.sv
+	$(FORMAL_PROOF) accum_update_open_beams4 formal/chain_beams4.sby --task accum_update_open \
+	  --expect fail --assertion accumulators
+
+test-proof-cone: $(FORMAL_DIR)/cone/beams4/sorrel_bpe.sv $(FORMAL_DIR)/cone/slot_start/bpe_core.sv
+	$(FORMAL_CONE) cone_beams4_slot_start --replace rtl/sorrel_bpe.sv=$(word 1,$^) \
+	  --replace rtl/bpe_core.sv=$(word 2,$^) --expect fail --finding sums_at_prb_end
+
+test-proof-rank-last-free: $(FORMAL_MUTANTS)/last_free/bpe_rank_mutant.sv $(FORMAL_MUTANTS)/every_port/bpe_slot_end.sv
+	$(FORMAL_PROOF) rank_last_free_every_port formal/rank.sby --task last_free_every_port \
+	  --expect fail --assertion rank_outputs
+
+test-proof-rank-last-passed: $(FORMAL_MUTANTS)/last_passed/bpe_rank_mutant.sv $(FORMAL_MUTANTS)/every_port/bpe_slot_end.sv
+	$(FORMAL_PROOF) rank_last_passed_every_port formal/rank.sby --task last_passed_every_port \
+	  --expect fail --assertion rank_outputs
 
 endif
