@@ -260,7 +260,14 @@ doc/images/layout.png: $(LAYOUT_DIR)/5_final.png
 doc/images/placement.png: $(LAYOUT_DIR)/2_place.png
 	convert $< -resize 400x -colors 64 $@
 
-doc-images: doc/images/layout.png doc/images/placement.png
+# The derivative's stage pictures come from make BLOCK=sorrel_bpe_b4 pictures.
+doc/images/layout_b4.png: build/sorrel_bpe_b4/layout/5_final.png
+	convert $< -resize 400x -colors 64 $@
+
+doc/images/placement_b4.png: build/sorrel_bpe_b4/layout/2_place.png
+	convert $< -resize 400x -colors 64 $@
+
+doc-images: doc/images/layout.png doc/images/placement.png doc/images/layout_b4.png doc/images/placement_b4.png
 
 # ----------------------------------------------------------------------------
 # Test cases

@@ -10,12 +10,16 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Items DR-1 to DR-12 come from that review. Items R2-1 to R2-6
 come from a second review of the revised architecture, which looked again at resets,
-configuration changes and error cases. Every fix is part of the Sorrel-BPE
-Specification.
+configuration changes and error cases. Items DR-13 to DR-16 come from a review
+of the derivative ``sorrel_bpe_b4`` before its design work, across ordinary
+operation, limits and mode changes, and budgets. Every fix is part of the
+Sorrel-BPE Specification, and those of DR-13 and DR-14 also lie in the
+derivative's layout settings and in the testbench.
 
 A serious item gives a wrong result, a lost transfer or a missed limit in
 operation that the block must support. A moderate item breaks a stated rule
-or figure without corrupting data. The table lists every item with the test or
+or figure without corrupting data. A watch item is a risk to a limit that
+could not be shown to fail. The table lists every item with the test or
 run that covers it. Bench items name the run of the top-level testbench.
 
 ======  =========  ======================================  ======================================  ===============================
@@ -131,6 +135,44 @@ R2-6    serious    An APPLY taken at the slot start after  Front settings, loade
                    running, so its list mixed two sets.    cycles after the take, and the merge
                                                            latches its settings when the list is
                                                            ready.
+DR-13   serious    At 4 beams the core is about 151 x 189  Pins run the whole edge height. The     The derivative's floorplan
+                   um. Above the five-SRAM row and its     row is centred with 7 um channels,      check in CI and its bad input
+                   halo about 104 um of edge remain, but   which leaves columns of about 23 um at  (``make BLOCK=sorrel_bpe_b4
+                   the 1,176 edge pins need 588 slots of   both ends for the edge registers, and   check_floorplan
+                   0.192 um (113 um, 135 um with the       the wires over the row use M6. The      test_check_floorplan``).
+                   lane-group gaps). The outline check of  derivative has its own outline, pin,    Global-route overflow and M6
+                   sorrel_bpe asked for 220.56 um of       row, clock-region and floorplan check   use over the row in
+                   height, and its row, pin and            settings, and the path of sorrel_bpe    runs/layout_b4.rst,
+                   clock-region rules left no column       is unchanged.                           no overflow, M6 58.5% (b4_5).
+                   beside the row.                                                                 Port budgets and the abutted
+                                                                                                   pair of two derivative copies,
+                                                                                                   «FIG: b4 pair, SS and FF».
+                                                                                                   sorrel_bpe rebuilt to its
+                                                                                                   released netlist,
+                                                                                                   byte for byte (syn_b4 record).
+DR-14   moderate   The testbench expected ID 0x5B9E0908,   The testbench takes BEAMS from the ID   Derivative bench (``make
+                   answered BEAM_GROUP 4 to 7 with ERROR,  register, allows BEAM_GROUP up to 32 /  BLOCK=sorrel_bpe_b4
+                   mapped lane l to beam 8 x BEAM_GROUP +  BEAMS - 1, maps lane l to beam BEAMS x  signoff-bench``). BEAM_GROUP 7
+                   l and stopped its row runs at group 3.  BEAM_GROUP + l, and its row runs reach  accepted, a row of eight with
+                   A correct derivative failed it, and     group 7.                                the head off and no LATE, a
+                   the east copy of a row of eight (T =                                            compute reset of one copy
+                   WEST_TIMEOUT + 112) was never run.                                              mid-row, and the workload,
+                                                                                                   10 runs pass (b4_5 sign-off).
+DR-15   moderate   The plan sized the derivative at about  The estimate was 46,000 cells placed    Trial synthesis of the
+                   40,000 placed cells by halving the      and 39,700 synthesized, under a locked  derivative, counted against
+                   beam units, but the first synthesis of  ceiling of 92,000. The outline uses     46,000 in
+                   every BEAMS gave 52,912 cells at 4      about 7,800 um\ :sup:`2` of cells.      runs/synthesis_b4.rst,
+                   beams against 66,010 at 8 (0.80),                                               41,546 synthesized, 49,858 placed.
+                   because the power unit and the shared
+                   units do not halve.
+DR-16   watch      The lower edge registers lie about 250  The trunk to the two lower columns is   The clock-tree check on the
+                   um of wire from the clock pin, against  designed before the rest of the tree.   derivative at SS, TT and FF
+                   about 235 um in sorrel_bpe, whose tree                                          (``make BLOCK=sorrel_bpe_b4
+                   used 330 of its 350 ps of insertion                                             check-clock-tree``), with
+                   delay and left 3.5 ps of port register                                          insertion, skew, pin slew and
+                   balance. The derivative may miss                                                port register balance,
+                   insertion delay or port balance, which                                          pass (b4_5, runs/layout_b4.rst).
+                   was not shown to fail.
 ======  =========  ======================================  ======================================  ===============================
 
 

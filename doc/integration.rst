@@ -12,6 +12,10 @@ copies abut without a channel. Each copy passes the 32-beam stream east
 merges its four strongest beams per port into the report word that travels
 east. The receiver takes the stream and the report from the east copy.
 
+A chip may instead abut eight copies of the derivative ``sorrel_bpe_b4``,
+each serving four beams. Section 12 gives its row, timing, abutment and
+hand-off, and compares the two rows.
+
 Function, formats and timing are given in the Sorrel-BPE Specification, and
 the ports and registers in the Sorrel-BPE Interface Specification. Figures
 that come from a layout run are collected in tables whose lead sentence names
@@ -562,3 +566,170 @@ The following items are open:
 - The narrowing logic of the store and of the power unit repeats in shape.
   Each unit has its own copy of the round and saturate function, at its own
   widths.
+
+12 Derivative ``sorrel_bpe_b4``
+===============================
+
+12.1 Row of eight
+-----------------
+
+The derivative ``sorrel_bpe_b4`` is the same design with four beams per copy
+(Sorrel-BPE Specification, section 13). A chip abuts eight copies in one row,
+where it would abut four copies of ``sorrel_bpe``. Each copy passes the
+32-beam stream east 2 cycles later and merges its list into the report word
+as a copy of ``sorrel_bpe`` does. Lane l of a copy takes beam
+4 x BEAM_GROUP + l, so BEAM_GROUP rises from 0 at the west copy to 7 at the
+east copy. The timeout grows by 16 cycles per copy, as in section 2.1, and
+reaches T = WEST_TIMEOUT + 112 in the east copy. The table shows the settings
+that differ between the copies, with WEST_TIMEOUT at its reset value.
+
+======  ==========  ========  ===========  ===========  ============  =========
+Copy    BEAM_GROUP  Beams     CTRL.HEAD    CTRL         WEST_TIMEOUT  T
+                                           (0x000)                    (cycles)
+======  ==========  ========  ===========  ===========  ============  =========
+0       0           0 to 3    1            0x00000003   64            not used
+1       1           4 to 7    0            0x00000001   64            80
+2       2           8 to 11   0            0x00000001   64            96
+3       3           12 to 15  0            0x00000001   64            112
+4       4           16 to 19  0            0x00000001   64            128
+5       5           20 to 23  0            0x00000001   64            144
+6       6           24 to 27  0            0x00000001   64            160
+7       7           28 to 31  0            0x00000001   64            176
+======  ==========  ========  ===========  ===========  ============  =========
+
+Every other setting must be the same in all eight copies, and the head's
+report inputs must be tied off, as in section 2.1. WEST_TIMEOUT has 10 bits,
+so T is at most 1,023 + 112 cycles in the east copy. Each copy's ID register
+reads 0x5B9E0504, which tells a driver the beams per copy and the legal
+groups.
+
+12.2 Report timing
+------------------
+
+Let L be the cycle in which the slot's last DMRS sample is at the west pins of
+the head. The table follows from the Sorrel-BPE Specification, sections 4.3
+and 6, with the own list ready 59 cycles after the last DMRS sample and a
+merged word 5 cycles after its west word. The derivative's testbench measured
+these two figures as 59 and 5 cycles in the whole sign-off run on layout
+b4_5. Port p runs from 0 to 7, and
+T is taken with WEST_TIMEOUT 64.
+
+======  ============  ===========  ============  ============  ============
+Copy    Last DMRS     Own list     West word p   Own word p    Timeout
+        sample        ready (R)    arrives       leaves        (R + T)
+======  ============  ===========  ============  ============  ============
+0       L             L + 59       ignored       L + 60 + p    not used
+1       L + 2         L + 61       L + 60 + p    L + 65 + p    L + 141
+2       L + 4         L + 63       L + 65 + p    L + 70 + p    L + 159
+3       L + 6         L + 65       L + 70 + p    L + 75 + p    L + 177
+4       L + 8         L + 67       L + 75 + p    L + 80 + p    L + 195
+5       L + 10        L + 69       L + 80 + p    L + 85 + p    L + 213
+6       L + 12        L + 71       L + 85 + p    L + 90 + p    L + 231
+7       L + 14        L + 73       L + 90 + p    L + 95 + p    L + 249
+======  ============  ===========  ============  ============  ============
+
+The receiver gets the last DMRS sample in cycle L + 16 and the report word of
+port p in cycle L + 95 + p. The latest west word of copy k arrives 3 + 3k
+cycles after its R, which is 24 cycles in copy 7. A west word is merged for
+certain when it arrives by R + T - 2, so copy 7 needs a timeout of at least
+26 cycles, and the 112 cycles of 16 x BEAM_GROUP alone provide it. As in a
+row of four, any WEST_TIMEOUT works in a full row.
+
+The cases of section 2.3 apply to every copy of the row, with copies 1 to 7
+in place of copies 1 to 3. When the head is off, copy 1 times out
+WEST_TIMEOUT + 16 cycles after its own list is ready, and the receiver gets
+every list without beams 0 to 3. A compute reset of any of the eight copies
+interrupts the stream at the receiver.
+
+12.3 Abutment
+-------------
+
+A copy of the derivative abuts as a copy of ``sorrel_bpe`` does (section 3).
+Every copy stands in R0, each east pin has the name, height and layer of its
+west twin, and the LEF covers the whole die with obstructions on M1 to M9.
+The stream and report pins run over the whole height of the west and east
+edges, beside the SRAM row too, so the beamformer must reach the head's west
+pins and the receiver the east copy's east pins down to the south end of the
+edge. The table gives the figures of the frozen outline and of the pin
+script.
+
+=======================  ====================================================
+Figure                   Value
+=======================  ====================================================
+Die                      147.150 x 185.760 um, 27,334.6 um\ :sup:`2`
+Core                     144.990 x 181.440 um, inset as in ``sorrel_bpe``
+Copy pitch in the row    147.150 um, the row 1,177.200 x 185.760 um
+Orientation              R0 (north up) for every copy
+Abstract class           BLOCK
+West and east pins       1,176 each, on M4 and M6, between 11.9 and
+                         173.4 um, east pins at the heights of their twins
+North pins               132, on M5 and M7, between x = 62.2 and 79.1 um
+Supply                   14 VDD and 15 VSS straps, on M9, north to south
+=======================  ====================================================
+
+12.4 Hand-off
+-------------
+
+``make BLOCK=sorrel_bpe_b4 handoff`` collects the views and reports of
+section 10 for the derivative in ``build/sorrel_bpe_b4/handoff``, each file
+named after ``sorrel_bpe_b4`` in place of ``sorrel_bpe``. The views are the
+GDS, the LEF, the routed netlist, the SPEF, the Liberty models at SS, TT and
+FF, and the func and shift constraints at each corner. The reports are the
+model check, the abutted pair of two derivative copies with its worst paths,
+and the constraint check, and a MANIFEST is written last. The target copies
+nothing until the three checks pass. The table gives their results on the
+derivative's routed layout beside those of run r23.
+
+======================================  ==========================  ======================================
+Check                                   ``sorrel_bpe``, r23         ``sorrel_bpe_b4``
+======================================  ==========================  ======================================
+Model less block, SS / TT / FF          0.53 / 0.35 / 0.33 ps       «FIG: b4 model check, SS / TT / FF»
+Pair setup at SS, models / flat         +390.80 / +391.32 ps        «FIG: b4 pair setup at SS»
+Pair hold at FF, models / flat          +80.24 / +80.19 ps          «FIG: b4 pair hold at FF»
+Hand-off constraints against the        0.000 ps in all six files   «FIG: b4 hand-off constraint check»
+block's own, largest difference
+======================================  ==========================  ======================================
+
+The limits are those of section 10.2, which are 10 ps for the models, 1 ps
+for the constraints and a slack of at least zero across the shared edge.
+
+12.5 Two rows compared
+----------------------
+
+The table compares a row of four ``sorrel_bpe`` with a row of eight
+``sorrel_bpe_b4``. The figures of ``sorrel_bpe`` come from the sign-off run
+on layout r23 and its testbench figures. The plan of the derivative comes
+from the Sorrel-BPE Specification, section 13, and its measured figures from
+the derivative's frozen outline and its whole sign-off run on layout b4_5
+(eight times the figures of one copy, and the report timing of section 12.2
+with the list-ready and merge cycles that its testbench measured).
+
+=============================  ==================  ==================  ==========================================
+Figure                         Four                Eight               Eight ``sorrel_bpe_b4``,
+                               ``sorrel_bpe``      ``sorrel_bpe_b4``   measured
+                               (r23)               (plan)
+=============================  ==================  ==================  ==========================================
+Row length                     750.8 um            about 1,225 um      1,177.2 um
+Row height                     236.3 um            about 193.1 um      185.8 um
+Row area                       177,380             about 236,600       218,677 um\ :sup:`2`
+                               um\ :sup:`2`        um\ :sup:`2`
+SRAMs                          36                  40                  40
+Standard cells, placed         232,776             about 368,000       398,864
+Power, workload at TT          191.7 mW            about 261 mW        274.2 mW
+Stream, head west pins to      8 cycles            16 cycles           16 cycles
+receiver
+Report word of port p at the   L + 111 + p         L + 95 + p          L + 95 + p
+receiver
+Timeout of the east copy       WEST_TIMEOUT + 48   WEST_TIMEOUT + 112  WEST_TIMEOUT + 112
+=============================  ==================  ==================  ==========================================
+
+Measured, the row of eight is 57% longer, has 23% more area, 71% more placed
+cells and draws 43% more power on the workload than the row of four, against
+63%, 33% and 36% on the plan. The outline came out smaller than planned, while
+the placed cells and the power came out higher. The stream pipe, the port
+and repair buffers of the 1,040-bit stream, the power unit and the other
+shared units do not shrink with the beams, and the row holds eight of them
+instead of four. The report reaches the receiver 16 cycles sooner after the
+last DMRS sample at the head, because the own list is ready 36 cycles sooner
+and the four added copies add 20 cycles of merge. The stream reaches the
+receiver 8 cycles later, which the receiver must allow for.

@@ -12,6 +12,11 @@ resets, the AHB-Lite subordinate and the scan ports lie on the north edge. The
 AHB-Lite ports belong to ``hclk``. Function, number formats and the minimum
 reset lengths are given in the Sorrel-BPE Specification.
 
+The derivative ``sorrel_bpe_b4`` has the same ports, registers and behaviour
+with 4 beams per instance instead of 8. Where a value or a range depends on
+the beams per instance (``BEAMS``), this specification gives it for both
+blocks.
+
 Cycles are counted at the pins of their clock. An input in cycle n is the
 value that the clock edge ending cycle n samples.
 
@@ -166,7 +171,8 @@ Address  Register        Bits   Field           Access  Reset    Description
                          15:8   LIST_SLOT       R       0        Slot of the latest own list
                          16     LIST_SEEN       R       0        An own list was ready since
                                                                  the compute reset
-0x00C    BEAM_GROUP      2:0    BEAM_GROUP      RW      0        Beam group of the instance
+0x00C    BEAM_GROUP      2:0    BEAM_GROUP      RW      0        Beam group of the instance,
+                                                                 legal range in section 5.1
 0x010    SCRAMBLE        15:0   N_ID            RW      0        Scrambling identity
                          16     N_SCID          RW      0        Scrambling identity select
 0x014    CRB_OFFSET      11:0   CRB_OFFSET      RW      0        CRB of the carrier's PRB 0
@@ -189,16 +195,33 @@ Address  Register        Bits   Field           Access  Reset    Description
                          15:8   TIMEOUT         R       0        Event count
                          23:16  DUPLICATE       R       0        Event count
                          31:24  LATE            R       0        Event count
-0x03C    ID              7:0    BEAMS           R       8        Beams per instance
-                         15:8   SRAMS           R       9        SRAMs per instance
+0x03C    ID              7:0    BEAMS           R       8 or 4   Beams per instance
+                         15:8   SRAMS           R       9 or 5   SRAMs per instance
                          31:16  MAGIC           R       0x5B9E   Block identity
 =======  ==============  =====  ==============  ======  =======  ==============================
 
-The events are defined in the Sorrel-BPE Specification, section 8. At 8 beams
-ID reads 0x5B9E0908. The reset words of the settings are 0x00000000, except
-PRB_RANGE (0x01110000), PORT_MASK (0x0000000F), DMRS_LAST (0x00000003),
-SHIFTS (0x00000854) and WEST_TIMEOUT (0x00000040). COMPUTE_RESET follows the
-compute reset 2 to 3 ``hclk`` cycles late.
+The events are defined in the Sorrel-BPE Specification, section 8. The reset
+words of the settings are 0x00000000, except PRB_RANGE (0x01110000),
+PORT_MASK (0x0000000F), DMRS_LAST (0x00000003), SHIFTS (0x00000854) and
+WEST_TIMEOUT (0x00000040). COMPUTE_RESET follows the compute reset 2 to 3
+``hclk`` cycles late.
+
+No field changes its width with ``BEAMS``. The table gives the values and
+ranges that depend on it. Lane l of an instance takes beam
+BEAMS x BEAM_GROUP + l of ``stream_in_iq``, and that is also the global beam
+index that its entries carry in the report words (section 2.3).
+
+=============================  =====================  =====================
+Item                           ``sorrel_bpe``         ``sorrel_bpe_b4``
+=============================  =====================  =====================
+ID.BEAMS                       8                      4
+ID.SRAMS                       9                      5
+ID word                        0x5B9E0908             0x5B9E0504
+BEAM_GROUP, legal values       0 to 3                 0 to 7
+Beam of lane l                 8 x BEAM_GROUP + l     4 x BEAM_GROUP + l
+Lanes                          0 to 7                 0 to 3
+Timeout T, largest             1,023 + 48 cycles      1,023 + 112 cycles
+=============================  =====================  =====================
 
 5 Configuration
 ===============
@@ -218,6 +241,11 @@ PRB_START + PRB_COUNT > 273               Range beyond the carrier
 CRB_OFFSET > 2,199                        Beyond the jump-ahead bound
 (BEAM_GROUP + 1) x BEAMS > 32             Beams beyond the stream
 ========================================  =======================================
+
+The last condition allows BEAM_GROUP up to 32 / BEAMS - 1. It refuses 4 to 7
+in ``sorrel_bpe`` and no value of the 3-bit field in ``sorrel_bpe_b4``. Group 8
+cannot be set in either block: a write of 8 stores bits 2:0, so the field
+reads 0 and APPLY takes group 0.
 
 5.2 Handshake
 -------------

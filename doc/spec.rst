@@ -18,10 +18,13 @@ of the eight type 1 double-symbol DMRS codes on each of them over a slot, and
 merges its four strongest beams per port into a report that travels east
 through the row. The receiver reads the report of the east instance.
 
-The parameter ``BEAMS`` gives the beams per instance. It is 8, and 4 to 8 is
-legal. The number of SRAMs is ceil(BEAMS x 273 / 256), which is 9 at 8 beams
-and 5 at 4 beams. Every figure below is given for 8 beams unless it names
-``BEAMS``.
+The parameter ``BEAMS`` gives the beams per instance, and 4 to 8 is legal.
+``sorrel_bpe`` sets it to 8. The derivative block ``sorrel_bpe_b4`` is the
+same RTL with ``BEAMS`` = 4, and a chip abuts eight of its instances in a row
+instead of four (section 13). The number of SRAMs is ceil(BEAMS x 273 / 256),
+which is 9 at 8 beams and 5 at 4 beams. Sections 2 to 12 give the figures of
+``sorrel_bpe`` unless they name ``BEAMS``, and section 13 gives those of the
+derivative.
 
 The compute clock ``clk`` runs at 1.125 GHz (888.8 ps) and carries the data
 path. The fabric clock ``hclk`` runs at 400 MHz, is asynchronous to ``clk`` and
@@ -60,8 +63,10 @@ symbol after that second symbol. Other streams give no defined list.
 ------------------
 
 Lane l (0 to BEAMS - 1) takes beam BEAM_GROUP x BEAMS + l of the stream. This
-is also the global beam index that the lane reports. At 8 beams each lane
-selects from four stream beams (l, 8 + l, 16 + l and 24 + l).
+is also the global beam index that the lane reports. BEAM_GROUP runs from 0
+to 32 / BEAMS - 1, that is 0 to 3 at 8 beams and 0 to 7 at 4 beams. At 8
+beams each lane selects from four stream beams (l, 8 + l, 16 + l and 24 + l),
+and at 4 beams from eight (l, 4 + l, and so on up to 28 + l).
 
 2.3 Sequence generator
 ----------------------
@@ -148,7 +153,7 @@ write. For each beam, with n unused codes (1 to 8), the mean noise per code is
 
 which is the noise sum divided by n and rounded half up. Each port sum then
 becomes max(0, port sum - mean), narrowed to 26 bits by REPORT_SHIFT. The codes
-that PORT_MASK leaves unused report power 0. One divider, shared by the eight
+that PORT_MASK leaves unused report power 0. One divider, shared by the
 beams, computes the means in turn at five quotient bits per cycle, one beam
 ahead of the debias, which takes one beam and port per cycle.
 
@@ -160,7 +165,8 @@ are ordered by power, highest first, and equal powers by global beam index,
 lowest first. Because the beam indices of a row are distinct, the order is
 total and every merge is exact. The four entries of each of the eight ports
 form the own list of the slot. The ranker takes one beam per cycle and works
-on all eight ports in parallel.
+on all eight ports in parallel. At 4 beams every beam of the instance enters
+the list of every port, in rank order.
 
 3 Number formats
 ================
@@ -254,49 +260,64 @@ measured on a head instance as one cycle before its word for port 0.
 
 The data path is pipelined for 888.8 ps at SS. The table gives the stage of
 each step in cycles after the slot's last DMRS sample is in the west register,
-which is one cycle after it is at the pins. Lane l (0 to 7) and beam b take the
-offsets shown.
+which is one cycle after it is at the pins. Lane l and beam b run from 0 to
+BEAMS - 1 and take the offsets shown. The slot end starts in cycle S =
+11 + BEAMS, one cycle after the noise-sum update of the last lane.
 
-====================  =========================================================
-Cycle                 Step
-====================  =========================================================
-0                     Slot and symbol start, configuration take, beam select
-                      multiplexer, partial products of c_init
-1                     Lane sample register, symbol classification and
-                      counters, upper 14 bits of c_init
-2                     aI + bQ and aQ - bI, lane start state and sequence bits,
-                      per-lane control copies
-3                     Descrambling and despreading sums, PRB end, SRAM read
-                      issue (lane l at 3 + l)
-4                     Lane sums at 20 bits into the holding registers
-5 + l                 Word serializer with narrowing from 20 to 16 bits, SRAM
-                      write (first symbol) or read register (second symbol)
-6 + l to 9 + l        Time-domain cover, narrowing to 12 bits, squarer rows,
-                      code energy
-10 + l, 11 + l        Port-sum update, noise-sum update
-19                    Slot end starts (pending visible from 20)
-20 + 8b to 27 + 8b    Divider, 5 quotient bits per cycle
-27 + j                Port-sum read of beam b and port p (j = 8b + p)
-28 + j                Debias and clamp
-29 + j                Narrowing from 34 to 26 bits
-37 + 8b               Ranking
-94                    Own list ready
-====================  =========================================================
+==========================  ===================================================
+Cycle                       Step
+==========================  ===================================================
+0                           Slot and symbol start, configuration take, beam
+                            select multiplexer, partial products of c_init
+1                           Lane sample register, symbol classification and
+                            counters, upper 14 bits of c_init
+2                           aI + bQ and aQ - bI, lane start state and sequence
+                            bits, per-lane control copies
+3                           Descrambling and despreading sums, PRB end, SRAM
+                            read issue (lane l at 3 + l)
+4                           Lane sums at 20 bits into the holding registers
+5 + l                       Word serializer with narrowing from 20 to 16 bits,
+                            SRAM write (first symbol) or read register (second
+                            symbol)
+6 + l to 9 + l              Time-domain cover, narrowing to 12 bits, squarer
+                            rows, code energy
+10 + l, 11 + l              Port-sum update, noise-sum update
+S                           Slot end starts (pending visible from S + 1), 19 at
+                            8 beams and 15 at 4 beams
+S + 1 + 8b to S + 8 + 8b    Divider, 5 quotient bits per cycle
+S + 8 + j                   Port-sum read of beam b and port p (j = 8b + p)
+S + 9 + j                   Debias and clamp
+S + 10 + j                  Narrowing from 34 to 26 bits
+S + 18 + 8b                 Ranking
+S + 11 + 8 x BEAMS          Own list ready, 94 at 8 beams and 58 at 4 beams
+==========================  ===================================================
 
-R is therefore 95 cycles after the last DMRS sample at the pins. A merged word
-leaves 5 cycles after its west word is at the pins when its port is next in
-order and the own list is held. Words that arrive before R leave from R + 4 + p
-in port order.
+R is therefore 23 + 9 x BEAMS cycles after the last DMRS sample at the pins,
+95 at 8 beams and 59 at 4 beams. A merged word leaves 5 cycles after its west
+word is at the pins when its port is next in order and the own list is held.
+Words that arrive before R leave from R + 4 + p in port order.
 
 5 SRAM mapping and schedule
 ===========================
 
 The first symbol of a pair stores the four 16-bit complex values of each beam
 and PRB as one 128-bit word. Word w = BEAMS x p + l of PRB p and lane l lies in
-SRAM w div 256 at address w mod 256, so PRB 0 starts in SRAM 0 and PRB 272
-ends in SRAM 8. At 8 beams the nine SRAMs hold 2,184 of their 2,304 words.
+SRAM w div 256 at address w mod 256, so PRB 0 starts in SRAM 0. The table
+gives the use of the SRAMs at both values of ``BEAMS``.
 
-After each PRB a single serializer sends the eight accesses of that PRB, one
+=======  ======  ================  ==========  ================================
+BEAMS    SRAMs   Words used        PRBs per    Last word (PRB 272, last lane)
+                                   SRAM
+=======  ======  ================  ==========  ================================
+8        9       2,184 of 2,304    32          SRAM 8, address 135. Banks 0 to
+                                               7 are full and bank 8 holds
+                                               136 words.
+4        5       1,092 of 1,280    64          SRAM 4, address 67. Banks 0 to
+                                               3 are full and bank 4 holds 68
+                                               words.
+=======  ======  ================  ==========  ================================
+
+After each PRB a single serializer sends the BEAMS accesses of that PRB, one
 lane per cycle. On a first symbol they are writes, and on a second symbol they
 are reads of the same words in the same order. Each SRAM therefore sees at most
 one access per cycle, and a read and a write never meet. A second symbol reads
@@ -381,7 +402,9 @@ order, and each is counted TIMEOUT. A port times out when its word leaves
 alone, and a west word that arrives before its port's turn is still merged.
 The timeout acts as the arrival of every missing west word, so the bound of
 section 6.3 holds with W\ :sub:`p` = R + T. BEAM_GROUP must rise by one per
-instance from west to east, as it does in the row.
+instance from west to east, as it does in the row. It reaches 3 at 8 beams
+and 7 at 4 beams, so T is at most 1,023 + 48 or 1,023 + 112 cycles, which
+the 11-bit timeout counter holds.
 
 The term in BEAM_GROUP makes each instance wait 16 cycles longer than its west
 neighbour. Its own list is ready 2 cycles after the neighbour's, so it waits 18
@@ -973,3 +996,251 @@ against the nine that the block must hold. ``BEAMS`` therefore stays at 8.
 Every count above is of the full design at 8 beams. Nothing was padded or cut
 to approach the estimate, and the excess stands as an open item under the
 locked ceiling of 100,000 cells.
+
+The 4-beam row of the table is the starting point of the derivative
+``sorrel_bpe_b4`` (section 13), which a chip uses eight times in place of four
+copies of ``sorrel_bpe``.
+
+13 Derivative ``sorrel_bpe_b4``
+===============================
+
+13.1 Design
+-----------
+
+The derivative ``sorrel_bpe_b4`` is the RTL of ``sorrel_bpe`` with ``BEAMS``
+= 4. A chip abuts eight of its instances in a row, each serving the four
+beams of its group, where it would abut four instances of ``sorrel_bpe``. Its
+top module is written from that of ``sorrel_bpe`` by
+``scripts/derive_top.py``, which changes only the module name and the
+default of ``BEAMS``. Every instance and register therefore keeps its name,
+and the constraints and crossings apply unchanged. ``make check-derived-top``
+fails on a stale copy. The released ``sorrel_bpe`` is not changed, and its
+netlist must stay the same.
+
+Ports, clocks, resets, modes, port budgets, timing exceptions, reset lengths
+and the register map are those of ``sorrel_bpe``. The limits are
+``signoff/sorrel_bpe_b4.limits.toml``. They are those of ``sorrel_bpe`` with
+a ceiling of 92,000 cells, and the outline goal joins them when the
+derivative's outline is frozen. The table gives the figures that differ and
+the section that derives each.
+
+=================================  ===================  ===================  ============
+Figure                             ``sorrel_bpe``       ``sorrel_bpe_b4``    Section
+=================================  ===================  ===================  ============
+BEAMS                              8                    4                    1
+Instances in the chip's row        4                    8                    1
+BEAM_GROUP                         0 to 3               0 to 7               2.2
+Beam carried by lane l             8 x BEAM_GROUP + l   4 x BEAM_GROUP + l   2.2
+Stream beams that can feed a lane  4                    8                    2.2
+Slot end start (S)                 19                   15                   4.3
+Own list ready (R)                 95 cycles            59 cycles            4.3
+SRAMs                              9                    5                    5
+SRAM words used                    2,184                1,092                5
+SRAM accesses per PRB              8                    4                    5
+Largest timeout T                  WEST_TIMEOUT + 48    WEST_TIMEOUT + 112   6.5
+ID register                        0x5B9E0908           0x5B9E0504           Interface, 4
+Standard cells, placed             58,194 (r23)         49,858 (b4_5)        12.4, 13.2
+Cell ceiling                       100,000              92,000               13.2
+=================================  ===================  ===================  ============
+
+The ID register is given in the Sorrel-BPE Interface Specification, section 4.
+R at 4 beams follows from the pipeline of section 4.3. The testbench measures
+it on a head instance of the derivative, which gives
+59 cycles in the whole sign-off run on layout b4_5.
+The testbench reads ``BEAMS`` from the ID register and applies the group rule
+and lane mapping of section 2.2, and its row runs reach the east copy of a
+row of eight (BEAM_GROUP 7).
+
+13.2 Size
+---------
+
+The first synthesis of the same RTL at every legal ``BEAMS`` (section 12.4)
+gave 52,912 cells at 4 beams against 66,010 at 8, a ratio of 0.80 and not
+0.5. The lanes, the accumulators, the store's holding registers and the SRAMs
+scale with the beams, but the power unit, the sequence generator, the slot
+end, the ranker, the merge and the stream pipe do not. Scaled by 0.80 from
+release 1.2, the derivative is planned at about 39,700 cells synthesized and
+about 46,000 placed, with about 7,800 um\ :sup:`2` of synthesized cell area
+(0.80 x 9,731 um\ :sup:`2`). The five SRAMs take 7,022 um\ :sup:`2` (16.72 x
+84 um each). The table gives the plan with the figures of the derivative's
+trial synthesis and layout.
+
+=========================  ========================  ==============================================
+Count                      Plan                      Run
+=========================  ========================  ==============================================
+Cells, synthesized         about 39,700              41,546 and 5 SRAMs (syn_b4)
+Cell area, synthesized     about 7,800 um\ :sup:`2`  6,638 um\ :sup:`2` (syn_b4)
+Cells, placed              about 46,000              49,858 (sign-off run on b4_5)
+Ceiling                    92,000                    locked limits
+=========================  ========================  ==============================================
+
+Synthesis gave 5% more cells than planned and the layout 8% more. The ratio
+to ``sorrel_bpe`` is 0.84 rather than 0.80, because releases 1.1 and 1.2
+shrank the parts that scale with the beams (one shared divider in the slot
+end, the lane sums narrowed once behind the store), so the units that do not
+scale are now a larger share (``runs/synthesis_b4.rst``). The estimate is
+therefore corrected to about 41,500 cells synthesized and about 50,000
+placed, with about 6,600 um\ :sup:`2` of synthesized cell area. The locked
+ceiling of 92,000 holds.
+
+13.3 Outline
+------------
+
+The outline is derived as in section 11.1, from the synthesized netlist at a
+starting utilization of 52% with the height 1.25 times the width, and it is
+frozen from RTL freeze on. The plan, with about 7,800 um\ :sup:`2` of cells
+and 7,022 um\ :sup:`2` of SRAMs, gave a core of 14,822 / 0.52 = 28,504
+um\ :sup:`2`, about 151.0 x 188.8 um. The trial synthesis (syn_b4) gave
+6,638 um\ :sup:`2` of cells, so the core needs 13,660 / 0.52 = 26,270
+um\ :sup:`2`. With the height 1.25 times the width this is 144.97 um wide,
+rounded up to 2,685 sites (144.990 um), and 181.18 um high, rounded up to 672
+rows (181.440 um). The margins of ``sorrel_bpe`` (1.080 um in x, 2.160 um in
+y) give a die of 147.150 x 185.760 um. The smaller core leaves columns of
+20.2 um beside the SRAM row instead of about 23 um, which still hold the 8 um
+register column and its halo.
+
+The core must hold the SRAM row of 104.6 um with a register column at each
+end in its width, and the pin slots with their group gaps (about 135 um) in
+its height. The arrangement of ``sorrel_bpe``, with every edge pin above the
+row, would need 220.56 um of height, as in section 11.1, because the SRAM row
+and the pin count are the same. The derivative's core is only 181.4 um high,
+so its edge pins run the whole height (section 13.4). The table gives
+the plan and the frozen figures.
+
+==========================  ===============================  ==================================
+Figure                      Plan                             Frozen
+==========================  ===============================  ==================================
+Cells and SRAMs             about 14,822 um\ :sup:`2`        13,660 um\ :sup:`2` (syn_b4)
+Starting utilization        52%                              51.93% of the rounded core
+Core                        about 151.0 x 188.8 um           144.990 x 181.440 um
+Die                         about 153.2 x 193.1 um           147.150 x 185.760 um, 27,334.6 um\ :sup:`2`
+SRAM row                    5 banks and 3 channels of 7 um,  same
+                            104.6 x 84 um
+Register column at each     about 23 um                      20.196 um west, 20.194 um east
+end of the row
+==========================  ===============================  ==================================
+
+13.4 Floorplan
+--------------
+
+The drawing shows the regions, with north up.
+
+::
+
+  +---------------------------------------------------------------+
+  |     north pins: clk, hclk, resets, AHB-Lite, scan (centre)    |
+  | W | lanes 0-1     | registers, crossings | accumulators   | E |
+  | e | control,      | clock trunk          | slot end,      | a |
+  | s | sequence      | power unit           | ranker, merge  | s |
+  | t | lanes 2-3     | write bus, read mux  | report out     | t |
+  |   +-------------------------------------------------------+   |
+  | W | SRAM row: banks 0 to 4, west to east, centred         | E |
+  +---------------------------------------------------------------+
+
+The five SRAMs stand in one row along the south edge, in two back-to-back
+pairs and one single SRAM, oriented as in ``sorrel_bpe`` so that the clock
+and control pins face the logic. The channels have their minimum width of
+7 um, so the row is 5 x 16.72 + 3 x 7 = 104.6 um wide. It is centred in the core
+and starts on a site, which leaves a column of about 23 um at each end. Each
+column is wider than the 14 um that a tapped row beside a macro needs, and it
+holds the edge registers of the pins beside the row. The table gives the
+placement.
+
+=========  ===========  ================================================
+Banks      Orientation  Placement
+=========  ===========  ================================================
+0, 2       MY           Pin edge east, facing the channel of its pair,
+                        back to the west
+1, 3       R0           Pin edge west, facing the channel of its pair,
+                        back to the east
+4          R0           Pin edge west, facing its own channel against
+                        the back of bank 3, back to the east column
+=========  ===========  ================================================
+
+The stream and report pins fill the west and east edges over their whole
+height, beside the SRAM row too, on M4 and M6, one pin of each layer in each
+0.192 um slot. The 1,176 pins of an edge take 588 slots, or 113 um, about 60%
+of the edge, and 135 um with the gaps between the lane groups. From north to
+south they hold the report word, lanes 0 and 1, the sideband at mid-height
+and lanes 2 and 3. Each lane group holds the eight stream beams that can feed
+its lane. Each east pin sits at the same offset and layer as its west twin,
+so copies abut without a channel. The clocks, resets, AHB-Lite and scan ports
+lie on the north edge as in ``sorrel_bpe``, with ``clk`` at the centre.
+
+The wires of the pins beside the row cross over the SRAMs on M6, which is the
+one horizontal signal layer above their M1 to M4 obstruction. At its 64 nm
+pitch M6 has about 1,300 tracks over the row's 84 um. Above the row the
+regions are those of section 11.3, in a narrower core. The power grid is that
+of section 11.5, with M5 straps over each of the five SRAMs. The flow's
+outline, pin, row, clock-region and floorplan check rules have a derivative
+setting of their own, and those of ``sorrel_bpe`` are unchanged. The
+derivative's layout (b4_5) has no global-route overflow, and 1,614 nets use
+1,312 of the 1,313 M6 tracks over the row, 58.5% of their length.
+
+13.5 Clock structure
+--------------------
+
+The clock is built as in section 11.6, with one clock gate per SRAM at its
+clock pin. The register columns now run down beside the SRAM row, and their
+lowest registers lie about 250 um of wire from the clock pin, against about
+235 um for the lowest edge registers of ``sorrel_bpe``, whose tree used 330.1
+ps of its 350 ps of insertion delay at SS in run r23. The branches to the two
+lower columns were therefore laid out first. The free registers of each
+column below the top of the row form a clock region of their own. The east
+column is fed by a spine of its own, a root buffer beside the trunk's and a
+repeater at most every 60 um, so that the trunk spans only the logic above
+the row. The west column holds only port registers, which stay on the trunk:
+on a spine they arrived 49.1 ps before the mean on the routed wires (layout
+b4_4), because the placement estimate prices a long spine about 28 ps too
+slow. Each clock gate is moved to the centre of its registers before the
+trunk is built, since the placer left the store's read gate at the foot of
+the east column while its 128 registers wrap round the row (b4_3).
+
+The limits are those of ``sorrel_bpe`` and hold at every corner and mode
+over every register and SRAM clock pin. The table gives them with the figures
+at SS of ``sorrel_bpe`` in run r23 and those of the clock-tree check on the
+derivative's routed layout.
+
+===========================  =======  ============  ====================================
+Limit                        Value    r23, SS       ``sorrel_bpe_b4``, SS
+===========================  =======  ============  ====================================
+Insertion delay              350 ps   330.1 ps      325.5 ps
+Skew                         80 ps    68.6 ps       67.1 ps
+Slew at any clock pin        60 ps    51.2 ps       47.0 ps
+Port registers from the      44.4 ps  40.9 ps       41.6 ps
+mean arrival
+===========================  =======  ============  ====================================
+
+13.6 Power
+----------
+
+Power is planned by scaling the workload figures of run r23 (section 12.3)
+unit by unit. The SRAM addition and leakage scale with the five SRAMs, and
+the SRAM pins with their accesses, which halve with the beams. The units that
+work per beam halve. The shared units and the port buffers stay as they are.
+The clock tree scales with the flops (11,251 against 14,235 in the synthesis
+at every ``BEAMS``), and the repair and hold buffers, most of them on the
+stream wires that cross the die, with the core width (151.0 against
+185.5 um). The table gives the estimate on the workload at TT.
+
+===================================  ========  ================  ============
+Group                                r23 (mW)  Scaling           Plan (mW)
+===================================  ========  ================  ============
+SRAM addition, 2 mW each             18.00     5 / 9 SRAMs       10.00
+SRAM leakage                         1.16      5 / 9 SRAMs       0.64
+SRAM clock and other pins            1.44      accesses, 0.5     0.72
+Beam select, lanes, store logic,     8.47      beams, 0.5        4.24
+power unit, accumulators
+Stream pipe, control, sequence,      7.91      none              7.91
+slot end, ranker, merge, registers
+Clock tree                           4.14      flops, 0.79       3.27
+Port buffers                         1.48      none              1.48
+Repair and hold buffers              5.32      core width, 0.81  4.33
+Total                                47.92                       32.59
+===================================  ========  ================  ============
+
+The derivative was therefore planned at about 33 mW, or 47 mA at 0.7 V. Like
+the figures of r23, the estimate rests on the typical-only SRAM view and on
+activity without glitches. The derivative's sign-off run gives
+34.3 mW on the workload and a static IR drop of 0.76% on VDD and 1.22% on
+VSS against 3% per rail, with 2 mW in each SRAM (run on b4_5).

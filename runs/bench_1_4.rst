@@ -215,13 +215,12 @@ Mutant     Change                                      Cause and answer
 31         ``rtl/bpe_ahb.sv:270``, ERRORS1 bits 11:10  As at 8 beams, MASK_REJECT is never raised from
            read as 0                                   the ports. The injection run at 4 beams catches
                                                        it (section 8)
-98         ``rtl/bpe_lane.sv:112``, lane 1's comb 1    As at 8 beams. The chain of proofs that shows it
-           load without ``rst``                        changes no port was run at 8 beams and must be
-                                                       run again at 4 beams
-104        ``rtl/bpe_rank.sv:56``, port 7's entry 3    Changes no port in mode ``func``. Proof needed
-           never occupied
-110        ``rtl/bpe_rank.sv:57``, port 1's entry 3    Changes no port in mode ``func``. Proof needed
-           always passed
+98         ``rtl/bpe_lane.sv:112``, lane 1's comb 1    As at 8 beams. The chain of proofs passes at 4
+           load without ``rst``                        beams (``runs/proofs_1_4.rst``, section 6)
+104        ``rtl/bpe_rank.sv:56``, port 7's entry 3    Changes no output of the ranker (section 6
+           never occupied                              of ``runs/proofs_1_4.rst``)
+110        ``rtl/bpe_rank.sv:57``, port 1's entry 3    Changes no output of the ranker (section 6
+           always passed                               of ``runs/proofs_1_4.rst``)
 =========  ==========================================  =================================================
 
 Mutants 104 and 110 act on entry 3 alone, as the mutated netlist shows
@@ -233,9 +232,9 @@ Entry 3 is held only once four candidates of a list have entered, and at 4
 beams the next candidate is the first of a list, for which ``occupied`` is 0
 in the design too. So neither mutant changes a list word at 4 beams. At 8
 beams candidates 5 to 8 meet a held entry 3, and the draw of ``sorrel_bpe``
-caught both (104 and 109 there, by ``head``). A proof would assert, over the
-slot end and the ranker with ``scan_en`` low, that no valid candidate meets
-a held entry 3 without ``candidate_first``. With ``scan_en`` high the gate
+caught both (104 and 109 there, by ``head``). The proofs of
+``runs/proofs_1_4.rst``, section 6, show over the slot end and the ranker
+with ``scan_en`` low that neither mutant changes an output of the ranker. With ``scan_en`` high the gate
 runs every cycle and the lists may differ, which is outside mode ``func``.
 
 8 Injection Run at 4 Beams
@@ -285,8 +284,11 @@ failures, starting with::
 10 Not Run
 ==========
 
-* Gate simulation of ``sorrel_bpe_b4``, which needs its netlists.
-* Proofs of mutants 104 and 110, and the chain of proofs of mutant 98 at 4
-  beams. Until then the sign-off command counts all three as survivors.
-* Power on the derivative's workload, which needs its layout.
-* No make target runs the injection at 4 beams in CI or in ``make signoff``.
+* Gate simulation of ``sorrel_bpe_b4`` and its power on the workload were
+  not run here. They ran later in the whole sign-off run on layout b4_5
+  (``runs/signoff_b4.rst``): gate simulation passed every run on both
+  netlists, and the power is 34.3 mW at TT.
+* The sign-off command still counts 98, 104 and 110 as survivors, since its
+  draw knows nothing of the proofs. The injection run at 4 beams runs in
+  ``make function-checks`` for the derivative, in CI and in ``make
+  signoff``.

@@ -13,14 +13,16 @@ The derivative ``sorrel_bpe_b4`` is the RTL of ``sorrel_bpe`` with BEAMS = 4.
 The proof that no taken set has all eight ports applies to it unchanged in
 scope, and it passes at 4 beams. PDR proved it unbounded and converged at
 frame 2 in 0.9 seconds. The reach cover and the bad input behave as at
-8 beams. The chain of proofs for survivor 98 and its structural check
-belong to the mutant draw of ``sorrel_bpe`` and do not apply to the
-derivative (section 3).
+8 beams. The derivative's own draw left survivors 98, 104 and 110, and
+section 6 proves each of them at 4 beams: 98 by the chain and the structural
+check built at 4 beams, 104 and 110 by proofs over the slot end and the
+ranker. Section 3, written before that draw, is superseded by section 6.
 
 ``make proofs test-proofs`` chooses its runs by BLOCK. For ``sorrel_bpe`` it
 runs the fourteen runs of release 1.3, with the same tasks and engines. For
 ``sorrel_bpe_b4`` it runs the mask proof, its reach cover and its bad input,
-with the register file built at the derivative's BEAMS. Both blocks passed
+with the register file built at the derivative's BEAMS, and the proofs of
+section 6 with their bad inputs. Both blocks passed
 ``make function-checks`` (section 4).
 
 2 Port Mask of a Taken Set at Four Beams

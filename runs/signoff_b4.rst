@@ -2,9 +2,9 @@
 .. signoff_b4.rst : whole sign-off run on the derivative's layout b4_5
 .. ============================================================================
 
-=========================================
+==========================================
 Sign-off Run on the Derivative Layout b4_5
-=========================================
+==========================================
 
 1 Result
 ========
