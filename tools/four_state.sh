@@ -48,6 +48,10 @@ case "$view" in
     ;;
 esac
 
+# The bench instantiates the block that the make include names
+[ -n "${BLOCK:-}" ] || fail "BLOCK is not set"
+echo "+define+BPE_DUT=$BLOCK" >> "$file_list"
+
 echo "$gate_model" >> "$file_list"
 echo "$sram_model" >> "$file_list"
 echo "$bench"      >> "$file_list"
