@@ -241,13 +241,19 @@ $(addprefix ci-,$(BLOCKS)): ci-%:
 ci: model-test check-derived-top test-derived-top
 	$(MAKE) -j2 $(addprefix ci-,$(BLOCKS))
 
-# The whole sign-off on each routed block, then the block's own checks
+# The whole sign-off on the routed block, then the block's own checks, views,
+# the bad inputs of the hand-off checks and the function checks
 signoff-block: $(LAYOUT_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
-	$(MAKE) checks views check-models check-pair function-checks
+	$(MAKE) checks views check-models check-pair test-check-handoff-sdc test-check-pair-edges function-checks
 
+# Every block, or only the one that BLOCK names on the command line
+ifeq ($(origin BLOCK),command line)
+signoff: signoff-block
+else
 signoff:
 	for block in $(BLOCKS); do $(call block_make,$$block) signoff-block || exit 1; done
+endif
 
 # ----------------------------------------------------------------------------
 # Pictures for the documents

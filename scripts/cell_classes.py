@@ -22,7 +22,7 @@ BUFFER_MASTER   = re.compile(r"^(INV|BUF|CKINV|HB)")
 # they are classed by name before their function is looked at. Cells named
 # remapN are logic that the setup repair rebuilt, and go to their unit.
 NAMED_CLASSES = (
-    ("clock tree",     re.compile(r"^(clk_root|clk_trunk_|clk_delay_buf_|clk_sram_buf_|clkbuf_|clkload)")),
+    ("clock tree",     re.compile(r"^(clk_root|clk_trunk_|clk_spine_|clk_delay_buf_|clk_sram_buf_|clkbuf_|clkload)")),
     ("port buffers",   re.compile(r"^(input|output)\d+$")),
     ("repair buffers", re.compile(r"^(rebuffer|split|wire|max_length|load_slew)\d+$")),
     ("hold cells",     re.compile(r"^hold\d+$")),

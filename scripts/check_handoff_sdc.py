@@ -43,7 +43,8 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description="Time the routed block with the hand-off SDC and with its own constraints.")
     parser.add_argument("--timer", required=True, help="command that runs one Tcl script and exits")
     parser.add_argument("--layout", required=True, help="folder of 5_final.odb and final.spef")
-    parser.add_argument("--handoff", required=True, help="folder of sorrel_bpe_MODE_CORNER.sdc")
+    parser.add_argument("--block", required=True, help="the block's name, which starts the hand-off file names")
+    parser.add_argument("--handoff", required=True, help="folder of BLOCK_MODE_CORNER.sdc")
     parser.add_argument("--constraints", default="constraints", help="folder of MODE.sdc")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE_CORNER=FILE",
                         help="a hand-off SDC to check in place of the one in --handoff")
@@ -194,7 +195,7 @@ def main():
         if unknown:
             sys.exit(f"--only {unknown[0]}: give one of {', '.join(names)}")
         cases = [names[name] for name in arguments.only]
-    files = {case: os.path.join(arguments.handoff, f"sorrel_bpe_{case[0]}_{case[1]}.sdc") for case in cases}
+    files = {case: os.path.join(arguments.handoff, f"{arguments.block}_{case[0]}_{case[1]}.sdc") for case in cases}
     for item in arguments.sdc:
         name, _, path = item.partition("=")
         matched = [case for case in cases if f"{case[0]}_{case[1]}" == name]

@@ -56,10 +56,15 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Ports by clock, as in the functional constraints. The clocks, the case
-# analysis ports and rst_n, which is asynchronous and bounded by a maximum
-# delay that no Liberty arc can hold, are left out.
-set hclk_ports {hresetn scan_in[15] scan_out[15]}
+# Ports by clock, as in the functional constraints, where the last scan
+# chain holds the hclk registers. The clocks, the case analysis ports and
+# rst_n, which is asynchronous and bounded by a maximum delay that no Liberty
+# arc can hold, are left out.
+set last_chain [expr {[llength [get_ports scan_in*]] - 1}]
+if {$last_chain < 0} {
+  error "the block has no scan_in port"
+}
+set hclk_ports [list hresetn "scan_in\[$last_chain\]" "scan_out\[$last_chain\]"]
 set skipped    {clk hclk rst_n scan_en scan_mode}
 set periods    {clk 888.8 hclk 2500.0}
 

@@ -21,7 +21,7 @@ if {$method eq "model"} {
   read_verilog $::env(PAIR_NETLIST)
 }
 read_verilog $::env(PAIR_TOP)
-link_design  sorrel_bpe_pair
+link_design  $::env(PAIR_TOP_MODULE)
 
 set out_file [open $::env(PAIR_OUT) w]
 

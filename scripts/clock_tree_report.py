@@ -9,6 +9,7 @@ import math
 import sys
 from pathlib import Path
 
+from block_design import DesignError, read_design
 from block_ports import run_timer, timer_error
 from kit_files import CORNER_TAGS, KitError, corner_libraries, kit_lefs, platform_dir
 
@@ -30,6 +31,9 @@ def parse_arguments():
     design.add_argument("--def", dest="def_file", help="routed DEF of the block")
     design.add_argument("--verilog", help="gate netlist, read without placement")
     parser.add_argument("--top", help="top module of --verilog")
+    parser.add_argument("--design", help="design description, which gives the block's name and SRAM count")
+    parser.add_argument("--srams", type=int, help="SRAM clock pins that the held clocks must reach, in place of "
+                                                  "the count of --design")
     parser.add_argument("--lef", action="append", help="LEF file, in reading order (default: ASAP7 tech, cells, SRAM)")
     parser.add_argument("--spef", action="append", default=[],
                         help="parasitics as CORNER=FILE, or FILE for every corner")
@@ -48,12 +52,14 @@ def parse_arguments():
     parser.add_argument("--max-skew-ps", type=float, default=80.0)
     parser.add_argument("--timer", required=True,
                         help="command that runs one Tcl script of OpenROAD commands and exits")
-    parser.add_argument("--work", default="build/checks/clock_tree")
+    parser.add_argument("--work", required=True, help="folder for the sessions and their reports")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout-s", type=int, default=1800)
     arguments = parser.parse_args()
     if arguments.verilog and not arguments.top:
         parser.error("--verilog needs --top")
+    if arguments.design is None and arguments.srams is None:
+        parser.error("give --design or --srams")
     return arguments
 
 
@@ -132,6 +138,17 @@ def run_session(arguments, lefs, corner, mode, sdc_files, spef_file):
     return parse_table(table, f"{mode}/{corner}")
 
 
+def def_design_name(path):
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["DESIGN"] and len(words) >= 2:
+                return words[1]
+            if words[:1] == ["COMPONENTS"]:
+                break
+    raise CheckError(f"{path}: no DESIGN statement")
+
+
 def number(text, where):
     try:
         return float(text)
@@ -184,13 +201,18 @@ def parse_table(table, where):
 # Judgement
 # ----------------------------------------------------------------------------
 
-def judge(result, arguments, limit_clocks, where):
+def judge(result, arguments, limit_clocks, srams, where):
     failures = []
     rows = []
 
     for clock in limit_clocks:
         if clock not in result["clocks"]:
             failures.append(f"{where}: clock {clock} is not defined")
+
+    reached = sum(1 for sink in result["sinks"] if sink["kind"] == "macro" and sink["clock"] in limit_clocks)
+    if reached != srams:
+        failures.append(f"{where}: the clock tree of {' and '.join(limit_clocks)} reaches {reached} SRAM clock pins, "
+                        f"and the block has {srams} SRAMs")
 
     for clock, source_arrival in sorted(result["clocks"].items()):
         sinks = [sink for sink in result["sinks"] if sink["clock"] == clock]
@@ -357,6 +379,17 @@ def main():
     design = arguments.def_file or arguments.verilog
     if not Path(design).is_file():
         raise CheckError(f"missing design file {design}")
+    srams = arguments.srams
+    if arguments.design:
+        try:
+            block = read_design(arguments.design)
+        except DesignError as error:
+            raise CheckError(str(error))
+        name = arguments.top or def_design_name(design)
+        if name != block["top"]:
+            raise CheckError(f"{design} holds {name}, but {arguments.design} describes {block['top']}")
+        if srams is None:
+            srams = block["srams"]
     lefs = arguments.lef or kit_lefs()
     for lef in lefs:
         if not Path(lef).is_file():
@@ -402,7 +435,7 @@ def main():
         result = results[(mode, corner)]
         if corner in spef and result["annotation"] is None:
             raise CheckError(f"{where}: the timer gave no parasitic annotation count")
-        rows, failures = judge(result, arguments, limit_clocks, where)
+        rows, failures = judge(result, arguments, limit_clocks, srams, where)
         print_tables(where, parasitics, rows, result["leaves"])
         all_failures += failures
 

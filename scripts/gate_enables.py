@@ -48,8 +48,8 @@ def parse_arguments():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", action="append", default=[],
                         help="MODE=SDC[,SDC], read in order (default: constraints/MODE.sdc)")
-    parser.add_argument("--top", default="sorrel_bpe")
-    parser.add_argument("--work", default="build/timing/gate_enables")
+    parser.add_argument("--top", required=True, help="top module, the block's name")
+    parser.add_argument("--work", required=True, help="folder for the sessions and their reports")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout-s", type=int, default=1800)
     return parser.parse_args()

@@ -23,6 +23,7 @@ BUFFER_MASTER  = re.compile(r"^(BUF|HB)")
 DELAY_MASTER   = re.compile(r"^HB")
 REGISTER_MASTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 GATE_MASTER    = re.compile(r"^ICG")
+REGION_DRIVER  = re.compile(r"^clk_(?:trunk_(\w+)|spine_buf_(\w+)_\d+)$")
 
 CLASSES = (
     "input port",
@@ -58,7 +59,7 @@ def parse_arguments():
     parser.add_argument("--margin", type=float, default=10.0, help="the flow's hold margin, ps")
     parser.add_argument("--run", default="", help="run name for the table")
     parser.add_argument("--timer", required=True, help="command that runs one Tcl script of OpenROAD commands and exits")
-    parser.add_argument("--work", default="build/h_hold")
+    parser.add_argument("--work", required=True, help="folder for the sessions and their reports")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout-s", type=int, default=1800)
     return parser.parse_args()
@@ -245,8 +246,9 @@ def clock_branch(instances, drivers, register, clock_pin="CLK"):
             leaf = driver
         if GATE_MASTER.match(master):
             gate = gate or driver
-        if driver.startswith("clk_trunk_") and not region:
-            region = driver[len("clk_trunk_"):]
+        branch = REGION_DRIVER.match(driver)
+        if branch and not region:
+            region = branch.group(1) or branch.group(2)
         net = instances[driver][1].get("A") or instances[driver][1].get("CLK")
     return leaf, gate or f"free ({region or root})", root
 

@@ -473,7 +473,7 @@ def print_tables(result, title):
 def main():
     parser = argparse.ArgumentParser(description="Split a sign-off run's power by class, unit and clock gate.")
     parser.add_argument("--run-dir", required=True, help="sign-off run folder with the power check")
-    parser.add_argument("--config", default="signoff/sorrel_bpe.toml", help="configuration with power.macro_mw")
+    parser.add_argument("--config", required=True, help="sign-off configuration of the block, with power.macro_mw")
     parser.add_argument("--lef", action="append", help="cell and macro LEF files (default: ASAP7 L, R, SL and SRAM)")
     parser.add_argument("--netlist", help="flat netlist (default: layout/final.v of the run)")
     parser.add_argument("--instances", help="power table (default: power/instances.tsv of the run)")

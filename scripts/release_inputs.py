@@ -65,6 +65,22 @@ BUILD_SCRIPTS = ("Makefile", "scripts/", "tools/", ".ci/")
 BENCH_FOLDERS = ("tb/", "tests/cases/", "tests/cases_b4/")
 
 
+def derivative_files(description, release, to):
+    """Files that only a derivative block reads: its design description, its
+    top and case folder, its layout settings and its sign-off files, where
+    the release's design.json does not name them."""
+    design = json.loads(git("show", f"{to}:{description}"))
+    released = json.loads(git("show", f"{release}:design.json"))
+    top = design["top"]
+    files = {description, f"signoff/{top}.toml", f"signoff/{top}.limits.toml"}
+    files.update(path for path in design["files"] if path not in released["files"])
+    if design.get("flow") and design["flow"].get("config"):
+        files.add(design["flow"]["config"])
+    folders = tuple(f"{folder.rstrip('/')}/" for folder in design["bench"]["data"]
+                    if folder not in released["bench"]["data"])
+    return files, folders
+
+
 def design_outside_bench(release, to):
     """Keys of design.json, other than the bench's, that differ between two commits."""
     old = json.loads(git("show", f"{release}:design.json"))
@@ -85,6 +101,8 @@ def main():
     parser.add_argument("--report", help="report.json of the sign-off run")
     parser.add_argument("--bench-release", action="store_true",
                         help="allow changes to the testbench, its case files and the bench entry of design.json")
+    parser.add_argument("--derivative", action="append", default=[],
+                        help="design description of a derivative block, whose own files are listed apart")
     arguments = parser.parse_args()
 
     try:
@@ -95,7 +113,12 @@ def main():
             inputs.update({path: "sign-off" for path in signoff_inputs(arguments.report) if path not in inputs})
         changed = [line for line in git("diff", "--name-only", arguments.release, arguments.to).splitlines() if line]
         design_keys = design_outside_bench(arguments.release, arguments.to) if "design.json" in changed else []
-    except (CheckError, OSError, ValueError) as error:
+        own_files, own_folders = set(), ()
+        for description in arguments.derivative:
+            files, folders = derivative_files(description, arguments.release, arguments.to)
+            own_files |= files
+            own_folders += folders
+    except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"release inputs: FAIL ({error})")
         return 1
 
@@ -103,6 +126,9 @@ def main():
     hits = 0
     bench = 0
     for path in changed:
+        if path in own_files or path.startswith(own_folders):
+            print(f"  {path:48s} input of a derivative alone")
+            continue
         owner = inputs.get(path)
         for folder, folder_owner in INPUT_FOLDERS.items():
             if owner is None and path.startswith(folder):

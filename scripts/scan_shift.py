@@ -14,13 +14,13 @@ from pathlib import Path
 import numpy
 
 import cell_models
+from block_design import DesignError, read_design
 from kit_files import KitError
 
 REPOSITORY  = Path(__file__).resolve().parent.parent
 BENCH_DIR   = REPOSITORY / "tests" / "scan"
 BENCH_TOP   = "scan_shift_tb"
 BENCH_FILES = [BENCH_DIR / "icg_model.v", BENCH_DIR / "sram_model.v", BENCH_DIR / "scan_shift_tb.sv"]
-CHAINS      = 16
 MAX_CYCLES  = 65536
 
 INVERTING_BUFFERS = re.compile(r"^(INV|CKINV)")
@@ -102,6 +102,14 @@ def read_netlist(path, top):
     return instances, aliases
 
 
+def read_port_widths(path):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", " ", Path(path).read_text(errors="replace"), flags=re.DOTALL)
+    widths = {}
+    for high, low, name in re.findall(r"\b(?:input|output)\s+(?:wire\s+|logic\s+)?\[(\d+):(\d+)\]\s*([\w$]+)", text):
+        widths[name] = abs(int(high) - int(low)) + 1
+    return widths
+
+
 def trace_chains(instances, aliases, directions, chains):
     drivers = {}
     for name, (master, connections) in instances.items():
@@ -149,20 +157,21 @@ def trace_chains(instances, aliases, directions, chains):
 # Simulation
 # ----------------------------------------------------------------------------
 
-def simulate(arguments, work, models, patterns, cycles):
+def simulate(arguments, work, models, chains, patterns, cycles):
     binary_dir = work / "obj"
     command = shlex.split(arguments.verilator) + [
         "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
         "--x-assign", "unique", "--x-initial", "unique", "--timescale", "1ns/1ps",
         "--top-module", BENCH_TOP, "--Mdir", str(binary_dir), "-j", str(arguments.jobs),
-        "-CFLAGS", "-O1",
+        "-CFLAGS", "-O1", f"-DBPE_DUT={arguments.top}", f"-DBPE_SCAN_CHAINS={chains}",
         *[str(path) for path in models], *[str(path) for path in BENCH_FILES], str(Path(arguments.netlist).resolve()),
     ]
     run(command, work / "build.log", arguments.timeout_s)
 
+    digits = (chains + 3) // 4
     pattern_file = work / "patterns.hex"
     capture_file = work / "captures.hex"
-    pattern_file.write_text("".join(f"{word:04x}\n" for word in patterns))
+    pattern_file.write_text("".join(f"{word:0{digits}x}\n" for word in patterns))
     if capture_file.exists():
         capture_file.unlink()
     run([str(binary_dir / f"V{BENCH_TOP}"), f"+cycles={cycles}", f"+patterns={pattern_file}",
@@ -181,7 +190,7 @@ def simulate(arguments, work, models, patterns, cycles):
 
     captures = []
     for line_number, line in enumerate(capture_file.read_text().splitlines(), 1):
-        if not re.fullmatch(r"[0-9a-fA-F]{4}", line):
+        if not re.fullmatch(rf"[0-9a-fA-F]{{{digits}}}", line):
             raise CheckError(f"{capture_file}:{line_number}: cannot read '{line}'")
         captures.append(int(line, 16))
     if len(captures) != cycles:
@@ -207,8 +216,9 @@ def measured_delay(stream_in, stream_out, limit):
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a stitched netlist.")
     parser.add_argument("--netlist", required=True, help="flat, stitched gate netlist")
-    parser.add_argument("--top", default="sorrel_bpe")
-    parser.add_argument("--work", default="build/checks/scan")
+    parser.add_argument("--top", required=True, help="top module, the block's name")
+    parser.add_argument("--design", required=True, help="design description of the block, which gives its chains")
+    parser.add_argument("--work", required=True, help="folder for the sessions and their reports")
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
@@ -220,6 +230,13 @@ def main():
     for path in BENCH_FILES:
         if not path.is_file():
             raise CheckError(f"missing bench file {path}")
+    try:
+        design = read_design(arguments.design)
+    except DesignError as error:
+        raise CheckError(str(error))
+    if design["top"] != arguments.top:
+        raise CheckError(f"{arguments.design} describes {design['top']}, not {arguments.top}")
+    chains = design["scan_chains"]
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
@@ -229,16 +246,20 @@ def main():
         raise CheckError(str(error))
     directions = port_directions([*models, *BENCH_FILES])
     instances, aliases = read_netlist(arguments.netlist, arguments.top)
-    expected = trace_chains(instances, aliases, directions, CHAINS)
+    widths = read_port_widths(arguments.netlist)
+    for port in ("scan_in", "scan_out"):
+        if widths.get(port) != chains:
+            raise CheckError(f"{arguments.netlist}: {port} has {widths.get(port, 0)} bits, the design {chains} chains")
+    expected = trace_chains(instances, aliases, directions, chains)
 
     longest = max(length for length, _ in expected)
     cycles = 2 * longest + 32
     if cycles > MAX_CYCLES:
         raise CheckError(f"chain of {longest} flops needs {cycles} cycles, more than the bench holds")
     generator = random.Random(arguments.seed)
-    patterns = [generator.getrandbits(CHAINS) for _ in range(cycles)]
+    patterns = [generator.getrandbits(chains) for _ in range(cycles)]
 
-    captures, enabled = simulate(arguments, work, models, patterns, cycles)
+    captures, enabled = simulate(arguments, work, models, chains, patterns, cycles)
 
     print(f"Scan shift of {arguments.netlist}, {cycles} cycles at 100 MHz, seed {arguments.seed}")
     print(f"  {'chain':>5} {'flops':>6} {'inverts':>8} {'mismatches':>11} {'seen length':>12}  result")

@@ -6,7 +6,7 @@ source flow/corners.tcl
 
 read_corner_libraries $::env(SRAM_HOLD_CORNER)
 read_verilog $::env(SRAM_HOLD_NETLIST)
-link_design  sorrel_bpe
+link_design  $::env(SRAM_HOLD_TOP)
 read_spef    $::env(SRAM_HOLD_SPEF)
 
 set ::clock_tree_built 1
@@ -14,9 +14,11 @@ foreach sdc [split $::env(SRAM_HOLD_SDC) ,] {
   read_sdc $sdc
 }
 
+# The block's SRAM count comes from its design description.
+set expected $::env(SRAM_HOLD_SRAMS)
 set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
-if {[llength $srams] != 9} {
-  error "found [llength $srams] SRAMs, not 9"
+if {![string is integer -strict $expected] || $expected < 1 || [llength $srams] != $expected} {
+  error "found [llength $srams] SRAMs, not '$expected'"
 }
 
 foreach kind {wd_in addr_in ce_in we_in} {

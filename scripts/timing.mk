@@ -2,14 +2,20 @@
 # timing.mk : timing reports of the routed block
 # ============================================================================
 
-LAYOUT_DIR ?= build/layout
-PYTHON     ?= python3
+BLOCK          ?= sorrel_bpe
+BLOCK_BUILD    ?= build
+DESIGN_JSON    ?= design.json
+LAYOUT_DIR     ?= $(BLOCK_BUILD)/layout
+SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
+SIGNOFF_DIR    ?= $(BLOCK_BUILD)/signoff
+TIMING_DIR     ?= $(BLOCK_BUILD)/timing
+PYTHON         ?= python3
 
 # ----------------------------------------------------------------------------
 # Hold cells
 # ----------------------------------------------------------------------------
 
-HOLD_CELLS_DIR     ?= build/timing/hold_cells
+HOLD_CELLS_DIR     ?= $(TIMING_DIR)/hold_cells
 HOLD_CELLS_RUN     ?= r8
 HOLD_CELLS_DEF     ?= $(LAYOUT_DIR)/final.def
 HOLD_CELLS_NETLIST ?= $(LAYOUT_DIR)/final.v
@@ -30,10 +36,11 @@ hold-cells:
 # Worst paths
 # ----------------------------------------------------------------------------
 
-WORST_PATHS_DIR     ?= build/timing/worst_paths
+WORST_PATHS_DIR     ?= $(TIMING_DIR)/worst_paths
 WORST_PATHS_NETLIST ?= $(LAYOUT_DIR)/final.v
 WORST_PATHS_SPEF    ?= $(LAYOUT_DIR)/final.spef
 WORST_PATHS_SDC     ?= constraints/func.sdc
+WORST_PATHS_JOBS    ?= 2
 
 .PHONY: worst-paths
 
@@ -41,8 +48,8 @@ WORST_PATHS_SDC     ?= constraints/func.sdc
 # layout in LAYOUT_DIR. The layout is not rebuilt first.
 worst-paths:
 	@test -n "$(PNR)" || { echo "worst paths: FAIL (no timer command, PNR is unset)"; exit 1; }
-	$(PYTHON) scripts/worst_paths.py --timer "$(PNR)" --netlist $(WORST_PATHS_NETLIST) \
-	  --spef $(WORST_PATHS_SPEF) --sdc $(WORST_PATHS_SDC) --work $(WORST_PATHS_DIR)
+	$(PYTHON) scripts/worst_paths.py --timer "$(PNR)" --top $(BLOCK) --netlist $(WORST_PATHS_NETLIST) \
+	  --spef $(WORST_PATHS_SPEF) --sdc $(WORST_PATHS_SDC) --jobs $(WORST_PATHS_JOBS) --work $(WORST_PATHS_DIR)
 
 # ----------------------------------------------------------------------------
 # Cells by class
@@ -51,8 +58,8 @@ worst-paths:
 CELLS_RUN          ?= layout
 CELLS_NETLIST      ?= $(LAYOUT_DIR)/final.v
 CELLS_POWER_REPORT ?=
-CELLS_OUT          ?= build/timing/cell_classes_$(CELLS_RUN).txt
-CELLS_TEST_OUT     ?= build/timing/cell_classes_test.txt
+CELLS_OUT          ?= $(TIMING_DIR)/cell_classes_$(CELLS_RUN).txt
+CELLS_TEST_OUT     ?= $(TIMING_DIR)/cell_classes_test.txt
 
 .PHONY: cell-classes test-cell-classes
 
@@ -76,11 +83,11 @@ test-cell-classes:
 # Power by class
 # ----------------------------------------------------------------------------
 
-POWER_RUN      ?= build/signoff/full
+POWER_RUN      ?= $(SIGNOFF_DIR)/full
 POWER_NAME     ?= $(notdir $(POWER_RUN))
-POWER_CONFIG   ?= signoff/sorrel_bpe.toml
-POWER_OUT      ?= build/timing/power_classes_$(POWER_NAME).txt
-POWER_TEST_OUT ?= build/timing/power_classes_test.txt
+POWER_CONFIG   ?= $(SIGNOFF_CONFIG)
+POWER_OUT      ?= $(TIMING_DIR)/power_classes_$(POWER_NAME).txt
+POWER_TEST_OUT ?= $(TIMING_DIR)/power_classes_test.txt
 
 .PHONY: power-classes test-power-classes
 
@@ -97,20 +104,21 @@ power-classes:
 # A power table row that the netlist does not hold must fail.
 test-power-classes:
 	@mkdir -p $(dir $(POWER_TEST_OUT))
-	! $(PYTHON) scripts/power_classes.py --run-dir tests/cases --netlist tests/cases/power_classes_stray.v \
-	  --instances tests/cases/power_classes_stray.tsv > $(POWER_TEST_OUT) 2>&1
+	! $(PYTHON) scripts/power_classes.py --run-dir tests/cases --config $(POWER_CONFIG) \
+	  --netlist tests/cases/power_classes_stray.v --instances tests/cases/power_classes_stray.tsv \
+	  > $(POWER_TEST_OUT) 2>&1
 	grep -q "FAIL (rebuffer812 (BUFx2_ASAP7_75t_R) of the power table is not in the netlist)" $(POWER_TEST_OUT)
 
 # ----------------------------------------------------------------------------
 # Clock gate enables
 # ----------------------------------------------------------------------------
 
-GATE_ENABLES_DIR      ?= build/timing/gate_enables
+GATE_ENABLES_DIR      ?= $(TIMING_DIR)/gate_enables
 GATE_ENABLES_NETLIST  ?= $(LAYOUT_DIR)/final.v
 GATE_ENABLES_SPEF     ?= $(LAYOUT_DIR)/final.spef
 GATE_ENABLES_JOBS     ?= 4
 GATE_ENABLES_ARGS     ?=
-GATE_ENABLES_TEST_DIR ?= build/timing/gate_enables_test
+GATE_ENABLES_TEST_DIR ?= $(TIMING_DIR)/gate_enables_test
 
 .PHONY: gate-enables test-gate-enables
 
@@ -119,14 +127,14 @@ GATE_ENABLES_TEST_DIR ?= build/timing/gate_enables_test
 # such as --sdc func=FILE[,FILE].
 gate-enables:
 	@test -n "$(PNR)" || { echo "gate enables: FAIL (no timer command, PNR is unset)"; exit 1; }
-	$(PYTHON) scripts/gate_enables.py --timer "$(PNR)" --netlist $(GATE_ENABLES_NETLIST) \
+	$(PYTHON) scripts/gate_enables.py --timer "$(PNR)" --top $(BLOCK) --netlist $(GATE_ENABLES_NETLIST) \
 	  --spef $(GATE_ENABLES_SPEF) --jobs $(GATE_ENABLES_JOBS) --work $(GATE_ENABLES_DIR) $(GATE_ENABLES_ARGS)
 
 # A false path to the enable of bank 3's gate must fail as untimed in func.
 test-gate-enables:
 	@test -n "$(PNR)" || { echo "gate enables: FAIL (no timer command, PNR is unset)"; exit 1; }
 	@mkdir -p $(GATE_ENABLES_TEST_DIR)
-	! $(PYTHON) scripts/gate_enables.py --timer "$(PNR)" --netlist $(GATE_ENABLES_NETLIST) \
+	! $(PYTHON) scripts/gate_enables.py --timer "$(PNR)" --top $(BLOCK) --netlist $(GATE_ENABLES_NETLIST) \
 	  --spef $(GATE_ENABLES_SPEF) --jobs $(GATE_ENABLES_JOBS) --work $(GATE_ENABLES_TEST_DIR) \
 	  --sdc func=constraints/func.sdc,tests/cases/gate_enables_false_path.sdc \
 	  > $(GATE_ENABLES_TEST_DIR)/output.txt 2>&1
@@ -137,20 +145,24 @@ test-gate-enables:
 # SRAM input hold
 # ----------------------------------------------------------------------------
 
-SRAM_HOLD_RUN ?= build/signoff/full
-SRAM_HOLD_SDC ?= constraints/func.sdc
-SRAM_HOLD_OUT ?= build/timing/sram_hold_$(notdir $(SRAM_HOLD_RUN)).txt
+SRAM_HOLD_RUN      ?= $(SIGNOFF_DIR)/full
+SRAM_HOLD_SDC      ?= constraints/func.sdc
+SRAM_HOLD_OUT      ?= $(TIMING_DIR)/sram_hold_$(notdir $(SRAM_HOLD_RUN)).txt
+SRAM_HOLD_TEST_OUT ?= $(TIMING_DIR)/sram_hold_test
+SRAM_HOLD_SRAMS    ?=
 
 .PHONY: sram-hold test-sram-hold
 
 # Worst hold slack at FF into each kind of SRAM input, on the netlist and FF
-# parasitics of a sign-off run. A missing kind, an unread line or a negative
-# slack fails.
+# parasitics of a sign-off run. A missing kind, an unread line, a negative
+# slack or an SRAM count other than the design's (or SRAM_HOLD_SRAMS) fails.
 sram-hold:
 	@test -n "$(PNR)" || { echo "SRAM hold: FAIL (PNR is unset)"; exit 1; }
 	@mkdir -p $(dir $(SRAM_HOLD_OUT))
-	SRAM_HOLD_CORNER=ff SRAM_HOLD_NETLIST=$(SRAM_HOLD_RUN)/layout/final.v \
-	  SRAM_HOLD_SPEF=$(SRAM_HOLD_RUN)/parasitics/FF.spef SRAM_HOLD_SDC=$(SRAM_HOLD_SDC) \
+	srams=$(or $(SRAM_HOLD_SRAMS),$$($(PYTHON) scripts/block_design.py srams --design $(DESIGN_JSON))) || exit 1; \
+	SRAM_HOLD_CORNER=ff SRAM_HOLD_TOP=$(BLOCK) SRAM_HOLD_SRAMS=$$srams \
+	  SRAM_HOLD_NETLIST=$(SRAM_HOLD_RUN)/layout/final.v SRAM_HOLD_SPEF=$(SRAM_HOLD_RUN)/parasitics/FF.spef \
+	  SRAM_HOLD_SDC=$(SRAM_HOLD_SDC) \
 	  $(PNR) scripts/sram_hold.tcl > $(SRAM_HOLD_OUT).log 2>&1 || { tail -5 $(SRAM_HOLD_OUT).log; exit 1; }
 	@awk '/^(hold|untimed|end)( |$$)/' $(SRAM_HOLD_OUT).log > $(SRAM_HOLD_OUT)
 	@cat $(SRAM_HOLD_OUT)
@@ -160,8 +172,13 @@ sram-hold:
 	  || { echo "SRAM hold: FAIL (negative slack)"; exit 1; }
 	@echo "SRAM hold: PASS"
 
-# A hold uncertainty of 60 ps must make the SRAM inputs fail.
+# A hold uncertainty of 60 ps must make the SRAM inputs fail, and so must a
+# count of one SRAM.
 test-sram-hold:
+	@mkdir -p $(dir $(SRAM_HOLD_TEST_OUT))
 	! $(MAKE) --no-print-directory sram-hold SRAM_HOLD_SDC=constraints/func.sdc,tests/cases/sram_hold_uncertainty.sdc \
-	  SRAM_HOLD_OUT=build/timing/sram_hold_test.txt > build/timing/sram_hold_test.out 2>&1
-	grep -q "SRAM hold: FAIL (negative slack)" build/timing/sram_hold_test.out
+	  SRAM_HOLD_OUT=$(SRAM_HOLD_TEST_OUT).txt > $(SRAM_HOLD_TEST_OUT).out 2>&1
+	grep -q "SRAM hold: FAIL (negative slack)" $(SRAM_HOLD_TEST_OUT).out
+	! $(MAKE) --no-print-directory sram-hold SRAM_HOLD_SRAMS=1 SRAM_HOLD_OUT=$(SRAM_HOLD_TEST_OUT)_count.txt \
+	  > $(SRAM_HOLD_TEST_OUT)_count.out 2>&1
+	grep -q "found [0-9]* SRAMs, not '1'" $(SRAM_HOLD_TEST_OUT)_count.out

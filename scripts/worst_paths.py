@@ -74,8 +74,9 @@ def parse_arguments():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", default="constraints/func.sdc")
-    parser.add_argument("--top", default="sorrel_bpe")
-    parser.add_argument("--work", default="build/h_paths")
+    parser.add_argument("--top", required=True, help="top module, the block's name")
+    parser.add_argument("--work", required=True, help="folder for the sessions and their reports")
+    parser.add_argument("--jobs", type=int, default=len(SESSIONS), help="timer sessions at a time")
     return parser.parse_args()
 
 
@@ -414,7 +415,7 @@ def main():
     began = time.monotonic()
     tables = {}
     errors = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(SESSIONS)) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         futures = {pool.submit(run_session, arguments, check, corner, delay): check for check, corner, delay in SESSIONS}
         for future in concurrent.futures.as_completed(futures):
             try:

@@ -52,7 +52,9 @@ module four_state_tb;
   logic          released;
   int            unknown_count;
 
-  sorrel_bpe dut (.*);
+  // The block is a define, set from the make include, so that the bench
+  // serves every block of this RTL.
+  `BPE_DUT dut (.*);
 
   // ----------------------------------------------------------------------------
   // Clocks

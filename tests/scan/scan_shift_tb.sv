@@ -6,7 +6,7 @@
 
 module scan_shift_tb;
 
-  localparam int  CHAINS      = 16;
+  localparam int  CHAINS      = `BPE_SCAN_CHAINS;
   localparam int  MAX_CYCLES  = 65536;
   localparam real HALF_PERIOD = 5.0;
 
@@ -30,7 +30,9 @@ module scan_shift_tb;
   // Block in shift mode
   // ----------------------------------------------------------------------------
 
-  sorrel_bpe dut (
+  // The block and its chain count are defines, set from the design
+  // description, so that the bench serves every block of this RTL.
+  `BPE_DUT dut (
     .stream_in_iq     ('0),
     .stream_in_side   ('0),
     .report_in_valid  (1'b0),
