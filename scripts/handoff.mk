@@ -146,3 +146,9 @@ test-release-inputs:
 	! $(PYTHON) scripts/release_inputs.py --release 8d35492 --to 839b13b --bench-release > $(RELEASE_OUT).bench
 	grep -q "rtl/bpe_slot_end.sv  *input of synthesis" $(RELEASE_OUT).bench
 	grep -q "release inputs: FAIL" $(RELEASE_OUT).bench
+	! $(PYTHON) scripts/release_inputs.py --release 0c68f07 --to 99cd5e4 --bench-release \
+	  --derivative design_b4.json > $(RELEASE_OUT).derivative
+	grep -q "rtl/sorrel_bpe_b4.sv  *input of a derivative alone" $(RELEASE_OUT).derivative
+	grep -q "tests/cases_b4/row.hex  *input of a derivative alone" $(RELEASE_OUT).derivative
+	grep -q "flow/cts.tcl  *input of layout" $(RELEASE_OUT).derivative
+	grep -q "release inputs: FAIL (7 changed files" $(RELEASE_OUT).derivative
