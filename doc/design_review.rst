@@ -146,7 +146,7 @@ DR-13   serious    At 4 beams the core is about 151 x 189  Pins run the whole ed
                    clock-region rules left no column       is unchanged.                           no overflow, M6 58.5% (b4_5).
                    beside the row.                                                                 Port budgets and the abutted
                                                                                                    pair of two derivative copies,
-                                                                                                   «FIG: b4 pair, SS and FF».
+                                                                                                   +392.1 ps setup, +62.4 ps hold.
                                                                                                    sorrel_bpe rebuilt to its
                                                                                                    released netlist,
                                                                                                    byte for byte (syn_b4 record).
@@ -165,14 +165,15 @@ DR-15   moderate   The plan sized the derivative at about  The estimate was 46,0
                    beams against 66,010 at 8 (0.80),                                               41,546 synthesized, 49,858 placed.
                    because the power unit and the shared
                    units do not halve.
-DR-16   watch      The lower edge registers lie about 250  The trunk to the two lower columns is   The clock-tree check on the
-                   um of wire from the clock pin, against  designed before the rest of the tree.   derivative at SS, TT and FF
-                   about 235 um in sorrel_bpe, whose tree                                          (``make BLOCK=sorrel_bpe_b4
+DR-16   watch      The lower edge registers lie about 250  The branches to the two lower columns   The clock-tree check on the
+                   um of wire from the clock pin, against  are laid out first: column regions and  derivative at SS, TT and FF
+                   about 235 um in sorrel_bpe, whose tree  a spine to the east column.             (``make BLOCK=sorrel_bpe_b4
                    used 330 of its 350 ps of insertion                                             check-clock-tree``), with
-                   delay and left 3.5 ps of port register                                          insertion, skew, pin slew and
-                   balance. The derivative may miss                                                port register balance,
-                   insertion delay or port balance, which                                          pass (b4_5, runs/layout_b4.rst).
-                   was not shown to fail.
+                   delay and left 3.5 ps of port register                                          insertion, skew and pin slew,
+                   balance. The derivative may miss                                                and the sign-off clocks check
+                   insertion delay or port balance, which                                          for port register balance,
+                   was not shown to fail.                                                          pass (b4_5, runs/layout_b4.rst,
+                                                                                                   runs/signoff_b4.rst).
 ======  =========  ======================================  ======================================  ===============================
 
 

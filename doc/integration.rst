@@ -678,15 +678,16 @@ FF, and the func and shift constraints at each corner. The reports are the
 model check, the abutted pair of two derivative copies with its worst paths,
 and the constraint check, and a MANIFEST is written last. The target copies
 nothing until the three checks pass. The table gives their results on the
-derivative's routed layout beside those of run r23.
+derivative's routed layout b4_5 (``make BLOCK=sorrel_bpe_b4 handoff``) beside those
+of run r23.
 
 ======================================  ==========================  ======================================
 Check                                   ``sorrel_bpe``, r23         ``sorrel_bpe_b4``
 ======================================  ==========================  ======================================
-Model less block, SS / TT / FF          0.53 / 0.35 / 0.33 ps       «FIG: b4 model check, SS / TT / FF»
-Pair setup at SS, models / flat         +390.80 / +391.32 ps        «FIG: b4 pair setup at SS»
-Pair hold at FF, models / flat          +80.24 / +80.19 ps          «FIG: b4 pair hold at FF»
-Hand-off constraints against the        0.000 ps in all six files   «FIG: b4 hand-off constraint check»
+Model less block, SS / TT / FF          0.53 / 0.35 / 0.33 ps       0.53 / 0.37 / 0.35 ps
+Pair setup at SS, models / flat         +390.80 / +391.32 ps        +392.07 / +392.53 ps
+Pair hold at FF, models / flat          +80.24 / +80.19 ps          +62.35 / +62.28 ps
+Hand-off constraints against the        0.000 ps in all six files   0.000 ps in all six files
 block's own, largest difference
 ======================================  ==========================  ======================================
 
