@@ -225,6 +225,11 @@ function-checks:
 # must not inherit this one's layout folder.
 block_make = env -u LAYOUT_DIR $(MAKE) -j1 BLOCK=$(1)
 
+# A target for every block in turn, or for the one that BLOCK names on the
+# command line
+for_blocks = $(if $(filter command line,$(origin BLOCK)),$(MAKE) $(1),\
+  for block in $(BLOCKS); do $(call block_make,$$block) $(1) || exit 1; done)
+
 # The test command of the README runs, for each block side by side: bench,
 # proofs and injection run, synthesis, placement, equivalence of the placed
 # netlist, early sign-off and the floorplan targets.
@@ -247,13 +252,8 @@ signoff-block: $(LAYOUT_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks views check-models check-pair test-check-handoff-sdc test-check-pair-edges function-checks
 
-# Every block, or only the one that BLOCK names on the command line
-ifeq ($(origin BLOCK),command line)
-signoff: signoff-block
-else
 signoff:
-	for block in $(BLOCKS); do $(call block_make,$$block) signoff-block || exit 1; done
-endif
+	$(call for_blocks,signoff-block)
 
 # ----------------------------------------------------------------------------
 # Pictures for the documents

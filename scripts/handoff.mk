@@ -53,16 +53,10 @@ check-pair: $(VIEW_LEF)
 
 # make handoff hands off every block, or the one that BLOCK names on the
 # command line.
-BLOCKS ?= $(BLOCK)
-
 .PHONY: handoff-block
 
-ifeq ($(origin BLOCK),command line)
-handoff: handoff-block
-else
 handoff:
-	for block in $(BLOCKS); do $(call block_make,$$block) handoff-block || exit 1; done
-endif
+	$(call for_blocks,handoff-block)
 
 # Nothing is copied until every check has passed, and the MANIFEST is written
 # last, so a folder without one is an unfinished hand-off.
