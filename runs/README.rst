@@ -112,6 +112,30 @@ Release 1.3 changes only the testbench, so it has no layout run of its own.
 The whole sign-off run of release 1.3 judged r23 again with the new bench
 (``build/signoff/full_r23_13``), with the same figures as r23's row.
 
+The derivative ``sorrel_bpe_b4`` of release 1.4 has runs of its own, in the
+table below. b4_1 to b4_4 differ from b4_5 only in the clock tree and were
+judged by the clock tree check, whose figures are in ``layout_b4.rst``
+("record" in the table); their slack was not tabulated. The slack of b4_5 is the sign-off
+figure (``signoff_b4.rst``), the area the sign-off cell area.
+
+======  ============  ==========  =========  =====  =========  =========  ======  =========  ==================
+Run     Netlist       Stage       WNS        TNS    Hold WNS   Overflow   Router  Area       Placed cells
+                                                                          DRC     um2
+======  ============  ==========  =========  =====  =========  =========  ======  =========  ==================
+syn_b4  RTL 1.4,      synthesis   n/a        n/a    n/a        n/a        n/a     13,660     41,551 (synth)
+        4 beams
+b4_1    syn_b4 +      GDS         record     n/a    record     0          0       n/a        n/a
+        scan
+b4_2    syn_b4 +      GDS         record     n/a    record     0          0       n/a        n/a
+        scan
+b4_3    syn_b4 +      GDS         record     n/a    record     0          0       n/a        n/a
+        scan
+b4_4    syn_b4 +      GDS         record     n/a    record     0          0       n/a        n/a
+        scan
+b4_5    syn_b4 +      GDS         +26.7      0      +9.6       0          0       8,278.7    49,858
+        scan
+======  ============  ==========  =========  =====  =========  =========  ======  =========  ==================
+
 2 Records
 =========
 
@@ -159,4 +183,10 @@ Record                           Subject
 ``inject_1_3.rst``               Fault injection of the port mask check at the take
 ``proofs_1_3.rst``               Proofs of the mask check and of survivors 31 and 98
 ``mutants_1_3.rst``              Mutant draw and whole sign-off run of release 1.3
+``synthesis_b4.rst``             Trial synthesis of the derivative, counted against the plan
+``layout_b4.rst``                Outline, floorplan, clock tree and layout of the derivative
+``bench_1_4.rst``                One testbench for both blocks, and the derivative's runs
+``proofs_1_4.rst``               Proofs at 4 beams, and of the derivative's survivors
+``signoff_b4.rst``               Whole sign-off run on the derivative's layout b4_5
+``drc_seeds_b4.rst``             Sign-off DRC on b4_5 with four further seeds
 ================================ ===================================================
