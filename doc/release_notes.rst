@@ -2,7 +2,135 @@
 Sorrel-BPE Release Notes
 ==============================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 adds a second hardened block, ``sorrel_bpe_b4``, the 4-beam
+derivative of ``sorrel_bpe`` with five SRAMs. Eight copies of it make the
+row that four copies of ``sorrel_bpe`` make. Its top is the same RTL with
+``BEAMS`` = 4 and the same ports by name and width, written from
+``sorrel_bpe.sv`` by ``scripts/derive_top.py``. It has its own outline,
+derived at 52% starting utilization and frozen, its own floorplan with the
+stream and report pins over the whole edge height and the SRAMs in one row
+along the south edge, its own clock regions, and its own hand-off. The whole
+sign-off run on its layout b4_5 with ``--record`` gave SIGNOFF PASS, the lock
+among its 28 checks, and every own check of the project passed on it.
+
+One testbench serves both blocks. It reads the beams per instance from the
+ID register, applies the group rule and the lane-to-beam mapping for either
+width, and takes the block and its case folder from defines that each design
+description names. At 4 beams it adds a run of the whole row of eight to the
+east copy, with the head off, a compute reset of one copy in mid-row, and
+every copy merging without LATE.
+
+``sorrel_bpe`` stays as release 1.3 signed it off. The synthesis script and
+six flow scripts changed for the derivative, and with them the synthesis and
+layout of ``sorrel_bpe`` give r23 byte for byte. Its bench, with the changed
+testbench, gives the same mutant draw, survivors and figures as release 1.3.
+
+2 Changes Since Release 1.3
+===========================
+
+The table lists the changes and what each gained.
+
+=====================================  ========================================================
+Change                                 Effect
+=====================================  ========================================================
+Derivative top and design description  ``sorrel_bpe_b4`` at 4 beams, every instance and
+(``rtl/sorrel_bpe_b4.sv``,             register named as in ``sorrel_bpe``, so the
+``design_b4.json``,                    constraints and crossings apply unchanged;
+``signoff/sorrel_bpe_b4.toml``)        ``make check-derived-top`` fails on a stale copy
+Block selection in the Makefile        ``make BLOCK=sorrel_bpe_b4`` builds the derivative in
+                                       ``build/sorrel_bpe_b4``; ``ci``, ``signoff`` and
+                                       ``handoff`` run both blocks
+Derivative settings of the flow        Frozen outline 147.150 x 185.760 um, centred SRAM row,
+(``flow/sorrel_bpe_b4.tcl``)           pins over the whole edge height, column clock regions,
+                                       a spine to the east column, clock gates moved to their
+                                       registers; the settings default to ``sorrel_bpe``'s
+                                       behaviour
+Floorplan check of the derivative      Frozen outline, centred row, columns, full-edge pins
+                                       and their twins, M6 use over the row; fails on
+                                       ``tests/cases/check_floorplan_b4_bad.def``
+Testbench for both blocks              BEAMS from the ID register, group rule and lane
+                                       mapping for either width, run ``row`` at 4 beams,
+                                       cases of the derivative in ``tests/cases_b4``
+Proofs at 4 beams                      Mask proof on the derivative's register file; proofs
+                                       of its survivors 98, 104 and 110, each seen to fail on
+                                       a copy with one change
+Own checks by block                    Names, SRAM and scan-chain counts from the design
+                                       description; new bad inputs for four-state, chain
+                                       count, SRAM hold and the clock tree's SRAM pins
+Release-inputs check                   ``--derivative`` lists a derivative's own files apart
+=====================================  ========================================================
+
+3 Figures
+=========
+
+The table gives the main figures of both blocks, from the whole sign-off runs
+on r23 (release 1.3) and on b4_5 (release 1.4) and the project's checks on
+them.
+
+=========================================  ========================  ========================
+Figure                                     ``sorrel_bpe`` (r23)      ``sorrel_bpe_b4`` (b4_5)
+=========================================  ========================  ========================
+Setup, func, SS / TT / FF                  +29.4 / +172.4 / +226.6   +26.7 / +184.2 / +234.3
+                                           ps                        ps
+Hold, func, SS / TT / FF                   +25.3 / +15.9 / +8.6 ps   +26.6 / +16.2 / +9.6 ps
+Setup at SS / hold at FF, shift            +211.1 / +8.6 ps          +207.4 / +9.6 ps
+Clock insertion, skew, pin slew at SS      330.1 / 68.6 / 51.2 ps    325.5 / 67.1 / 47.0 ps
+Port register skew at SS                   40.9 ps                   41.6 ps
+Power, workload at TT                      47.9 mW                   34.3 mW
+IR drop, VDD / VSS                         0.60% / 0.72%             0.76% / 1.22%
+Die                                        187.704 x 236.250 um      147.150 x 185.760 um
+SRAMs                                      9                         5
+Cells, synthesized / placed                49,552 / 58,194           41,546 / 49,858
+SLVT share                                 7.4%                      6.3%
+Own list ready                             95 cycles                 59 cycles
+Mutants, all / control                     96.7% / 95%               96.7% / 85%
+Coverage, lines / branches                 100% / 100%               100% / 100%
+Bench runs, RTL simulation                 9, 10.7 s                 10, 9.7 s
+Models, SS / TT / FF                       0.53 / 0.35 / 0.33 ps     0.53 / 0.37 / 0.35 ps
+Abutted pair, setup at SS / hold at FF     +390.8 / +80.2 ps         +392.1 / +62.4 ps
+=========================================  ========================  ========================
+
+4 Open Items
+============
+
+The items below stay open in release 1.4, each with its cause. The items of
+release 1.3 stay as they were for ``sorrel_bpe``.
+
+=====================================  ========================================================
+Item                                   Cause
+=====================================  ========================================================
+Derivative cells 8% above the          Releases 1.1 and 1.2 shrank the units that scale with
+estimate of 46,000 as placed           the beams, so the shared units are a larger share; the
+                                       estimate is corrected to about 50,000
+Port register skew of the derivative   41.6 of 44.4 ps at SS, set by the first flop of scan
+near its limit                         chain 2 behind the early holding gate
+Hold cells on the derivative's input   531 of 993, against 14 in r23; the cause was not
+ports                                  analysed
+Survivors 31, 98, 104 and 110 in the   The command's draw knows nothing of the injection run
+derivative's count                     and the proofs; the proofs use RTL copies with the
+                                       same change, not the command's mutated netlist
+Lane indices past the 4-entry arrays   Synthesis warns of reads past lane 3 at 4 beams; read
+at 4 beams                             by hand, no such value is used
+No outline goal in the derivative's    The outline is frozen and guarded by the floorplan
+limits                                 check; the goal joins the limits after this release
+Group 8 cannot be written              BEAM_GROUP is a 3-bit field, so a write of 8 stores
+                                       group 0 and no APPLY refuses it
+=====================================  ========================================================
+
+5 Rebuilding Releases 1.0 to 1.3
+================================
+
+Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
+``839b13b`` for release 1.1, ``18bdf0e`` for release 1.2 and ``0c68f07`` for
+release 1.3. A clean clone of the commit, with the locked files beside it,
+runs ``make signoff`` and then ``make handoff``. Release 1.3's and release
+1.2's layout is r23, release 1.1's r22 and release 1.0's r21. Their figures
+are those of sections 6 to 25.
+
+6 Release 1.3
 =============
 
 Release 1.3 strengthens the testbench of ``sorrel_bpe`` and signs off layout
@@ -25,7 +153,7 @@ show it equivalent to the design at the block's ports.
 The same kind of hole was looked for in every counter, status bit and
 register field, and a ninth bench run closes the gaps that were found.
 
-2 Changes Since Release 1.2
+7 Changes Since Release 1.2
 ===========================
 
 The table lists the changes and what each gained.
@@ -51,12 +179,12 @@ Release-inputs check, bench mode       ``RELEASE_ARGS=--bench-release`` allows c
                                        bench and its cases, and fails on any other input
 =====================================  ========================================================
 
-3 Figures
+8 Figures
 =========
 
 The table gives the figures of the bench in the whole sign-off runs of
 release 1.2 and release 1.3 on r23. Every figure of the layout is unchanged
-(section 8).
+(section 13).
 
 =========================================  ========================  ========================
 Figure                                     Release 1.2               Release 1.3
@@ -65,13 +193,13 @@ Bench runs                                 8                         9
 RTL simulation of all runs                 10.6 s                    11.1 s
 Coverage, lines and branches               100% / 100%               100% / 100%
 Mutants, all / control                     96.7% / 95%               96.7% / 95%
-Survivors                                  31, 98                    31, 98 (see section 1)
+Survivors                                  31, 98                    31, 98 (see section 6)
 Counters taken to 255 by a run             UNMERGED                  UNMERGED, SHORT, SKIPPED,
                                                                      UNPAIRED, DUPLICATE, LATE,
                                                                      MASK_REJECT (injection)
 =========================================  ========================  ========================
 
-4 Open Items
+9 Open Items
 ============
 
 The items below stay open in release 1.3, each with its cause. The items of
@@ -97,17 +225,17 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-5 Rebuilding Releases 1.0 to 1.2
-================================
+10 Rebuilding Releases 1.0 to 1.2
+=================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
 ``839b13b`` for release 1.1 and ``18bdf0e`` for release 1.2. A clean clone of
 the commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Release 1.2's layout is r23, release 1.1's r22 and release
-1.0's r21. Their figures are those of sections 6 to 20.
+1.0's r21. Their figures are those of sections 11 to 25.
 
-6 Release 1.2
-=============
+11 Release 1.2
+==============
 
 Release 1.2 recovers power of ``sorrel_bpe`` without a change of function,
 outline, pins, budgets, bench or cycle figures. The release is commit
@@ -126,8 +254,8 @@ pins, port budgets and cycle figures are unchanged. The clock insertion and
 skew rose within their limits, and the integration notes give the new
 figures of the clock, scan chains, power and the abutted pair.
 
-7 Changes Since Release 1.1
-===========================
+12 Changes Since Release 1.1
+============================
 
 The table lists the changes and what each gained, in the order of the
 attempts that made them.
@@ -152,8 +280,8 @@ Four checks of the release             ``make power-classes``, ``gate-enables``,
                                        fail on a bad input
 =====================================  ========================================================
 
-8 Figures
-=========
+13 Figures
+==========
 
 The table gives the main figures of the whole sign-off runs on r22 and r23
 and of the block's own checks on them. The record "Release 1.1 (r22) and
@@ -187,8 +315,8 @@ Hold cells                                 1,557                     514
 SLVT share                                 6.7%                      7.4%
 =========================================  ========================  ========================
 
-9 Open Items
-============
+14 Open Items
+=============
 
 The items below stay open in release 1.2, each with its cause.
 
@@ -212,16 +340,16 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-10 Rebuilding Releases 1.0 and 1.1
+15 Rebuilding Releases 1.0 and 1.1
 ==================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0 and
 ``839b13b`` for release 1.1. A clean clone of the commit, with the locked
 files beside it, runs ``make signoff`` and then ``make handoff``. Release
 1.1's layout is r22 and release 1.0's is r21. Their figures are those of
-sections 11 to 14 and 16 to 20.
+sections 16 to 19 and 21 to 25.
 
-11 Release 1.1
+16 Release 1.1
 ==============
 
 Release 1.1 recovers cells, area and power of ``sorrel_bpe`` without a
@@ -235,12 +363,12 @@ cells fell from 75,584 to 64,107 and the cell area from 11,663.7 to
 10,628.1 um2. The planned 50,000 cells are still missed by 28%, and the
 pending row ``placed_cells`` keeps the figure with its classes.
 
-The hand-off holds the same files as in release 1.0 (section 17). The own list
+The hand-off holds the same files as in release 1.0 (section 22). The own list
 is now ready 95 cycles after the last DMRS sample instead of 50, so the
 report words of a row leave 45 cycles later (Sorrel-BPE Integration Notes,
 Report timing). Every other port figure is unchanged.
 
-12 Changes Since Release 1.0
+17 Changes Since Release 1.0
 ============================
 
 The table lists the changes and what each gained, in the order of the
@@ -262,7 +390,7 @@ wires                                  sees
                                        cell it cannot class
 =====================================  ========================================================
 
-13 Figures
+18 Figures
 ==========
 
 The table gives the main figures of the whole sign-off runs on r21 and r22
@@ -293,7 +421,7 @@ Hold cells                                 497                       1,557
 SLVT share                                 3.6%                      6.7%
 =========================================  ========================  ========================
 
-14 Open Items
+19 Open Items
 =============
 
 The items below stay open in release 1.1, each with its cause.
@@ -318,7 +446,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The lane and power units keep their own copies
 =====================================  ========================================================
 
-15 Rebuilding Release 1.0
+20 Rebuilding Release 1.0
 =========================
 
 Release 1.0 is rebuilt from its commit, ``8d35492``. A clean clone of that
@@ -326,7 +454,7 @@ commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Its layout is r21, and its figures are those of sections
 11 to 15.
 
-16 Release 1.0
+21 Release 1.0
 ==============
 
 Release 1.0 hands ``sorrel_bpe`` to chip integration. The block is the uplink
@@ -338,7 +466,7 @@ SIGNOFF PASS. A clean clone of the release commit rebuilt the same layout,
 passed the whole sign-off and the block's own checks, and wrote the same
 hand-off. The RTL is the one frozen at commit ``a7955f4``.
 
-17 Content of Release 1.0
+22 Content of Release 1.0
 =========================
 
 ``make handoff`` writes the hand-off into ``build/handoff``, and its MANIFEST
@@ -365,7 +493,7 @@ The Sorrel-BPE Specification, the Sorrel-BPE Interface Specification and the
 Sorrel-BPE Integration Notes describe the block, its ports and registers, and
 its use in the row.
 
-18 Changes of Release 1.0 Since Layout r8
+23 Changes of Release 1.0 Since Layout r8
 =========================================
 
 The table lists the changes of this release against layout r8, the first
@@ -388,7 +516,7 @@ Pair and model reports in the          Worst edge paths, models and flat, per co
 hand-off
 =====================================  ========================================================
 
-19 Figures of Release 1.0
+24 Figures of Release 1.0
 =========================
 
 The table gives the main figures of the whole sign-off run on r21 and of the
@@ -416,7 +544,7 @@ SLVT share                                 3.6%
 Die                                        187.704 x 236.250 um (44,345.1 um2)
 =========================================  ==================================
 
-20 Open Items of Release 1.0
+25 Open Items of Release 1.0
 ============================
 
 The items below stay open in this release, each with its cause.
