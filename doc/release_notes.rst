@@ -107,8 +107,9 @@ estimate of 46,000 as placed           the beams, so the shared units are a larg
                                        estimate is corrected to about 50,000
 Port register skew of the derivative   41.6 of 44.4 ps at SS, set by the first flop of scan
 near its limit                         chain 2 behind the early holding gate
-Hold cells on the derivative's input   531 of 993, against 14 in r23; the cause was not
-ports                                  analysed
+Hold cells on the derivative's input   531 of 993, against 14 in r23, most added by the
+ports                                  routed repair where the sign-off's view needs none
+                                       (about 14 ps to spare at FF); the cause was not found
 Survivors 31, 98, 104 and 110 in the   The command's draw knows nothing of the injection run
 derivative's count                     and the proofs; the proofs use RTL copies with the
                                        same change, not the command's mutated netlist

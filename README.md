@@ -157,8 +157,11 @@ Of `sorrel_bpe_b4`:
 - The port registers' clock is 41.6 ps ahead of the mean at SS, 2.8 ps inside
   its limit, set by the first flop of scan chain 2 behind the holding gate,
   which is balanced 50 ps early for the lane sums' hold.
-- 531 of the derivative's 993 hold cells sit on input-port paths, against 14
-  in r23. The cause was not analysed.
+- 531 of the derivative's 993 hold cells sit on input-port paths (380 on
+  `stream_in_iq`, 121 on `report_in_list`), against 14 in r23. The routed
+  repair added most of them, yet by the hold-cell report at FF those paths
+  would meet hold without them by about 14 ps in the sign-off's view. Why
+  the flow's view differs there was not found.
 - The columns beside the SRAM row are 20.2 um wide instead of about 23 um,
   because the synthesized cells came out smaller than planned. They hold the
   register columns.
