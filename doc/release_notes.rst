@@ -28,6 +28,13 @@ six flow scripts changed for the derivative, and with them the synthesis and
 layout of ``sorrel_bpe`` give r23 byte for byte. Its bench, with the changed
 testbench, gives the same mutant draw, survivors and figures as release 1.3.
 
+The records of the release are ``runs/synthesis_b4.rst`` (trial synthesis),
+``runs/layout_b4.rst`` (outline, floorplan, clock tree and the five layout
+tries), ``runs/bench_1_4.rst`` (the testbench for both blocks and its diff
+against release 1.3), ``runs/proofs_1_4.rst`` (proofs at 4 beams),
+``runs/signoff_b4.rst`` (the whole sign-off run on b4_5, from commit
+``99cd5e4``) and ``runs/drc_seeds_b4.rst``.
+
 2 Changes Since Release 1.3
 ===========================
 
