@@ -3,6 +3,7 @@
 // ============================================================================
 
 module accum_miter #(
+  parameter int BEAMS  = 8,
   parameter bit LEMMAS = 1'b1
 ) (
   input  logic             clk,
@@ -15,8 +16,6 @@ module accum_miter #(
   input  logic [7:0][23:0] energy_mutant
 );
 
-  localparam int BEAMS = 8;
-
   logic [BEAMS-1:0][7:0][33:0] port_sum_design;
   logic [BEAMS-1:0][36:0]      noise_sum_design;
   logic                        sums_done_design;
@@ -25,41 +24,34 @@ module accum_miter #(
   logic [BEAMS-1:0][36:0]      noise_sum_mutant;
   logic                        sums_done_mutant;
 
+  `define ACCUM_PORTS(copy) \
+    .clk              (clk), \
+    .rst              (rst), \
+    .scan_en          (1'b0), \
+    .energy_valid     (energy_valid), \
+    .energy_lane      (tags_``copy[5:3]), \
+    .energy_in_range  (tags_``copy[2]), \
+    .energy_first_sum (tags_``copy[1]), \
+    .energy_last      (tags_``copy[0]), \
+    .energy           (energy_``copy), \
+    .port_mask        (port_mask), \
+    .port_sum         (port_sum_``copy), \
+    .noise_sum        (noise_sum_``copy), \
+    .sums_done        (sums_done_``copy)
+
   bpe_accum #(
     .BEAMS (BEAMS)
   ) u_accum_design (
-    .clk              (clk),
-    .rst              (rst),
-    .scan_en          (1'b0),
-    .energy_valid     (energy_valid),
-    .energy_lane      (tags_design[5:3]),
-    .energy_in_range  (tags_design[2]),
-    .energy_first_sum (tags_design[1]),
-    .energy_last      (tags_design[0]),
-    .energy           (energy_design),
-    .port_mask        (port_mask),
-    .port_sum         (port_sum_design),
-    .noise_sum        (noise_sum_design),
-    .sums_done        (sums_done_design)
+    `ACCUM_PORTS(design)
   );
 
   bpe_accum #(
     .BEAMS (BEAMS)
   ) u_accum_mutant (
-    .clk              (clk),
-    .rst              (rst),
-    .scan_en          (1'b0),
-    .energy_valid     (energy_valid),
-    .energy_lane      (tags_mutant[5:3]),
-    .energy_in_range  (tags_mutant[2]),
-    .energy_first_sum (tags_mutant[1]),
-    .energy_last      (tags_mutant[0]),
-    .energy           (energy_mutant),
-    .port_mask        (port_mask),
-    .port_sum         (port_sum_mutant),
-    .noise_sum        (noise_sum_mutant),
-    .sums_done        (sums_done_mutant)
+    `ACCUM_PORTS(mutant)
   );
+
+  `undef ACCUM_PORTS
 
   // --------------------------------------------------------------------------
   // Reset of three cycles at the start
@@ -67,11 +59,7 @@ module accum_miter #(
 
   logic settled;
 
-  start_reset u_start (
-    .clk     (clk),
-    .rst     (rst),
-    .settled (settled)
-  );
+  start_reset u_start (.clk, .rst, .settled);
 
   // The power proof gives equal tags and energies whenever energy_valid is
   // high

@@ -7,14 +7,14 @@ FORMAL_MUTANTS := $(FORMAL_DIR)/mutants
 FORMAL_PROOF   := $(PYTHON) formal/run_proof.py --out $(FORMAL_DIR)
 FORMAL_CONE    := $(PYTHON) formal/mutant_cone.py --out $(FORMAL_DIR)/cone
 
-# The mask proof builds the register file with the BEAMS of the block's top.
-# Its sby file has a task set for each width other than 8, so a top of
-# another width stops the run until one is added.
+# The proofs build the register file and the miters with the BEAMS of the
+# block's top. Each sby file has a task set for each width other than 8, so a
+# top of another width stops the run until one is added.
 FORMAL_BEAMS := $(shell sed -n 's/^ *parameter int BEAMS = \([0-9]*\)$$/\1/p' rtl/$(BLOCK).sv)
 ifeq ($(FORMAL_BEAMS),8)
-MASK_TASK :=
+BEAMS_TASK :=
 else
-MASK_TASK := _beams$(FORMAL_BEAMS)
+BEAMS_TASK := _beams$(FORMAL_BEAMS)
 endif
 
 .PHONY: proofs test-proofs proof-mask-legality proof-mask-reach test-proof-mask-legality
@@ -52,13 +52,13 @@ $(FORMAL_MUTANTS)/mask_unchecked/bpe_ahb.sv: rtl/bpe_ahb.sv
 	mv $@.new $@
 
 proof-mask-legality:
-	$(FORMAL_PROOF) mask_legality$(MASK_TASK) formal/mask_legality.sby --task legal$(MASK_TASK)
+	$(FORMAL_PROOF) mask_legality$(BEAMS_TASK) formal/mask_legality.sby --task legal$(BEAMS_TASK)
 
 proof-mask-reach:
-	$(FORMAL_PROOF) mask_reach$(MASK_TASK) formal/mask_legality.sby --task reach$(MASK_TASK)
+	$(FORMAL_PROOF) mask_reach$(BEAMS_TASK) formal/mask_legality.sby --task reach$(BEAMS_TASK)
 
 test-proof-mask-legality: $(FORMAL_MUTANTS)/mask_unchecked/bpe_ahb.sv
-	$(FORMAL_PROOF) mask_legality_unchecked$(MASK_TASK) formal/mask_legality.sby --task unchecked$(MASK_TASK) \
+	$(FORMAL_PROOF) mask_legality_unchecked$(BEAMS_TASK) formal/mask_legality.sby --task unchecked$(BEAMS_TASK) \
 	  --expect fail --assertion take_mask_legal
 
 # ----------------------------------------------------------------------------
@@ -134,14 +134,6 @@ $(FORMAL_MUTANTS)/every_port/bpe_slot_end.sv: rtl/bpe_slot_end.sv
 	grep -q "candidate_valid <= debias_valid;" $@.new
 	mv $@.new $@
 
-# Miters of the chain for survivor 98 with BEAMS set to 4. The store's miter
-# needs lemmas of its own at 4 beams and has a file of its own.
-$(FORMAL_DIR)/beams4/lane_ctrl_miter.sv $(FORMAL_DIR)/beams4/accum_miter.sv: $(FORMAL_DIR)/beams4/%: formal/%
-	@mkdir -p $(@D)
-	sed 's/^  localparam int BEAMS = 8;$$/  localparam int BEAMS = 4;/' $< > $@.new
-	grep -q "^  localparam int BEAMS = 4;$$" $@.new
-	mv $@.new $@
-
 # The derivative's top under the name that the structural check reads
 $(FORMAL_DIR)/cone/beams4/sorrel_bpe.sv: rtl/sorrel_bpe_b4.sv
 	@mkdir -p $(@D)
@@ -150,7 +142,7 @@ $(FORMAL_DIR)/cone/beams4/sorrel_bpe.sv: rtl/sorrel_bpe_b4.sv
 	grep -q "^  parameter int BEAMS = 4$$" $@.new
 	mv $@.new $@
 
-ifeq ($(BLOCK),sorrel_bpe)
+ifneq ($(filter $(BLOCK),sorrel_bpe sorrel_bpe_b4),)
 
 .PHONY: proof-lane-ctrl proof-store proof-power proof-accum proof-cone test-proof-lane-outputs \
         test-proof-lane-ctrl test-proof-store test-proof-power test-proof-accum test-proof-cone
@@ -160,20 +152,17 @@ ifeq ($(BLOCK),sorrel_bpe)
 # ----------------------------------------------------------------------------
 
 proof-lane-ctrl: $(FORMAL_MUTANTS)/comb_reset/bpe_lane_mutant.sv
-	$(FORMAL_PROOF) lane_ctrl formal/lane_ctrl.sby --task comb_reset
+	$(FORMAL_PROOF) lane_ctrl$(BEAMS_TASK) formal/lane_ctrl.sby --task comb_reset$(BEAMS_TASK)
 
 proof-store:
-	$(FORMAL_PROOF) store formal/store.sby --task design
+	$(FORMAL_PROOF) store$(BEAMS_TASK) formal/store.sby --task design$(BEAMS_TASK)
 
+# The power unit has no BEAMS, so both blocks run the same proof
 proof-power:
 	$(FORMAL_PROOF) power formal/power.sby --task design
 
 proof-accum:
-	$(FORMAL_PROOF) accum formal/accum.sby --task design
-
-# Structural: survivor 98 reaches no port past the proved boundaries
-proof-cone:
-	$(FORMAL_CONE) cone
+	$(FORMAL_PROOF) accum$(BEAMS_TASK) formal/accum.sby --task design$(BEAMS_TASK)
 
 # ----------------------------------------------------------------------------
 # The same proofs on bad inputs, each of which must fail
@@ -183,17 +172,30 @@ test-proof-lane-outputs: $(FORMAL_MUTANTS)/comb_reset/bpe_lane_mutant.sv
 	$(FORMAL_PROOF) lane_outputs formal/lane_outputs.sby --expect fail --assertion lane_sums_equal
 
 test-proof-lane-ctrl: $(FORMAL_MUTANTS)/first_clear/bpe_lane_mutant.sv
-	$(FORMAL_PROOF) lane_ctrl_first_clear formal/lane_ctrl.sby --task first_clear \
+	$(FORMAL_PROOF) lane_ctrl_first_clear$(BEAMS_TASK) formal/lane_ctrl.sby --task first_clear$(BEAMS_TASK) \
 	  --expect fail --assertion sums_at_prb_end
 
 test-proof-store: $(FORMAL_MUTANTS)/holding_open/bpe_store.sv
-	$(FORMAL_PROOF) store_holding_open formal/store.sby --task holding_open --expect fail
+	$(FORMAL_PROOF) store_holding_open$(BEAMS_TASK) formal/store.sby --task holding_open$(BEAMS_TASK) --expect fail
 
 test-proof-power: $(FORMAL_MUTANTS)/stage_early/bpe_power.sv
 	$(FORMAL_PROOF) power_stage_early formal/power.sby --task stage_early --expect fail --assertion energy_values
 
 test-proof-accum: $(FORMAL_MUTANTS)/update_open/bpe_accum.sv
-	$(FORMAL_PROOF) accum_update_open formal/accum.sby --task update_open --expect fail --assertion accumulators
+	$(FORMAL_PROOF) accum_update_open$(BEAMS_TASK) formal/accum.sby --task update_open$(BEAMS_TASK) \
+	  --expect fail --assertion accumulators
+
+endif
+
+ifeq ($(BLOCK),sorrel_bpe)
+
+# ----------------------------------------------------------------------------
+# Survivor 98, lane to the ports
+# ----------------------------------------------------------------------------
+
+# Structural: survivor 98 reaches no port past the proved boundaries
+proof-cone:
+	$(FORMAL_CONE) cone
 
 test-proof-cone: $(FORMAL_DIR)/cone/slot_start/bpe_core.sv
 	$(FORMAL_CONE) cone_slot_start --replace rtl/bpe_core.sv=$< --expect fail --finding sums_at_prb_end
@@ -202,29 +204,18 @@ endif
 
 ifeq ($(BLOCK),sorrel_bpe_b4)
 
-.PHONY: proof-lane-ctrl proof-store proof-power proof-accum proof-cone proof-rank-last-free proof-rank-last-passed \
-        test-proof-lane-outputs test-proof-lane-ctrl test-proof-store test-proof-power test-proof-accum \
-        test-proof-cone test-proof-rank-last-free test-proof-rank-last-passed
+.PHONY: proof-rank-last-free proof-rank-last-passed test-proof-rank-last-free test-proof-rank-last-passed
 
 # ----------------------------------------------------------------------------
-# Survivor 98 at 4 beams, lane to accumulators
+# Survivor 98 at 4 beams, lane to the ports
 # ----------------------------------------------------------------------------
-
-proof-lane-ctrl: $(FORMAL_MUTANTS)/comb_reset/bpe_lane_mutant.sv $(FORMAL_DIR)/beams4/lane_ctrl_miter.sv
-	$(FORMAL_PROOF) lane_ctrl_beams4 formal/chain_beams4.sby --task lane_ctrl
-
-proof-store:
-	$(FORMAL_PROOF) store_beams4 formal/chain_beams4.sby --task store_design
-
-# The power unit has no BEAMS, so its proof is the one of sorrel_bpe
-proof-power:
-	$(FORMAL_PROOF) power formal/power.sby --task design
-
-proof-accum: $(FORMAL_DIR)/beams4/accum_miter.sv
-	$(FORMAL_PROOF) accum_beams4 formal/chain_beams4.sby --task accum_design
 
 proof-cone: $(FORMAL_DIR)/cone/beams4/sorrel_bpe.sv
 	$(FORMAL_CONE) cone_beams4 --replace rtl/sorrel_bpe.sv=$<
+
+test-proof-cone: $(FORMAL_DIR)/cone/beams4/sorrel_bpe.sv $(FORMAL_DIR)/cone/slot_start/bpe_core.sv
+	$(FORMAL_CONE) cone_beams4_slot_start --replace rtl/sorrel_bpe.sv=$(word 1,$^) \
+	  --replace rtl/bpe_core.sv=$(word 2,$^) --expect fail --finding sums_at_prb_end
 
 # ----------------------------------------------------------------------------
 # Survivors 104 and 110, ranker behind the slot end
@@ -235,31 +226,6 @@ proof-rank-last-free: $(FORMAL_MUTANTS)/last_free/bpe_rank_mutant.sv
 
 proof-rank-last-passed: $(FORMAL_MUTANTS)/last_passed/bpe_rank_mutant.sv
 	$(FORMAL_PROOF) rank_last_passed formal/rank.sby --task last_passed
-
-# ----------------------------------------------------------------------------
-# The same proofs on bad inputs, each of which must fail
-# ----------------------------------------------------------------------------
-
-test-proof-lane-outputs: $(FORMAL_MUTANTS)/comb_reset/bpe_lane_mutant.sv
-	$(FORMAL_PROOF) lane_outputs formal/lane_outputs.sby --expect fail --assertion lane_sums_equal
-
-test-proof-lane-ctrl: $(FORMAL_MUTANTS)/first_clear/bpe_lane_mutant.sv $(FORMAL_DIR)/beams4/lane_ctrl_miter.sv
-	$(FORMAL_PROOF) lane_ctrl_first_clear_beams4 formal/chain_beams4.sby --task lane_first_clear \
-	  --expect fail --assertion sums_at_prb_end
-
-test-proof-store: $(FORMAL_MUTANTS)/holding_open/bpe_store.sv
-	$(FORMAL_PROOF) store_holding_open_beams4 formal/chain_beams4.sby --task store_holding_open --expect fail
-
-test-proof-power: $(FORMAL_MUTANTS)/stage_early/bpe_power.sv
-	$(FORMAL_PROOF) power_stage_early formal/power.sby --task stage_early --expect fail --assertion energy_values
-
-test-proof-accum: $(FORMAL_MUTANTS)/update_open/bpe_accum.sv $(FORMAL_DIR)/beams4/accum_miter.sv
-	$(FORMAL_PROOF) accum_update_open_beams4 formal/chain_beams4.sby --task accum_update_open \
-	  --expect fail --assertion accumulators
-
-test-proof-cone: $(FORMAL_DIR)/cone/beams4/sorrel_bpe.sv $(FORMAL_DIR)/cone/slot_start/bpe_core.sv
-	$(FORMAL_CONE) cone_beams4_slot_start --replace rtl/sorrel_bpe.sv=$(word 1,$^) \
-	  --replace rtl/bpe_core.sv=$(word 2,$^) --expect fail --finding sums_at_prb_end
 
 test-proof-rank-last-free: $(FORMAL_MUTANTS)/last_free/bpe_rank_mutant.sv $(FORMAL_MUTANTS)/every_port/bpe_slot_end.sv
 	$(FORMAL_PROOF) rank_last_free_every_port formal/rank.sby --task last_free_every_port \

@@ -5,6 +5,7 @@
 module lane_ctrl_miter
   import bpe_pkg::*;
 #(
+  parameter int BEAMS  = 8,
   parameter bit LEMMAS = 1'b1
 ) (
   input  logic        clk,
@@ -17,8 +18,7 @@ module lane_ctrl_miter
   input  logic [1:0]  seq_ab
 );
 
-  localparam int BEAMS = 8;
-  localparam int LANE  = 1;
+  localparam int LANE = 1;
 
   logic             slot_start;
   logic             take_ok;
@@ -74,35 +74,29 @@ module lane_ctrl_miter
     .prb_zero      (prb_zero)
   );
 
+  `define LANE_PORTS(copy) \
+    .clk       (clk), \
+    .rst       (rst), \
+    .scan_en   (1'b0), \
+    .sample_iq (sample_iq), \
+    .s1_sample (s1_sample), \
+    .s2_sample (s2_sample), \
+    .valid     (lane_valid[LANE]), \
+    .comb      (lane_comb[LANE]), \
+    .kprime    (lane_kprime[LANE]), \
+    .first     (lane_first[LANE]), \
+    .seq_ab    (seq_ab), \
+    .sums      (sums_``copy)
+
   bpe_lane u_lane_design (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (1'b0),
-    .sample_iq (sample_iq),
-    .s1_sample (s1_sample),
-    .s2_sample (s2_sample),
-    .valid     (lane_valid[LANE]),
-    .comb      (lane_comb[LANE]),
-    .kprime    (lane_kprime[LANE]),
-    .first     (lane_first[LANE]),
-    .seq_ab    (seq_ab),
-    .sums      (sums_design)
+    `LANE_PORTS(design)
   );
 
   bpe_lane_mutant u_lane_mutant (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (1'b0),
-    .sample_iq (sample_iq),
-    .s1_sample (s1_sample),
-    .s2_sample (s2_sample),
-    .valid     (lane_valid[LANE]),
-    .comb      (lane_comb[LANE]),
-    .kprime    (lane_kprime[LANE]),
-    .first     (lane_first[LANE]),
-    .seq_ab    (seq_ab),
-    .sums      (sums_mutant)
+    `LANE_PORTS(mutant)
   );
+
+  `undef LANE_PORTS
 
   // --------------------------------------------------------------------------
   // Reset of three cycles at the start
@@ -110,11 +104,7 @@ module lane_ctrl_miter
 
   logic settled;
 
-  start_reset u_start (
-    .clk     (clk),
-    .rst     (rst),
-    .settled (settled)
-  );
+  start_reset u_start (.clk, .rst, .settled);
 
   // --------------------------------------------------------------------------
   // Sums at each PRB end

@@ -18,35 +18,29 @@ module lane_miter (
   logic [159:0] sums_design;
   logic [159:0] sums_mutant;
 
+  `define LANE_PORTS(copy) \
+    .clk       (clk), \
+    .rst       (rst), \
+    .scan_en   (1'b0), \
+    .sample_iq (sample_iq), \
+    .s1_sample (s1_sample), \
+    .s2_sample (s2_sample), \
+    .valid     (valid), \
+    .comb      (comb), \
+    .kprime    (kprime), \
+    .first     (first), \
+    .seq_ab    (seq_ab), \
+    .sums      (sums_``copy)
+
   bpe_lane u_design (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (1'b0),
-    .sample_iq (sample_iq),
-    .s1_sample (s1_sample),
-    .s2_sample (s2_sample),
-    .valid     (valid),
-    .comb      (comb),
-    .kprime    (kprime),
-    .first     (first),
-    .seq_ab    (seq_ab),
-    .sums      (sums_design)
+    `LANE_PORTS(design)
   );
 
   bpe_lane_mutant u_mutant (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (1'b0),
-    .sample_iq (sample_iq),
-    .s1_sample (s1_sample),
-    .s2_sample (s2_sample),
-    .valid     (valid),
-    .comb      (comb),
-    .kprime    (kprime),
-    .first     (first),
-    .seq_ab    (seq_ab),
-    .sums      (sums_mutant)
+    `LANE_PORTS(mutant)
   );
+
+  `undef LANE_PORTS
 
   // Reset in the first cycle
   logic started = 1'b0;

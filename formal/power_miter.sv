@@ -36,45 +36,34 @@ module power_miter #(
   logic             energy_last_mutant;
   logic [7:0][23:0] energy_mutant;
 
+  `define POWER_PORTS(copy) \
+    .clk              (clk), \
+    .rst              (rst), \
+    .scan_en          (1'b0), \
+    .code_valid       (code_valid), \
+    .code_lane        (tags_``copy[5:3]), \
+    .code_in_range    (tags_``copy[2]), \
+    .code_first_sum   (tags_``copy[1]), \
+    .code_last        (tags_``copy[0]), \
+    .first_word       (first_word_``copy), \
+    .second_word      (second_word_``copy), \
+    .code_shift       (code_shift), \
+    .energy_valid     (energy_valid_``copy), \
+    .energy_lane      (energy_lane_``copy), \
+    .energy_in_range  (energy_in_range_``copy), \
+    .energy_first_sum (energy_first_sum_``copy), \
+    .energy_last      (energy_last_``copy), \
+    .energy           (energy_``copy)
+
   bpe_power u_power_design (
-    .clk              (clk),
-    .rst              (rst),
-    .scan_en          (1'b0),
-    .code_valid       (code_valid),
-    .code_lane        (tags_design[5:3]),
-    .code_in_range    (tags_design[2]),
-    .code_first_sum   (tags_design[1]),
-    .code_last        (tags_design[0]),
-    .first_word       (first_word_design),
-    .second_word      (second_word_design),
-    .code_shift       (code_shift),
-    .energy_valid     (energy_valid_design),
-    .energy_lane      (energy_lane_design),
-    .energy_in_range  (energy_in_range_design),
-    .energy_first_sum (energy_first_sum_design),
-    .energy_last      (energy_last_design),
-    .energy           (energy_design)
+    `POWER_PORTS(design)
   );
 
   bpe_power u_power_mutant (
-    .clk              (clk),
-    .rst              (rst),
-    .scan_en          (1'b0),
-    .code_valid       (code_valid),
-    .code_lane        (tags_mutant[5:3]),
-    .code_in_range    (tags_mutant[2]),
-    .code_first_sum   (tags_mutant[1]),
-    .code_last        (tags_mutant[0]),
-    .first_word       (first_word_mutant),
-    .second_word      (second_word_mutant),
-    .code_shift       (code_shift),
-    .energy_valid     (energy_valid_mutant),
-    .energy_lane      (energy_lane_mutant),
-    .energy_in_range  (energy_in_range_mutant),
-    .energy_first_sum (energy_first_sum_mutant),
-    .energy_last      (energy_last_mutant),
-    .energy           (energy_mutant)
+    `POWER_PORTS(mutant)
   );
+
+  `undef POWER_PORTS
 
   // --------------------------------------------------------------------------
   // Reset of three cycles at the start
@@ -82,11 +71,7 @@ module power_miter #(
 
   logic settled;
 
-  start_reset u_start (
-    .clk     (clk),
-    .rst     (rst),
-    .settled (settled)
-  );
+  start_reset u_start (.clk, .rst, .settled);
 
   // The store proof gives equal tags and words whenever code_valid is high
   always_comb begin

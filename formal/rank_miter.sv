@@ -63,41 +63,34 @@ module rank_miter
     .candidate_power   (candidate_power)
   );
 
+  `define RANK_PORTS(copy) \
+    .clk             (clk), \
+    .rst             (rst), \
+    .scan_en         (1'b0), \
+    .candidate_valid (candidate_valid), \
+    .candidate_first (candidate_first), \
+    .candidate_last  (candidate_last), \
+    .candidate_lane  (candidate_lane), \
+    .candidate_power (candidate_power), \
+    .beam_group      (beam_group), \
+    .pending_slot    (list_pending_slot), \
+    .list_ready      (list_ready_``copy), \
+    .list_slot       (list_slot_``copy), \
+    .list_words      (list_words_``copy)
+
   bpe_rank #(
     .BEAMS (BEAMS)
   ) u_rank_design (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (1'b0),
-    .candidate_valid (candidate_valid),
-    .candidate_first (candidate_first),
-    .candidate_last  (candidate_last),
-    .candidate_lane  (candidate_lane),
-    .candidate_power (candidate_power),
-    .beam_group      (beam_group),
-    .pending_slot    (list_pending_slot),
-    .list_ready      (list_ready_design),
-    .list_slot       (list_slot_design),
-    .list_words      (list_words_design)
+    `RANK_PORTS(design)
   );
 
   bpe_rank_mutant #(
     .BEAMS (BEAMS)
   ) u_rank_mutant (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (1'b0),
-    .candidate_valid (candidate_valid),
-    .candidate_first (candidate_first),
-    .candidate_last  (candidate_last),
-    .candidate_lane  (candidate_lane),
-    .candidate_power (candidate_power),
-    .beam_group      (beam_group),
-    .pending_slot    (list_pending_slot),
-    .list_ready      (list_ready_mutant),
-    .list_slot       (list_slot_mutant),
-    .list_words      (list_words_mutant)
+    `RANK_PORTS(mutant)
   );
+
+  `undef RANK_PORTS
 
   // --------------------------------------------------------------------------
   // Reset of three cycles at the start
@@ -105,11 +98,7 @@ module rank_miter
 
   logic settled;
 
-  start_reset u_start (
-    .clk     (clk),
-    .rst     (rst),
-    .settled (settled)
-  );
+  start_reset u_start (.clk, .rst, .settled);
 
   // --------------------------------------------------------------------------
   // Ranker outputs

@@ -3,25 +3,25 @@
 // ============================================================================
 
 module store_miter #(
+  parameter int BEAMS  = 8,
   parameter bit LEMMAS = 1'b1
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic [2:0]            despread_shift,
-  input  logic                  prb_end,
-  input  logic                  prb_write,
-  input  logic                  prb_in_range,
-  input  logic                  prb_first_sum,
-  input  logic                  prb_last,
-  input  logic                  prb_zero,
-  input  logic [7:0][159:0]     other_sums,
-  input  logic [159:0]          sums_design,
-  input  logic [159:0]          sums_mutant,
-  input  logic [127:0]          ram_read
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic [2:0]              despread_shift,
+  input  logic                    prb_end,
+  input  logic                    prb_write,
+  input  logic                    prb_in_range,
+  input  logic                    prb_first_sum,
+  input  logic                    prb_last,
+  input  logic                    prb_zero,
+  input  logic [BEAMS-1:0][159:0] other_sums,
+  input  logic [159:0]            sums_design,
+  input  logic [159:0]            sums_mutant,
+  input  logic [127:0]            ram_read
 );
 
-  localparam int BEAMS = 8;
-  localparam int LANE  = 1;
+  localparam int LANE = 1;
 
   logic [BEAMS-1:0][159:0] lane_sums_design;
   logic [BEAMS-1:0][159:0] lane_sums_mutant;
@@ -53,53 +53,40 @@ module store_miter #(
   logic [127:0] first_word_mutant;
   logic [127:0] second_word_mutant;
 
+  `define STORE_PORTS(copy) \
+    .clk            (clk), \
+    .rst            (rst), \
+    .scan_en        (1'b0), \
+    .scan_mode      (1'b0), \
+    .lane_sums      (lane_sums_``copy), \
+    .despread_shift (despread_shift), \
+    .prb_end        (prb_end), \
+    .prb_write      (prb_write), \
+    .prb_in_range   (prb_in_range), \
+    .prb_first_sum  (prb_first_sum), \
+    .prb_last       (prb_last), \
+    .prb_zero       (prb_zero), \
+    .code_valid     (code_valid_``copy), \
+    .code_lane      (code_lane_``copy), \
+    .code_in_range  (code_in_range_``copy), \
+    .code_first_sum (code_first_sum_``copy), \
+    .code_last      (code_last_``copy), \
+    .first_word     (first_word_``copy), \
+    .second_word    (second_word_``copy)
+
   bpe_store #(
     .BEAMS (BEAMS)
   ) u_store_design (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (1'b0),
-    .scan_mode      (1'b0),
-    .lane_sums      (lane_sums_design),
-    .despread_shift (despread_shift),
-    .prb_end        (prb_end),
-    .prb_write      (prb_write),
-    .prb_in_range   (prb_in_range),
-    .prb_first_sum  (prb_first_sum),
-    .prb_last       (prb_last),
-    .prb_zero       (prb_zero),
-    .code_valid     (code_valid_design),
-    .code_lane      (code_lane_design),
-    .code_in_range  (code_in_range_design),
-    .code_first_sum (code_first_sum_design),
-    .code_last      (code_last_design),
-    .first_word     (first_word_design),
-    .second_word    (second_word_design)
+    `STORE_PORTS(design)
   );
 
   bpe_store #(
     .BEAMS (BEAMS)
   ) u_store_mutant (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (1'b0),
-    .scan_mode      (1'b0),
-    .lane_sums      (lane_sums_mutant),
-    .despread_shift (despread_shift),
-    .prb_end        (prb_end),
-    .prb_write      (prb_write),
-    .prb_in_range   (prb_in_range),
-    .prb_first_sum  (prb_first_sum),
-    .prb_last       (prb_last),
-    .prb_zero       (prb_zero),
-    .code_valid     (code_valid_mutant),
-    .code_lane      (code_lane_mutant),
-    .code_in_range  (code_in_range_mutant),
-    .code_first_sum (code_first_sum_mutant),
-    .code_last      (code_last_mutant),
-    .first_word     (first_word_mutant),
-    .second_word    (second_word_mutant)
+    `STORE_PORTS(mutant)
   );
+
+  `undef STORE_PORTS
 
   // --------------------------------------------------------------------------
   // Reset of three cycles at the start
@@ -107,11 +94,7 @@ module store_miter #(
 
   logic settled;
 
-  start_reset u_start (
-    .clk     (clk),
-    .rst     (rst),
-    .settled (settled)
-  );
+  start_reset u_start (.clk, .rst, .settled);
 
   // The lane proof gives equal sums whenever the holding registers load
   // outside reset.
@@ -174,10 +157,8 @@ module store_miter #(
                   u_store_mutant.issue_write, u_store_mutant.address_count, u_store_mutant.bank_count,
                   u_store_mutant.ram_ce, u_store_mutant.ram_we, u_store_mutant.read_select,
                   u_store_mutant.code_valid});
-      assert (u_store_design.word_active | (u_store_design.word_lane == 3'd0));
       assert (holding_design == holding_mutant);
       assert (u_store_design.holding_shift == u_store_mutant.holding_shift);
-      assert (u_store_design.word == u_store_mutant.word);
       assert (first_word_design == first_word_mutant);
       if (words_pending) begin
         assert (u_store_design.holding[LANE] == u_store_mutant.holding[LANE]);
@@ -187,6 +168,46 @@ module store_miter #(
                  u_store_design.attr_last, u_store_design.attr_zero}
                 == {u_store_mutant.attr_write, u_store_mutant.attr_in_range, u_store_mutant.attr_first_sum,
                     u_store_mutant.attr_last, u_store_mutant.attr_zero});
+      end
+    end
+  end
+
+  // Serializer lane and word register
+  if (BEAMS == 8) begin : lane_wraps
+    always_comb begin
+      if (LEMMAS & settled) begin
+        assert (u_store_design.word_active | (u_store_design.word_lane == 3'd0));
+        assert (u_store_design.word == u_store_mutant.word);
+      end
+    end
+  end else begin : lane_stops
+    logic word_unset;
+
+    // Below 8 beams the serializer stops with word_lane at BEAMS, and a reset
+    // then loads the word register from holding[BEAMS], which is out of
+    // range. The model leaves those bits free in each copy, so the word is
+    // compared only after the next serializer step has loaded it again.
+    always_ff @(posedge clk) begin
+      if (u_store_design.word_step) begin
+        word_unset <= 1'b0;
+      end else if (rst & (u_store_design.word_lane > 3'(BEAMS - 1))) begin
+        word_unset <= 1'b1;
+      end
+    end
+
+    always_comb begin
+      if (LEMMAS & settled) begin
+        if (u_store_design.word_active) begin
+          assert ((u_store_design.word_lane != 3'd0) & (u_store_design.word_lane <= 3'(BEAMS - 1)));
+        end else begin
+          assert ((u_store_design.word_lane == 3'd0) | (u_store_design.word_lane == 3'(BEAMS)));
+        end
+        if (word_unset) begin
+          assert (~u_store_design.code_valid & ~u_store_design.ram_we);
+          assert (~(u_store_design.issue_active & u_store_design.issue_write));
+        end else begin
+          assert (u_store_design.word == u_store_mutant.word);
+        end
       end
     end
   end

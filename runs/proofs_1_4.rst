@@ -345,12 +345,14 @@ of Survivors 31 and 98", section 4, was run at 4 beams as follows.
 =====================  ===================================================================
 Part                   At 4 beams
 =====================  ===================================================================
-``lane_ctrl``          ``formal/lane_ctrl_miter.sv`` with BEAMS set to 4, copied at run
-                       time to ``$(FORMAL_DIR)/beams4/``
-``store``              ``formal/store_miter_beams4.sv``, a copy with BEAMS = 4 and new
-                       lemmas (below)
+``lane_ctrl``          ``formal/lane_ctrl_miter.sv`` with BEAMS = 4, task
+                       ``comb_reset_beams4`` of ``formal/lane_ctrl.sby``
+``store``              ``formal/store_miter.sv`` with BEAMS = 4 and the lemmas for fewer
+                       than eight beams (below), task ``design_beams4`` of
+                       ``formal/store.sby``
 ``power``              ``formal/power.sby`` unchanged, since ``bpe_power`` has no BEAMS
-``accum``              ``formal/accum_miter.sv`` with BEAMS set to 4, copied at run time
+``accum``              ``formal/accum_miter.sv`` with BEAMS = 4, task ``design_beams4`` of
+                       ``formal/accum.sby``
 Structural check       ``formal/mutant_cone.py`` unchanged, reading the derivative's top
                        with its module renamed ``sorrel_bpe`` in place of
                        ``rtl/sorrel_bpe.sv``. The file list of ``design_b4.json`` is that of
@@ -379,6 +381,23 @@ into the proved units, no cell outside the four units and no port reached,
 and every shared input outside the cone. Its bad input, the slot end's
 start also taken from a bit of lane 1's sums, fails with the same six
 findings as at 8 beams.
+
+The three miters take BEAMS as a parameter, and the tasks with the suffix
+``_beams4`` elaborate them with ``-G BEAMS=4``. The store miter chooses its
+lemmas on ``word_lane`` and the word register by BEAMS in two generate
+blocks, those above at fewer than eight beams and the lemmas of release 1.3
+at eight, and shares the rest. The runs of section 6.5 were made with an
+earlier form of these files, a separate store miter for 4 beams
+(``store_miter_beams4.sv``) and copies of the other two miters with BEAMS
+set to 4, made at run time. With the folded files, ``make -j2 proofs
+test-proofs BLOCK=sorrel_bpe_b4 FORMAL_DIR=build/h_fold/b4`` gave every
+result of section 6.5 again, with the same engines and counterexample
+steps, in 150 seconds of wall time. The same command for ``sorrel_bpe``
+(``FORMAL_DIR=build/h_fold/s8``) gave the fourteen results of release 1.3
+in 126 seconds. ``make function-checks`` passed for both blocks with the
+same results (``FORMAL_DIR=build/h_fold/s8_checks`` and
+``build/h_fold/b4_checks``, 238 and 276 seconds), and the injection run
+gave 3,262 checks, 0 failures and 67,324 and 67,301 cycles, as in section 4.
 
 6.5 Runs
 --------
