@@ -5,9 +5,9 @@ Sorrel-BPE Release Notes
 1 Release 1.4
 =============
 
-Release 1.4 adds a second hardened block, ``sorrel_bpe_b4``, the 4-beam
-derivative of ``sorrel_bpe`` with five SRAMs. Eight copies of it make the
-row that four copies of ``sorrel_bpe`` make. Its top is the same RTL with
+Release 1.4 is commit ``747bdea``. It adds a second hardened block,
+``sorrel_bpe_b4``, the 4-beam derivative of ``sorrel_bpe`` with five SRAMs.
+Eight copies of it make the row that four copies of ``sorrel_bpe`` make. Its top is the same RTL with
 ``BEAMS`` = 4 and the same ports by name and width, written from
 ``sorrel_bpe.sv`` by ``scripts/derive_top.py``. It has its own outline,
 derived at 52% starting utilization and frozen, its own floorplan with the
@@ -34,6 +34,12 @@ tries), ``runs/bench_1_4.rst`` (the testbench for both blocks and its diff
 against release 1.3), ``runs/proofs_1_4.rst`` (proofs at 4 beams),
 ``runs/signoff_b4.rst`` (the whole sign-off run on b4_5, from commit
 ``99cd5e4``) and ``runs/drc_seeds_b4.rst``.
+
+A clean clone of the release commit, with the locked files beside it,
+rebuilt both blocks byte for byte with ``make signoff``, which gave SIGNOFF
+PASS for each with the lock and the record among 29 checks and passed their
+own and function checks, and ``make handoff`` wrote both hand-offs
+(``runs/release_1_4.rst``).
 
 2 Changes Since Release 1.3
 ===========================

@@ -189,4 +189,5 @@ Record                           Subject
 ``proofs_1_4.rst``               Proofs at 4 beams, and of the derivative's survivors
 ``signoff_b4.rst``               Whole sign-off run on the derivative's layout b4_5
 ``drc_seeds_b4.rst``             Sign-off DRC on b4_5 with four further seeds
+``release_1_4.rst``              Clean clone of release 1.4 and the inputs changed since 1.3
 ================================ ===================================================

@@ -17,7 +17,7 @@ Both have the same ports, clocks, modes, port budgets and registers.
 |---|---|
 | ![Routed layout of sorrel_bpe (run r23)](doc/images/layout.png) | ![Routed layout of sorrel_bpe_b4 (run b4_5)](doc/images/layout_b4.png) |
 
-This is release 1.4. It adds the derivative `sorrel_bpe_b4`, from its top
+This is release 1.4, commit `747bdea`. It adds the derivative `sorrel_bpe_b4`, from its top
 (written from `sorrel_bpe.sv` with `BEAMS` = 4 by `scripts/derive_top.py`)
 through its own outline, floorplan, clock tree and layout to a hand-off. The
 whole sign-off run on the derivative's layout b4_5 with `--record` gave
@@ -27,7 +27,13 @@ included. One testbench serves both blocks: it reads the beams per instance
 from the ID register and now runs a row of eight copies to the east end.
 `sorrel_bpe` stays as release 1.3 signed it off. Its netlist and layout
 rebuild byte for byte as r23, and its bench with the changed testbench gives
-the same mutant draw, survivors and figures. The release notes are in
+the same mutant draw, survivors and figures. In a clean clone of `747bdea`,
+`make signoff` rebuilt both blocks byte for byte (r23 and b4_5) and gave
+SIGNOFF PASS for each, with 29 checks, the lock and the record included; the
+own checks and the function checks of both passed, and `make handoff` wrote
+both hand-offs, in 110 minutes (`runs/release_1_4.rst`). The commits after
+`747bdea` add that record and fold repeated proof code, which no synthesis,
+layout or sign-off run reads. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 Release 1.3 is commit `0c68f07`, release 1.2 commit `18bdf0e`, release 1.1
@@ -201,7 +207,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for both blocks side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `99cd5e4` ran it in 25 minutes with an empty HOME |
+| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for both blocks side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `747bdea` ran it in 21 minutes with an empty HOME |
 | `make BLOCK=sorrel_bpe_b4 ...` | Any target below for the derivative, in `build/sorrel_bpe_b4/`; without `BLOCK`, a target acts on `sorrel_bpe` in `build/`, except `ci`, `signoff` and `handoff`, which run both blocks |
 | `make function-checks` | `proofs test-proofs` and `inject inject-verilator test-inject`: for `sorrel_bpe` the mask proof, the chain for mutant 98 and the structural check; for the derivative the mask proof at 4 beams and the proofs of its survivors 98, 104 and 110; each with a bad input that must fail; then the fault-injection run in the simulator and in Verilator, and its bad inputs |
 | `make synth` | Netlist in `build/synth/` |
