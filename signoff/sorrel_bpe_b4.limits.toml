@@ -82,3 +82,9 @@ max    = 128
 [[goal]]
 figure = "bench_max_merge_cycles"           # report word in to merged word out
 max    = 6
+
+# Frozen outline of the derivative, from the 52% starting utilization of its
+# synthesized netlist (die 147.150 x 185.760 um, the outline of layout b4_5)
+[[goal]]
+figure = "die_area_um2"
+max    = 27334.6
