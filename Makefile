@@ -56,7 +56,7 @@ export PLATFORM_DIR LAYOUT_DIR SYNTH_NETLIST
 
 COMMON_INPUTS    := flow/settings.tcl constraints/func.sdc $(PNR_HOOKS) $(FLOW_VARIANT)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS     := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS     := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spare_islands.tcl
 CTS_INPUTS       := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl
 ROUTE_INPUTS     := $(LAYOUT_DIR)/3_cts.odb flow/route.tcl
 FINAL_INPUTS     := $(LAYOUT_DIR)/4_route.odb flow/finish.tcl flow/merge_gds.py

@@ -607,6 +607,16 @@ synchronizer, the reset synchronizer included, stay off the chains. In
 ``scan_mode`` the SRAMs are disabled and the reset synchronizer is bypassed.
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
 
+The first flop of a chain takes ``scan_in`` and the last drives
+``scan_out``, so both are port registers and must be clocked near the mean
+arrival of the port registers (section 11.6). No chain therefore starts or
+ends behind a clock gate that the tree balances early. The store's holding
+gate drives about 1,280 flops and a chain holds about 930, so a chain
+boundary always falls in its group. The stitcher swaps such an end with the
+nearest flop of another gate from inside a chain, and the scan check fails on
+a chain that starts or ends behind an early gate. Spare flops (section 14)
+have their clock tied low and join no chain.
+
 10.3 Clock gating
 -----------------
 

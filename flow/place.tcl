@@ -100,6 +100,10 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 -incremental
 
+# Spare islands are fixed on their grid once the stitch and its placement
+# are done, so that no later step moves them.
+source flow/spare_islands.tcl
+
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------

@@ -96,6 +96,19 @@ proc scan_chain_order {flops} {
   return $order
 }
 
+# A flop whose clock is held by a tie cell is a spare and joins no chain.
+proc scan_clock_tied {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock
 # ----------------------------------------------------------------------------
@@ -108,7 +121,11 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  lassign [scan_clock_source [[$inst findITerm CLK] getNet]] port gate
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[scan_clock_tied $clock_net]} {
+    continue
+  }
+  lassign [scan_clock_source $clock_net] port gate
   switch -- $port {
     clk     { lappend clk_flops  [list $inst $x $y $gate] }
     hclk    { lappend hclk_flops [list $inst $x $y $gate] }
@@ -147,6 +164,65 @@ for {set part 0} {$part < $clk_chains} {incr part} {
 }
 
 dict set chains 15 [lmap flop [scan_chain_order $hclk_flops] { lindex $flop 0 }]
+
+# ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+
+# The first flop of a chain takes scan_in and the last drives scan_out, so
+# both are port registers, which must be clocked near the mean arrival. The
+# early gates' groups are larger than a chain, so a chain end can fall in
+# them. Such an end is swapped with the nearest flop of another gate from
+# the inside of a chain.
+set early_flops [dict create]
+set flop_places [dict create]
+foreach flop [concat $clk_flops $hclk_flops] {
+  lassign $flop inst x y gate
+  dict set flop_places $inst [list $x $y]
+  if {$gate in $clock_early_gates} {
+    dict set early_flops $inst 1
+  }
+}
+
+proc scan_swap_end {chain position} {
+  global chains early_flops flop_places
+  set flops [dict get $chains $chain]
+  set end   [lindex $flops $position]
+  lassign [dict get $flop_places $end] end_x end_y
+  set best {}
+  set best_distance {}
+  dict for {other members} $chains {
+    set count [llength $members]
+    for {set index 2} {$index < $count - 2} {incr index} {
+      set inst [lindex $members $index]
+      if {[dict exists $early_flops $inst]} {
+        continue
+      }
+      lassign [dict get $flop_places $inst] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best [list $other $index $inst]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "scan_stitch: no flop outside the early gates for an end of chain $chain"
+  }
+  lassign $best other index inst
+  dict set chains $chain [lreplace $flops $position $position $inst]
+  dict set chains $other [lreplace [dict get $chains $other] $index $index $end]
+  puts "scan_stitch: chain $chain [expr {$position eq "end" ? "ends" : "starts"}] on [$inst getName]\
+    in place of [$end getName]"
+}
+
+dict for {chain flops} $chains {
+  foreach position {0 end} {
+    if {[dict exists $early_flops [lindex [dict get $chains $chain] $position]]} {
+      scan_swap_end $chain $position
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Stitch

@@ -146,6 +146,19 @@ set place_density          0.60
 set cell_padding           1
 
 # ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+# Islands stand on a grid of at most this pitch, so every placed cell has a
+# spare of each type within about 18 um. The register file and the report
+# chain hold one each, as the likeliest late changes are theirs.
+set spare_prefix        spare_
+set spare_pitch         22.0
+set spare_column_pitch  15.0
+set spare_edge_band     3.0
+set spare_units         {u_ahb u_merge}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -181,9 +194,10 @@ set clock_port_advance    50.0
 set clock_early_gates     {u_core.u_store.u_holding_gate.u_icg}
 
 # Slew aim at every clock pin at the slow corner, on placement estimates.
-# Routed wires added up to 3 ps over the estimates in r9, so the aim keeps
-# ten below the 60 ps limit of the constraints.
-set clock_slew_aim      50.0
+# Routed wires added up to 3 ps over the estimates in r9, and r23 routed to
+# 51.2 ps at an SRAM gate's clock pin against an aim of 50, so the aim keeps
+# 16 below the 60 ps limit of the constraints.
+set clock_slew_aim      44.0
 set clock_slew_sizes    {
   {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -196,6 +210,12 @@ set clock_slew_sizes    {
 
 set setup_margin      10.0
 set hold_margin       10.0
+
+# The stream and report inputs are padded to a smaller margin. On them the
+# global-route estimate and the extraction read hold within 4.4 ps of the
+# sign-off (b4_5), where the 10 ps margin put 531 cells on paths that met
+# hold by 4 to 12 ps without them.
+set port_hold_margin  5.0
 set hold_cells        {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # ----------------------------------------------------------------------------
@@ -311,14 +331,82 @@ proc merge_gds {def gds} {
 # repair_design mends only the ends that it took back under the margin,
 # where r16 ended its finishing round at 7.2 ps.
 proc repair_hold {} {
-  global hold_cells hold_margin hold_extra_options
+  global hold_cells
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_extra_options
+  pad_hold
   set_dont_use $hold_cells
   repair_design
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_extra_options
+  pad_hold
   set_dont_use $hold_cells
+}
+
+# The stream and report inputs may take a smaller margin of their own. Their
+# nets, from the port through its buffers to the register, are held while
+# the other ends are padded to the full margin, which leaves RSZ-0064 in the
+# log, and are then released for a pass at the smaller one.
+# The output port buffers and their pin nets are held too. The repair
+# otherwise turned 113 of the buffers into delay cells (layout b4 l2), whose
+# slew at the pin broke the limit in shift at SS, so it pads the net in
+# front of them instead.
+proc pad_hold {} {
+  global hold_margin port_hold_margin hold_extra_options
+  set port_buffers [port_output_buffers]
+  set_dont_touch $port_buffers
+  if {$port_hold_margin >= $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_extra_options
+  } else {
+    set port_nets [port_input_nets]
+    set_dont_touch $port_nets
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_extra_options
+    unset_dont_touch $port_nets
+    repair_timing -hold -hold_margin $port_hold_margin {*}$hold_extra_options
+  }
+  unset_dont_touch $port_buffers
+}
+
+proc port_output_buffers {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set nets  {}
+  foreach port [all_outputs] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend cells [[$iterm getInst] getName]
+      }
+    }
+  }
+  return [concat [get_cells $cells] [get_nets $nets]]
+}
+
+proc port_input_nets {} {
+  global delayed_port_inputs
+  set block [ord::get_db_block]
+  set names {}
+  foreach port [get_ports $delayed_port_inputs] {
+    set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+    while {[llength $nets] > 0} {
+      set net  [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      lappend names [$net getName]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [get_nets $names]
 }
 
 # One repair round on routed wires: setup, then hold, with the extracted

@@ -161,8 +161,10 @@ At global routing the worst input path had +172.0 ps of setup at SS and
 =============
 
 The routed layout needed no ECO round, since the sign-off slack check passed.
-The whole sign-off run, the abutted pair of two derivative copies, the
-models, the SRAM input hold and the block's other own checks were not run on
-this layout. The SRAM view is typical only, so paths through the SRAMs are
-estimates. The port register figures of section 3 are the project's own
+When this record was written, the whole sign-off run, the abutted pair of two
+derivative copies, the models, the SRAM input hold and the block's other own
+checks had not been run on b4_5. All of them were run later on the same
+layout and passed, as runs/signoff_b4.rst records (whole sign-off run
+full_b4_5 with SIGNOFF PASS, own checks, models and the abutted pair). The
+SRAM view is typical only, so paths through the SRAMs are estimates. The port register figures of section 3 are the project's own
 reading of the clock tree check's arrivals, not the sign-off command's.

@@ -125,6 +125,7 @@ def trace_chains(instances, aliases, directions, chains):
         length = 0
         inverted = False
         steps = 0
+        flops = []
         while True:
             steps += 1
             if steps > 4 * len(instances) + 16:
@@ -140,6 +141,7 @@ def trace_chains(instances, aliases, directions, chains):
             master, connections = instances[name]
             if "SI" in connections and pin in ("Q", "QN"):
                 length += 1
+                flops.append(name)
                 inverted ^= pin == "QN"
                 net = connections["SI"]
             elif INVERTING_BUFFERS.match(master) and "A" in connections:
@@ -149,8 +151,24 @@ def trace_chains(instances, aliases, directions, chains):
                 net = connections["A"]
             else:
                 raise CheckError(f"chain {chain} passes through {master} {name}/{pin}")
-        results.append((length, inverted))
-    return results
+        results.append((length, inverted, flops[-1:] + flops[:1]))
+    return results, drivers
+
+
+# The clock gate behind a clock pin, through the tree's buffers
+def clock_gate(instances, aliases, drivers, net):
+    for _ in range(64):
+        net = aliases.get(net, net)
+        if net not in drivers:
+            return None
+        name, _ = drivers[net]
+        master, connections = instances[name]
+        if master.startswith("ICG"):
+            return name
+        if not (INVERTING_BUFFERS.match(master) or PLAIN_BUFFERS.match(master)) or "A" not in connections:
+            return None
+        net = connections["A"]
+    return None
 
 
 # ----------------------------------------------------------------------------
@@ -223,6 +241,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout-s", type=int, default=3600)
+    parser.add_argument("--early-gate", action="append", default=[],
+                        help="clock gate balanced early, behind which no chain may start or end")
     arguments = parser.parse_args()
 
     if not Path(arguments.netlist).is_file():
@@ -250,9 +270,12 @@ def main():
     for port in ("scan_in", "scan_out"):
         if widths.get(port) != chains:
             raise CheckError(f"{arguments.netlist}: {port} has {widths.get(port, 0)} bits, the design {chains} chains")
-    expected = trace_chains(instances, aliases, directions, chains)
+    expected, drivers = trace_chains(instances, aliases, directions, chains)
+    for gate in arguments.early_gate:
+        if gate not in instances:
+            raise CheckError(f"{arguments.netlist}: no clock gate {gate}")
 
-    longest = max(length for length, _ in expected)
+    longest = max(length for length, _, _ in expected)
     cycles = 2 * longest + 32
     if cycles > MAX_CYCLES:
         raise CheckError(f"chain of {longest} flops needs {cycles} cycles, more than the bench holds")
@@ -264,7 +287,7 @@ def main():
     print(f"Scan shift of {arguments.netlist}, {cycles} cycles at 100 MHz, seed {arguments.seed}")
     print(f"  {'chain':>5} {'flops':>6} {'inverts':>8} {'mismatches':>11} {'seen length':>12}  result")
     failures = []
-    for chain, (length, inverted) in enumerate(expected):
+    for chain, (length, inverted, ends) in enumerate(expected):
         stream_in = (numpy.array(patterns) >> chain) & 1
         stream_out = (numpy.array(captures) >> chain) & 1
         expected_out = stream_in[:cycles - length] ^ int(inverted)
@@ -281,10 +304,20 @@ def main():
             failures.append(f"chain {chain}: " + ", ".join(problems))
         print(f"  {chain:>5} {length:>6} {'yes' if inverted else 'no':>8} {len(mismatches):>11} {seen_text:>12}  {verdict}")
 
+    early = set(arguments.early_gate)
+    for chain, (_, _, ends) in enumerate(expected):
+        for end, flop in zip(("starts", "ends"), ends):
+            gate = clock_gate(instances, aliases, drivers, instances[flop][1].get("CLK", ""))
+            if gate in early:
+                failures.append(f"early gate: chain {chain} {end} on {flop} behind {gate}")
+    if early:
+        print(f"  chain ends behind the early gates {', '.join(sorted(early))}: "
+              f"{sum(1 for failure in failures if failure.startswith('early gate'))}")
+
     for line in enabled[:5]:
         failures.append(f"SRAM clocked with its enable high during shift: {line.split()[-1]}")
 
-    print(f"  total flops on chains: {sum(length for length, _ in expected)}")
+    print(f"  total flops on chains: {sum(length for length, _, _ in expected)}")
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")
