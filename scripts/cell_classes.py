@@ -12,6 +12,7 @@ from pathlib import Path
 
 from kit_files import SRAM_MASTER, KitError, kit_lefs
 from slvt_share import EXCLUDED_CLASSES, EXCLUDED_NAMES, FLAVOUR_NAMES, FLAVOUR_SUFFIX, VERILOG_KEYWORDS
+from spare_check import SpareError, spare_prefix
 
 REGISTER_MASTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|ICG)")
 TIE_MASTER      = re.compile(r"^TIE(HI|LO)")
@@ -46,7 +47,7 @@ UNITS = (
 PORT_UNITS = (("stream_out_", "stream pipe"), ("report_out_", "merge"), ("ahb_", "registers"))
 
 CLASSES = (["flops and clock gates", "SRAMs", "register polarity"] + [f"logic, {unit}" for unit, _ in UNITS]
-           + ["clock tree", "port buffers", "repair buffers", "hold cells", "tie cells"])
+           + ["clock tree", "port buffers", "repair buffers", "hold cells", "tie cells", "spare cells"])
 
 class CheckError(Exception):
     pass
@@ -266,17 +267,24 @@ def class_cells(netlist_path, lef_paths=None):
         raise CheckError(f"missing netlist {netlist_path}")
     masters = read_masters(lef_paths or kit_lefs(technology=False))
     outputs, instances = read_netlist(netlist_path)
+    try:
+        prefix = spare_prefix()
+    except SpareError as error:
+        raise CheckError(str(error))
     netlist = Netlist(masters, outputs, instances)
     classes = netlist.classes
     drivers = netlist.drivers
 
-    # Classes by master and name
+    # Classes by master and name. The spare islands' gates, flops and tie
+    # cells feed nothing, so they are taken by name before their function.
     for name, (master, pins) in instances.items():
         if master not in masters:
             raise CheckError(f"cannot class {name}: its master {master} is in no LEF")
         lef_class = masters[master]["class"]
         if lef_class in EXCLUDED_CLASSES - {"BLOCK"} or EXCLUDED_NAMES.match(master):
             netlist.left_out += 1
+        elif name.startswith(prefix):
+            classes[name] = "spare cells"
         elif master == SRAM_MASTER:
             classes[name] = "SRAMs"
         elif REGISTER_MASTER.match(master):

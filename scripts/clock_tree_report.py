@@ -12,6 +12,7 @@ from pathlib import Path
 from block_design import DesignError, read_design
 from block_ports import run_timer, timer_error
 from kit_files import CORNER_TAGS, KitError, corner_libraries, kit_lefs, platform_dir
+from spare_check import SpareError, tied_clock_pins
 
 SCRIPT_DIR = Path(__file__).resolve().parent
 TCL_HELPER = SCRIPT_DIR / "clock_tree.tcl"
@@ -201,7 +202,7 @@ def parse_table(table, where):
 # Judgement
 # ----------------------------------------------------------------------------
 
-def judge(result, arguments, limit_clocks, srams, where):
+def judge(result, arguments, limit_clocks, srams, tied, where):
     failures = []
     rows = []
 
@@ -254,10 +255,12 @@ def judge(result, arguments, limit_clocks, srams, where):
         failures.append(f"{where}: parasitics leave {result['annotation'][0]} loaded drivers unannotated or "
                         f"partly annotated")
 
-    for pin in result["unclocked"][:5]:
+    # Spare flops have their clock tied low by their own island, off the tree.
+    unclocked = [pin for pin in result["unclocked"] if pin not in tied]
+    for pin in unclocked[:5]:
         failures.append(f"{where}: register clock pin {pin} is reached by no clock")
-    if len(result["unclocked"]) > 5:
-        failures.append(f"{where}: {len(result['unclocked']) - 5} more register clock pins are reached by no clock")
+    if len(unclocked) > 5:
+        failures.append(f"{where}: {len(unclocked) - 5} more register clock pins are reached by no clock")
 
     return rows, failures
 
@@ -340,7 +343,7 @@ def judge_slew(result, slew_clocks, where):
     return rows, len(flagged), failures
 
 
-def print_tables(where, parasitics, rows, leaves):
+def print_tables(where, parasitics, rows, leaves, spares):
     print(f"\n{where}  ({parasitics}; late arrivals with the SDC's derates, ps)")
     print(f"  {'clock':<8} {'sinks':>7} {'registers':>10} {'macros':>7} "
           f"{'insertion min':>14} {'insertion max':>14} {'skew':>8}  result")
@@ -352,6 +355,8 @@ def print_tables(where, parasitics, rows, leaves):
         kinds[leaf["kind"]] = kinds.get(leaf["kind"], 0) + 1
     if kinds:
         print("  other clock loads: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    if spares:
+        print(f"  left out: {spares} spare flop clock pins on their islands' tie nets")
 
 
 def print_slew_table(slew_rows):
@@ -396,6 +401,10 @@ def main():
             raise CheckError(f"missing LEF file {lef}")
     if not TCL_HELPER.is_file():
         raise CheckError(f"missing {TCL_HELPER}")
+    try:
+        tied = tied_clock_pins(arguments.def_file, arguments.verilog)
+    except SpareError as error:
+        raise CheckError(str(error))
 
     if arguments.estimate and not arguments.def_file:
         raise CheckError("--estimate needs a placed --def")
@@ -435,8 +444,9 @@ def main():
         result = results[(mode, corner)]
         if corner in spef and result["annotation"] is None:
             raise CheckError(f"{where}: the timer gave no parasitic annotation count")
-        rows, failures = judge(result, arguments, limit_clocks, srams, where)
-        print_tables(where, parasitics, rows, result["leaves"])
+        rows, failures = judge(result, arguments, limit_clocks, srams, tied, where)
+        spares = sum(1 for pin in result["unclocked"] if pin in tied)
+        print_tables(where, parasitics, rows, result["leaves"], spares)
         all_failures += failures
 
         rows, flagged, failures = judge_slew(result, slew_clocks, where)

@@ -13,6 +13,7 @@ from pathlib import Path
 
 from block_ports import run_timer, timer_error
 from kit_files import CORNER_TAGS, SRAM_MASTER, KitError, corner_libraries, kit_lefs
+from spare_check import SpareError, spare_prefix
 
 SCRIPT_DIR = Path(__file__).resolve().parent
 TCL_HELPER = SCRIPT_DIR / "hold_cells.tcl"
@@ -701,7 +702,13 @@ def main():
     if missing:
         raise CheckError(f"{len(missing)} hold cells of the netlist are not placed in the DEF, first {missing[0]}")
 
-    registers = [name for name, (master, _) in instances.items() if REGISTER_MASTER.match(master)]
+    # Spare flops sit on no clock branch and no scan chain.
+    try:
+        prefix = spare_prefix()
+    except SpareError as error:
+        raise CheckError(str(error))
+    registers = [name for name, (master, _) in instances.items()
+                 if REGISTER_MASTER.match(master) and not name.startswith(prefix)]
     branches = {name: clock_branch(instances, drivers, name) for name in registers}
     for name, (master, _) in instances.items():
         if master == SRAM_MASTER:
@@ -795,7 +802,7 @@ def main():
     scan_rows = [row for row in rows if row["class"].startswith("scan")]
     if scan_rows:
         group_table(scan_rows, "Scan link cells by capture clock gate", lambda row: row["gate"], limit=8)
-    links = scan_links(instances, drivers)
+    links = [link for link in scan_links(instances, drivers) if not link[1].startswith(prefix)]
     kinds = scan_table(links, branches, locations, results[first]["clock_pins"], None)
     with open(work / "scan_links.tsv", "w") as handle:
         handle.write("launch\tcapture\thold_cells\tlaunch_leaf\tcapture_leaf\tlaunch_gate\tcapture_gate\n")

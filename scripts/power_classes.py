@@ -31,7 +31,7 @@ TABLE_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "
 CLOCK_PORT    = "clk"
 CLOCK_GATE    = re.compile(r"^ICG")
 SRAM_ROWS     = ("SRAM clock pins", "SRAM other pins", "SRAM leakage", "SRAM addition")
-OUTSIDE_UNITS = ("clock tree", "port buffers", "repair buffers", "hold cells", "tie cells")
+OUTSIDE_UNITS = ("clock tree", "port buffers", "repair buffers", "hold cells", "tie cells", "spare cells")
 TOLERANCE     = 0.001
 
 
@@ -382,7 +382,8 @@ def measure(run_dir, config, lefs=None, netlist_path=None, instances_path=None):
         gated.update(registers)
     result.gates = sorted(gates, key=lambda gate: (gate["unit_index"], gate["name"]))
     ungated = [name for name, (master, _) in netlist.instances.items()
-               if REGISTER_MASTER.match(master) and not CLOCK_GATE.match(master) and name not in gated]
+               if REGISTER_MASTER.match(master) and not CLOCK_GATE.match(master) and name not in gated
+               and netlist.classes.get(name) != "spare cells"]
     result.ungated = (len(ungated), sum(rows[name][1].total for name in ungated))
     return result
 
