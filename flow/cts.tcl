@@ -112,12 +112,22 @@ if {$clock_gate_centring} {
 # the buffer of its region, placed at the centre of its sinks. Beside a
 # centred SRAM row, the free registers of each column below the row top
 # can form a region of their own, so that the buffer of the band above the
-# row does not reach across the row to them.
+# row does not reach across the row to them. Port registers that span the
+# whole edge height are split into segments of their own by height.
 set clock_net [[$block findBTerm clk] getNet]
-set regions   {west centre east sram ports sram_gates}
-if {$clock_column_regions} {
-  set regions {west_low east_low west centre east sram ports sram_gates}
+set port_regions ports
+if {$clock_port_segments > 1} {
+  set port_regions {}
+  for {set segment 0} {$segment < $clock_port_segments} {incr segment} {
+    lappend port_regions ports_$segment
+  }
 }
+set regions   [list west centre east sram {*}$port_regions sram_gates]
+if {$clock_column_regions} {
+  set regions [list west_low east_low west centre east sram {*}$port_regions sram_gates]
+}
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_height [expr {$core_top - $core_bottom}]
 set sinks     [dict create]
 foreach region $regions {
   dict set sinks $region {}
@@ -135,6 +145,10 @@ foreach iterm [$clock_net getITerms] {
   lassign [centre_of [$iterm getInst]] x y
   if {[string match $clock_port_registers [[$iterm getInst] getName]]} {
     set region ports
+    if {$clock_port_segments > 1} {
+      set segment [expr {min($clock_port_segments - 1, int(($y - $core_bottom) / $core_height * $clock_port_segments))}]
+      set region ports_$segment
+    }
   } elseif {$clock_column_regions && $y < $sram_top && $x < $row_left} {
     set region west_low
   } elseif {$clock_column_regions && $y < $sram_top && $x > $row_right} {
@@ -521,7 +535,7 @@ foreach settings_of_round $rounds {
     lassign $branch name input output
     set target  $latest
     set rounded 0.0
-    if {$name eq "clk_trunk_ports" || $name in $clock_early_gates} {
+    if {[string match clk_trunk_ports* $name] || $name in $clock_early_gates} {
       set target  [expr {$latest - $clock_port_advance}]
       set rounded 0.5
     }

@@ -187,6 +187,7 @@ set clock_gate_centring   0
 # branch gets no delay buffers unless it is over 50 ps ahead at SS.
 set clock_port_registers  u_stream_pipe.west_*
 set clock_port_advance    50.0
+set clock_port_segments   1
 
 # The store's holding registers take the lane sums straight from the lanes'
 # registers, with no logic between them, so in layout p3 they needed 1,246

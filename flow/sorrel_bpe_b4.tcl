@@ -52,3 +52,14 @@ set clock_spine_regions   {east_low}
 # is built. The placer left the store's read gate at the foot of the east
 # column, and its branch set the insertion delay (b4_3).
 set clock_gate_centring   1
+
+# The port registers run the whole edge height, and as one region their
+# tree took 112 ps below its trunk buffer, so that their branch came 22 ps
+# ahead of the latest instead of 50 (layout b4 l5) and the stream inputs
+# met hold by under 5 ps. Two segments by height halve the tree's span.
+set clock_port_segments   2
+
+# The derivative's tree routed to 47.0 ps of clock-pin slew at SS with an
+# aim of 50 ps (b4_5), inside the limit by more than 10 ps, so it keeps
+# that aim and the drivers it gave.
+set clock_slew_aim        50.0

@@ -175,11 +175,14 @@ proc island_origin {cx cy} {
 # Grid
 # ----------------------------------------------------------------------------
 
-# The outer grid columns stand in the register columns, against their inner
-# edge, and the grid rows run from the top of the SRAM row to the pin band.
-# Where the columns reach down beside the row, they carry islands at a pitch
-# of their own below it, since the cells there lie up to the width of the
-# free column away from them.
+# The grid spans the logic above the SRAM row from one register column to
+# the other, with its outer columns just outside them, and runs up to the
+# pin band. Where the register columns reach down beside the row, islands at
+# a pitch of their own stand beside them below the row top, since the cells
+# there lie up to the width of the free column away. Each register column
+# holds one island of its own, beside the row where it reaches there. With
+# islands all along the columns, the port registers' clock branch of trial
+# b4 l4 arrived 29 ps later than in b4_5 and was the latest of all.
 set columns {}
 foreach region [$block getRegions] {
   if {[string match *_column [$region getName]]} {
@@ -190,8 +193,8 @@ foreach region [$block getRegions] {
 }
 set columns [lsort -integer -index 0 $columns]
 set inset      [expr {$island_span / 2 + $cell_gap}]
-set grid_left  [expr {[lindex $columns 0 2] - $inset}]
-set grid_right [expr {[lindex $columns end 0] + $inset}]
+set grid_left  [expr {[lindex $columns 0 2] + $inset}]
+set grid_right [expr {[lindex $columns end 0] - $inset}]
 set pitch      [um $spare_pitch]
 set x_count    [expr {int(ceil(double($grid_right - $grid_left) / $pitch)) + 1}]
 set x_step     [expr {double($grid_right - $grid_left) / ($x_count - 1)}]
@@ -210,17 +213,20 @@ for {set j 0} {$j < $y_count} {incr j} {
 
 set low_bottom [expr {$free_bottom + $island_height / 2 + $row_step}]
 set low_top    [expr {[lindex $sram_box 3] - $island_height / 2 - $row_step}]
-if {$low_top > $low_bottom} {
-  set low_count [expr {int(ceil(double($low_top - $low_bottom) / [um $spare_column_pitch])) + 1}]
-  set low_step  [expr {double($low_top - $low_bottom) / max(1, $low_count - 1)}]
-  foreach column $columns x [list $grid_left $grid_right] {
-    lassign $column x0 y0 x1 y1
-    if {$y0 >= [lindex $sram_box 3] || $x1 > [lindex $sram_box 0] && $x0 < [lindex $sram_box 2]} {
-      continue
+foreach column $columns x [list $grid_left $grid_right] {
+  lassign $column x0 y0 x1 y1
+  set beside [expr {$low_top > $low_bottom && $y0 < [lindex $sram_box 3]
+    && ($x1 <= [lindex $sram_box 0] || $x0 >= [lindex $sram_box 2])}]
+  set inside_x [expr {$x == $grid_left ? $x1 - $inset : $x0 + $inset}]
+  if {$beside} {
+    set count [expr {int(ceil(double($low_top - $low_bottom) / [um $spare_column_pitch])) + 1}]
+    set step  [expr {double($low_top - $low_bottom) / max(1, $count - 1)}]
+    for {set j 0} {$j < $count} {incr j} {
+      lappend points [list $x [expr {round($low_top - $j * $step)}]]
     }
-    for {set j 0} {$j < $low_count} {incr j} {
-      lappend points [list $x [expr {round($low_top - $j * $low_step)}]]
-    }
+    lappend points [list $inside_x [expr {($low_top + $low_bottom) / 2}]]
+  } else {
+    lappend points [list $inside_x [expr {(max($y0, $grid_bottom) + min($y1, $grid_top)) / 2}]]
   }
 }
 
