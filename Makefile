@@ -41,6 +41,7 @@ include scripts/handoff.mk
 include scripts/timing.mk
 include tests/inject/inject.mk
 include formal/formal.mk
+include scripts/eco.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
@@ -247,10 +248,12 @@ ci: model-test check-derived-top test-derived-top
 	$(MAKE) -j2 $(addprefix ci-,$(BLOCKS))
 
 # The whole sign-off on the routed block, then the block's own checks, views,
-# the bad inputs of the hand-off checks and the function checks
+# the bad inputs of the hand-off checks, the function checks and the
+# rehearsal patch of the metal-only ECO stage with its bad patches
 signoff-block: $(LAYOUT_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
-	$(MAKE) checks views check-models check-pair test-check-handoff-sdc test-check-pair-edges function-checks
+	$(MAKE) checks views check-models check-pair test-check-handoff-sdc test-check-pair-edges function-checks \
+	  eco-patch test-eco-patch
 
 signoff:
 	$(call for_blocks,signoff-block)

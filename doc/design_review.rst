@@ -12,9 +12,11 @@ own hazards. Items DR-1 to DR-12 come from that review. Items R2-1 to R2-6
 come from a second review of the revised architecture, which looked again at resets,
 configuration changes and error cases. Items DR-13 to DR-16 come from a review
 of the derivative ``sorrel_bpe_b4`` before its design work, across ordinary
-operation, limits and mode changes, and budgets. Every fix is part of the
-Sorrel-BPE Specification, and those of DR-13 and DR-14 also lie in the
-derivative's layout settings and in the testbench.
+operation, limits and mode changes, and budgets. Items DR-17 to DR-21 come
+from a review of the plan for spare islands and metal-only ECOs in both
+blocks (release 1.5). Every fix is part of the Sorrel-BPE Specification, and
+those of DR-13 and DR-14 also lie in the derivative's layout settings and in
+the testbench.
 
 A serious item gives a wrong result, a lost transfer or a missed limit in
 operation that the block must support. A moderate item breaks a stated rule
@@ -174,6 +176,40 @@ DR-16   watch      The lower edge registers lie about 250  The branches to the t
                    insertion delay or port balance, which                                          for port register balance,
                    was not shown to fail.                                                          pass (b4_5, runs/layout_b4.rst,
                                                                                                    runs/signoff_b4.rst).
+DR-17   serious    Spare flops with their clock tied low   Island cells carry the prefix           ``make check-clock-tree
+                   and spare gates with open outputs met   ``spare_``. The clock-tree check        test-clock-tree-spares`` and
+                   the existing checks: the clock-tree     leaves out clock pins on an island's    ``make test-spare-classes``
+                   check reported about 240 spare flops    tie net, the cell and power classes     on both new layouts: the checks
+                   as reached by no clock, and the cell    have a spare class by name, and any     pass, and fail on a register
+                   classes stopped at the first gate       other unclocked register or dead gate   clock moved onto a tie net and
+                   that feeds no register, SRAM or port.   still fails.                            on a renamed dead gate
+                                                                                                   (runs/spares_1_5.rst).
+DR-18   serious    The scan stitcher traced every SDFH     Islands are placed after the stitch     ``make layout`` and CI's
+                   flop's clock to a port and stopped on   and the incremental placement that      placement run of both blocks,
+                   a spare clocked by a tie cell.          follows it, as fixed cells, and the     the spare check (every island
+                   Islands added before the incremental    stitcher skips flops whose clock is     fixed where the grid put it)
+                   placement were moved off their grid.    tied.                                   and the scan shift through
+                                                                                                   every chain
+                                                                                                   (runs/layout_1_5.rst).
+DR-19   serious    The holding gate drives about 1,280     The first and last flop of every        Sign-off clocks check of the
+                   flops and a chain about 930, so a       chain are swapped for the nearest       whole runs, port registers
+                   chain boundary always fell behind       flop of another gate, and the scan      at least 10 ps inside 44.4 ps
+                   that early gate, and a chain's last     check fails on a chain that starts or   at SS, TT and FF on both
+                   flop drives ``scan_out``, also a        ends behind an early gate.              layouts, and ``make
+                   port. Moving only the first flop of                                             test-scan``
+                   chain 2 left the port registers near                                            (runs/layout_1_5.rst).
+                   41 of 44.4 ps.
+DR-20   serious    The plan asked for spare flops with     Every island holds three SDFH scan      Spare check (three SDFH per
+                   and without an asynchronous reset.      flops (two x1, one x2) with scan        island) and the ECO procedure
+                   The design has no such register, and    input and enable tied. A flop that an   of the specification, section
+                   the one ASAP7 flop with one has no      ECO uses joins the nearest clock leaf   14.4 (runs/eco_1_5.rst).
+                   scan twin, so an ECO flop built from    and the nearest chain in metal.
+                   it would break full scan.
+DR-21   serious    The spare distance was taken from any   The distance is measured from each      Spare check on both layouts,
+                   core point, and points beside the       placed standard cell, the SRAM row,     and its failure on a layout
+                   SRAM row lie 55 to 85 um from an        halos and channels left out, against    with an island taken out
+                   island. One XOR2 or XNOR2 per island    18 um for every type, and each island   (``make test-spares``,
+                   doubled those types' pitch.             holds one XOR2 and one XNOR2.           runs/spares_1_5.rst).
 ======  =========  ======================================  ======================================  ===============================
 
 

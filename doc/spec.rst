@@ -1254,3 +1254,214 @@ the figures of r23, the estimate rests on the typical-only SRAM view and on
 activity without glitches. The derivative's sign-off run gives
 34.3 mW on the workload and a static IR drop of 0.76% on VDD and 1.22% on
 VSS against 3% per rail, with 2 mW in each SRAM (run on b4_5).
+
+14 Spare Islands and Metal-Only ECOs
+====================================
+
+14.1 Spare islands
+------------------
+
+Both blocks carry spare cells in their base layers, so that a late change of
+function can be made in metal alone once the base layers are fixed. The
+spares stand in small islands on a regular grid over the logic. Each island
+holds the cells of the table, about 2.3 um\ :sup:`2` in two rows of about
+5.4 um. The flops are the scan flops of the design's registers, since the
+design has no register with an asynchronous reset and the one ASAP7 flop with
+one has no scan twin.
+
+=======================  ======  ==========================================
+Cell                     Count   Names in island ``I``
+=======================  ======  ==========================================
+INVx1                    2       ``spare_I_inv0``, ``spare_I_inv1``
+NAND2x1                  2       ``spare_I_nand0``, ``spare_I_nand1``
+NOR2x1                   2       ``spare_I_nor0``, ``spare_I_nor1``
+AOI22x1                  1       ``spare_I_aoi``
+OAI22x1                  1       ``spare_I_oai``
+XOR2x1                   1       ``spare_I_xor``
+XNOR2x1                  1       ``spare_I_xnor``
+BUFx2                    1       ``spare_I_buf``
+SDFHx1                   2       ``spare_I_flop0``, ``spare_I_flop1``
+SDFHx2                   1       ``spare_I_flop2``
+TIELOx1, TIEHIx1         2       ``spare_I_tielo``, ``spare_I_tiehi``
+=======================  ======  ==========================================
+
+``I`` is the island's number in three digits. The gates are RVT and the
+flops and tie cells LVT, as in the rest of the design. The mix is sized for a
+change of about 40 gates and 8 flops inside one unit, which then finds every
+spare within about 30 um of its neighbours.
+
+Every input of a spare, scan input, scan enable and clock included, is tied
+to a tie cell of its own island, over the nets ``spare_I_lo`` and
+``spare_I_hi``. The NOR2, OAI22 and XNOR2 inputs are on ``spare_I_hi`` and
+all others on ``spare_I_lo``. Every output is left open. A spare flop
+therefore has its clock tied low, is off the clock tree and off the scan
+chains, and costs no clock power. Spare gates, tie cells and tie nets are
+kept from the electrical, timing and hold repair, which neither size, move
+nor remove them. Spare flops are not, because the tree builder stops on a
+flop that may not be touched. A spare adds no logic to what the netlist
+computes, so the equivalence check and the testbench see none.
+
+14.2 Placement of the islands
+-----------------------------
+
+The islands are placed after the scan stitch and the incremental placement
+that follows it, as fixed cells, so that no later step moves them and the
+stitcher never sees them. It skips a flop whose clock is held by a tie cell
+all the same. The grid spans the logic above the SRAM row with a pitch of
+at most 22 um. Its outer columns stand inside the register columns, against
+their inner edge. Where the register columns reach down beside the SRAM
+row, as in ``sorrel_bpe_b4``, they carry islands at a pitch of 15 um below
+the row top, since the cells beside the row lie up to the width of the free
+column away from them. The register file (``u_ahb``) and the report chain
+(``u_merge``) get an island at the centre of their cells where no grid point
+falls inside them. No island stands in an SRAM's halo or channel, within
+3 um of the die edge, where the pins are reached, or over a clock gate, and
+a grid point moves to the nearest free place in its rows or the rows above.
+
+Every placed standard cell then has a spare of each type within 18 um,
+measured between cell centres, with the SRAM row, its halo and channels left
+out. The project's spare check measures it on each block's final layout.
+
+14.3 Metal-only changes
+-----------------------
+
+Once a block's base layers are released, a late change of function is made in
+metal alone. Every new gate of the change is taken from a spare cell of an
+island near the logic that it joins, and the change is written as a patch
+(``eco/NAME.patch``): the new nets, the spare pins that leave their tie nets
+for them, and the load pins that move behind the new logic. The patch stage
+applies the patch to a copy of the routed base database, destroys the wires of
+every net that gains or loses a pin, routes those nets again, and writes a
+layout of its own. No cell is created, moved, resized or removed, and the fill
+stays, so the base layers of the new layout equal those of the base.
+
+14.4 Making a patch
+-------------------
+
+A change starts as a change of the RTL. The RTL of the base layers in
+``rtl/`` is not edited: the change is kept as ``eco/NAME.rtl.patch``, applied
+to a copy of the sources in the patch's build folder, and that copy is
+synthesized with the block's own synthesis script. The new netlist is the
+reference of the ECO's equivalence check. The project has no make rule for
+this step yet, since the rehearsal patch of release 1.5 changes no function.
+
+The new netlist is compared with the base netlist register by register, since
+registers keep their RTL names through synthesis and layout. For each register
+whose next state differs, and for each new register, the fan-in cone of the
+new netlist down to registers and ports that both netlists share is the logic
+to be built. Gate and net names of synthesis do not match between the two
+netlists, so the cone is matched by function, not by name. Each gate of the
+cone is mapped onto a spare of the same function (inverter, 2-input NAND or
+NOR, AOI22, OAI22, XOR2, XNOR2, buffer or SDFH flop), and larger gates are
+built from several spares. Spares are taken from the island nearest to the
+cone's loads. A spare input that the function does not use stays on its tie
+net, or is moved to the island's other tie net where the function needs the
+non-controlling value.
+
+Gates of the base that the change leaves without a load keep their places and
+inputs, and their outputs are left open, so that no further net is touched.
+
+14.5 Patch stage
+----------------
+
+The patch stage checks the whole patch against the base database before it
+changes anything. Every spare that it names must carry the spare prefix, and
+must be free, with each input on a tie net of its own island and each output
+open, so that a spare that an earlier ECO used is never taken twice. Every net
+must exist or be made by the patch, and every moved pin must be on the net
+that the patch names. After the edits every touched net has exactly one
+driver. The detailed router must leave no marker.
+
+The table gives the files that the stage reads and writes. ``BASE`` is the
+base layout folder and ``ECO`` the patch's own folder under ``eco/`` in the
+block's build folder.
+
+==========================  =========  =====================================
+File                        Use        Content
+==========================  =========  =====================================
+``BASE/5_final.odb``        read       Routed base database
+``BASE/final.spef``         read       Base parasitics
+``eco/NAME.patch``          read       The patch
+``ECO/6_eco.odb``           written    Patched database
+``ECO/final.def``           written    Patched layout
+``ECO/final.v``             written    Netlist of the patched layout
+``ECO/final.spef``          written    Parasitics of the patched layout
+``ECO/final.gds``           written    GDS of the patched layout
+``ECO/eco_patch.rpt``       written    Spares used, nets created and routed
+                                       again, slacks before and after
+==========================  =========  =====================================
+
+14.6 Sign-off of a patched layout
+---------------------------------
+
+Each block has an ECO sign-off configuration with the locked limits of the
+block and its own modes, scan, crossing and netlist entries. Its frozen check
+starts from the base layout's DEF and keeps the base layers (every cell and
+fill cell of the base, of the same master and in the same place), the pin
+shapes, the ports and the die and core outline. Routing may differ anywhere,
+since the router moves neighbouring wires too. The frozen check reports the
+cells added, removed, resized and moved, which must all be zero, and the nets
+routed again. The equivalence check compares the patched layout with the
+synthesized netlist of the changed RTL, or with the base's synthesized
+netlist where the patch changes no function. ``make eco-signoff`` runs the
+configuration (``signoff/sorrel_bpe_eco.toml`` or
+``signoff/sorrel_bpe_b4_eco.toml``) on the patch that ``PATCH`` names. The
+project's spare check applies to base layouts only, since a patched layout
+uses some spares by design.
+
+14.7 Spare flops
+----------------
+
+A spare flop stands with its clock, data, scan input and scan enable on the
+low tie net of its island, off the clock tree and the scan chains. A flop that
+an ECO takes into use joins the nearest clock leaf and the nearest scan chain
+in metal, so that full scan holds.
+
+- Clock. The flop's ``CLK`` leaves the tie net for the nearest leaf net of the
+  clock tree of its domain, that is, the net from a last-level clock buffer
+  to register clock pins. A register that the RTL gates takes a leaf behind
+  the same clock gate. One more clock pin adds about 0.46 fF (SDFHx1 at SS) and a short wire
+  to a leaf, and the clock limits (slew at every clock pin, skew and
+  insertion delay) must still hold on the patched layout.
+- Scan. The flop is cut into the nearest chain of its own clock domain,
+  between two consecutive flops A and B of that chain, neither of them the
+  first or the last flop of the chain. The net that fed ``B/SI`` moves to the
+  spare's ``SI``, a new net from the spare's ``QN`` feeds ``B/SI``, and the
+  spare's ``SE`` joins the scan enable net of A. The chain grows by one flop
+  and its inversion flips, because the flop has only a ``QN`` output. The scan
+  shift simulation traces the chains from the netlist and follows both.
+- Data. ``D`` takes the output of the new logic. The flops have no reset, so
+  a synchronous reset of the new register is logic in front of ``D``.
+
+The hold slack of the new scan link is read from the patch stage's report.
+Where it misses, a spare buffer of the same island is put into the link.
+
+An example for one spare flop of island 31, cut in between flops A and B of
+a chain whose link is net ``LINK``:
+
+.. code-block:: text
+
+   connect  spare_031_flop0/CLK  LEAF
+   connect  spare_031_flop0/SE   SCAN_ENABLE_AT_A
+   connect  spare_031_flop0/SI   LINK
+   net      eco_scan_031
+   connect  spare_031_flop0/QN   eco_scan_031
+   move     B/SI  LINK  eco_scan_031
+   connect  spare_031_flop0/D    NEW_LOGIC
+
+14.8 Rebuilding the base layout
+-------------------------------
+
+A patched layout is built from the base layout, which is never committed.
+The base layout is therefore rebuilt from committed files alone: the RTL in
+``rtl/``, the synthesis script and the flow scripts stay as they were at the
+release of the base layers, and synthesis gives the same netlist byte for
+byte, so make rebuilds the same base database. The RTL change of each ECO is
+a patch in ``eco/`` that make applies to a copy, never to ``rtl/``.
+
+Where a later release takes the change into ``rtl/`` for new base layers, a
+release that still ships the patched layout is rebuilt from its own commit:
+the base RTL is taken from the release commit in a work tree of its own
+(``git worktree add``), where ``make layout`` builds the base database and
+the ECO patch and its sign-off run on it, from the files of that release. No
+netlist or database is committed at any step.
