@@ -276,7 +276,16 @@ doc/images/layout_b4.png: build/sorrel_bpe_b4/layout/5_final.png
 doc/images/placement_b4.png: build/sorrel_bpe_b4/layout/2_place.png
 	convert $< -resize 400x -colors 64 $@
 
-doc-images: doc/images/layout.png doc/images/placement.png doc/images/layout_b4.png doc/images/placement_b4.png
+# The spare pictures are those of the ECO rehearsals, with the islands
+# highlighted (make eco-picture, and with BLOCK=sorrel_bpe_b4).
+doc/images/spares.png: build/eco/rehearsal_sorrel_bpe/6_eco.png
+	convert $< -resize 400x -colors 64 $@
+
+doc/images/spares_b4.png: build/sorrel_bpe_b4/eco/rehearsal_sorrel_bpe_b4/6_eco.png
+	convert $< -resize 400x -colors 64 $@
+
+doc-images: doc/images/layout.png doc/images/placement.png doc/images/layout_b4.png doc/images/placement_b4.png \
+            doc/images/spares.png doc/images/spares_b4.png
 
 # ----------------------------------------------------------------------------
 # Test cases
