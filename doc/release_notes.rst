@@ -2,7 +2,128 @@
 Sorrel-BPE Release Notes
 ==============================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 lays out both blocks again with
+spare islands in their base layers, so that a late change of function can be
+made in metal alone, adds a scripted metal-only ECO stage and rehearses it on
+both new layouts, and takes back the thin margins that releases 1.2 and 1.4
+left. The RTL, the synthesized netlists, the testbench, the case files, the
+outlines, the SRAM places and the pins are those of release 1.4, and
+synthesis gives both netlists byte for byte. The new layouts are r24 of
+``sorrel_bpe`` and b4_6 of ``sorrel_bpe_b4``. The whole sign-off runs on them
+with ``--record`` gave SIGNOFF PASS, 28 checks each with the lock and both die
+goals among them, and every own check of the project passed on both.
+
+Each island holds two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an
+XOR2, an XNOR2, a buffer, three SDFH scan flops and a tie cell of each kind,
+every input tied and every output open, fixed on a grid of at most 22 um
+after the scan stitch. r24 holds 75 islands and b4_6 holds 59, and every
+placed cell has a spare of each type within 15.5 um. The ECO stage applies a
+patch of spare connections to a copy of the routed base and reroutes only
+the nets that it touches. On both layouts an inverter pair in front of a
+register-file input added, moved and removed no cell, and passed the frozen,
+equivalence, slack, electrical, routing, LVS and DRC checks.
+
+The records of the release are ``runs/layout_1_5.rst`` (the tries, the
+placement and global route, the hold cells by class and why the derivative's
+inputs took hold cells), ``runs/spares_1_5.rst``, ``runs/eco_1_5.rst``,
+``runs/signoff_1_5.rst`` (the whole runs, the own checks and the DRC seeds)
+and ``runs/release_1_5.rst`` (the clean clone and CI).
+
+2 Changes Since Release 1.4
+===========================
+
+The table lists the changes and what each gained.
+
+=====================================  ========================================================
+Change                                 Effect
+=====================================  ========================================================
+Lock                                   The testbench and both case folders of release 1.4,
+                                       the locked list of open items and the derivative's
+                                       die goal (27,334.6 um\ :sup:`2`); the project's open
+                                       items move to ``tb/pending``
+Spare islands                          75 and 59 islands of 16 cells, fixed after the stitch,
+(``flow/spare_islands.tcl``)           one in each register column, the register file and the
+                                       report chain; 1.7% of the cell area
+Spare check (``make check-spares``,    Islands, tie and open rules, no spare on a chain or the
+``test-spares``)                       tree, distance to a spare of each type within 18 um;
+                                       three bad layouts derived at test time
+Checks taught the spare prefix         Clock tree, cell and power classes and hold cells leave
+                                       spares out by name, and still fail on any other
+                                       unclocked register or dead gate
+Chain ends (``flow/scan_stitch.tcl``,  No chain starts or ends behind the early holding gate;
+``make check-scan``)                   port registers 27.4 and 32.5 ps from their mean at SS,
+                                       from 40.9 and 41.6
+Input-port hold margin and output      Stream and report inputs padded to 5 ps, output port
+port buffers                           buffers held from the hold repair
+Derivative's port registers in two     Their branch 40 to 54 ps ahead of the latest; 17
+clock regions                          input-port hold cells, from 531
+Clock slew aim of ``sorrel_bpe``       44 ps; 44.9 ps at SS routed, from 51.2
+Metal-only ECO stage                   Patch format, validation, reroute of touched nets,
+(``make eco-patch``, ``eco-signoff``)  rehearsal patches and ECO sign-off configurations
+=====================================  ========================================================
+
+3 Figures
+=========
+
+The table gives the main figures of both layouts, from the whole sign-off
+runs and the project's checks on them, against release 1.4.
+
+=========================================  ========================  ========================
+Figure                                     ``sorrel_bpe`` r24 (r23)  ``sorrel_bpe_b4`` b4_6
+                                                                     (b4_5)
+=========================================  ========================  ========================
+Setup, func, SS                            +22.5 ps (+29.4)          +41.1 ps (+26.7)
+Hold, worst over both modes, FF            +9.0 ps (+8.6)            +5.2 ps (+9.6)
+Clock insertion, skew, pin slew at SS      328.3 / 56.7 / 44.9 ps    331.9 / 60.2 / 45.1 ps
+                                           (330.1 / 68.6 / 51.2)     (325.5 / 67.1 / 47.0)
+Port register skew, SS / TT / FF           27.4 / 19.3 / 14.3 ps     32.5 / 22.3 / 15.5 ps
+                                           (40.9 at SS)              (41.6 / 30.3 / 23.7)
+Hold cells, all / on input ports           700 / 14 (514 / 14)       564 / 17 (993 / 531)
+Spare islands, cells                       75, 1,200                 59, 944
+Placed cells with / without spares         59,574 / 58,374 (58,194)  50,909 / 49,965 (49,858)
+Power, workload at TT                      47.97 mW (47.92)          34.45 mW (34.27)
+IR drop, VDD / VSS                         0.54% / 0.51%             0.70% / 1.42%
+SLVT share                                 7.7% (7.4%)               12.9% (6.3%)
+Mutants, all / control                     96.7% / 95%               96.7% / 85%
+=========================================  ========================  ========================
+
+4 Open Items
+============
+
+The items below stay open in release 1.5, each with its cause. Those of
+release 1.4 that this release does not name stay as they were.
+
+=====================================  ========================================================
+Item                                   Cause
+=====================================  ========================================================
+Islands 75 and 59 against about 80     The derivative's columns beside the SRAM row need a
+and 50 planned                         15 um pitch for the 18 um distance; ``sorrel_bpe`` has
+                                       nine grid columns by eight rows
+Input-port hold margin of 5 ps         Set to the largest measured difference between flow and
+                                       sign-off (4.4 ps); a layout with a larger one shows a
+                                       thinner hold figure there
+Derivative's worst hold +5.2 ps        In shift at FF from ``rst_n``; passes with less room
+                                       than b4_5's +9.6 ps
+ECO rehearsal with an inverter pair    The spare flop's hook-up to a clock leaf and a chain
+only                                   is specified, not rehearsed; no make rule applies an
+                                       RTL patch yet; eight sign-off checks, not the whole run
+Derivative's SLVT share 12.9%          Up from 6.3%, within the 35% limit; not broken down
+=====================================  ========================================================
+
+5 Rebuilding Releases 1.0 to 1.4
+================================
+
+Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
+``839b13b`` for release 1.1, ``18bdf0e`` for release 1.2, ``0c68f07`` for
+release 1.3 and ``747bdea`` for release 1.4. A clean clone of the commit,
+with the locked files of that release beside it, runs ``make signoff`` and
+then ``make handoff``. The locked files of release 1.5 hold a die goal and a
+list of open items that the older commits predate.
+
+6 Release 1.4
 =============
 
 Release 1.4 is commit ``747bdea``. It adds a second hardened block,
@@ -41,7 +162,7 @@ PASS for each with the lock and the record among 29 checks and passed their
 own and function checks, and ``make handoff`` wrote both hand-offs
 (``runs/release_1_4.rst``).
 
-2 Changes Since Release 1.3
+7 Changes Since Release 1.3
 ===========================
 
 The table lists the changes and what each gained.
@@ -76,7 +197,7 @@ Own checks by block                    Names, SRAM and scan-chain counts from th
 Release-inputs check                   ``--derivative`` lists a derivative's own files apart
 =====================================  ========================================================
 
-3 Figures
+8 Figures
 =========
 
 The table gives the main figures of both blocks, from the whole sign-off runs
@@ -106,7 +227,7 @@ Models, SS / TT / FF                       0.53 / 0.35 / 0.33 ps     0.53 / 0.37
 Abutted pair, setup at SS / hold at FF     +390.8 / +80.2 ps         +392.1 / +62.4 ps
 =========================================  ========================  ========================
 
-4 Open Items
+9 Open Items
 ============
 
 The items below stay open in release 1.4, each with its cause. The items of
@@ -134,18 +255,18 @@ Group 8 cannot be written              BEAM_GROUP is a 3-bit field, so a write o
                                        group 0 and no APPLY refuses it
 =====================================  ========================================================
 
-5 Rebuilding Releases 1.0 to 1.3
-================================
+10 Rebuilding Releases 1.0 to 1.3
+=================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
 ``839b13b`` for release 1.1, ``18bdf0e`` for release 1.2 and ``0c68f07`` for
 release 1.3. A clean clone of the commit, with the locked files beside it,
 runs ``make signoff`` and then ``make handoff``. Release 1.3's and release
 1.2's layout is r23, release 1.1's r22 and release 1.0's r21. Their figures
-are those of sections 6 to 25.
+are those of sections 11 to 30.
 
-6 Release 1.3
-=============
+11 Release 1.3
+==============
 
 Release 1.3 strengthens the testbench of ``sorrel_bpe`` and signs off layout
 r23 of release 1.2 again with it. The release is commit ``0c68f07``. The RTL, constraints, flow and layout do not
@@ -167,8 +288,8 @@ show it equivalent to the design at the block's ports.
 The same kind of hole was looked for in every counter, status bit and
 register field, and a ninth bench run closes the gaps that were found.
 
-7 Changes Since Release 1.2
-===========================
+12 Changes Since Release 1.2
+============================
 
 The table lists the changes and what each gained.
 
@@ -193,12 +314,12 @@ Release-inputs check, bench mode       ``RELEASE_ARGS=--bench-release`` allows c
                                        bench and its cases, and fails on any other input
 =====================================  ========================================================
 
-8 Figures
-=========
+13 Figures
+==========
 
 The table gives the figures of the bench in the whole sign-off runs of
 release 1.2 and release 1.3 on r23. Every figure of the layout is unchanged
-(section 13).
+(section 18).
 
 =========================================  ========================  ========================
 Figure                                     Release 1.2               Release 1.3
@@ -207,14 +328,14 @@ Bench runs                                 8                         9
 RTL simulation of all runs                 10.6 s                    11.1 s
 Coverage, lines and branches               100% / 100%               100% / 100%
 Mutants, all / control                     96.7% / 95%               96.7% / 95%
-Survivors                                  31, 98                    31, 98 (see section 6)
+Survivors                                  31, 98                    31, 98 (see section 11)
 Counters taken to 255 by a run             UNMERGED                  UNMERGED, SHORT, SKIPPED,
                                                                      UNPAIRED, DUPLICATE, LATE,
                                                                      MASK_REJECT (injection)
 =========================================  ========================  ========================
 
-9 Open Items
-============
+14 Open Items
+=============
 
 The items below stay open in release 1.3, each with its cause. The items of
 release 1.2 other than the mutant survivors stay as they were.
@@ -239,16 +360,16 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-10 Rebuilding Releases 1.0 to 1.2
+15 Rebuilding Releases 1.0 to 1.2
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
 ``839b13b`` for release 1.1 and ``18bdf0e`` for release 1.2. A clean clone of
 the commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Release 1.2's layout is r23, release 1.1's r22 and release
-1.0's r21. Their figures are those of sections 11 to 25.
+1.0's r21. Their figures are those of sections 16 to 30.
 
-11 Release 1.2
+16 Release 1.2
 ==============
 
 Release 1.2 recovers power of ``sorrel_bpe`` without a change of function,
@@ -268,7 +389,7 @@ pins, port budgets and cycle figures are unchanged. The clock insertion and
 skew rose within their limits, and the integration notes give the new
 figures of the clock, scan chains, power and the abutted pair.
 
-12 Changes Since Release 1.1
+17 Changes Since Release 1.1
 ============================
 
 The table lists the changes and what each gained, in the order of the
@@ -294,7 +415,7 @@ Four checks of the release             ``make power-classes``, ``gate-enables``,
                                        fail on a bad input
 =====================================  ========================================================
 
-13 Figures
+18 Figures
 ==========
 
 The table gives the main figures of the whole sign-off runs on r22 and r23
@@ -329,7 +450,7 @@ Hold cells                                 1,557                     514
 SLVT share                                 6.7%                      7.4%
 =========================================  ========================  ========================
 
-14 Open Items
+19 Open Items
 =============
 
 The items below stay open in release 1.2, each with its cause.
@@ -354,16 +475,16 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-15 Rebuilding Releases 1.0 and 1.1
+20 Rebuilding Releases 1.0 and 1.1
 ==================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0 and
 ``839b13b`` for release 1.1. A clean clone of the commit, with the locked
 files beside it, runs ``make signoff`` and then ``make handoff``. Release
 1.1's layout is r22 and release 1.0's is r21. Their figures are those of
-sections 16 to 19 and 21 to 25.
+sections 21 to 24 and 26 to 30.
 
-16 Release 1.1
+21 Release 1.1
 ==============
 
 Release 1.1 recovers cells, area and power of ``sorrel_bpe`` without a
@@ -377,12 +498,12 @@ cells fell from 75,584 to 64,107 and the cell area from 11,663.7 to
 10,628.1 um2. The planned 50,000 cells are still missed by 28%, and the
 pending row ``placed_cells`` keeps the figure with its classes.
 
-The hand-off holds the same files as in release 1.0 (section 22). The own list
+The hand-off holds the same files as in release 1.0 (section 27). The own list
 is now ready 95 cycles after the last DMRS sample instead of 50, so the
 report words of a row leave 45 cycles later (Sorrel-BPE Integration Notes,
 Report timing). Every other port figure is unchanged.
 
-17 Changes Since Release 1.0
+22 Changes Since Release 1.0
 ============================
 
 The table lists the changes and what each gained, in the order of the
@@ -404,7 +525,7 @@ wires                                  sees
                                        cell it cannot class
 =====================================  ========================================================
 
-18 Figures
+23 Figures
 ==========
 
 The table gives the main figures of the whole sign-off runs on r21 and r22
@@ -435,7 +556,7 @@ Hold cells                                 497                       1,557
 SLVT share                                 3.6%                      6.7%
 =========================================  ========================  ========================
 
-19 Open Items
+24 Open Items
 =============
 
 The items below stay open in release 1.1, each with its cause.
@@ -460,7 +581,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The lane and power units keep their own copies
 =====================================  ========================================================
 
-20 Rebuilding Release 1.0
+25 Rebuilding Release 1.0
 =========================
 
 Release 1.0 is rebuilt from its commit, ``8d35492``. A clean clone of that
@@ -468,7 +589,7 @@ commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Its layout is r21, and its figures are those of sections
 11 to 15.
 
-21 Release 1.0
+26 Release 1.0
 ==============
 
 Release 1.0 hands ``sorrel_bpe`` to chip integration. The block is the uplink
@@ -480,7 +601,7 @@ SIGNOFF PASS. A clean clone of the release commit rebuilt the same layout,
 passed the whole sign-off and the block's own checks, and wrote the same
 hand-off. The RTL is the one frozen at commit ``a7955f4``.
 
-22 Content of Release 1.0
+27 Content of Release 1.0
 =========================
 
 ``make handoff`` writes the hand-off into ``build/handoff``, and its MANIFEST
@@ -507,7 +628,7 @@ The Sorrel-BPE Specification, the Sorrel-BPE Interface Specification and the
 Sorrel-BPE Integration Notes describe the block, its ports and registers, and
 its use in the row.
 
-23 Changes of Release 1.0 Since Layout r8
+28 Changes of Release 1.0 Since Layout r8
 =========================================
 
 The table lists the changes of this release against layout r8, the first
@@ -530,7 +651,7 @@ Pair and model reports in the          Worst edge paths, models and flat, per co
 hand-off
 =====================================  ========================================================
 
-24 Figures of Release 1.0
+29 Figures of Release 1.0
 =========================
 
 The table gives the main figures of the whole sign-off run on r21 and of the
@@ -558,7 +679,7 @@ SLVT share                                 3.6%
 Die                                        187.704 x 236.250 um (44,345.1 um2)
 =========================================  ==================================
 
-25 Open Items of Release 1.0
+30 Open Items of Release 1.0
 ============================
 
 The items below stay open in this release, each with its cause.

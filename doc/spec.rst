@@ -785,7 +785,9 @@ balance pads them to the registers that drive and capture the SRAMs. Delay
 buffers of a gated branch stand behind its gate. The port registers and the
 store's holding registers are balanced 50 ps ahead of the latest branch, the
 port registers for the port budgets' hold and the holding registers for the
-lane sums, which reach them with no logic between. ``hclk`` has a small tree
+lane sums, which reach them with no logic between. Because the holding
+registers come early, no scan chain starts or ends among them (section
+10.2). ``hclk`` has a small tree
 near the north centre.
 
 The table gives the clock limits. Each holds at every corner and mode over
@@ -1030,8 +1032,8 @@ netlist must stay the same.
 Ports, clocks, resets, modes, port budgets, timing exceptions, reset lengths
 and the register map are those of ``sorrel_bpe``. The limits are
 ``signoff/sorrel_bpe_b4.limits.toml``. They are those of ``sorrel_bpe`` with
-a ceiling of 92,000 cells, and the outline goal joins them when the
-derivative's outline is frozen. The table gives the figures that differ and
+a ceiling of 92,000 cells and the goal of the derivative's frozen outline,
+27,334.6 um\ :sup:`2`. The table gives the figures that differ and
 the section that derives each.
 
 =================================  ===================  ===================  ============
@@ -1049,7 +1051,8 @@ SRAM words used                    2,184                1,092                5
 SRAM accesses per PRB              8                    4                    5
 Largest timeout T                  WEST_TIMEOUT + 48    WEST_TIMEOUT + 112   6.5
 ID register                        0x5B9E0908           0x5B9E0504           Interface, 4
-Standard cells, placed             58,194 (r23)         49,858 (b4_5)        12.4, 13.2
+Standard cells, placed             58,374 (r24)         49,965 (b4_6)        12.4, 13.2
+Spare islands, cells               75, 1,200 (r24)      59, 944 (b4_6)       14.1
 Cell ceiling                       100,000              92,000               13.2
 =================================  ===================  ===================  ============
 
@@ -1204,20 +1207,25 @@ on a spine they arrived 49.1 ps before the mean on the routed wires (layout
 b4_4), because the placement estimate prices a long spine about 28 ps too
 slow. Each clock gate is moved to the centre of its registers before the
 trunk is built, since the placer left the store's read gate at the foot of
-the east column while its 128 registers wrap round the row (b4_3).
+the east column while its 128 registers wrap round the row (b4_3). The port
+registers run the whole edge height and form two clock regions, below and
+above the middle of the edge, each with a trunk buffer at its centre. As one
+region their tree took 112 ps below its buffer, their branch came only 22 ps
+ahead of the latest, and the stream inputs met hold by under 5 ps (trial b4
+l5). Two regions took the tree to 84 to 88 ps (b4_6).
 
 The limits are those of ``sorrel_bpe`` and hold at every corner and mode
 over every register and SRAM clock pin. The table gives them with the figures
-at SS of ``sorrel_bpe`` in run r23 and those of the clock-tree check on the
-derivative's routed layout.
+at SS of the clock-tree check and the sign-off's clocks check on the layouts
+of release 1.5, r24 and b4_6.
 
 ===========================  =======  ============  ====================================
-Limit                        Value    r23, SS       ``sorrel_bpe_b4``, SS
+Limit                        Value    r24, SS       ``sorrel_bpe_b4`` (b4_6), SS
 ===========================  =======  ============  ====================================
-Insertion delay              350 ps   330.1 ps      325.5 ps
-Skew                         80 ps    68.6 ps       67.1 ps
-Slew at any clock pin        60 ps    51.2 ps       47.0 ps
-Port registers from the      44.4 ps  40.9 ps       41.6 ps
+Insertion delay              350 ps   328.3 ps      331.9 ps
+Skew                         80 ps    56.7 ps       60.2 ps
+Slew at any clock pin        60 ps    44.9 ps       45.1 ps
+Port registers from the      44.4 ps  27.4 ps       32.5 ps
 mean arrival
 ===========================  =======  ============  ====================================
 

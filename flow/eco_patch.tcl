@@ -72,7 +72,7 @@ proc island_ties {island} {
 proc spare_in_use {inst island} {
   set ties [island_ties $island]
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set net [$iterm getNet]
@@ -136,7 +136,7 @@ foreach statement $statements {
         continue
       }
       set iterm [$inst findITerm $pin_name]
-      if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
         fault $line_number "$inst_name has no signal pin $pin_name"
         continue
       }

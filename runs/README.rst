@@ -190,4 +190,8 @@ Record                           Subject
 ``signoff_b4.rst``               Whole sign-off run on the derivative's layout b4_5
 ``drc_seeds_b4.rst``             Sign-off DRC on b4_5 with four further seeds
 ``release_1_4.rst``              Clean clone of release 1.4 and the inputs changed since 1.3
+``layout_1_5.rst``               Layouts r24 and b4_6 with spare islands, tries and margins
+``spares_1_5.rst``               Spare islands of r24 and b4_6, against release 1.4
+``eco_1_5.rst``                  Rehearsal of the metal-only ECO stage on both blocks
+``signoff_1_5.rst``              Whole sign-off runs and own checks on r24 and b4_6
 ================================ ===================================================

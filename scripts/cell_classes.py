@@ -12,7 +12,7 @@ from pathlib import Path
 
 from kit_files import SRAM_MASTER, KitError, kit_lefs
 from slvt_share import EXCLUDED_CLASSES, EXCLUDED_NAMES, FLAVOUR_NAMES, FLAVOUR_SUFFIX, VERILOG_KEYWORDS
-from spare_check import SpareError, spare_prefix
+from spare_check import SpareError, read_lef, spare_prefix
 
 REGISTER_MASTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|ICG)")
 TIE_MASTER      = re.compile(r"^TIE(HI|LO)")
@@ -58,38 +58,13 @@ class CheckError(Exception):
 # ----------------------------------------------------------------------------
 
 def read_masters(paths):
-    masters = {}
-    for path in paths:
-        if not Path(path).is_file():
-            raise CheckError(f"missing LEF file {path}")
-        master = None
-        pin = None
-        for line in Path(path).read_text(errors="replace").splitlines():
-            tokens = line.split()
-            if not tokens:
-                continue
-            if tokens[0] == "MACRO":
-                master = tokens[1]
-                masters[master] = {"class": "", "area": None, "pins": {}}
-            elif master is None:
-                continue
-            elif tokens[0] == "CLASS" and not masters[master]["class"]:
-                masters[master]["class"] = " ".join(token for token in tokens[1:] if token != ";")
-            elif tokens[0] == "SIZE" and pin is None:
-                masters[master]["area"] = float(tokens[1]) * float(tokens[3])
-            elif tokens[0] == "PIN":
-                pin = tokens[1]
-            elif tokens[0] == "DIRECTION" and pin:
-                masters[master]["pins"][pin] = tokens[1].lower()
-            elif tokens[0] == "END" and len(tokens) > 1 and tokens[1] == pin:
-                pin = None
-            elif tokens[0] == "END" and len(tokens) > 1 and tokens[1] == master:
-                if masters[master]["area"] is None:
-                    raise CheckError(f"{path}: MACRO {master} has no SIZE")
-                master = None
-    if not masters:
-        raise CheckError("the LEF files define no cells")
-    return masters
+    try:
+        cells = read_lef(paths)
+    except SpareError as error:
+        raise CheckError(str(error))
+    return {master: {"class": cell["class"], "area": cell["size"] and cell["size"][0] * cell["size"][1],
+                     "pins": {pin: entry["direction"] for pin, entry in cell["pins"].items() if entry["direction"]}}
+            for master, cell in cells.items()}
 
 
 # ----------------------------------------------------------------------------
