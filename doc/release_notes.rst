@@ -5,7 +5,7 @@ Sorrel-BPE Release Notes
 1 Release 1.5
 =============
 
-Release 1.5 lays out both blocks again with
+Release 1.5 is commit ``9d0051e``. It lays out both blocks again with
 spare islands in their base layers, so that a late change of function can be
 made in metal alone, adds a scripted metal-only ECO stage and rehearses it on
 both new layouts, and takes back the thin margins that releases 1.2 and 1.4
@@ -29,8 +29,14 @@ equivalence, slack, electrical, routing, LVS and DRC checks.
 The records of the release are ``runs/layout_1_5.rst`` (the tries, the
 placement and global route, the hold cells by class and why the derivative's
 inputs took hold cells), ``runs/spares_1_5.rst``, ``runs/eco_1_5.rst``,
-``runs/signoff_1_5.rst`` (the whole runs, the own checks and the DRC seeds)
-and ``runs/release_1_5.rst`` (the clean clone and CI).
+``runs/signoff_1_5.rst`` (the whole runs and the own checks) and
+``runs/release_1_5.rst`` (the clean clone, CI and the DRC seeds).
+
+Fresh clones of the release commit, with the locked files beside them,
+rebuilt both blocks byte for byte and signed them off with the per-block
+steps of ``make signoff``, SIGNOFF PASS with 29 checks each, own checks,
+function checks and ECO rehearsals passed, and ``make handoff`` wrote both
+hand-offs (``runs/release_1_5.rst``).
 
 2 Changes Since Release 1.4
 ===========================

@@ -194,4 +194,5 @@ Record                           Subject
 ``spares_1_5.rst``               Spare islands of r24 and b4_6, against release 1.4
 ``eco_1_5.rst``                  Rehearsal of the metal-only ECO stage on both blocks
 ``signoff_1_5.rst``              Whole sign-off runs and own checks on r24 and b4_6
+``release_1_5.rst``              Clean clone of release 1.5, CI and DRC with four further seeds
 ================================ ===================================================

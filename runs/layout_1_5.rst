@@ -125,6 +125,11 @@ Global route, after repair, setup / hold       +18.9 / +10.0       +30.1 / +10.0
 5 Results
 =========
 
+The floorplan stage gave the ``1_floorplan.def`` of r23 and b4_5 byte for
+byte, and the final DEFs of r24 and b4_6 hold the SRAM places and the PINS
+section of r23 and b4_5 unchanged. ``make check_floorplan`` passes on both
+blocks.
+
 ``make layout`` and ``make BLOCK=sorrel_bpe_b4 layout`` rebuilt l5 and l6 in
 ``build/layout`` and ``build/sorrel_bpe_b4/layout``, and their ``final.def``,
 ``final.gds``, ``final.v`` and ``final.spef`` equal those of the tries byte

@@ -18,7 +18,7 @@ Both have the same ports, clocks, modes, port budgets and registers.
 | ![Routed layout of sorrel_bpe (run r24)](doc/images/layout.png) | ![Routed layout of sorrel_bpe_b4 (run b4_6)](doc/images/layout_b4.png) |
 | ![Spare islands of r24, highlighted](doc/images/spares.png) | ![Spare islands of b4_6, highlighted](doc/images/spares_b4.png) |
 
-This is release 1.5. Both blocks are laid out again,
+This is release 1.5, commit `9d0051e`. Both blocks are laid out again,
 layouts r24 and b4_6, from the netlists of release 1.4 in their frozen
 outlines, with spare islands in their base layers: 75 islands in
 `sorrel_bpe` and 59 in the derivative, each with two inverters, two NAND2,
@@ -37,7 +37,13 @@ Port registers now lie 27.4 and 32.5 ps from their mean at SS (40.9 and 41.6
 before, limit 44.4), and the derivative's input-port hold cells fell from 531
 to 17 (`runs/layout_1_5.rst`). The whole sign-off runs with `--record` on r24
 and b4_6 gave **SIGNOFF PASS**, 28 checks each with the lock and both die
-goals among them (`runs/signoff_1_5.rst`). The release notes are in
+goals among them (`runs/signoff_1_5.rst`). Fresh clones of `9d0051e`,
+with the locked files beside them, rebuilt both blocks byte for byte as r24
+and b4_6 with the per-block steps of `make signoff`, which gave SIGNOFF PASS
+for each with 29 checks (lock and record included) and passed their own
+checks, function checks and ECO rehearsals, and `make handoff` wrote both
+hand-offs, in 113 minutes side by side (`runs/release_1_5.rst`). The release
+notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 Release 1.4 is commit `747bdea`, release 1.3 commit `0c68f07`, release 1.2
@@ -86,7 +92,7 @@ another.
 | Report merge per west word | <= 6 cycles | 5 (workload), 6 at worst |
 | Liberty models against the block, SS / TT / FF | <= 10 ps | 0.54 / 0.33 / 0.33 ps |
 | Abutted pair, setup at SS / hold at FF | >= 0 | +398.5 / +74.2 ps (models), +399.0 / +74.2 ps (flat) |
-| Hand-off SDC against `constraints/`, every port | <= 1 ps | checked by `make handoff`, figures in `runs/release_1_5.rst` |
+| Hand-off SDC against `constraints/`, every port | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF |
 | Coverage, lines and branches | >= 90% | 100%, 100% |
 | Mutants caught, all / control | >= 85% / 70% | 96.7% / 95%, the draw and survivors of release 1.4; survivor 31 caught by the injection run, 98 proved equivalent (`runs/mutants_1_3.rst`) |
 | Bench runs, RTL simulation | <= 12 runs, 40 s | 9 runs |
@@ -135,7 +141,7 @@ check-pair`), unless the row names another.
 | Row of eight to the east copy, head off | every copy merges without LATE | pass (bench run `row`) |
 | Liberty models against the block, SS / TT / FF | <= 10 ps | 0.57 / 0.37 / 0.34 ps |
 | Abutted pair, setup at SS / hold at FF | >= 0 | +403.4 / +70.2 ps (models), +403.9 / +70.2 ps (flat) |
-| Hand-off SDC against `constraints/`, every port | <= 1 ps | checked by `make handoff`, figures in `runs/release_1_5.rst` |
+| Hand-off SDC against `constraints/`, every port | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF |
 | Coverage, lines and branches | >= 90% | 100%, 100% |
 | Mutants caught, all / control | >= 85% / 70% | 96.7% / 85%, the draw and survivors of release 1.4; survivor 31 caught by the injection run, 98, 104 and 110 proved (`runs/proofs_1_4.rst`) |
 | Bench runs, RTL simulation | <= 12 runs, 40 s | 10 runs |
@@ -202,7 +208,7 @@ Of both:
 - The SRAMs have a typical-only timing and power view, so every path through
   them and the power and IR figures are estimates.
 - The sign-off DRC samples a fifth of the windows a run. Four further seeds
-  passed on each layout (`runs/signoff_1_5.rst`), but which windows the draws
+  passed on each layout (`runs/release_1_5.rst`), but which windows the draws
   share is not in the command's output.
 - The equivalence job treats an x of the RTL as free.
 - The narrowing logic of `bpe_store` and `bpe_power` repeats in shape.
@@ -222,7 +228,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for both blocks side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `747bdea` ran it in 21 minutes with an empty HOME |
+| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for both blocks side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `9d0051e` ran it in 32 minutes with an empty HOME, beside the clean clone |
 | `make BLOCK=sorrel_bpe_b4 ...` | Any target below for the derivative, in `build/sorrel_bpe_b4/`; without `BLOCK`, a target acts on `sorrel_bpe` in `build/`, except `ci`, `signoff` and `handoff`, which run both blocks |
 | `make function-checks` | `proofs test-proofs` and `inject inject-verilator test-inject`: for `sorrel_bpe` the mask proof, the chain for mutant 98 and the structural check; for the derivative the mask proof at 4 beams and the proofs of its survivors 98, 104 and 110; each with a bad input that must fail; then the fault-injection run in the simulator and in Verilator, and its bad inputs |
 | `make synth` | Netlist in `build/synth/` |
