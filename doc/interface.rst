@@ -171,7 +171,7 @@ Address  Register        Bits   Field           Access  Reset    Description
                          15:8   LIST_SLOT       R       0        Slot of the latest own list
                          16     LIST_SEEN       R       0        An own list was ready since
                                                                  the compute reset
-0x00C    BEAM_GROUP      2:0    BEAM_GROUP      RW      0        Beam group of the instance,
+0x00C    BEAM_GROUP      3:0    BEAM_GROUP      RW      0        Beam group of the instance,
                                                                  legal range in section 5.1
 0x010    SCRAMBLE        15:0   N_ID            RW      0        Scrambling identity
                          16     N_SCID          RW      0        Scrambling identity select
@@ -218,6 +218,7 @@ ID.BEAMS                       8                      4
 ID.SRAMS                       9                      5
 ID word                        0x5B9E0908             0x5B9E0504
 BEAM_GROUP, legal values       0 to 3                 0 to 7
+BEAM_GROUP, refused by APPLY   4 to 15                8 to 15
 Beam of lane l                 8 x BEAM_GROUP + l     4 x BEAM_GROUP + l
 Lanes                          0 to 7                 0 to 3
 Timeout T, largest             1,023 + 48 cycles      1,023 + 112 cycles
@@ -242,15 +243,33 @@ CRB_OFFSET > 2,199                        Beyond the jump-ahead bound
 (BEAM_GROUP + 1) x BEAMS > 32             Beams beyond the stream
 ========================================  =======================================
 
-The last condition allows BEAM_GROUP up to 32 / BEAMS - 1. It refuses 4 to 7
-in ``sorrel_bpe`` and no value of the 3-bit field in ``sorrel_bpe_b4``. Group 8
-cannot be set in either block: a write of 8 stores bits 2:0, so the field
-reads 0 and APPLY takes group 0.
+The last condition allows BEAM_GROUP up to 32 / BEAMS - 1. It refuses 4 to 15
+in ``sorrel_bpe`` and 8 to 15 in ``sorrel_bpe_b4``. BEAM_GROUP is a 4-bit
+field, and bits 31:4 of a write are ignored as in every other field. A write
+of 16 or more therefore keeps its value modulo 16: a write of 16 reads back 0,
+and APPLY takes group 0. Firmware that derives the group from a beam number
+must itself refuse a group of 16 or more (beams from 64 up at 4 beams, from
+128 up at 8 beams).
+
+The field takes part in the data-phase view of section 3 like every other
+setting, so an APPLY or a read directly behind the write sees all four bits.
+The fabric reset clears it. The compute reset leaves it unchanged.
+
+5.1.1 Base layers
+^^^^^^^^^^^^^^^^^
+
+Release 1.6 adds bit 3 of BEAM_GROUP by a metal-only ECO on the base layers
+of release 1.5 (Sorrel-BPE Specification, section 15). The RTL of the base
+layers, which releases 1.0 to 1.5 hand off, holds bits 2:0 only. There a
+write keeps bits 2:0, bit 3 reads 0, and APPLY takes the value modulo 8 with
+OKAY: a write of 8 to 11 is taken as groups 0 to 3 in ``sorrel_bpe``, and a
+write of 8 to 15 as groups 0 to 7 in ``sorrel_bpe_b4``.
 
 5.2 Handshake
 -------------
 
-The holding set copies every RW field and has no reset. HELD and the request
+The holding set copies every RW field but bit 3 of BEAM_GROUP, which is 0 in
+every set that APPLY takes, and has no reset. HELD and the request
 ``req`` lie in ``hclk`` and are reset by ``hresetn``. The acknowledge ``ack``
 lies in ``clk`` and is reset by the compute reset. Each side sees the other's
 signal through a two-stage synchronizer (``req_sync``, ``ack_sync``). PENDING
