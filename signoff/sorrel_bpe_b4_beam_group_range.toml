@@ -42,6 +42,12 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# Every net that the patch stage routes again is named by the spare patch,
+# neighbours included. A named neighbour may come back on its old tracks.
+[[goal]]
+figure = "nets_rerouted"
+max    = 29
+
 [[macro]]
 name = "fakeram_256x128"
 

@@ -72,3 +72,7 @@ connect  spare_074_xor/B      eco_read_term
 connect  spare_074_xor/Y      eco_read_d
 
 move     u_ahb.ahb_rdata\[3\]$_DFFE_PP_/D  _015518_  eco_read_d
+
+# Neighbours whose wires the detailed router moves when it routes the nets
+# above, named so that every rerouted net is in the patch
+reroute  _015314_  _015331_  _015427_  _015437_

@@ -77,3 +77,7 @@ connect  spare_058_xnor/B     eco_read_term_n
 connect  spare_058_xnor/Y     eco_read_d
 
 move     u_ahb.ahb_rdata\[3\]$_DFFE_PP_/D  _11894_  eco_read_d
+
+# Neighbours whose wires the detailed router moves when it routes the nets
+# above, named so that every rerouted net is in the patch
+reroute  _11904_
