@@ -195,3 +195,39 @@ In both blocks the frozen check found no cell added, removed, resized or
 moved and four nets routed again (the original net, the two new nets and the
 island's low tie net), and the sign-off's worst setup and hold slack in both
 modes at every corner equalled those of the base layout.
+
+7 Functional ECOs
+=================
+
+A functional ECO has a folder of its own, ``eco/FIX/``, with three source
+patches and one spare patch for each block. The source patches are unified
+diffs for ``patch -p1`` against the repository's root: ``rtl.patch``,
+``model.patch`` and ``bench.patch``. They are never applied to ``rtl/``,
+``model/`` or ``tb/``. The spare patches, ``sorrel_bpe.patch`` and
+``sorrel_bpe_b4.patch``, have the format of section 2 and are written by hand
+from the base netlist (Sorrel-BPE Specification, section 14.4).
+
+``FIX`` defaults to ``beam_group_range``, the ECO of release 1.6. Its build
+folder is ``BUILD/eco/FIX/``. The make targets are given in the table below.
+
+========================  ====================================================
+Target                    Result
+========================  ====================================================
+``fix-source``            ``src/``: a copy of ``rtl/``, ``tb/`` and
+                          ``model/`` with the three source patches applied
+                          with no fuzz, and its design description
+``test-fix-source``       A copy of the patches with one context line
+                          changed must stop ``fix-source``
+``fix-model-test``        The model tests of the patched copy
+``fix-synth``             ``synth/BLOCK.v``, the patched copy synthesized
+                          with the unchanged synthesis script: the reference
+                          netlist of the ECO
+``fix-bench``             Lock, design description and the patched bench on
+                          the patched RTL, by the sign-off command
+``fix-layout``            ``layout/``: the spare patch applied to the routed
+                          base by the patch stage
+``fix-paths``             ``paths/``: the slacks of the paths that the ECO
+                          joins, on the base and the ECO layout
+``fix-signoff``           The whole sign-off of the ECO layout under
+                          ``signoff/BLOCK_FIX.toml`` into ``signoff/``
+========================  ====================================================

@@ -40,5 +40,36 @@ if {[info exists ::env(PICTURE_GROUPS)] && $::env(PICTURE_GROUPS) ne ""} {
   }
 }
 
+# A close-up around the instances of PICTURE_FOCUS, 15 um beyond them, with
+# the nets of PICTURE_NETS highlighted
+set resolution [expr {[$die dy] / double($dbu) / 1200}]
+if {[info exists ::env(PICTURE_FOCUS)] && $::env(PICTURE_FOCUS) ne ""} {
+  set xs {}
+  set ys {}
+  foreach pattern $::env(PICTURE_FOCUS) {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+  }
+  if {![llength $xs]} {
+    error "picture: no instance matches PICTURE_FOCUS"
+  }
+  set margin 15.0
+  set area [list [expr {[tcl::mathfunc::min {*}$xs] / double($dbu) - $margin}] \
+                 [expr {[tcl::mathfunc::min {*}$ys] / double($dbu) - $margin}] \
+                 [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + $margin}] \
+                 [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + $margin}]]
+  set resolution [expr {([lindex $area 3] - [lindex $area 1]) / 1000.0}]
+}
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  foreach pattern $::env(PICTURE_NETS) {
+    select -type Net -name $pattern -highlight 2
+  }
+}
+
 # Without a window the area must be given, or the image comes out empty.
-save_image -area $area -resolution [expr {[$die dy] / double($dbu) / 1200}] $::env(PICTURE_PNG)
+save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
