@@ -14,7 +14,9 @@ configuration changes and error cases. Items DR-13 to DR-16 come from a review
 of the derivative ``sorrel_bpe_b4`` before its design work, across ordinary
 operation, limits and mode changes, and budgets. Items DR-17 to DR-21 come
 from a review of the plan for spare islands and metal-only ECOs in both
-blocks (release 1.5). Every fix is part of the Sorrel-BPE Specification, and
+blocks (release 1.5). Items DR-22 to DR-24 come from a review of the plan
+for the BEAM_GROUP range ECO of release 1.6. Every fix is part of the
+Sorrel-BPE Specification, and
 those of DR-13 and DR-14 also lie in the derivative's layout settings and in
 the testbench.
 
@@ -210,6 +212,28 @@ DR-21   serious    The spare distance was taken from any   The distance is measu
                    SRAM row lie 55 to 85 um from an        halos and channels left out, against    with an island taken out
                    island. One XOR2 or XNOR2 per island    18 um for every type, and each island   (``make test-spares``,
                    doubled those types' pitch.             holds one XOR2 and one XNOR2.           runs/spares_1_5.rst).
+DR-22   serious    The locked bench checks the 3-bit       The locked bench stays and judges the   Locked bench on the base RTL
+                   field: its register-map run expects     base. The bench patch of the ECO        and netlists (base
+                   0x7 back from a write of 0xFFFFFFFF to  changes exactly those two checks to     configurations); patched
+                   BEAM_GROUP, and its illegal-set run     the new rule and adds the new cases.    bench on the patched RTL and
+                   expects a write of 8 to be taken as     It is written from the revised          the ECO netlist (ECO
+                   group 0. The patched RTL reads 0xF and  interface specification apart from the  configurations); the bench
+                   answers ERROR, so a bench patch         RTL patch, and every other check runs   patch's hunks in
+                   written with the RTL would judge its    unchanged on the patched RTL.           runs/eco_1_6.rst.
+                   own change.
+DR-23   serious    With bits 31:4 ignored, the wrap moves  The field is 4 bits and wraps modulo    Patched bench: 0 to 15 and 16
+                   from 8 to 16: at 4 beams a write of 16  16, as every field ignores bits beyond  written, read back and
+                   (beam 64) is taken as group 0, so the   its width, which the interface          applied at both sizes (ERROR
+                   fix refuses beams 32 to 63 alone at 4   specification states. Refusing every    exactly for 4 to 15 and 8 to
+                   beams and 64 to 127 at 8 beams.         value from bit 3 up would need an OR    15, 16 taken as group 0).
+                                                           of 29 data bits over several islands.
+DR-24   serious    Taken into the nearest scan chain, the  The flop is cut into chain 15, which    Scan check and shift
+                   new ``hclk`` flop can join a ``clk``    holds the ``hclk`` registers, between   simulation through every
+                   chain, since chains 0 to 14 pass the    two of its flops that are neither its   chain on the ECO layouts
+                   ``clk`` registers of the crossing       first nor its last (specification,      (chain 15 of 303 flops);
+                   there. Shift hold between ``clk`` and   section 15.4).                          sign-off slack in shift at FF.
+                   ``hclk`` is cut, so that link would
+                   never be timed.
 ======  =========  ======================================  ======================================  ===============================
 
 

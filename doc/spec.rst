@@ -1347,11 +1347,14 @@ stays, so the base layers of the new layout equal those of the base.
 -------------------
 
 A change starts as a change of the RTL. The RTL of the base layers in
-``rtl/`` is not edited: the change is kept as ``eco/NAME.rtl.patch``, applied
-to a copy of the sources in the patch's build folder, and that copy is
-synthesized with the block's own synthesis script. The new netlist is the
-reference of the ECO's equivalence check. The project has no make rule for
-this step yet, since the rehearsal patch of release 1.5 changes no function.
+``rtl/`` is not edited: the change is kept in its own folder ``eco/NAME/`` as
+``rtl.patch``, with ``model.patch`` and ``bench.patch`` for the model and the
+testbench. ``make fix-source`` copies ``rtl/``, ``tb/`` and ``model/`` into
+the ECO's build folder, applies the three patches with no fuzz and writes a
+design description that points at the copy. A hunk that does not apply stops
+the build. ``make fix-synth`` synthesizes the copy with the block's own
+synthesis script, and the new netlist is the reference of the ECO's
+equivalence check.
 
 The new netlist is compared with the base netlist register by register, since
 registers keep their RTL names through synthesis and layout. For each register
@@ -1412,10 +1415,10 @@ cells added, removed, resized and moved, which must all be zero, and the nets
 routed again. The equivalence check compares the patched layout with the
 synthesized netlist of the changed RTL, or with the base's synthesized
 netlist where the patch changes no function. ``make eco-signoff`` runs the
-configuration (``signoff/sorrel_bpe_eco.toml`` or
-``signoff/sorrel_bpe_b4_eco.toml``) on the patch that ``PATCH`` names. The
-project's spare check applies to base layouts only, since a patched layout
-uses some spares by design.
+rehearsal configuration (``signoff/sorrel_bpe_eco.toml`` or
+``signoff/sorrel_bpe_b4_eco.toml``) on the patch that ``PATCH`` names. A
+functional ECO has a configuration of its own, which also takes the bench and
+the design description from the patched copy (section 15.5).
 
 14.7 Spare flops
 ----------------
@@ -1473,3 +1476,184 @@ the base RTL is taken from the release commit in a work tree of its own
 (``git worktree add``), where ``make layout`` builds the base database and
 the ECO patch and its sign-off run on it, from the files of that release. No
 netlist or database is committed at any step.
+
+15 BEAM_GROUP Range ECO
+=======================
+
+15.1 Function change
+--------------------
+
+The rule (BEAM_GROUP + 1) x BEAMS > 32 is meant to refuse a beam group
+beyond the stream, but the base layers hold BEAM_GROUP in three bits. A
+write of 8 to 15 keeps bits 2:0, and APPLY takes a group inside the stream
+with OKAY, so firmware that computes the group from a beam number from 64 up
+(8 beams) or from 32 up (4 beams) measures the wrong beams without an error.
+Release 1.6 fixes this in metal on the base layers of release 1.5 (layouts
+r24 and b4_6) in both blocks. The fix is the ECO ``beam_group_range``, kept
+in ``eco/beam_group_range/``.
+
+BEAM_GROUP becomes a 4-bit field. Bit 3 is held in one new register of the
+register file, ``u_ahb.beam_group_high``, which the fabric reset clears and
+a write to BEAM_GROUP loads with ``ahb_wdata[3]``. Like every other field,
+bit 3 has a data-phase view, so an APPLY or a read directly behind the write
+sees the written value. The legal-set check gains the term "bit 3 of the
+view is 0", and a read of BEAM_GROUP returns the view in bit 3. Bits 31:4 of
+a write are ignored as in every other field, so a write of 16 or more wraps
+modulo 16. APPLY answers ERROR for 4 to 15 in ``sorrel_bpe`` and for 8 to 15
+in ``sorrel_bpe_b4``. The holding set, the crossing and the compute side keep
+three bits, since every set that APPLY takes has bit 3 clear. Nothing in
+``clk`` changes, and the compute reset leaves the new register alone. The
+interface specification, section 5.1, describes the released function and
+the behaviour of the base layers' RTL.
+
+The table lists the files of the ECO.
+
+===============================  ==============================================
+File                             Content
+===============================  ==============================================
+``rtl.patch``                    The new register, its write, its read and the
+                                 term of the legal-set check in ``bpe_ahb.sv``
+``model.patch``                  BEAM_GROUP as a 4-bit field in the model, and
+                                 the model tests of the legal groups
+``bench.patch``                  The two checks of the 3-bit field, changed to
+                                 the new rule, and the new cases
+``sorrel_bpe.patch``             Spare patch of layout r24
+``sorrel_bpe_b4.patch``          Spare patch of layout b4_6
+===============================  ==============================================
+
+15.2 Reference netlist
+----------------------
+
+``make fix-source`` applies the three source patches to a copy of ``rtl/``,
+``tb/`` and ``model/`` in ``BUILD/eco/beam_group_range/src`` and writes the
+copy's design description. ``make fix-synth`` synthesizes the copy with the
+unchanged synthesis script into the reference netlist of the ECO,
+``BUILD/eco/beam_group_range/synth/BLOCK.v``. ``BUILD`` is ``build`` for
+``sorrel_bpe`` and ``build/sorrel_bpe_b4`` for the derivative.
+
+Against the base netlist, the reference netlist has one register more,
+``u_ahb.beam_group_high``, and the next state of four registers changes. The
+table gives the changed cones, which follow from the RTL patch. The legal-set
+check also feeds ``write_phase`` and the read data enable, but both exclude a
+write to APPLY, so their next state is unchanged.
+
+===============================  ==============================================
+Register                         Change
+===============================  ==============================================
+``u_ahb.beam_group_high``        New: ``hresetn`` AND (write to BEAM_GROUP in
+                                 its data phase ? ``ahb_wdata[3]`` : itself)
+``u_ahb.apply_phase``            APPLY is refused when the view of bit 3 is 1
+``u_ahb.ahb_readyout``           As ``apply_phase``
+``u_ahb.ahb_resp``               As ``apply_phase``
+``u_ahb.ahb_rdata[3]``           Reads the view of bit 3 at address 0x00C
+===============================  ==============================================
+
+15.3 Mapping onto spares
+------------------------
+
+No tool computes the spare patch. The cones of section 15.2 are built on the
+nets of the routed base that carry their inputs, found in the base netlist:
+the write strobe of BEAM_GROUP and its inverse (the select of the existing
+bits' multiplexers), ``ahb_wdata[3]`` after its input buffer, the inverted
+fabric reset, the output of the OR gate that collects the other terms of the
+legal-set check for APPLY, the address decode of index 3, the read data
+enable, and the next value of ``ahb_rdata[3]``. Three facts keep the cones
+small:
+
+- The SDFH spare has only ``QN``. The register stores bit 3, so ``QN`` carries
+  its inverse, and an inverter gives the bit itself to the multiplexer.
+- The multiplexer of the data-phase view is one AOI22, which gives the
+  inverted view. An inverter gives the view itself.
+- BEAM_GROUP reads 0 in bit 3 in the base, so the next value of
+  ``ahb_rdata[3]`` and the new read term are never 1 together, and the term
+  is added with an XOR (with its inverse by an XNOR in the derivative).
+
+Each block takes the island nearest to the BEAM_GROUP register, which lies
+within 2 um of the centre of the register file's cones (island 074 in r24,
+058 in b4_6), and a second island for the rest (058 in r24, 7 um away, and
+038 in b4_6, 14 um away). The tables give the spares that each patch uses.
+
+===================  ==============================  =================================
+Spare (r24)          Function                        Output
+===================  ==============================  =================================
+``spare_074_flop0``  Bit 3 register                  ``eco_beam_group_high_n`` (QN)
+``spare_074_inv0``   Bit 3                           ``eco_beam_group_high``
+``spare_074_aoi``    Inverted view of bit 3          ``eco_beam_group_next_n``
+``spare_074_inv1``   View of bit 3                   ``eco_beam_group_next``
+``spare_074_nor0``   Synchronous reset, register D   ``eco_beam_group_d``
+``spare_058_inv0``   Inverted other legal terms      ``eco_legal_other_n``
+``spare_058_nand0``  Legal terms with bit 3          ``eco_legal_refuse``
+``spare_074_nand0``  Index 3 decode with the view    ``eco_read_select_n``
+``spare_074_nand1``  Read enable, address bit 5 low  ``eco_read_enable_n``
+``spare_074_nor1``   Read term                       ``eco_read_term``
+``spare_074_xor``    Next ``ahb_rdata[3]``           ``eco_read_d``
+===================  ==============================  =================================
+
+===================  ==============================  =================================
+Spare (b4_6)         Function                        Output
+===================  ==============================  =================================
+``spare_058_flop0``  Bit 3 register                  ``eco_beam_group_high_n`` (QN)
+``spare_058_inv0``   Bit 3                           ``eco_beam_group_high``
+``spare_058_aoi``    Inverted view of bit 3          ``eco_beam_group_next_n``
+``spare_058_inv1``   View of bit 3                   ``eco_beam_group_next``
+``spare_058_nor0``   Synchronous reset, register D   ``eco_beam_group_d``
+``spare_038_inv0``   Inverted other legal terms      ``eco_legal_other_n``
+``spare_038_nand0``  Legal terms with bit 3          ``eco_legal_refuse``
+``spare_058_nand0``  Address bits 3:2 with the view  ``eco_read_select_n``
+``spare_038_nand1``  Address bits 5:4 low            ``eco_read_address_n``
+``spare_058_nor1``   Index 3 with the view           ``eco_read_select``
+``spare_058_nand1``  Inverted read term              ``eco_read_term_n``
+``spare_058_xnor``   Next ``ahb_rdata[3]``           ``eco_read_d``
+===================  ==============================  =================================
+
+Three load pins move in each block: the scan input of the register behind
+the new one, the legal-set input of the APPLY term (B2 of an AO221 in r24, A2
+of an OA21 in b4_6) and the D input of ``ahb_rdata[3]``. The equivalence
+check of the sign-off proves the patched layout equal to the reference
+netlist, so the mapping needs no proof of its own.
+
+15.4 New register
+-----------------
+
+The BEAM_GROUP bits lie on two ``hclk`` leaves in each block. The new
+register takes the leaf of two of the three bits (``clknet_leaf_4_hclk`` in
+r24, bits 0 and 2, and ``clknet_leaf_13_hclk`` in b4_6, bits 0 and 1). The
+``hclk`` registers have no clock gate, so the write enable lives in the D
+logic, as for the other bits, and the synchronous reset is the NOR with the
+inverted fabric reset. The register is cut into chain 15, which holds the
+``hclk`` registers, in front of ``u_ahb.cfg[79]`` (BEAM_GROUP bit 0): behind
+``u_ahb.cfg[81]`` (position 96 of 302) in r24 and behind ``u_ahb.cfg[17]``
+(position 221 of 302) in b4_6. Its ``SE`` takes the scan enable net of the
+register behind it. Chain 15 grows to 303 flops and its inversion flips. A
+``clk`` chain would put an ``hclk`` flop behind a crossing whose shift hold
+is not timed.
+
+15.5 Timing of the joined paths
+-------------------------------
+
+The new term joins the address-phase check of APPLY, which starts at
+``ahb_wdata`` in the data phase of the preceding write (1.375 ns input delay
+of the 2.5 ns period) and ends at the response registers. The read path of
+bit 3 ends at ``ahb_rdata[3]``. ``make fix-paths`` reads these paths with
+each layout's own extraction, setup in func at SS on the base and on the ECO
+layout, and hold in func and shift at FF on the ECO layout
+(``scripts/eco_paths.tcl``). The table gives the slacks in ps, as the flow's
+timer reads them (the sign-off figures are in section 15.6). The base
+figures of r24 were read before its islands were chosen, and those of b4_6
+before its patch stage ran. With over 500 ps to spare in both, any island
+next to the register file serves.
+
+==============================================  ========  ========  ========  ========
+Path                                            r24       ECO       b4_6      ECO
+==============================================  ========  ========  ========  ========
+``ahb_wdata`` to the response registers, SS     +528.9    +480.1    +603.5    +549.3
+``ahb_wdata[3]`` to the response registers, SS  +596.3    +541.8    +623.5    +549.3
+Read data bit 3, SS                             +513.8    +399.4    +534.2    +405.8
+New register D, SS                                        +930.1              +932.6
+New register D, hold at FF                                +21.9               +25.1
+Scan link into the new register, hold at FF               +18.9               +18.2
+Scan link behind it, hold at FF                           +20.6               +21.3
+==============================================  ========  ========  ========  ========
+
+The hold slacks are the same in func and in shift, since neither the period
+nor the scan enable enters them.
