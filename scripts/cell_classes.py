@@ -166,6 +166,17 @@ def assign_units(combinational, instances, masters, ports):
     for port in ports:
         loads[port].append(("", port))
 
+    # A spare flop that an ECO took into use carries no unit in its name. It
+    # belongs to the unit of a named register that its output reaches
+    # directly, on a data or scan input.
+    spare_registers = {}
+    for name, (master, pins) in instances.items():
+        if unit_of(name) is not None or name in combinational or not name.startswith(spare_prefix()):
+            continue
+        outputs = [net for pin, net in pins.items() if direction(masters, master, pin) == "output"]
+        units = sorted({unit_of(load) for net in outputs for load, _ in loads[net]} - {None})
+        spare_registers[name] = units[0] if units else None
+
     nearest = {}
     for start in combinational:
         if start in nearest:
@@ -197,7 +208,7 @@ def assign_units(combinational, instances, masters, ports):
                     elif pin.lower() == "clk":
                         candidate = None
                     else:
-                        unit = unit_of(load)
+                        unit = unit_of(load) if load not in spare_registers else spare_registers[load]
                         if unit is None:
                             raise CheckError(f"cannot class {load} ({instances[load][0]}): no unit holds it")
                         candidate = (0, unit)
@@ -250,15 +261,22 @@ def class_cells(netlist_path, lef_paths=None):
     classes = netlist.classes
     drivers = netlist.drivers
 
-    # Classes by master and name. The spare islands' gates, flops and tie
-    # cells feed nothing, so they are taken by name before their function.
+    # Classes by master and name. The spare islands' free gates, flops and
+    # tie cells feed nothing, so they are taken by name before their function.
+    # A spare that an ECO took into use has an input off its island's tie nets
+    # and is classed by what it does.
+    def free_spare(name, master, pins):
+        island = name[len(prefix):].split("_")[0]
+        ties = {f"{prefix}{island}_lo", f"{prefix}{island}_hi"}
+        return all(net in ties for pin, net in pins.items() if direction(masters, master, pin) == "input")
+
     for name, (master, pins) in instances.items():
         if master not in masters:
             raise CheckError(f"cannot class {name}: its master {master} is in no LEF")
         lef_class = masters[master]["class"]
         if lef_class in EXCLUDED_CLASSES - {"BLOCK"} or EXCLUDED_NAMES.match(master):
             netlist.left_out += 1
-        elif name.startswith(prefix):
+        elif name.startswith(prefix) and free_spare(name, master, pins):
             classes[name] = "spare cells"
         elif master == SRAM_MASTER:
             classes[name] = "SRAMs"
