@@ -15,16 +15,19 @@ BLOCK  ?= sorrel_bpe
 
 ifeq ($(BLOCK),sorrel_bpe)
 BLOCK_BUILD  := build
-DESIGN_JSON  := design.json
+BLOCK_DESIGN := design.json
 FLOW_VARIANT :=
 else ifeq ($(BLOCK),sorrel_bpe_b4)
 BLOCK_BUILD  := build/sorrel_bpe_b4
-DESIGN_JSON  := design_b4.json
+BLOCK_DESIGN := design_b4.json
 FLOW_VARIANT := flow/sorrel_bpe_b4.tcl
 else
 $(error BLOCK is $(BLOCK); expected one of $(BLOCKS))
 endif
 
+# A patched copy of the sources is synthesized with DESIGN_JSON set on the
+# command line to its own description.
+DESIGN_JSON    := $(BLOCK_DESIGN)
 LAYOUT_DIR     ?= $(BLOCK_BUILD)/layout
 CHECKS_DIR     ?= $(BLOCK_BUILD)/checks
 VIEWS_DIR      ?= $(BLOCK_BUILD)/views
@@ -42,6 +45,8 @@ include scripts/timing.mk
 include tests/inject/inject.mk
 include formal/formal.mk
 include scripts/eco.mk
+include scripts/eco_fix.mk
+include scripts/eco_fix_checks.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
@@ -235,7 +240,7 @@ for_blocks = $(if $(filter command line,$(origin BLOCK)),$(MAKE) $(1),\
 # proofs and injection run, synthesis, placement, equivalence of the placed
 # netlist, early sign-off and the floorplan targets.
 CI_BLOCK := signoff-bench function-checks synth equivalence place equivalence-layout early check_floorplan \
-            test_check_floorplan
+            test_check_floorplan fix-model-test test-fix-source fix-bench
 
 .PHONY: ci-block $(addprefix ci-,$(BLOCKS)) signoff-block
 
@@ -247,13 +252,16 @@ $(addprefix ci-,$(BLOCKS)): ci-%:
 ci: model-test check-derived-top test-derived-top
 	$(MAKE) -j2 $(addprefix ci-,$(BLOCKS))
 
-# The whole sign-off on the routed block, then the block's own checks, views,
+# The whole sign-off on the routed base, then the block's own checks, views,
 # the bad inputs of the hand-off checks, the function checks and the
-# rehearsal patch of the metal-only ECO stage with its bad patches
+# rehearsal patch of the metal-only ECO stage with its bad patches. The
+# functional ECO follows: its reference netlist, its layout on the base, the
+# whole sign-off of the ECO layout and every own check on it.
 signoff-block: $(LAYOUT_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks views check-models check-pair test-check-handoff-sdc test-check-pair-edges function-checks \
 	  eco-patch test-eco-patch
+	$(MAKE) test-fix-source fix-model-test fix-signoff fix-paths fix-checks
 
 signoff:
 	$(call for_blocks,signoff-block)
@@ -284,8 +292,14 @@ doc/images/spares.png: build/eco/rehearsal_sorrel_bpe/6_eco.png
 doc/images/spares_b4.png: build/sorrel_bpe_b4/eco/rehearsal_sorrel_bpe_b4/6_eco.png
 	convert $< -resize 400x -colors 64 $@
 
+doc/images/eco_close.png: build/eco/beam_group_range/layout/6_eco_close.png
+	convert $< -resize 400x -colors 64 $@
+
+doc/images/eco_close_b4.png: build/sorrel_bpe_b4/eco/beam_group_range/layout/6_eco_close.png
+	convert $< -resize 400x -colors 64 $@
+
 doc-images: doc/images/layout.png doc/images/placement.png doc/images/layout_b4.png doc/images/placement_b4.png \
-            doc/images/spares.png doc/images/spares_b4.png
+            doc/images/spares.png doc/images/spares_b4.png doc/images/eco_close.png doc/images/eco_close_b4.png
 
 # ----------------------------------------------------------------------------
 # Test cases

@@ -86,10 +86,13 @@ check-slvt:
 
 SPARE_CHECK = $(PYTHON) scripts/spare_check.py --design $(DESIGN_JSON)
 
+# On an ECO layout SPARE_PATCH names the patch, whose spares may be in use.
+SPARE_PATCH ?=
+
 .PHONY: check-spares test-spares test-spare-classes
 
 check-spares:
-	$(SPARE_CHECK) --def $(CHECK_DEF) --netlist $(CHECK_NETLIST)
+	$(SPARE_CHECK) $(if $(SPARE_PATCH),--patch $(SPARE_PATCH)) --def $(CHECK_DEF) --netlist $(CHECK_NETLIST)
 
 # Each copy of the layout carries one fault, which must fail with its own
 # message: a spare input on a port net, a spare output that drives the

@@ -8,6 +8,8 @@ LAYOUT_DIR       ?= $(BLOCK_BUILD)/layout
 VIEW_LAYOUT_DIR  ?= $(LAYOUT_DIR)
 HANDOFF_DIR      ?= $(BLOCK_BUILD)/handoff
 HANDOFF_WORK_DIR ?= $(BLOCK_BUILD)/handoff_work
+HANDOFF_LAYOUT   ?= $(VIEW_LAYOUT_DIR)
+MANIFEST_ARGS    ?=
 PYTHON           ?= python3
 
 HANDOFF_MODES   := func shift
@@ -52,11 +54,13 @@ check-handoff-sdc: $(HANDOFF_SDCS) $(VIEW_ODB) $(VIEW_SPEF) scripts/check_handof
 check-pair: $(VIEW_LEF)
 
 # make handoff hands off every block, or the one that BLOCK names on the
-# command line.
+# command line, with the target that HANDOFF_TARGET names for each.
+HANDOFF_TARGET ?= handoff-block
+
 .PHONY: handoff-block
 
 handoff:
-	$(call for_blocks,handoff-block)
+	$(call for_blocks,$(HANDOFF_TARGET))
 
 # Nothing is copied until every check has passed, and the MANIFEST is written
 # last, so a folder without one is an unfinished hand-off.
@@ -73,7 +77,8 @@ handoff-block: $(VIEW_LAYOUT_DIR)/final.gds $(VIEW_NETLIST) $(VIEW_SPEF) views $
 	cp $(PAIR_DIR)/report.txt        $(HANDOFF_DIR)/$(BLOCK)_pair.rpt
 	cp $(PAIR_DIR)/worst_paths.rpt   $(HANDOFF_DIR)/$(BLOCK)_pair_paths.rpt
 	cp $(SDC_CHECK_DIR)/report.txt   $(HANDOFF_DIR)/$(BLOCK)_sdc_check.rpt
-	$(PYTHON) scripts/manifest.py --block $(BLOCK) --layout $(VIEW_LAYOUT_DIR) $(HANDOFF_DIR) $(HANDOFF_FILES)
+	$(PYTHON) scripts/manifest.py --block $(BLOCK) --layout $(HANDOFF_LAYOUT) $(MANIFEST_ARGS) \
+	  $(HANDOFF_DIR) $(HANDOFF_FILES)
 
 # ----------------------------------------------------------------------------
 # Checks on bad inputs

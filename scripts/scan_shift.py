@@ -243,6 +243,8 @@ def main():
     parser.add_argument("--timeout-s", type=int, default=3600)
     parser.add_argument("--early-gate", action="append", default=[],
                         help="clock gate balanced early, behind which no chain may start or end")
+    parser.add_argument("--lengths", action="store_true",
+                        help="print the flops of every chain as traced, and simulate nothing")
     arguments = parser.parse_args()
 
     if not Path(arguments.netlist).is_file():
@@ -274,6 +276,16 @@ def main():
     for gate in arguments.early_gate:
         if gate not in instances:
             raise CheckError(f"{arguments.netlist}: no clock gate {gate}")
+
+    if arguments.lengths:
+        print(f"Scan chains of {arguments.netlist}, traced from scan_out to scan_in")
+        print(f"  {'chain':>5} {'flops':>6} {'inverts':>8}")
+        for chain, (length, inverted, _) in enumerate(expected):
+            if length < 1:
+                raise CheckError(f"chain {chain} holds no flops")
+            print(f"  {chain:>5} {length:>6} {'yes' if inverted else 'no':>8}")
+        print(f"  total flops on chains: {sum(length for length, _, _ in expected)}")
+        return 0
 
     longest = max(length for length, _, _ in expected)
     cycles = 2 * longest + 32

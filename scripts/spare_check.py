@@ -326,6 +326,42 @@ def read_netlist(path):
 
 
 # ----------------------------------------------------------------------------
+# ECO patch
+# ----------------------------------------------------------------------------
+
+PATCH_WORDS = {"net": 2, "connect": 3, "move": 4}
+
+
+def read_patch(path):
+    """Spare pins that a patch connects, by spare, and the pins that it moves,
+    each with its new net."""
+    if not Path(path).is_file():
+        raise SpareError(f"missing patch {path}")
+    connected = defaultdict(dict)
+    moved = {}
+    for number, line in enumerate(Path(path).read_text(errors="replace").splitlines(), start=1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if words[0] == "reroute" and len(words) > 1:
+            continue
+        if PATCH_WORDS.get(words[0]) != len(words):
+            raise SpareError(f"{path}:{number}: cannot read '{line.strip()}'")
+        if words[0] == "net":
+            continue
+        instance, slash, pin = unescape(words[1]).rpartition("/")
+        if not slash or not instance or not pin:
+            raise SpareError(f"{path}:{number}: {words[1]} is not INSTANCE/PIN")
+        if words[0] == "connect":
+            connected[instance][pin] = unescape(words[2])
+        else:
+            moved[(instance, pin)] = unescape(words[3])
+    if not connected:
+        raise SpareError(f"{path} connects no spare")
+    return connected, moved
+
+
+# ----------------------------------------------------------------------------
 # Liberty leakage
 # ----------------------------------------------------------------------------
 
@@ -455,8 +491,11 @@ def type_of(master):
     return next((name for name, pattern, _ in MIX if pattern.match(master)), None)
 
 
-def check_cells(spares, instances, masters, ports, assigned, pattern, prefix, faults):
-    """Tie nets, open outputs, scan chains and clock of every spare."""
+def check_cells(spares, instances, masters, ports, assigned, pattern, prefix, faults, patch=None):
+    """Tie nets, open outputs, scan chains and clock of every spare. With a
+    patch, the pins that it connects may leave the tie nets and the open, and
+    any other spare in use is a fault of its own."""
+    connected, moved = patch or ({}, {})
     loads = defaultdict(list)
     drivers = defaultdict(list)
     for name, (master, pins) in instances.items():
@@ -473,25 +512,45 @@ def check_cells(spares, instances, masters, ports, assigned, pattern, prefix, fa
         kind = type_of(master)
         own = {f"{prefix}{island}_lo": f"{prefix}{island}_tielo", f"{prefix}{island}_hi": f"{prefix}{island}_tiehi"}
         levels[name] = {}
+        used = connected.get(name, {})
+        findings = faults["connection"] if not patch or used else faults["unnamed"]
+        prefix_text = "" if not patch or used else f"spare {name} is in use, but the patch connects none of its pins: "
+
+        def fault(text):
+            findings.append(prefix_text + text)
+
+        for pin, patch_net in sorted(used.items()):
+            if pin not in masters[master]["pins"]:
+                faults["patch"].append(f"the patch connects {name}/{pin}, but {master} has no pin {pin}")
+            elif pins.get(pin) != patch_net:
+                faults["patch"].append(f"the patch connects {name}/{pin} to {patch_net}, but the pin is on "
+                                       f"{pins.get(pin) or 'no net'}")
+            elif masters[master]["pins"][pin]["direction"] == "output" and not loads.get(patch_net) \
+                    and patch_net not in ports:
+                faults["patch"].append(f"the patch connects {name}/{pin} to {patch_net}, which has no load")
 
         for pin, info in masters[master]["pins"].items():
             if not info["signal"]:
                 continue
             net = pins.get(pin)
 
+            # Pins that the patch connects are logic from then on, unless it
+            # ties them to their own island
+            if pin in used and used[pin] not in own:
+                continue
+
             # Tie outputs drive their own island's net, and nothing beyond the island
             if kind in TIE_OUTPUTS and info["direction"] == "output":
                 expected = f"{prefix}{island}_{TIE_OUTPUTS[kind][1]}"
                 if net != expected:
-                    faults["connection"].append(f"{name}/{pin} drives {net or 'no net'}, not {expected}")
+                    fault(f"{name}/{pin} drives {net or 'no net'}, not {expected}")
                     continue
                 strangers = [f"{load}/{load_pin}" for load, load_pin in loads[net]
-                             if island_of(load, pattern) != island]
+                             if island_of(load, pattern) != island and moved.get((load, load_pin)) != net]
                 if net in ports or net in assigned or len(drivers[net]) > 1:
                     strangers.append("a port, an assignment or another driver")
                 if strangers:
-                    faults["connection"].append(f"tie net {net} of island {island} reaches {strangers[0]} outside "
-                                                f"the island")
+                    fault(f"tie net {net} of island {island} reaches {strangers[0]} outside the island")
                 continue
 
             if info["direction"] == "output":
@@ -506,10 +565,9 @@ def check_cells(spares, instances, masters, ports, assigned, pattern, prefix, fa
                     continue
                 scan = [other for other in others if other.endswith("/SI")]
                 if kind in FLOP_TYPES and scan:
-                    faults["connection"].append(f"spare flop {name} is on a scan chain: {pin} reaches {scan[0]}")
+                    fault(f"spare flop {name} is on a scan chain: {pin} reaches {scan[0]}")
                 else:
-                    faults["connection"].append(f"spare output {name}/{pin} is not open: net {net} reaches "
-                                                f"{others[0]}")
+                    fault(f"spare output {name}/{pin} is not open: net {net} reaches {others[0]}")
                 continue
 
             # Inputs
@@ -520,21 +578,18 @@ def check_cells(spares, instances, masters, ports, assigned, pattern, prefix, fa
                     and driver == [(tie_cell, TIE_OUTPUTS[tie_kind][0])]:
                 levels[name][pin] = tie_kind == "TIEHI"
                 if kind in FLOP_TYPES and pin == "CLK" and tie_kind != "TIELO":
-                    faults["connection"].append(f"spare flop {name} has its clock on {net}, not on the TIELO net "
-                                                f"of its island")
+                    fault(f"spare flop {name} has its clock on {net}, not on the TIELO net of its island")
                 continue
             source = f"{driver[0][0]}/{driver[0][1]}" if driver else ("port " + net if net in ports else "nothing")
             if net is None:
-                faults["connection"].append(f"spare input {name}/{pin} is unconnected")
+                fault(f"spare input {name}/{pin} is unconnected")
             elif kind in FLOP_TYPES and pin == "CLK":
-                faults["connection"].append(f"spare flop {name} is on the clock tree: CLK on net {net}, driven by "
-                                            f"{source}")
+                fault(f"spare flop {name} is on the clock tree: CLK on net {net}, driven by {source}")
             elif kind in FLOP_TYPES and pin == "SI":
-                faults["connection"].append(f"spare flop {name} is on a scan chain: SI on net {net}, driven by "
-                                            f"{source}")
+                fault(f"spare flop {name} is on a scan chain: SI on net {net}, driven by {source}")
             else:
-                faults["connection"].append(f"spare input {name}/{pin} is on net {net}, driven by {source}, not on "
-                                            f"a tie cell of island {island}")
+                fault(f"spare input {name}/{pin} is on net {net}, driven by {source}, not on a tie cell of "
+                      f"island {island}")
     return levels
 
 
@@ -561,9 +616,10 @@ def main():
     parser.add_argument("--lef", action="append", help="cell and macro LEF files (default: ASAP7 L, R, SL and SRAM)")
     parser.add_argument("--max-distance-um", type=float, default=18.0)
     parser.add_argument("--no-leakage", action="store_true", help="leave out the spares' leakage at TT")
+    parser.add_argument("--patch", help="ECO patch applied to the layout, whose connected spares are in use")
     arguments = parser.parse_args()
 
-    for path in (arguments.def_file, arguments.netlist):
+    for path in [arguments.def_file, arguments.netlist] + ([arguments.patch] if arguments.patch else []):
         if not Path(path).is_file():
             raise SpareError(f"missing file {path}")
     try:
@@ -573,6 +629,7 @@ def main():
     prefix = spare_prefix()
     pattern = spare_pattern(prefix)
     settings = flow_settings()
+    patch = read_patch(arguments.patch) if arguments.patch else None
     masters = read_lef(arguments.lef or kit_lefs(technology=False))
     layout = read_def(arguments.def_file)
     module, instances, (ports, assigned) = read_netlist(arguments.netlist)
@@ -648,7 +705,12 @@ def main():
     # Connections
     # ------------------------------------------------------------------------
 
-    levels = check_cells(spares, instances, masters, ports, assigned, pattern, prefix, faults)
+    used = sorted(patch[0]) if patch else []
+    for name in used:
+        if name not in spares:
+            faults["patch"].append(f"the patch connects {name}, which is not a spare cell of the layout")
+    used = [name for name in used if name in spares]
+    levels = check_cells(spares, instances, masters, ports, assigned, pattern, prefix, faults, patch)
 
     # ------------------------------------------------------------------------
     # Distance to the nearest spare of each type
@@ -668,9 +730,10 @@ def main():
     cell_centres = centres(others)
     distances = []
     for kind in TYPES:
-        members = [name for name in spares if type_of(components[name][0]) == kind]
+        members = [name for name in spares if type_of(components[name][0]) == kind and name not in used]
         if not members:
-            faults["distance"].append(f"no spare {kind} in the layout")
+            faults["distance"].append(f"no free spare {kind} in the layout" if used else
+                                      f"no spare {kind} in the layout")
             continue
         euclidean, manhattan = nearest_distances(cell_centres, centres(members))
         worst = int(euclidean.argmax())
@@ -680,7 +743,8 @@ def main():
                           others[worst_manhattan], over))
         if over:
             faults["distance"].append(f"{over} placed cells lie more than {arguments.max_distance_um:.1f} um from a "
-                                      f"spare {kind}, the farthest {others[worst]} at {euclidean[worst]:.2f} um")
+                                      f"{'free ' if used else ''}spare {kind}, the farthest {others[worst]} at "
+                                      f"{euclidean[worst]:.2f} um")
 
     # ------------------------------------------------------------------------
     # Islands inside the register columns and units
@@ -737,6 +801,8 @@ def main():
     # ------------------------------------------------------------------------
 
     print(f"Spare islands of {arguments.def_file} and {arguments.netlist} ({block['top']}, prefix {prefix})")
+    if arguments.patch:
+        print(f"  in use by the patch {arguments.patch}: {', '.join(used) or 'none'}")
     print(f"  {'island':<7} {'x um':>8} {'y um':>8} {'cells':>6}")
     for island, box in sorted(boxes.items()):
         print(f"  {island:<7} {box[0]:>8.2f} {box[1]:>8.2f} {len(islands[island]):>6}")
@@ -769,6 +835,8 @@ def main():
                                     f"(standard cells and SRAMs)"),
         ("utilization without spares", f"{100.0 * (cell_area - spare_area + sram_area) / core_area:.2f}%"),
     ]
+    if arguments.patch:
+        rows.append(("spares in use", f"{len(used)} (connected by the patch)"))
     if not arguments.no_leakage:
         rows.append(("spare leakage at TT", f"{sum(leakages.values()):.4f} uW"))
     for label, value in rows:
@@ -780,6 +848,8 @@ def main():
     for kind, worst, cell, worst_manhattan, manhattan_cell, over in distances:
         print(f"  {kind:<7} {worst:>9.2f} {over:>6}  {cell:<46} {worst_manhattan:>12.2f}  {manhattan_cell}")
     print(f"  over {len(others):,} placed standard cells (SRAMs, fill, decap, tap and spare cells left out)")
+    if used:
+        print(f"  to free spares only, the {len(used)} spares in use left out as targets")
 
     print("\nIslands inside the register columns and units")
     for title, box, count, within in held:

@@ -10,6 +10,9 @@ module four_state_tb;
   localparam time HCLK_HALF      = 1250;
   localparam int  RESET_CYCLES   = 32;
   localparam int  CHECKED_CYCLES = 256;
+  localparam int  READ_DELAY     = 8;
+
+  localparam logic [11:0] ADDR_BEAM_GROUP = 12'h00C;
 
   logic          clk;
   logic          hclk;
@@ -50,6 +53,7 @@ module four_state_tb;
   logic [15:0]   scan_out;
 
   logic          released;
+  logic          read_checked;
   int            unknown_count;
 
   // The block is a define, set from the make include, so that the bench
@@ -119,10 +123,53 @@ module four_state_tb;
     @(posedge clk);
     released = 1'b1;
     repeat (CHECKED_CYCLES) @(posedge clk);
+    if (!read_checked) begin
+      unknown_count++;
+      $error("the read of BEAM_GROUP did not end by %0t ps", $time);
+    end
     if (unknown_count == 0)
       $display("FOUR_STATE_PASS at %0t ps: stream_out_side[0]=%b report_out_valid=%b ahb_readyout=%b ahb_resp=%b",
         $time, stream_out_side[0], report_out_valid, ahb_readyout, ahb_resp);
     $finish;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Register read
+  // ----------------------------------------------------------------------------
+
+  // One read of BEAM_GROUP after both resets, so that a register file field
+  // that hresetn leaves unknown shows on ahb_rdata.
+  initial begin
+    read_checked = 1'b0;
+    wait (released);
+    repeat (READ_DELAY) @(posedge hclk);
+
+    ahb_sel   <= 1'b1;
+    ahb_trans <= 2'b10;
+    ahb_write <= 1'b0;
+    ahb_size  <= 3'b010;
+    ahb_addr  <= ADDR_BEAM_GROUP;
+    @(posedge hclk);
+
+    ahb_sel   <= 1'b0;
+    ahb_trans <= 2'b00;
+    ahb_write <= 1'bx;
+    ahb_size  <= 'x;
+    ahb_addr  <= 'x;
+    @(negedge hclk);
+
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0) begin
+      unknown_count++;
+      $error("the read of BEAM_GROUP was answered with ahb_readyout=%b ahb_resp=%b", ahb_readyout, ahb_resp);
+    end
+    if ($isunknown(ahb_rdata)) begin
+      unknown_count++;
+      $error("ahb_rdata is unknown in the read of BEAM_GROUP at %0t ps: %b", $time, ahb_rdata);
+    end
+    else begin
+      $display("BEAM_GROUP read after reset: %h", ahb_rdata);
+    end
+    read_checked = 1'b1;
   end
 
   // ----------------------------------------------------------------------------
