@@ -1570,8 +1570,12 @@ small:
 
 Each block takes the island nearest to the BEAM_GROUP register, which lies
 within 2 um of the centre of the register file's cones (island 074 in r24,
-058 in b4_6), and a second island for the rest (058 in r24, 7 um away, and
-038 in b4_6, 14 um away). The tables give the spares that each patch uses.
+058 in b4_6), and the next islands for the rest (058 in r24, 7 um away, and
+038 and 031 in b4_6, 11 and 14 um away). The derivative needs four NAND2.
+With both NAND2 of islands 058 and 038 in use, 11 cells lay up to 19.2 um
+from a free NAND2, so one NAND2 is taken from island 031 and every placed
+cell keeps a free spare of each type within 18 um. The tables give the
+spares that each patch uses.
 
 ===================  ==============================  =================================
 Spare (r24)          Function                        Output
@@ -1600,7 +1604,7 @@ Spare (b4_6)         Function                        Output
 ``spare_038_inv0``   Inverted other legal terms      ``eco_legal_other_n``
 ``spare_038_nand0``  Legal terms with bit 3          ``eco_legal_refuse``
 ``spare_058_nand0``  Address bits 3:2 with the view  ``eco_read_select_n``
-``spare_038_nand1``  Address bits 5:4 low            ``eco_read_address_n``
+``spare_031_nand0``  Address bits 5:4 low            ``eco_read_address_n``
 ``spare_058_nor1``   Index 3 with the view           ``eco_read_select``
 ``spare_058_nand1``  Inverted read term              ``eco_read_term_n``
 ``spare_058_xnor``   Next ``ahb_rdata[3]``           ``eco_read_d``

@@ -46,7 +46,7 @@ max    = 0
 # neighbours included. A named neighbour may come back on its old tracks.
 [[goal]]
 figure = "nets_rerouted"
-max    = 29
+max    = 32
 
 [[macro]]
 name = "fakeram_256x128"

@@ -63,9 +63,9 @@ move     _42150_/A2  _11769_  eco_legal_refuse
 connect  spare_058_nand0/A    _11653_
 connect  spare_058_nand0/B    eco_beam_group_next
 connect  spare_058_nand0/Y    eco_read_select_n
-connect  spare_038_nand1/A    _11655_
-connect  spare_038_nand1/B    _11770_
-connect  spare_038_nand1/Y    eco_read_address_n
+connect  spare_031_nand0/A    _11655_
+connect  spare_031_nand0/B    _11770_
+connect  spare_031_nand0/Y    eco_read_address_n
 connect  spare_058_nor1/A     eco_read_select_n
 connect  spare_058_nor1/B     eco_read_address_n
 connect  spare_058_nor1/Y     eco_read_select
@@ -80,4 +80,4 @@ move     u_ahb.ahb_rdata\[3\]$_DFFE_PP_/D  _11894_  eco_read_d
 
 # Neighbours whose wires the detailed router moves when it routes the nets
 # above, named so that every rerouted net is in the patch
-reroute  _11904_
+reroute  _11904_  _12076_  net25119
