@@ -157,7 +157,7 @@ def port_units(outputs, instances, drivers):
 # a register or clock gate input other than the clock, an SRAM input or an
 # output port, counted in cells of any class passed on the way. Endpoints at
 # the same depth go to the unit that comes first in UNITS.
-def assign_units(combinational, instances, masters, ports):
+def assign_units(combinational, instances, masters, ports, spare_registers):
     loads = defaultdict(list)
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
@@ -169,7 +169,6 @@ def assign_units(combinational, instances, masters, ports):
     # A spare flop that an ECO took into use carries no unit in its name. It
     # belongs to the unit of a named register that its output reaches
     # directly, on a data or scan input.
-    spare_registers = {}
     for name, (master, pins) in instances.items():
         if unit_of(name) is not None or name in combinational or not name.startswith(spare_prefix()):
             continue
@@ -246,6 +245,11 @@ class Netlist:
         self.left_out = 0
         self.drivers = {}
         self.polarity_registers = {}
+        self.spare_registers = {}
+
+    def register_unit(self, name):
+        unit = unit_of(name)
+        return unit if unit is not None else self.spare_registers.get(name)
 
 
 def class_cells(netlist_path, lef_paths=None):
@@ -316,7 +320,7 @@ def class_cells(netlist_path, lef_paths=None):
     combinational = {name for name, label in classes.items() if label not in ("SRAMs", "flops and clock gates",
                                                                              "tie cells")}
     ports = port_units(outputs, instances, drivers)
-    nearest = assign_units(combinational, instances, masters, ports)
+    nearest = assign_units(combinational, instances, masters, ports, netlist.spare_registers)
     for name, label in classes.items():
         if label is None:
             if nearest[name] is None:

@@ -340,7 +340,7 @@ def measure(run_dir, config, lefs=None, netlist_path=None, instances_path=None):
             by_unit[label[len("logic, "):]]["logic"] += power
         elif label in ("flops and clock gates", "register polarity"):
             register = netlist.polarity_registers.get(name, name)
-            unit = unit_of(register)
+            unit = netlist.register_unit(register)
             if unit is None:
                 raise CheckError(f"cannot class {name}: no unit holds {register}")
             by_unit[UNITS[unit][0]]["registers"] += power
