@@ -33,3 +33,37 @@ sorrel_bpe_b4,setup_slack_ns,0.041095
 sorrel_bpe_b4,synth_cells,41546
 sorrel_bpe_b4,timed_endpoints,48234
 sorrel_bpe_b4,wire_length_um,614665
+sorrel_bpe_b4_beam_group_range,bench_list_ready_cycles,59
+sorrel_bpe_b4_beam_group_range,bench_merge_cycles,5
+sorrel_bpe_b4_beam_group_range,bench_passthrough_cycles,2
+sorrel_bpe_b4_beam_group_range,bench_symbol_cycles,3276
+sorrel_bpe_b4_beam_group_range,cell_area_um2,8447.83
+sorrel_bpe_b4_beam_group_range,core_area_um2,26307
+sorrel_bpe_b4_beam_group_range,die_area_um2,27334.6
+sorrel_bpe_b4_beam_group_range,excepted_endpoints,2907
+sorrel_bpe_b4_beam_group_range,exceptions,17
+sorrel_bpe_b4_beam_group_range,hold_slack_ns,0.005171
+sorrel_bpe_b4_beam_group_range,max_delays_ns,10.8888
+sorrel_bpe_b4_beam_group_range,period_ns,0.8888
+sorrel_bpe_b4_beam_group_range,power_mw,34.4539
+sorrel_bpe_b4_beam_group_range,setup_slack_ns,0.041095
+sorrel_bpe_b4_beam_group_range,synth_cells,41313
+sorrel_bpe_b4_beam_group_range,timed_endpoints,48238
+sorrel_bpe_b4_beam_group_range,wire_length_um,614815
+sorrel_bpe_beam_group_range,bench_list_ready_cycles,95
+sorrel_bpe_beam_group_range,bench_merge_cycles,5
+sorrel_bpe_beam_group_range,bench_passthrough_cycles,2
+sorrel_bpe_beam_group_range,bench_symbol_cycles,3276
+sorrel_bpe_beam_group_range,cell_area_um2,10167.2
+sorrel_bpe_beam_group_range,core_area_um2,27202.6
+sorrel_bpe_beam_group_range,die_area_um2,44345.1
+sorrel_bpe_beam_group_range,excepted_endpoints,2907
+sorrel_bpe_beam_group_range,exceptions,17
+sorrel_bpe_beam_group_range,hold_slack_ns,0.008993
+sorrel_bpe_beam_group_range,max_delays_ns,10.8888
+sorrel_bpe_beam_group_range,period_ns,0.8888
+sorrel_bpe_beam_group_range,power_mw,47.9669
+sorrel_bpe_beam_group_range,setup_slack_ns,0.022481
+sorrel_bpe_beam_group_range,synth_cells,49945
+sorrel_bpe_beam_group_range,timed_endpoints,61170
+sorrel_bpe_beam_group_range,wire_length_um,723795
