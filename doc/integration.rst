@@ -359,19 +359,22 @@ synchronizer, so ``rst_n`` drives the compute reset directly. A chain may
 invert between flops, because every flop has an inverted output only, and the
 test patterns must follow the netlist's chain order. The synchronizer flops
 stay off the chains. Only functional and shift modes are constrained. The
-table gives the chains and the shift timing of run r23. A shift simulation
-of the netlist passed through every chain at 100 MHz.
+table gives the chains of the handed-off layout r24e1, the BEAM_GROUP range
+ECO of release 1.6 on r24, whose new register lengthens chain 15 by one flop
+(Sorrel-BPE Specification, section 15.4), and its shift timing from the
+whole sign-off run of r24e1. A shift simulation of the netlist passed through
+every chain at 100 MHz.
 
 ================================  ===========================================
 Figure                            Value
 ================================  ===========================================
 Chains 0 to 14, ``clk``           916 flops each, 915 in chains 0, 3, 6, 9 and
                                   12
-Chain 15, ``hclk``                302 flops
-Flops on the chains               14,037
+Chain 15, ``hclk``                303 flops (302 before the ECO)
+Flops on the chains               14,038
 Longest load                      916 shift cycles, 9.16 us at 100 MHz
-Shift setup slack, SS             +211.1 ps
-Shift hold slack, FF              +8.6 ps
+Shift setup slack, SS             +196.0 ps
+Shift hold slack, FF              +9.0 ps
 Chain ends from the scan pins     Up to 230 um (run r22)
 ================================  ===========================================
 
@@ -442,7 +445,10 @@ within that load.
 ----------
 
 ``make handoff`` collects the views of the routed block and the reports of
-its checks. The table gives each file and the corner it holds.
+its checks. From release 1.6 the handed-off layout of each block is its ECO
+layout (r24e1 and b4_6e1), the base layout of release 1.5 with the BEAM_GROUP
+range ECO in metal, and the MANIFEST names the ECO, its spare patch and the
+base layout. The table gives each file and the corner it holds.
 
 =========================  ==============  ==================================
 View                       Corner          Content

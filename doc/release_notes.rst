@@ -2,7 +2,121 @@
 Sorrel-BPE Release Notes
 ==============================
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 fixes the range of BEAM_GROUP in both blocks by a functional
+metal-only ECO, ``beam_group_range``, on the base layers of release 1.5.
+BEAM_GROUP becomes a 4-bit field, and APPLY now answers ERROR for 4 to 15 in
+``sorrel_bpe`` and for 8 to 15 in ``sorrel_bpe_b4``, where the 3-bit field of
+the base layers took 8 to 15 modulo 8. The new bit is one register of the
+register file, built with its enable, reset, read and legal-set term from
+the spare islands of release 1.5: 11 spares in ``sorrel_bpe`` and 12 in the
+derivative, no cell added, removed, moved or resized. The RTL, the
+synthesis and flow scripts, both synthesized netlists and the base layouts
+r24 and b4_6 are those of release 1.5. The RTL, model and bench changes are
+patches in ``eco/beam_group_range/`` that make applies to a copy. Release 1.6
+hands off the ECO layouts, r24e1 and b4_6e1.
+
+The whole sign-off runs of both ECO layouts with ``--record``, under their
+ECO configurations with the patched bench, the reference netlist of the
+patched RTL, the frozen base and the ECO's goals, gave SIGNOFF PASS, 29
+checks each (``runs/signoff_1_6.rst``). Every own check of the project passed
+on both ECO layouts, the spare check now in a mode for patched layouts. The
+records of the release are ``runs/eco_1_6.rst`` (the change, the bench
+hunks, the mapping and the paths) and ``runs/signoff_1_6.rst`` (the whole
+runs, own checks, DRC seeds, hand-off, the rebuild in fresh clones and CI).
+
+2 Changes Since Release 1.5
+===========================
+
+The table lists the changes and what each gained.
+
+=====================================  ========================================================
+Change                                 Effect
+=====================================  ========================================================
+Interface specification, section 5.1   BEAM_GROUP bits 3:0, wrap modulo 16, ERROR for 4 to 15
+                                       and 8 to 15; what the base layers' RTL does instead
+ECO ``beam_group_range``               RTL, model and bench patches, spare patches of r24 and
+(``eco/beam_group_range/``)            b4_6, ECO layouts r24e1 and b4_6e1
+Make rules of a functional ECO         Patched copy (stops on a stale patch), reference
+(``scripts/eco_fix.mk``)               netlist by the unchanged synthesis script, ECO layout,
+                                       patched bench, joined paths, whole sign-off, picture
+ECO sign-off configurations            Locked limits, patched bench and design description,
+(``signoff/*_beam_group_range.toml``)  reference netlist, frozen base, goals of no cell
+                                       added, removed, moved or resized and the named nets
+Own checks on ECO layouts              ``make fix-checks``; the spare check takes the patch and
+(``scripts/eco_fix_checks.mk``)        fails on a used spare it does not name; the four-state
+                                       run reads BEAM_GROUP after reset; cell and power classes
+                                       class used spares by function
+Hand-off from the ECO layouts          The MANIFEST names the ECO, its spare patch, its base
+                                       layout and every chain's length
+CI                                     Patches applied to a copy, model tests and the patched
+                                       bench on the patched RTL for both blocks
+Review items DR-22 to DR-24            Bench patch apart from the RTL patch, the wrap modulo
+                                       16, the new register in chain 15
+=====================================  ========================================================
+
+3 Figures
+=========
+
+The table gives the main figures of the ECO layouts, from the whole sign-off
+runs and the project's checks on them, against their base layouts of release
+1.5.
+
+=========================================  ========================  ========================
+Figure                                     ``sorrel_bpe`` r24e1      ``sorrel_bpe_b4`` b4_6e1
+                                           (r24)                     (b4_6)
+=========================================  ========================  ========================
+Setup, func, SS                            +22.5 ps (+22.5)          +41.1 ps (+41.1)
+Hold, worst over both modes, FF            +9.0 ps (+9.0)            +5.2 ps (+5.2)
+Port register skew, SS                     27.4 ps (27.4)            32.5 ps (32.5)
+Cells added, removed, resized, moved       0, 0, 0, 0                0, 0, 0, 0
+Rerouted nets, named by the patch          29 of 30                  30 of 32
+Spares used / free                         11 / 1,189                12 / 932
+Worst distance to a free spare of a type   15.5 um (15.5)            15.4 um (15.4)
+Registers, reference netlist               14,048 (14,047)           11,104 (11,103)
+Chain 15                                   303 flops (302)           303 flops (302)
+Power, workload at TT                      47.97 mW (47.97)          34.45 mW (34.45)
+Mutants, all / control                     100% / 95%                96.7% / 85%
+Models, SS / TT / FF                       0.54 / 0.33 / 0.33 ps     0.57 / 0.37 / 0.34 ps
+Abutted pair, setup / hold, models         +398.5 / +74.2 ps         +403.4 / +70.2 ps
+=========================================  ========================  ========================
+
+4 Open Items
+============
+
+The items below stay open in release 1.6, each with its cause. Those of
+release 1.5 that this release does not name stay as they were.
+
+=====================================  ========================================================
+Item                                   Cause
+=====================================  ========================================================
+Whole ``make signoff`` of a clean      About three hours a block; two clones beside the ECO
+clone not run in full                  runs ran out of memory and were stopped. Fresh clones
+                                       rebuilt the base and ECO layouts byte for byte, and
+                                       the base layouts' inputs are those of release 1.5
+Wrap of 16 and up                      By design: the field is 4 bits, and firmware must
+                                       refuse groups from 16 up (DR-23)
+Bit 3 outside the holding set          Not visible to the bench; the fabric-reset checks and
+                                       the 16 + G check cannot fail on the base RTL
+Rerouted nets bounded, not equal       A named neighbour can come back on its old tracks
+                                       (29 of 30, 30 of 32)
+Joined paths read by the flow's timer  The sign-off reports only the worst path of a check
+=====================================  ========================================================
+
+5 Rebuilding Releases 1.0 to 1.5
+================================
+
+Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
+``839b13b`` for release 1.1, ``18bdf0e`` for release 1.2, ``0c68f07`` for
+release 1.3, ``747bdea`` for release 1.4 and ``9d0051e`` for release 1.5. A
+clean clone of the commit, with the locked files of that release beside it,
+runs ``make signoff`` and then ``make handoff``. Release 1.6 keeps the lock
+of release 1.5. Its commits rebuild the base layouts of release 1.5 byte for
+byte, but hand off the ECO layouts.
+
+6 Release 1.5
 =============
 
 Release 1.5 is commit ``9d0051e``. It lays out both blocks again with
@@ -38,7 +152,7 @@ steps of ``make signoff``, SIGNOFF PASS with 29 checks each, own checks,
 function checks and ECO rehearsals passed, and ``make handoff`` wrote both
 hand-offs (``runs/release_1_5.rst``).
 
-2 Changes Since Release 1.4
+7 Changes Since Release 1.4
 ===========================
 
 The table lists the changes and what each gained.
@@ -71,7 +185,7 @@ Metal-only ECO stage                   Patch format, validation, reroute of touc
 (``make eco-patch``, ``eco-signoff``)  rehearsal patches and ECO sign-off configurations
 =====================================  ========================================================
 
-3 Figures
+8 Figures
 =========
 
 The table gives the main figures of both layouts, from the whole sign-off
@@ -96,7 +210,7 @@ SLVT share                                 7.7% (7.4%)               12.9% (6.3%
 Mutants, all / control                     96.7% / 95%               96.7% / 85%
 =========================================  ========================  ========================
 
-4 Open Items
+9 Open Items
 ============
 
 The items below stay open in release 1.5, each with its cause. Those of
@@ -119,8 +233,8 @@ only                                   is specified, not rehearsed; no make rule
 Derivative's SLVT share 12.9%          Up from 6.3%, within the 35% limit; not broken down
 =====================================  ========================================================
 
-5 Rebuilding Releases 1.0 to 1.4
-================================
+10 Rebuilding Releases 1.0 to 1.4
+=================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
 ``839b13b`` for release 1.1, ``18bdf0e`` for release 1.2, ``0c68f07`` for
@@ -129,8 +243,8 @@ with the locked files of that release beside it, runs ``make signoff`` and
 then ``make handoff``. The locked files of release 1.5 hold a die goal and a
 list of open items that the older commits predate.
 
-6 Release 1.4
-=============
+11 Release 1.4
+==============
 
 Release 1.4 is commit ``747bdea``. It adds a second hardened block,
 ``sorrel_bpe_b4``, the 4-beam derivative of ``sorrel_bpe`` with five SRAMs.
@@ -168,8 +282,8 @@ PASS for each with the lock and the record among 29 checks and passed their
 own and function checks, and ``make handoff`` wrote both hand-offs
 (``runs/release_1_4.rst``).
 
-7 Changes Since Release 1.3
-===========================
+12 Changes Since Release 1.3
+============================
 
 The table lists the changes and what each gained.
 
@@ -203,8 +317,8 @@ Own checks by block                    Names, SRAM and scan-chain counts from th
 Release-inputs check                   ``--derivative`` lists a derivative's own files apart
 =====================================  ========================================================
 
-8 Figures
-=========
+13 Figures
+==========
 
 The table gives the main figures of both blocks, from the whole sign-off runs
 on r23 (release 1.3) and on b4_5 (release 1.4) and the project's checks on
@@ -233,8 +347,8 @@ Models, SS / TT / FF                       0.53 / 0.35 / 0.33 ps     0.53 / 0.37
 Abutted pair, setup at SS / hold at FF     +390.8 / +80.2 ps         +392.1 / +62.4 ps
 =========================================  ========================  ========================
 
-9 Open Items
-============
+14 Open Items
+=============
 
 The items below stay open in release 1.4, each with its cause. The items of
 release 1.3 stay as they were for ``sorrel_bpe``.
@@ -261,7 +375,7 @@ Group 8 cannot be written              BEAM_GROUP is a 3-bit field, so a write o
                                        group 0 and no APPLY refuses it
 =====================================  ========================================================
 
-10 Rebuilding Releases 1.0 to 1.3
+15 Rebuilding Releases 1.0 to 1.3
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -271,7 +385,7 @@ runs ``make signoff`` and then ``make handoff``. Release 1.3's and release
 1.2's layout is r23, release 1.1's r22 and release 1.0's r21. Their figures
 are those of sections 11 to 30.
 
-11 Release 1.3
+16 Release 1.3
 ==============
 
 Release 1.3 strengthens the testbench of ``sorrel_bpe`` and signs off layout
@@ -294,7 +408,7 @@ show it equivalent to the design at the block's ports.
 The same kind of hole was looked for in every counter, status bit and
 register field, and a ninth bench run closes the gaps that were found.
 
-12 Changes Since Release 1.2
+17 Changes Since Release 1.2
 ============================
 
 The table lists the changes and what each gained.
@@ -320,12 +434,12 @@ Release-inputs check, bench mode       ``RELEASE_ARGS=--bench-release`` allows c
                                        bench and its cases, and fails on any other input
 =====================================  ========================================================
 
-13 Figures
+18 Figures
 ==========
 
 The table gives the figures of the bench in the whole sign-off runs of
 release 1.2 and release 1.3 on r23. Every figure of the layout is unchanged
-(section 18).
+(section 23).
 
 =========================================  ========================  ========================
 Figure                                     Release 1.2               Release 1.3
@@ -334,13 +448,13 @@ Bench runs                                 8                         9
 RTL simulation of all runs                 10.6 s                    11.1 s
 Coverage, lines and branches               100% / 100%               100% / 100%
 Mutants, all / control                     96.7% / 95%               96.7% / 95%
-Survivors                                  31, 98                    31, 98 (see section 11)
+Survivors                                  31, 98                    31, 98 (see section 16)
 Counters taken to 255 by a run             UNMERGED                  UNMERGED, SHORT, SKIPPED,
                                                                      UNPAIRED, DUPLICATE, LATE,
                                                                      MASK_REJECT (injection)
 =========================================  ========================  ========================
 
-14 Open Items
+19 Open Items
 =============
 
 The items below stay open in release 1.3, each with its cause. The items of
@@ -366,7 +480,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-15 Rebuilding Releases 1.0 to 1.2
+20 Rebuilding Releases 1.0 to 1.2
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -375,7 +489,7 @@ the commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Release 1.2's layout is r23, release 1.1's r22 and release
 1.0's r21. Their figures are those of sections 16 to 30.
 
-16 Release 1.2
+21 Release 1.2
 ==============
 
 Release 1.2 recovers power of ``sorrel_bpe`` without a change of function,
@@ -395,7 +509,7 @@ pins, port budgets and cycle figures are unchanged. The clock insertion and
 skew rose within their limits, and the integration notes give the new
 figures of the clock, scan chains, power and the abutted pair.
 
-17 Changes Since Release 1.1
+22 Changes Since Release 1.1
 ============================
 
 The table lists the changes and what each gained, in the order of the
@@ -421,7 +535,7 @@ Four checks of the release             ``make power-classes``, ``gate-enables``,
                                        fail on a bad input
 =====================================  ========================================================
 
-18 Figures
+23 Figures
 ==========
 
 The table gives the main figures of the whole sign-off runs on r22 and r23
@@ -456,7 +570,7 @@ Hold cells                                 1,557                     514
 SLVT share                                 6.7%                      7.4%
 =========================================  ========================  ========================
 
-19 Open Items
+24 Open Items
 =============
 
 The items below stay open in release 1.2, each with its cause.
@@ -481,7 +595,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-20 Rebuilding Releases 1.0 and 1.1
+25 Rebuilding Releases 1.0 and 1.1
 ==================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0 and
@@ -490,7 +604,7 @@ files beside it, runs ``make signoff`` and then ``make handoff``. Release
 1.1's layout is r22 and release 1.0's is r21. Their figures are those of
 sections 21 to 24 and 26 to 30.
 
-21 Release 1.1
+26 Release 1.1
 ==============
 
 Release 1.1 recovers cells, area and power of ``sorrel_bpe`` without a
@@ -504,12 +618,12 @@ cells fell from 75,584 to 64,107 and the cell area from 11,663.7 to
 10,628.1 um2. The planned 50,000 cells are still missed by 28%, and the
 pending row ``placed_cells`` keeps the figure with its classes.
 
-The hand-off holds the same files as in release 1.0 (section 27). The own list
+The hand-off holds the same files as in release 1.0 (section 32). The own list
 is now ready 95 cycles after the last DMRS sample instead of 50, so the
 report words of a row leave 45 cycles later (Sorrel-BPE Integration Notes,
 Report timing). Every other port figure is unchanged.
 
-22 Changes Since Release 1.0
+27 Changes Since Release 1.0
 ============================
 
 The table lists the changes and what each gained, in the order of the
@@ -531,7 +645,7 @@ wires                                  sees
                                        cell it cannot class
 =====================================  ========================================================
 
-23 Figures
+28 Figures
 ==========
 
 The table gives the main figures of the whole sign-off runs on r21 and r22
@@ -562,7 +676,7 @@ Hold cells                                 497                       1,557
 SLVT share                                 3.6%                      6.7%
 =========================================  ========================  ========================
 
-24 Open Items
+29 Open Items
 =============
 
 The items below stay open in release 1.1, each with its cause.
@@ -587,7 +701,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The lane and power units keep their own copies
 =====================================  ========================================================
 
-25 Rebuilding Release 1.0
+30 Rebuilding Release 1.0
 =========================
 
 Release 1.0 is rebuilt from its commit, ``8d35492``. A clean clone of that
@@ -595,7 +709,7 @@ commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Its layout is r21, and its figures are those of sections
 11 to 15.
 
-26 Release 1.0
+31 Release 1.0
 ==============
 
 Release 1.0 hands ``sorrel_bpe`` to chip integration. The block is the uplink
@@ -607,7 +721,7 @@ SIGNOFF PASS. A clean clone of the release commit rebuilt the same layout,
 passed the whole sign-off and the block's own checks, and wrote the same
 hand-off. The RTL is the one frozen at commit ``a7955f4``.
 
-27 Content of Release 1.0
+32 Content of Release 1.0
 =========================
 
 ``make handoff`` writes the hand-off into ``build/handoff``, and its MANIFEST
@@ -634,7 +748,7 @@ The Sorrel-BPE Specification, the Sorrel-BPE Interface Specification and the
 Sorrel-BPE Integration Notes describe the block, its ports and registers, and
 its use in the row.
 
-28 Changes of Release 1.0 Since Layout r8
+33 Changes of Release 1.0 Since Layout r8
 =========================================
 
 The table lists the changes of this release against layout r8, the first
@@ -657,7 +771,7 @@ Pair and model reports in the          Worst edge paths, models and flat, per co
 hand-off
 =====================================  ========================================================
 
-29 Figures of Release 1.0
+34 Figures of Release 1.0
 =========================
 
 The table gives the main figures of the whole sign-off run on r21 and of the
@@ -685,7 +799,7 @@ SLVT share                                 3.6%
 Die                                        187.704 x 236.250 um (44,345.1 um2)
 =========================================  ==================================
 
-30 Open Items of Release 1.0
+35 Open Items of Release 1.0
 ============================
 
 The items below stay open in this release, each with its cause.

@@ -1570,8 +1570,8 @@ small:
 
 Each block takes the island nearest to the BEAM_GROUP register, which lies
 within 2 um of the centre of the register file's cones (island 074 in r24,
-058 in b4_6), and the next islands for the rest (058 in r24, 7 um away, and
-038 and 031 in b4_6, 11 and 14 um away). The derivative needs four NAND2.
+058 in b4_6), and the next islands for the rest (058 in r24, 8 um from
+island 074, and 031 and 038 in b4_6, 12 and 16 um from island 058). The derivative needs four NAND2.
 With both NAND2 of islands 058 and 038 in use, 11 cells lay up to 19.2 um
 from a free NAND2, so one NAND2 is taken from island 031 and every placed
 cell keeps a free spare of each type within 18 um. The tables give the
@@ -1650,14 +1650,55 @@ next to the register file serves.
 ==============================================  ========  ========  ========  ========
 Path                                            r24       ECO       b4_6      ECO
 ==============================================  ========  ========  ========  ========
-``ahb_wdata`` to the response registers, SS     +528.9    +480.1    +603.5    +549.3
-``ahb_wdata[3]`` to the response registers, SS  +596.3    +541.8    +623.5    +549.3
-Read data bit 3, SS                             +513.8    +399.4    +534.2    +405.8
-New register D, SS                                        +930.1              +932.6
-New register D, hold at FF                                +21.9               +25.1
+``ahb_wdata`` to the response registers, SS     +528.9    +480.1    +603.5    +549.9
+``ahb_wdata[3]`` to the response registers, SS  +596.3    +541.8    +623.5    +549.9
+Read data bit 3, SS                             +513.8    +399.4    +534.2    +405.7
+New register D, SS                                        +930.1              +929.6
+New register D, hold at FF                                +21.9               +24.3
 Scan link into the new register, hold at FF               +18.9               +18.2
-Scan link behind it, hold at FF                           +20.6               +21.3
+Scan link behind it, hold at FF                           +20.6               +21.0
 ==============================================  ========  ========  ========  ========
 
 The hold slacks are the same in func and in shift, since neither the period
 nor the scan enable enters them.
+
+15.6 Sign-off of the ECO layouts
+--------------------------------
+
+Each block has an ECO configuration, ``signoff/sorrel_bpe_beam_group_range.toml``
+and ``signoff/sorrel_bpe_b4_beam_group_range.toml``. It includes the block's
+locked limits, takes the design description, bench and model of the patched
+copy and the reference netlist as the synthesized netlist, and keeps the
+block's modes, scan, crossing and unread-input entries. Its frozen section
+starts from the base layout's DEF and keeps the base layers, pins, ports and
+outline. The base layers check compares cells, masters and places, not
+connections, so the added clock sink and the new order of chain 15 need no
+exception, and none is listed. The goals of the ECO are no cell added,
+removed, moved or resized, and at most as many rerouted nets as the spare
+patch names (30 in r24e1, 32 in b4_6e1). The patch names every net whose
+wires the stage destroys, the router's neighbours included, and the frozen
+check counts the nets whose wires differ. A named neighbour that comes back
+on its old tracks is not counted, so the count can be lower.
+
+The project's own checks run on the ECO layouts with ``make fix-checks``:
+every check of ``make checks`` with the patched design description, the
+spare check with the patch (the spares that the patch connects may be in
+use, and every other spare must be tied and open), and the four-state run on
+the patched RTL. ``make test-fix-spares`` drops the connections of one used
+spare from a copy of the patch, which must fail, and ``make
+test-fix-four-state`` leaves the new register without its reset, which must
+leave the read of BEAM_GROUP unknown. The base configurations keep judging
+r24 and b4_6 with the locked bench.
+
+15.7 Rebuilding the base and the ECO layouts
+--------------------------------------------
+
+The base layouts rebuild from ``rtl/``, the synthesis script and the flow
+scripts, which are those of release 1.5 (section 14.8). The ECO layouts
+rebuild from the base databases and the committed patches: ``make
+fix-source`` makes the patched copy, ``make fix-synth`` its reference
+netlist, and ``make fix-layout`` applies the spare patch to a copy of the
+routed base. No netlist, database or layout is committed. ``make signoff``
+runs, for each block, the base sign-off and checks and then the ECO's
+sign-off and checks, and ``make handoff`` writes the hand-off from the ECO
+layout.

@@ -136,6 +136,27 @@ b4_5    syn_b4 +      GDS         +26.7      0      +9.6       0          0     
         scan
 ======  ============  ==========  =========  =====  =========  =========  ======  =========  ==================
 
+Release 1.5 laid out both blocks again with spare islands, r24 and b4_6
+(``layout_1_5.rst``, ``signoff_1_5.rst``). Release 1.6 applies the
+BEAM_GROUP range ECO to them in metal, with no cell added, removed, moved or
+resized, and the ECO layouts are r24e1 and b4_6e1 (``eco_1_6.rst``,
+``signoff_1_6.rst``). The table gives all four with their sign-off figures,
+SS for setup and FF for hold; the area is the sign-off cell area. The
+rerouted nets of the ECO layouts stand in the overflow column's place: the
+ECO stage reroutes only the nets of its patch, with no global-route overflow
+to judge.
+
+======  ============  ==========  =========  =====  =========  ==============  ======  =========  ==================
+Run     Netlist       Stage       WNS        TNS    Hold WNS   Overflow or     Router  Area       Placed cells
+                                                               rerouted nets   DRC     um2
+======  ============  ==========  =========  =====  =========  ==============  ======  =========  ==================
+r24     syn6 + scan   GDS         +22.5      0      +9.0       0               0       10,167.2   59,574
+b4_6    syn_b4 +      GDS         +41.1      0      +5.2       0               0       8,447.8    50,909
+        scan
+r24e1   r24 + ECO     metal ECO   +22.5      0      +9.0       29              0       10,167.2   59,574
+b4_6e1  b4_6 + ECO    metal ECO   +41.1      0      +5.2       30              0       8,447.8    50,909
+======  ============  ==========  =========  =====  =========  ==============  ======  =========  ==================
+
 2 Records
 =========
 
@@ -195,4 +216,6 @@ Record                           Subject
 ``eco_1_5.rst``                  Rehearsal of the metal-only ECO stage on both blocks
 ``signoff_1_5.rst``              Whole sign-off runs and own checks on r24 and b4_6
 ``release_1_5.rst``              Clean clone of release 1.5, CI and DRC with four further seeds
+``eco_1_6.rst``                  BEAM_GROUP range ECO: change, bench hunks, mapping and joined paths
+``signoff_1_6.rst``              Whole sign-off runs, own checks and hand-off of r24e1 and b4_6e1
 ================================ ===================================================
