@@ -230,4 +230,15 @@ Target                    Result
                           joins, on the base and the ECO layout
 ``fix-signoff``           The whole sign-off of the ECO layout under
                           ``signoff/BLOCK_FIX.toml`` into ``signoff/``
+``fix-checks``            Every own check of the project on the ECO layout,
+                          with the patched design description and the spare
+                          check in its patch mode, and the bad inputs
+                          ``test-fix-spares`` and ``test-fix-four-state``
+``fix-drc-seeds``         The sign-off DRC on four further seeds
+``fix-picture``           ``layout/6_eco.png`` and ``6_eco_close.png``, the
+                          used spares and the new nets
 ========================  ====================================================
+
+``make handoff`` writes each block's hand-off from its ECO layout, and the
+MANIFEST names the ECO, its spare patch and the base layout with their
+checksums.
