@@ -34,6 +34,8 @@ VIEWS_DIR      ?= $(BLOCK_BUILD)/views
 PAIR_DIR       ?= $(BLOCK_BUILD)/pair
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_DIR    := $(BLOCK_BUILD)/signoff
+# Cores of a whole sign-off run, pinned so that two blocks can run side by side
+SIGNOFF_JOBS   ?= 6
 
 export BLOCK DESIGN_JSON FLOW_VARIANT
 
@@ -258,7 +260,7 @@ ci: model-test check-derived-top test-derived-top
 # functional ECO follows: its reference netlist, its layout on the base, the
 # whole sign-off of the ECO layout and every own check on it.
 signoff-block: $(LAYOUT_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks views check-models check-pair test-check-handoff-sdc test-check-pair-edges function-checks \
 	  eco-patch test-eco-patch
 	$(MAKE) test-fix-source fix-model-test fix-signoff fix-paths fix-checks
