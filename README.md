@@ -13,49 +13,118 @@ with nine 256x128 SRAMs, and four copies make a row. Its derivative
 `sorrel_bpe_b4` serves 4 beams with five SRAMs, and eight copies make a row.
 Both have the same ports, clocks, modes, port budgets and registers.
 
-| `sorrel_bpe`, layout r24 | `sorrel_bpe_b4`, layout b4_6 |
+| `sorrel_bpe`, ECO layout r24e1 | `sorrel_bpe_b4`, ECO layout b4_6e1 |
 |---|---|
-| ![Routed layout of sorrel_bpe (run r24)](doc/images/layout.png) | ![Routed layout of sorrel_bpe_b4 (run b4_6)](doc/images/layout_b4.png) |
-| ![Spare islands of r24, highlighted](doc/images/spares.png) | ![Spare islands of b4_6, highlighted](doc/images/spares_b4.png) |
+| ![Routed layout of sorrel_bpe (base r24)](doc/images/layout.png) | ![Routed layout of sorrel_bpe_b4 (base b4_6)](doc/images/layout_b4.png) |
+| ![Spares used by the BEAM_GROUP range ECO in r24e1, with its new nets](doc/images/eco_close.png) | ![Spares used by the BEAM_GROUP range ECO in b4_6e1, with its new nets](doc/images/eco_close_b4.png) |
 
-This is release 1.5, commit `9d0051e`. Both blocks are laid out again,
-layouts r24 and b4_6, from the netlists of release 1.4 in their frozen
-outlines, with spare islands in their base layers: 75 islands in
-`sorrel_bpe` and 59 in the derivative, each with two inverters, two NAND2,
-two NOR2, an AOI22, an OAI22, an XOR2, an XNOR2, a buffer, three scan flops
-and its own tie cells, so that every placed cell has a spare of each type
-within 18 um. A scripted metal-only ECO stage (`make eco-patch`, patch format
-in [eco/README.rst](eco/README.rst)) was rehearsed on both layouts with an
-inverter pair in front of a register-file input, and passed the frozen,
-equivalence, slack, electrical, routing, LVS and DRC checks of the ECO
-sign-off configurations (`runs/eco_1_5.rst`). The margins that releases 1.2
-and 1.4 left are taken back at their causes: no scan chain starts or ends
-behind the early holding gate, the derivative's port registers are clocked
-in two regions by height, and the stream and report inputs are padded to a
-5 ps hold margin, the measured difference between the flow and the sign-off.
-Port registers now lie 27.4 and 32.5 ps from their mean at SS (40.9 and 41.6
-before, limit 44.4), and the derivative's input-port hold cells fell from 531
-to 17 (`runs/layout_1_5.rst`). The whole sign-off runs with `--record` on r24
-and b4_6 gave **SIGNOFF PASS**, 28 checks each with the lock and both die
-goals among them (`runs/signoff_1_5.rst`). Fresh clones of `9d0051e`,
-with the locked files beside them, rebuilt both blocks byte for byte as r24
-and b4_6 with the per-block steps of `make signoff`, which gave SIGNOFF PASS
-for each with 29 checks (lock and record included) and passed their own
-checks, function checks and ECO rehearsals, and `make handoff` wrote both
-hand-offs, in 113 minutes side by side (`runs/release_1_5.rst`). The release
-notes are in
+This is release 1.6. It fixes the range of BEAM_GROUP in both blocks by a
+functional metal-only ECO, `beam_group_range`, on the base layers of release
+1.5 (layouts r24 and b4_6): BEAM_GROUP becomes a 4-bit field, and APPLY
+answers ERROR for 4 to 15 in `sorrel_bpe` and 8 to 15 in `sorrel_bpe_b4`
+(interface specification, section 5.1). The new bit is one register of the
+register file, with its enable, synchronous reset, read and legal-set term,
+built from 11 spares of two islands in `sorrel_bpe` and 12 spares of three
+islands in the derivative, and cut into scan chain 15. No cell was added,
+removed, moved or resized. `rtl/`, the synthesis and flow scripts, both
+synthesized netlists and the base layouts stay those of release 1.5. The RTL,
+model and bench changes are patches in [eco/beam_group_range/](eco/beam_group_range)
+that make applies to a copy (specification, section 15). Release 1.6 hands
+off the ECO layouts r24e1 and b4_6e1.
+
+The whole sign-off runs of r24e1 and b4_6e1 with `--record`, under their ECO
+configurations (locked limits, the patched bench on the patched RTL, the
+reference netlist of the patched copy, the frozen base layers, pins, ports
+and outline, and the ECO's goals), gave **SIGNOFF PASS**, 29 checks each
+(`runs/signoff_1_6.rst`), and every own check of the project passed on both,
+with the spare check in its mode for patched layouts. `make handoff` wrote
+both hand-offs from the ECO layouts, with chain 15 one flop longer (303).
+Fresh clones rebuilt both base layouts and both ECO layouts byte for byte;
+the whole `make signoff` of a clean clone was not run in full (open items).
+The figures below come from the files of commit `c6bbb38`, on which the ECO
+layouts and their sign-off runs were made; the commits after it changed no
+input of those runs. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
+
+Release 1.5 is commit `9d0051e`: layouts r24 and b4_6 with spare islands in
+their base layers, the metal-only ECO stage and its rehearsal, SIGNOFF PASS
+on both (`runs/signoff_1_5.rst`, `runs/release_1_5.rst`).
 
 Release 1.4 is commit `747bdea`, release 1.3 commit `0c68f07`, release 1.2
 commit `18bdf0e`, release 1.1 commit `839b13b` and release 1.0 commit
-`8d35492`, with layouts r23 and b4_5, r23, r23, r22 and r21. A clean clone
+`8d35492`, with layouts r23 and b4_5, r23, r23, r22 and r21. Release 1.5's
+base layouts r24 and b4_6 are also rebuilt by the commits of release 1.6. A clean clone
 of any of these commits, with the locked files of its release beside it,
 rebuilds that release with `make signoff` and `make handoff`, as the release
 notes describe. The lock of release 1.5 holds the testbench and case folders
 of 1.4 unchanged and adds the derivative's die goal and the locked list of
 open items, so the older commits are checked against their own locked files.
 
-## Targets and results of `sorrel_bpe`
+## Targets and results of the ECO layout r24e1 (`sorrel_bpe`)
+
+Release 1.6 hands off r24e1. Every figure comes from the whole sign-off run
+of its ECO configuration with `--record` (`runs/signoff_1_6.rst`), the ECO
+record (`runs/eco_1_6.rst`) and the project's own checks on it (`make
+fix-checks`, `make handoff`), unless the row names another. Figures that the
+ECO cannot move and that no check measured again are those of r24, below.
+
+| Target | Limit | Result |
+|---|---|---|
+| BEAM_GROUP range, ERROR for 4 to 15, 16 taken as group 0 | bench | pass, patched bench on the patched RTL and the ECO netlist (bench, gatesim) |
+| Metal only: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (frozen, base layers, pins, ports and outline unchanged) |
+| Rerouted nets | at most the 30 the patch names | 29 |
+| Equivalence to the reference netlist of the patched RTL, and to the patched RTL | proof | pass (equiv, rtl) |
+| Setup, func, SS / TT / FF | >= 0 | +22.5 / +169.0 / +225.0 ps (as r24) |
+| Hold, func, SS / TT / FF | >= 0 | +28.0 / +17.0 / +9.0 ps (r24: +17.1 at TT) |
+| Setup / hold, shift (100 MHz) | >= 0 | +196.0 ps at SS / +9.0 ps at FF (as r24) |
+| Joined paths, SS: `ahb_wdata` to response registers / read of bit 3 | >= 0 | +480.1 / +399.4 ps (flow timer, `make fix-paths`; r24 +528.9 / +513.8) |
+| New register: D hold / scan link hold at FF | >= 0 | +21.9 / +18.9 ps (flow timer) |
+| Port register skew, `clk`, SS | <= 44.4 ps | 27.4 (19.3 / 14.3 at TT / FF, as r24) ps |
+| Clock insertion / skew / pin slew, `clk`, SS | <= 350 / 80 / 60 ps | 328.3 / 56.7 / 44.9 ps; `hclk` 309 sinks, 2.2 ps skew |
+| Clock gate enables, all 81 / SRAM input hold at FF | >= 0 | +218.5 ps setup at SS, +82.8 ps hold at FF / +10.2 ps |
+| Scan shift through every chain | pass | pass; chain 15 of 303 flops, 14,038 on the chains |
+| Four-state, patched RTL and ECO netlist | no unknown output | pass, BEAM_GROUP read known after reset; fails with the new register unreset |
+| Spare check, patched layout | used spares named, others tied and open, 18 um | pass; 11 used, worst distance to a free spare 15.5 um; fails on a used spare that the patch does not name |
+| SLVT share | <= 35% | 7.7% |
+| Static IR drop per rail | <= 3% | 0.54% VDD, 0.51% VSS, estimate |
+| Power, workload at TT | about 100 mW planned | 47.97 mW, estimate |
+| Coverage / mutants, all / control (patched bench) | >= 90% / 85% / 70% | 100% / 100% / 95%; survivor 98 (release 1.4's 31 no longer drawn) |
+| Liberty models against the block, SS / TT / FF | <= 10 ps | 0.54 / 0.33 / 0.33 ps |
+| Abutted pair, setup at SS / hold at FF | >= 0 | +398.5 / +74.2 ps (models), +399.0 / +74.2 ps (flat) |
+| Hand-off SDC against `constraints/` | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass; DRC seeds: seeds 19 and 20 pass (92 of 456 windows each); 21 and 22 not run to the end |
+
+## Targets and results of the ECO layout b4_6e1 (`sorrel_bpe_b4`)
+
+Release 1.6 hands off b4_6e1. The sources of the figures are those of r24e1.
+
+| Target | Limit | Result |
+|---|---|---|
+| BEAM_GROUP range, ERROR for 8 to 15, 16 taken as group 0 | bench | pass, patched bench on the patched RTL and the ECO netlist (bench, gatesim) |
+| Metal only: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (frozen, base layers, pins, ports and outline unchanged) |
+| Rerouted nets | at most the 32 the patch names | 30 |
+| Equivalence to the reference netlist of the patched RTL, and to the patched RTL | proof | pass (equiv, rtl) |
+| Setup, func, SS / TT / FF | >= 0 | +41.1 / +184.6 / +235.6 ps (as b4_6) |
+| Hold, func, SS / TT / FF | >= 0 | +14.0 / +11.7 / +9.6 ps (as b4_6) |
+| Setup / hold, shift (100 MHz) | >= 0 | +224.6 ps at SS / +5.2 ps at FF (as b4_6) |
+| Joined paths, SS: `ahb_wdata` to response registers / read of bit 3 | >= 0 | +549.9 / +405.7 ps (flow timer; b4_6 +603.5 / +534.2) |
+| New register: D hold / scan link hold at FF | >= 0 | +24.3 / +18.2 ps (flow timer) |
+| Port register skew, `clk`, SS | <= 44.4 ps | 32.5 ps |
+| Clock insertion / skew / pin slew, `clk`, SS | <= 350 / 80 / 60 ps | 331.9 / 60.2 / 45.1 ps; `hclk` 309 sinks, 3.0 ps skew |
+| Clock gate enables, all 53 / SRAM input hold at FF | >= 0 | +144.4 ps setup at SS, +97.6 ps hold at FF / +23.6 ps |
+| Scan shift through every chain | pass | pass; chain 15 of 303 flops, 11,094 on the chains |
+| Four-state, patched RTL and ECO netlist | no unknown output | pass, fails with the new register unreset |
+| Spare check, patched layout | used spares named, others tied and open, 18 um | pass; 12 used, worst distance to a free spare 15.4 um (19.2 um before one NAND2 moved to island 031) |
+| SLVT share | <= 35% | 12.9% |
+| Static IR drop per rail | <= 3% | 0.70% VDD, 1.42% VSS, estimate |
+| Power, workload at TT | about 33 mW planned | 34.45 mW, estimate (power classes 34.454 of 34.454 mW) |
+| Coverage / mutants, all / control (patched bench) | >= 90% / 85% / 70% | 100% / 96.7% / 85%; survivors 32 (release 1.4's 31), 98, 104, 110 |
+| Liberty models against the block, SS / TT / FF | <= 10 ps | 0.57 / 0.37 / 0.34 ps |
+| Abutted pair, setup at SS / hold at FF | >= 0 | +403.4 / +70.2 ps (models), +403.9 / +70.2 ps (flat) |
+| Hand-off SDC against `constraints/` | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass; DRC seeds: seeds 19 to 22 pass (57 of 285 windows each) |
+
+## Targets and results of `sorrel_bpe`, base layout r24 (release 1.5)
 
 Every figure comes from layout r24: the whole sign-off run with `--record`
 (`runs/signoff_1_5.rst`), the layout and spare records
@@ -102,7 +171,7 @@ another.
 | Nine 256x128 SRAMs | 9 | 9 |
 | Standard cells | about 50,000 | 49,552 synthesized, 59,574 placed with the spares, 58,374 without (**missed** as placed) |
 
-## Targets and results of `sorrel_bpe_b4`
+## Targets and results of `sorrel_bpe_b4`, base layout b4_6 (release 1.5)
 
 Every figure comes from layout b4_6: the whole sign-off run with `--record`
 (`runs/signoff_1_5.rst`), the layout and spare records and the project's own
@@ -199,12 +268,6 @@ Of both:
   10 ps, the largest measured difference between the flow and the sign-off on
   them being 4.4 ps (b4_5). A layout whose difference is larger would show it
   as a thinner sign-off hold figure there.
-- The ECO stage was rehearsed with an inverter pair only. The hook-up of a
-  used spare flop to a clock leaf and a scan chain (specification, section
-  14.7) was not rehearsed, no make rule yet applies an RTL patch to a copy of
-  the sources, and the rehearsal layouts had eight sign-off checks, not the
-  whole run. The committed patches name nets and islands of r24 and b4_6:
-  after a new layout, `make eco-check` tells whether they still apply.
 - The SRAMs have a typical-only timing and power view, so every path through
   them and the power and IR figures are estimates.
 - The sign-off DRC samples a fifth of the windows a run. Four further seeds
@@ -212,12 +275,40 @@ Of both:
   share is not in the command's output.
 - The equivalence job treats an x of the RTL as free.
 - The narrowing logic of `bpe_store` and `bpe_power` repeats in shape.
-- `BEAM_GROUP` is a 3-bit field, so group 8 cannot be written at 4 beams: a
-  write of 8 stores group 0, which the bench checks, and no APPLY refuses it.
 
+Of the BEAM_GROUP range ECO (release 1.6):
+
+- The whole `make signoff` of a clean clone, all four configurations with
+  every own check (about three hours a block), was not run in full. Two
+  clean clones ran out of memory beside the ECO runs and were stopped. Fresh
+  clones rebuilt the base and ECO layouts and netlists byte for byte,
+  The base layouts were not signed off again in this release, since no input
+  of theirs changed (`runs/signoff_1_6.rst`, section 5); release 1.5's runs
+  stand for them.
+- A write of 16 or more wraps modulo 16 and is taken as its low four bits, so
+  firmware must refuse groups from 16 up itself (DR-23). Refusing every value
+  from bit 3 up would need an OR of 29 data bits.
+- The holding set and the compute side keep three bits. No bench check can
+  see that bit 3 stays out of the holding set, and the two fabric-reset
+  checks and the 16 + G check of the bench patch cannot fail on the base RTL
+  (they were seen to fail on a bench without the resets and on a mutant).
+- The proofs and the injection run of the survivors run on the base RTL; the
+  patched RTL changes none of their modules.
+- The spare patches are written by hand from the base netlists, and the
+  router's neighbour nets were named after trial runs of the stage. The goal
+  bounds the rerouted nets by the named ones (29 of 30, 30 of 32), since a
+  named neighbour can come back on its old tracks.
+- The joined paths and the new register's hold are read with the flow's
+  timer and extraction (`make fix-paths`); the sign-off checks every path
+  but reports only the worst.
+- The sign-off DRC samples a fifth of the windows a run; seeds 21 and 22 of r24e1 were cut off by a restart of the machine and are not run to the end.
+
+Closed in release 1.6: the BEAM_GROUP range of both blocks (group 8 and up
+refused), and the open items of the ECO rehearsal: a spare flop is hooked to a
+clock leaf and chain 15, make applies an RTL patch to a copy, the ECO
+layouts had the whole sign-off, and the spare check runs on patched layouts.
 Closed in release 1.5: the port register margins of both blocks (DR-19), the
-derivative's input-port hold cells, and its outline goal, which the locked
-limits now hold.
+derivative's input-port hold cells, and its outline goal.
 
 ## Building
 
@@ -228,17 +319,19 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for both blocks side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `9d0051e` ran it in 32 minutes with an empty HOME, beside the clean clone |
+| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for both blocks side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test, and the ECO's patched copy with its stale-patch test, patched model tests and patched bench. A fresh clone of commit `99d074a` ran it in 33 minutes with an empty HOME, beside a sign-off run |
 | `make BLOCK=sorrel_bpe_b4 ...` | Any target below for the derivative, in `build/sorrel_bpe_b4/`; without `BLOCK`, a target acts on `sorrel_bpe` in `build/`, except `ci`, `signoff` and `handoff`, which run both blocks |
 | `make function-checks` | `proofs test-proofs` and `inject inject-verilator test-inject`: for `sorrel_bpe` the mask proof, the chain for mutant 98 and the structural check; for the derivative the mask proof at 4 beams and the proofs of its survivors 98, 104 and 110; each with a bad input that must fail; then the fault-injection run in the simulator and in Verilator, and its bad inputs |
 | `make synth` | Netlist in `build/synth/` |
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
 | `make eco` | One timing repair round on the routed database |
 | `make eco-patch test-eco-patch eco-signoff` | The metal-only ECO stage on the patch that `PATCH` names (default the block's rehearsal patch), its bad patches, and the ECO sign-off run; `eco-check` validates a patch against the base alone, and `eco-rehearsal-patch` chooses the rehearsal net anew |
-| `make signoff` | For each block, the whole sign-off, then the block's own checks, the views, the hand-off checks' bad inputs, the function checks and the ECO rehearsal with its bad patches |
+| `make signoff` | For each block, the whole sign-off of the base layout, then the block's own checks, the views, the hand-off checks' bad inputs, the function checks and the ECO rehearsal with its bad patches; then the BEAM_GROUP range ECO: its bad-patch test, model tests, reference netlist, ECO layout, whole sign-off under its ECO configuration, joined paths and every own check on the ECO layout |
+| `make fix-source fix-synth fix-layout fix-bench fix-signoff` | The functional ECO `FIX` (default `beam_group_range`, [eco/README.rst](eco/README.rst) section 7): patched source copy, reference netlist, ECO layout, patched bench, whole sign-off; `test-fix-source` fails on a stale patch, `fix-paths` reads the joined paths, `fix-picture` draws the used spares |
+| `make fix-checks fix-drc-seeds` | Every own check on the ECO layout with the patch-aware spare check and their bad inputs (`test-fix-spares`, `test-fix-four-state`), and the sign-off DRC on four further seeds |
 | `make checks` | Clock tree with clock-pin slew and its bad-input tests, SLVT share, scan shift with the chain ends and its broken-chain tests (`test-scan`), four-state checks and their bad input, clock gate enables, SRAM input hold, power by class, the spare check (`check-spares`), and the bad-input tests of these and of `cell-classes` and `release-inputs` |
 | `make views check-models check-pair` | LEF and Liberty views, model check, abutted pair |
-| `make handoff` | For each block, GDS, LEF, netlist, SPEF, Liberty and stand-alone func and shift SDC at SS, TT and FF, the model, pair and SDC check reports and a MANIFEST, in `build/handoff/` and `build/sorrel_bpe_b4/handoff/` |
+| `make handoff` | For each block, from its ECO layout, GDS, LEF, netlist, SPEF, Liberty and stand-alone func and shift SDC at SS, TT and FF, the model, pair and SDC check reports and a MANIFEST naming the ECO, its spare patch, its base layout and every chain's length, in `build/handoff/` and `build/sorrel_bpe_b4/handoff/` |
 | `make test-check-handoff-sdc test-check-pair-edges` | The hand-off SDC and pair checks, each seen to fail on a bad input |
 | `make worst-paths hold-cells` | Worst path of each path group, and the hold cells by class, in the block's `timing/` folder |
 | `make cell-classes test-cell-classes` | Cells and area of a netlist by class and unit (`CELLS_NETLIST`, default the routed one), and its bad-input test |
@@ -253,6 +346,6 @@ synthesis, layout, simulation and equivalence tools listed in
 - [doc/spec.rst](doc/spec.rst): the specification, with floorplan, clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, registers and outcomes
 - [doc/integration.rst](doc/integration.rst): integration notes for the row of four `sorrel_bpe` and the row of eight `sorrel_bpe_b4`
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.5 to 1.0, their content, figures and open items
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.6 to 1.0, their content, figures and open items
 - [eco/README.rst](eco/README.rst): metal-only ECO patches and their format
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
