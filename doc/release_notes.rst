@@ -26,6 +26,10 @@ on both ECO layouts, the spare check now in a mode for patched layouts. The
 records of the release are ``runs/eco_1_6.rst`` (the change, the bench
 hunks, the mapping and the paths) and ``runs/signoff_1_6.rst`` (the whole
 runs, own checks, DRC seeds, hand-off, the rebuild in fresh clones and CI).
+A clean clone of commit ``4aeb83f``, with the locked files beside it, ran
+``make signoff`` and ``make handoff`` for both blocks: SIGNOFF PASS for both
+base and both ECO configurations, every own check passed, and both
+hand-offs were written, in 2 h 41 min and 2 h 7 min side by side.
 
 2 Changes Since Release 1.5
 ===========================
@@ -53,6 +57,9 @@ Hand-off from the ECO layouts          The MANIFEST names the ECO, its spare pat
                                        layout and every chain's length
 CI                                     Patches applied to a copy, model tests and the patched
                                        bench on the patched RTL for both blocks
+``make signoff``                       The ECO of each block after its base; the base run on
+                                       ``SIGNOFF_JOBS`` cores (6), so two blocks run side by
+                                       side
 Review items DR-22 to DR-24            Bench patch apart from the RTL patch, the wrap modulo
                                        16, the new register in chain 15
 =====================================  ========================================================
@@ -92,10 +99,6 @@ release 1.5 that this release does not name stay as they were.
 =====================================  ========================================================
 Item                                   Cause
 =====================================  ========================================================
-Whole ``make signoff`` of a clean      About three hours a block; two clones beside the ECO
-clone not run in full                  runs ran out of memory and were stopped. Fresh clones
-                                       rebuilt the base and ECO layouts byte for byte, and
-                                       the base layouts' inputs are those of release 1.5
 Wrap of 16 and up                      By design: the field is 4 bits, and firmware must
                                        refuse groups from 16 up (DR-23)
 Bit 3 outside the holding set          Not visible to the bench; the fabric-reset checks and
@@ -114,7 +117,9 @@ release 1.3, ``747bdea`` for release 1.4 and ``9d0051e`` for release 1.5. A
 clean clone of the commit, with the locked files of that release beside it,
 runs ``make signoff`` and then ``make handoff``. Release 1.6 keeps the lock
 of release 1.5. Its commits rebuild the base layouts of release 1.5 byte for
-byte, but hand off the ECO layouts.
+byte, but hand off the ECO layouts. Release 1.6 itself is rebuilt the same
+way from commit ``4aeb83f`` or any later commit of the release, since the
+commits after it change no input of a layout or a run.
 
 6 Release 1.5
 =============

@@ -139,9 +139,8 @@ Abutted pair, setup at SS / hold at FF,    +398.5 / +74.2 ps         +403.4 / +7
 models
 Abutted pair, flat                         +399.0 / +74.2 ps         +403.9 / +70.2 ps
 Hand-off SDC against ``constraints/``      0.000 ps                  0.000 ps
-DRC, seeds 19 to 22                        19, 20 pass (92 of 456    19 to 22 pass (57 of
-                                           windows each); 21, 22     285 windows each)
-                                           not run to the end
+DRC, seeds 19 to 22                        pass, 92 of 456 windows   pass, 57 of 285 windows
+                                           each (21, 22: section 5)   each
 =========================================  ========================  ========================
 
 4 Hand-off
@@ -163,16 +162,55 @@ and ``make fix-layout`` gave the base netlists, the base layouts (DEF, GDS,
 netlist, SPEF), the reference netlists and the ECO layouts byte for byte as
 the ones judged above.
 
-The whole ``make signoff`` of a clean clone, which signs off the base and
-then the ECO of each block with all own checks (about three hours a block),
-was not run in full. Two clones started it beside the ECO runs, and memory
-ran out (section 1), so both were stopped. The base layouts' inputs are
-those of release 1.5: ``make release-inputs RELEASE_COMMIT=9d0051e`` lists
-33 changed files, of which only the picture script and the two ECO
-configurations lie in the folders of the runs' inputs. Neither enters a
-stage stamp of the base layouts or the base configurations, so the whole
-runs ``full_l5`` and ``full_l6`` and the clean clone of release 1.5 stand for
-the base layouts.
+A clean clone of commit ``4aeb83f``, the last commit that changes an input
+of a layout or a run, with the locked files beside it, ran ``make signoff``
+for each block side by side (``make signoff BLOCK=sorrel_bpe`` and
+``BLOCK=sorrel_bpe_b4``, the recipe that ``make signoff`` runs for each block
+in turn) and then ``make handoff``, on a machine restored fresh after a
+restart. Each base layout and each ECO layout was built from the committed
+files, and:
+
+=========================================  ========================  ========================
+Step                                       ``sorrel_bpe``            ``sorrel_bpe_b4``
+=========================================  ========================  ========================
+Whole sign-off, base configuration         SIGNOFF PASS, 29 passed,  SIGNOFF PASS, 29 passed,
+(``-j 6``)                                 47 min                    37 min
+Own checks, views, hand-off checks' bad    pass                      pass
+inputs, function checks, ECO rehearsal
+Whole sign-off, ECO configuration          SIGNOFF PASS, 30 passed,  SIGNOFF PASS, 30 passed,
+(``-j 4``)                                 67 min                    52 min
+Joined paths (``make fix-paths``)          as section 3 of the ECO   as section 3 of the ECO
+                                           record                    record
+Own checks on the ECO layout               pass                      pass
+(``make fix-checks``)
+``make handoff``                           17 files and MANIFEST     17 files and MANIFEST
+Time of ``make signoff`` and               2 h 41 min                2 h 7 min
+``make handoff``
+=========================================  ========================  ========================
+
+In runs without ``--record`` the record check is judged, which is why the
+ECO runs count 30. In each of the four runs it measured the 17 recorded
+figures again (the base rows of release 1.5, the ECO rows of section 1) and
+found each within its band. Two of the 68 print other digits than their
+rows: the wire lengths of b4_6 and r24e1, recorded as 614,665 and 723,795
+um and printed as 6.1467e+05 and 7.2379e+05. The joined paths, the new register's hold and
+scan link, the clock tree, scan shift (chain 15 of 303 flops), four-state,
+gate enables, SLVT share, power classes (47.967 and 34.454 mW), the spare
+check and the models and pair gave the figures of section 3. The MANIFESTs
+name source revision ``4aeb83f``, the ECO, the spare patches and the base
+layouts r24 and b4_6 with the checksums of their databases.
+
+The recipe stopped once in each block, at ``fix-model-test``, after the
+base sign-off, the block's own checks and the function checks had passed:
+pytest was not installed on the restored machine (CI installs it). After it
+was installed, the rest of the recipe (``make test-fix-source fix-model-test
+fix-signoff fix-paths fix-checks``) ran in the same clones from that point,
+and the times above leave out the pause (2 and 17 minutes).
+
+DRC seeds 21 and 22 of r24e1, which a restart of the machine had cut off,
+ran on the clean clone's ECO layout (``make fix-drc-seed-21
+fix-drc-seed-22``, ``-j 2`` each) beside its ECO sign-off: both passed, 92
+of 456 windows each, in 32 minutes.
 
 CI (``.ci/run``, ``make ci``) passed on a fresh clone of ``99d074a`` with an
 empty HOME in 33 minutes (1,956 s), beside the ECO run of ``sorrel_bpe``,

@@ -39,8 +39,12 @@ and outline, and the ECO's goals), gave **SIGNOFF PASS**, 29 checks each
 (`runs/signoff_1_6.rst`), and every own check of the project passed on both,
 with the spare check in its mode for patched layouts. `make handoff` wrote
 both hand-offs from the ECO layouts, with chain 15 one flop longer (303).
-Fresh clones rebuilt both base layouts and both ECO layouts byte for byte;
-the whole `make signoff` of a clean clone was not run in full (open items).
+A clean clone of commit `4aeb83f`, with the locked files beside it, ran
+`make signoff` for each block side by side and then `make handoff`: SIGNOFF
+PASS for all four configurations (both base layouts, both ECO layouts), every
+own check passed, and both hand-offs were written, in 2 h 41 min for
+`sorrel_bpe` and 2 h 7 min for the derivative (`runs/signoff_1_6.rst`,
+section 5).
 The figures below come from the files of commit `c6bbb38`, on which the ECO
 layouts and their sign-off runs were made; the commits after it changed no
 input of those runs. The release notes are in
@@ -92,7 +96,7 @@ ECO cannot move and that no check measured again are those of r24, below.
 | Liberty models against the block, SS / TT / FF | <= 10 ps | 0.54 / 0.33 / 0.33 ps |
 | Abutted pair, setup at SS / hold at FF | >= 0 | +398.5 / +74.2 ps (models), +399.0 / +74.2 ps (flat) |
 | Hand-off SDC against `constraints/` | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF |
-| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass; DRC seeds: seeds 19 and 20 pass (92 of 456 windows each); 21 and 22 not run to the end |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass; DRC seeds 19 to 22 pass (92 of 456 windows each; 21 and 22 on the clean clone's r24e1) |
 
 ## Targets and results of the ECO layout b4_6e1 (`sorrel_bpe_b4`)
 
@@ -122,7 +126,7 @@ Release 1.6 hands off b4_6e1. The sources of the figures are those of r24e1.
 | Liberty models against the block, SS / TT / FF | <= 10 ps | 0.57 / 0.37 / 0.34 ps |
 | Abutted pair, setup at SS / hold at FF | >= 0 | +403.4 / +70.2 ps (models), +403.9 / +70.2 ps (flat) |
 | Hand-off SDC against `constraints/` | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF |
-| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass; DRC seeds: seeds 19 to 22 pass (57 of 285 windows each) |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass; DRC seeds 19 to 22 pass (57 of 285 windows each) |
 
 ## Targets and results of `sorrel_bpe`, base layout r24 (release 1.5)
 
@@ -278,13 +282,6 @@ Of both:
 
 Of the BEAM_GROUP range ECO (release 1.6):
 
-- The whole `make signoff` of a clean clone, all four configurations with
-  every own check (about three hours a block), was not run in full. Two
-  clean clones ran out of memory beside the ECO runs and were stopped. Fresh
-  clones rebuilt the base and ECO layouts and netlists byte for byte,
-  The base layouts were not signed off again in this release, since no input
-  of theirs changed (`runs/signoff_1_6.rst`, section 5); release 1.5's runs
-  stand for them.
 - A write of 16 or more wraps modulo 16 and is taken as its low four bits, so
   firmware must refuse groups from 16 up itself (DR-23). Refusing every value
   from bit 3 up would need an OR of 29 data bits.
@@ -301,12 +298,17 @@ Of the BEAM_GROUP range ECO (release 1.6):
 - The joined paths and the new register's hold are read with the flow's
   timer and extraction (`make fix-paths`); the sign-off checks every path
   but reports only the worst.
-- The sign-off DRC samples a fifth of the windows a run; seeds 21 and 22 of r24e1 were cut off by a restart of the machine and are not run to the end.
+- The sign-off DRC samples a fifth of the windows a run; the four further
+  seeds of each ECO layout passed, but which windows the draws share is not
+  in the command's output.
 
 Closed in release 1.6: the BEAM_GROUP range of both blocks (group 8 and up
 refused), and the open items of the ECO rehearsal: a spare flop is hooked to a
 clock leaf and chain 15, make applies an RTL patch to a copy, the ECO
 layouts had the whole sign-off, and the spare check runs on patched layouts.
+The whole `make signoff` of a clean clone, all four configurations with
+every own check, ran in this release (`runs/signoff_1_6.rst`, section 5, with
+the one point where it stopped for a missing Python package).
 Closed in release 1.5: the port register margins of both blocks (DR-19), the
 derivative's input-port hold cells, and its outline goal.
 
@@ -326,7 +328,7 @@ synthesis, layout, simulation and equivalence tools listed in
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
 | `make eco` | One timing repair round on the routed database |
 | `make eco-patch test-eco-patch eco-signoff` | The metal-only ECO stage on the patch that `PATCH` names (default the block's rehearsal patch), its bad patches, and the ECO sign-off run; `eco-check` validates a patch against the base alone, and `eco-rehearsal-patch` chooses the rehearsal net anew |
-| `make signoff` | For each block, the whole sign-off of the base layout, then the block's own checks, the views, the hand-off checks' bad inputs, the function checks and the ECO rehearsal with its bad patches; then the BEAM_GROUP range ECO: its bad-patch test, model tests, reference netlist, ECO layout, whole sign-off under its ECO configuration, joined paths and every own check on the ECO layout |
+| `make signoff` | For each block, the whole sign-off of the base layout, then the block's own checks, the views, the hand-off checks' bad inputs, the function checks and the ECO rehearsal with its bad patches; then the BEAM_GROUP range ECO: its bad-patch test, model tests, reference netlist, ECO layout, whole sign-off under its ECO configuration, joined paths and every own check on the ECO layout. The base run takes `SIGNOFF_JOBS` cores (6). A clean clone of `4aeb83f` ran it for each block side by side in 2 h 41 min and 2 h 7 min |
 | `make fix-source fix-synth fix-layout fix-bench fix-signoff` | The functional ECO `FIX` (default `beam_group_range`, [eco/README.rst](eco/README.rst) section 7): patched source copy, reference netlist, ECO layout, patched bench, whole sign-off; `test-fix-source` fails on a stale patch, `fix-paths` reads the joined paths, `fix-picture` draws the used spares |
 | `make fix-checks fix-drc-seeds` | Every own check on the ECO layout with the patch-aware spare check and their bad inputs (`test-fix-spares`, `test-fix-four-state`), and the sign-off DRC on four further seeds |
 | `make checks` | Clock tree with clock-pin slew and its bad-input tests, SLVT share, scan shift with the chain ends and its broken-chain tests (`test-scan`), four-state checks and their bad input, clock gate enables, SRAM input hold, power by class, the spare check (`check-spares`), and the bad-input tests of these and of `cell-classes` and `release-inputs` |
