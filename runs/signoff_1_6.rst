@@ -214,6 +214,8 @@ of 456 windows each, in 32 minutes.
 
 CI (``.ci/run``, ``make ci``) passed on a fresh clone of ``99d074a`` with an
 empty HOME in 33 minutes (1,956 s), beside the ECO run of ``sorrel_bpe``,
-the derivative's own checks and two DRC runs. It now also applies the
+the derivative's own checks and two DRC runs. It passed again on a fresh clone of
+``c11673d`` with an empty HOME, on an otherwise idle machine, in 18 minutes
+(1,106 s). It now also applies the
 patches to a copy, fails a stale patch, runs the patched model tests and the
 patched bench on the patched RTL for both blocks.

@@ -321,7 +321,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for both blocks side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test, and the ECO's patched copy with its stale-patch test, patched model tests and patched bench. A fresh clone of commit `99d074a` ran it in 33 minutes with an empty HOME, beside a sign-off run |
+| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for both blocks side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test, and the ECO's patched copy with its stale-patch test, patched model tests and patched bench. A fresh clone of commit `c11673d` ran it in 18 minutes (1,106 s) with an empty HOME on an otherwise idle machine; one of `99d074a` took 33 minutes beside a sign-off run |
 | `make BLOCK=sorrel_bpe_b4 ...` | Any target below for the derivative, in `build/sorrel_bpe_b4/`; without `BLOCK`, a target acts on `sorrel_bpe` in `build/`, except `ci`, `signoff` and `handoff`, which run both blocks |
 | `make function-checks` | `proofs test-proofs` and `inject inject-verilator test-inject`: for `sorrel_bpe` the mask proof, the chain for mutant 98 and the structural check; for the derivative the mask proof at 4 beams and the proofs of its survivors 98, 104 and 110; each with a bad input that must fail; then the fault-injection run in the simulator and in Verilator, and its bad inputs |
 | `make synth` | Netlist in `build/synth/` |
