@@ -28,7 +28,7 @@ SRAM_WORDS      = 256
 ID_MAGIC        = 0x5B9E
 
 FIELD_WIDTHS = {
-    "beam_group":     3,
+    "beam_group":     4,
     "n_id":           16,
     "n_scid":         1,
     "crb_offset":     12,
