@@ -75,8 +75,26 @@ set_keep_registers
 # Read and constrain
 # ----------------------------------------------------------------------------
 
-read_rtl -top $top {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The design description names the level's design defines (the speed
+# grade's pipeline) and its clk period, which the constraints read.
+if {![info exists ::env(DESIGN_JSON)] || ![file exists $::env(DESIGN_JSON)]} {
+  error "synth.tcl: DESIGN_JSON does not name a design description"
+}
+set design_file [open $::env(DESIGN_JSON) r]
+set design_text [read $design_file]
+close $design_file
+set define_options {}
+if {[regexp {"defines"\s*:\s*\[([^\]]*)\]} $design_text -> define_list]} {
+  foreach define [regexp -all -inline {"[^"]*"} $define_list] {
+    lappend define_options -define [string trim $define {"}]
+  }
+}
+
+read_rtl -top $top {*}$define_options {*}$rtl_files
+read_sdc -read_dir /opt/signoff -read_dir [pwd] constraints/func.sdc
+if {[llength [get_clocks clk]] != 1} {
+  error "synth.tcl: the constraints created no clock clk"
+}
 
 # ----------------------------------------------------------------------------
 # Synthesize

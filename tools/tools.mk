@@ -3,14 +3,16 @@
 # ============================================================================
 
 FLOW_HOME      ?= /opt/orfs/flow
-# BLOCK, BLOCK_BUILD and DESIGN_JSON come from the top Makefile: sorrel_bpe
-# builds in build/, the derivative in a folder of its own.
+# BLOCK, TOP, BLOCK_BUILD and DESIGN_JSON come from the top Makefile:
+# sorrel_bpe builds in build/, the derivative and the speed grade in folders
+# of their own. The netlist is named after the top module.
 BLOCK          ?= sorrel_bpe
+TOP            ?= $(BLOCK)
 BLOCK_BUILD    ?= build
 DESIGN_JSON    ?= design.json
-SYNTH_TOP      := $(BLOCK)
+SYNTH_TOP      := $(TOP)
 SYNTH_DIR      := $(BLOCK_BUILD)/synth
-SYNTH_NETLIST  := $(SYNTH_DIR)/$(BLOCK).v
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 SYNTH_THREADS  ?= 4
 EQ_THREADS     ?= 4
 EQ_WALL_S      ?= 1800
@@ -39,7 +41,7 @@ FORCE:
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); d.pop('bench'); print(json.dumps(d, sort_keys=True))"; \
-	   cat $(RTL_FILES) constraints/func.sdc tools/synth.tcl; } | sha256sum > $@.new
+	   cat $(RTL_FILES) constraints/func.sdc constraints/period.tcl tools/synth.tcl; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
