@@ -6,21 +6,32 @@
 # Blocks
 # ----------------------------------------------------------------------------
 
-# Two hardened blocks come from one RTL: sorrel_bpe with 8 beams (released,
-# built in build/) and the derivative sorrel_bpe_b4 with 4 beams, built in a
-# folder of its own. Every target acts on BLOCK; make signoff, handoff and ci
-# run both.
-BLOCKS := sorrel_bpe sorrel_bpe_b4
+# Three hardened levels come from one RTL: sorrel_bpe with 8 beams (built in
+# build/), the derivative sorrel_bpe_b4 with 4 beams and the speed grade
+# sorrel_bpe_1g25, the 8-beam block at 1.25 GHz, each built in a folder of
+# its own. BLOCK names the level and TOP its top module: the speed grade's
+# top module is sorrel_bpe, with the design define of its pipeline. Every
+# target acts on BLOCK; make signoff, handoff and ci run every level.
+# sorrel_bpe comes first, because the speed grade's frozen check starts from
+# its layout.
+BLOCKS := sorrel_bpe sorrel_bpe_b4 sorrel_bpe_1g25
 BLOCK  ?= sorrel_bpe
 
 ifeq ($(BLOCK),sorrel_bpe)
+TOP          := sorrel_bpe
 BLOCK_BUILD  := build
 BLOCK_DESIGN := design.json
 FLOW_VARIANT :=
 else ifeq ($(BLOCK),sorrel_bpe_b4)
+TOP          := sorrel_bpe_b4
 BLOCK_BUILD  := build/sorrel_bpe_b4
 BLOCK_DESIGN := design_b4.json
 FLOW_VARIANT := flow/sorrel_bpe_b4.tcl
+else ifeq ($(BLOCK),sorrel_bpe_1g25)
+TOP          := sorrel_bpe
+BLOCK_BUILD  := build/sorrel_bpe_1g25
+BLOCK_DESIGN := design_1g25.json
+FLOW_VARIANT := flow/sorrel_bpe_1g25.tcl
 else
 $(error BLOCK is $(BLOCK); expected one of $(BLOCKS))
 endif
@@ -37,7 +48,7 @@ SIGNOFF_DIR    := $(BLOCK_BUILD)/signoff
 # Cores of a whole sign-off run, pinned so that two blocks can run side by side
 SIGNOFF_JOBS   ?= 6
 
-export BLOCK DESIGN_JSON FLOW_VARIANT
+export BLOCK TOP DESIGN_JSON FLOW_VARIANT
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -47,8 +58,6 @@ include scripts/timing.mk
 include tests/inject/inject.mk
 include formal/formal.mk
 include scripts/eco.mk
-include scripts/eco_fix.mk
-include scripts/eco_fix_checks.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
@@ -242,7 +251,7 @@ for_blocks = $(if $(filter command line,$(origin BLOCK)),$(MAKE) $(1),\
 # proofs and injection run, synthesis, placement, equivalence of the placed
 # netlist, early sign-off and the floorplan targets.
 CI_BLOCK := signoff-bench function-checks synth equivalence place equivalence-layout early check_floorplan \
-            test_check_floorplan fix-model-test test-fix-source fix-bench
+            test_check_floorplan
 
 .PHONY: ci-block $(addprefix ci-,$(BLOCKS)) signoff-block
 
@@ -254,16 +263,13 @@ $(addprefix ci-,$(BLOCKS)): ci-%:
 ci: model-test check-derived-top test-derived-top
 	$(MAKE) -j2 $(addprefix ci-,$(BLOCKS))
 
-# The whole sign-off on the routed base, then the block's own checks, views,
+# The whole sign-off on the routed layout, then the block's own checks, views,
 # the bad inputs of the hand-off checks, the function checks and the
-# rehearsal patch of the metal-only ECO stage with its bad patches. The
-# functional ECO follows: its reference netlist, its layout on the base, the
-# whole sign-off of the ECO layout and every own check on it.
+# rehearsal patch of the metal-only ECO stage with its bad patches.
 signoff-block: $(LAYOUT_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks views check-models check-pair test-check-handoff-sdc test-check-pair-edges function-checks \
 	  eco-patch test-eco-patch
-	$(MAKE) test-fix-source fix-model-test fix-signoff fix-paths fix-checks
 
 signoff:
 	$(call for_blocks,signoff-block)
@@ -294,14 +300,15 @@ doc/images/spares.png: build/eco/rehearsal_sorrel_bpe/6_eco.png
 doc/images/spares_b4.png: build/sorrel_bpe_b4/eco/rehearsal_sorrel_bpe_b4/6_eco.png
 	convert $< -resize 400x -colors 64 $@
 
-doc/images/eco_close.png: build/eco/beam_group_range/layout/6_eco_close.png
+# The speed grade's stage pictures come from make BLOCK=sorrel_bpe_1g25 pictures.
+doc/images/layout_1g25.png: build/sorrel_bpe_1g25/layout/5_final.png
 	convert $< -resize 400x -colors 64 $@
 
-doc/images/eco_close_b4.png: build/sorrel_bpe_b4/eco/beam_group_range/layout/6_eco_close.png
+doc/images/placement_1g25.png: build/sorrel_bpe_1g25/layout/2_place.png
 	convert $< -resize 400x -colors 64 $@
 
 doc-images: doc/images/layout.png doc/images/placement.png doc/images/layout_b4.png doc/images/placement_b4.png \
-            doc/images/spares.png doc/images/spares_b4.png doc/images/eco_close.png doc/images/eco_close_b4.png
+            doc/images/spares.png doc/images/spares_b4.png doc/images/layout_1g25.png doc/images/placement_1g25.png
 
 # ----------------------------------------------------------------------------
 # Test cases

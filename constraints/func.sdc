@@ -6,7 +6,11 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk  -period 888.8  [get_ports clk]
+# The clk period and the figures derived from it come from the level's
+# design description.
+source [file join [file dirname [info script]] period.tcl]
+
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500.0 [get_ports hclk]
 
 set_clock_uncertainty -setup 27.0 [all_clocks]
@@ -79,24 +83,24 @@ source /opt/signoff/sdc.tcl
 set clk_at_registers [at_mean_arrival clk]
 
 # Stream and report, shared with an abutted copy of this block
-set_input_delay  {*}$clk_at_registers -max 444.0 $stream_inputs
+set_input_delay  {*}$clk_at_registers -max $stream_budget $stream_inputs
 set_input_delay  {*}$clk_at_registers -min 0.0   $stream_inputs
-set_output_delay {*}$clk_at_registers -max 444.0 $stream_outputs
+set_output_delay {*}$clk_at_registers -max $stream_budget $stream_outputs
 set_output_delay {*}$clk_at_registers -min 0.0   $stream_outputs
 
 # Scan chains 0 to 14
-set_input_delay  {*}$clk_at_registers -max 444.4 $scan_clk_inputs
+set_input_delay  {*}$clk_at_registers -max $clk_half $scan_clk_inputs
 set_input_delay  {*}$clk_at_registers -min 0.0   $scan_clk_inputs
-set_output_delay {*}$clk_at_registers -max 444.4 $scan_clk_outputs
+set_output_delay {*}$clk_at_registers -max $clk_half $scan_clk_outputs
 set_output_delay {*}$clk_at_registers -min 0.0   $scan_clk_outputs
 
 # rst_n is asynchronous and reaches only the first stage of the reset
 # synchronizer here. It gets the port budget so that the path is timed, and
 # a bound of one clk period like a crossing. Hold has no meaning for it,
 # because the synchronizer resolves any arrival.
-set_input_delay  {*}$clk_at_registers -max 444.4 [get_ports rst_n]
+set_input_delay  {*}$clk_at_registers -max $clk_half [get_ports rst_n]
 set_input_delay  {*}$clk_at_registers -min 0.0   [get_ports rst_n]
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
@@ -125,7 +129,7 @@ set_output_delay {*}$hclk_at_registers -min 0.0    $scan_hclk_outputs
 # is a word held stable until a synchronized handshake selects it, at least two
 # clk periods after it was launched. One clk period bounds the wire and logic
 # delay of every crossing, and hold between the clocks has no meaning.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $clk_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -6,6 +6,10 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
+# The bound of the clk-hclk crossings is that of functional mode, from the
+# level's design description.
+source [file join [file dirname [info script]] period.tcl]
+
 create_clock -name clk  -period 10000.0 [get_ports clk]
 create_clock -name hclk -period 10000.0 [get_ports hclk]
 
@@ -110,8 +114,8 @@ set_output_delay {*}$hclk_at_registers -min 0.0    $scan_hclk_outputs
 
 # The clocks stay asynchronous in shift and no chain mixes them, so the
 # functional crossings keep the bound of functional mode and no hold check.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $clk_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 

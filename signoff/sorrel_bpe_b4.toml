@@ -17,13 +17,17 @@ gds   = "$layout/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# Each mode names the design description whose clk period the constraints
+# derive their figures from.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { DESIGN_JSON = "design_b4.json" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { DESIGN_JSON = "design_b4.json" }
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }

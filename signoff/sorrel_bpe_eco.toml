@@ -27,13 +27,17 @@ reason = "a metal-only ECO reconnects spare cells and reroutes only the nets tha
 [[macro]]
 name = "fakeram_256x128"
 
+# Each mode names the design description whose clk period the constraints
+# derive their figures from.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { DESIGN_JSON = "design.json" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { DESIGN_JSON = "design.json" }
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
