@@ -255,15 +255,20 @@ The field takes part in the data-phase view of section 3 like every other
 setting, so an APPLY or a read directly behind the write sees all four bits.
 The fabric reset clears it. The compute reset leaves it unchanged.
 
-5.1.1 Base layers
-^^^^^^^^^^^^^^^^^
+5.1.1 Earlier releases
+^^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.6 adds bit 3 of BEAM_GROUP by a metal-only ECO on the base layers
-of release 1.5 (Sorrel-BPE Specification, section 15). The RTL of the base
-layers, which releases 1.0 to 1.5 hand off, holds bits 2:0 only. There a
-write keeps bits 2:0, bit 3 reads 0, and APPLY takes the value modulo 8 with
-OKAY: a write of 8 to 11 is taken as groups 0 to 3 in ``sorrel_bpe``, and a
-write of 8 to 15 as groups 0 to 7 in ``sorrel_bpe_b4``.
+The 4-bit BEAM_GROUP of section 5.1 is the function of every block from
+release 1.7 on, ``sorrel_bpe``, ``sorrel_bpe_b4`` and the speed grade
+``sorrel_bpe_1g25`` alike, whose RTL holds all four bits. Release 1.6 added
+bit 3 by a metal-only ECO on the base layers of release 1.5 (Sorrel-BPE
+Specification, section 15), with the same function at the ports.
+
+The RTL of the base layers that releases 1.0 to 1.5 hand off holds bits 2:0
+only. There a write keeps bits 2:0, bit 3 reads 0, and APPLY takes the value
+modulo 8 with OKAY: a write of 8 to 11 is taken as groups 0 to 3 in
+``sorrel_bpe``, and a write of 8 to 15 as groups 0 to 7 in
+``sorrel_bpe_b4``.
 
 5.2 Handshake
 -------------
