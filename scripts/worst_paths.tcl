@@ -2,7 +2,10 @@
 # worst_paths.tcl : worst path of each path group at one corner
 # ============================================================================
 
-source scripts/timer_session.tcl
+# A placed layout's session (flow/placed_paths.tcl) is opened by its caller.
+if {![info exists ::session_open]} {
+  source scripts/timer_session.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Objects of the groups
