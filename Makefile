@@ -72,7 +72,7 @@ export PLATFORM_DIR LAYOUT_DIR SYNTH_NETLIST
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-COMMON_INPUTS    := flow/settings.tcl constraints/func.sdc $(PNR_HOOKS) $(FLOW_VARIANT)
+COMMON_INPUTS    := flow/settings.tcl constraints/func.sdc constraints/period.tcl $(DESIGN_JSON) $(PNR_HOOKS) $(FLOW_VARIANT)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spare_islands.tcl
 CTS_INPUTS       := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl

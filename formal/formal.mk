@@ -8,9 +8,9 @@ FORMAL_PROOF   := $(PYTHON) formal/run_proof.py --out $(FORMAL_DIR)
 FORMAL_CONE    := $(PYTHON) formal/mutant_cone.py --out $(FORMAL_DIR)/cone
 
 # The proofs build the register file and the miters with the BEAMS of the
-# block's top. Each sby file has a task set for each width other than 8, so a
-# top of another width stops the run until one is added.
-FORMAL_BEAMS := $(shell sed -n 's/^ *parameter int BEAMS = \([0-9]*\)$$/\1/p' rtl/$(BLOCK).sv)
+# level's top module. Each sby file has a task set for each width other than
+# 8, so a top of another width stops the run until one is added.
+FORMAL_BEAMS := $(shell sed -n 's/^ *parameter int BEAMS = \([0-9]*\)$$/\1/p' rtl/$(TOP).sv)
 ifeq ($(FORMAL_BEAMS),8)
 BEAMS_TASK :=
 else
@@ -22,7 +22,9 @@ endif
 # Each proof prints one line: name, engine, result and seconds. Under make -j2
 # they run side by side. Each block's draw has its own survivors to prove:
 # 98 in sorrel_bpe, and 98, 104 and 110 in sorrel_bpe_b4, whose chain for 98
-# runs with miters at 4 beams.
+# runs with miters at 4 beams. The survivor proofs belong to those two draws.
+# The speed grade runs the register file's proofs, whose sources its design
+# define must not reach, because the sby files read the RTL without it.
 ifeq ($(BLOCK),sorrel_bpe)
 proofs: proof-mask-legality proof-mask-reach proof-lane-ctrl proof-store proof-power proof-accum proof-cone
 
@@ -35,10 +37,36 @@ proofs: proof-mask-legality proof-mask-reach proof-lane-ctrl proof-store proof-p
 test-proofs: test-proof-mask-legality test-proof-lane-outputs test-proof-lane-ctrl test-proof-store \
              test-proof-power test-proof-accum test-proof-cone test-proof-rank-last-free test-proof-rank-last-passed
 else
-proofs: proof-mask-legality proof-mask-reach
+proofs: proof-defines proof-mask-legality proof-mask-reach
 
 test-proofs: test-proof-mask-legality
 endif
+
+# ----------------------------------------------------------------------------
+# Design defines
+# ----------------------------------------------------------------------------
+
+# Every source of the sby file but the copies made at run time, searched for
+# each design define of the level.
+PROOF_DEFINES_SBY ?= formal/mask_legality.sby
+
+.PHONY: proof-defines
+
+proof-defines:
+	defines=$$($(PYTHON) scripts/block_design.py defines --design $(DESIGN_JSON)) || exit 1; \
+	files=$$(awk '/^\[/ { inside = ($$0 == "[files]"); next } inside && NF && $$NF !~ /^\$$/ { print $$NF }' \
+	  $(PROOF_DEFINES_SBY) | sort -u); \
+	test -n "$$files" || { echo "proof defines: FAIL (no source in $(PROOF_DEFINES_SBY))"; exit 1; }; \
+	for define in $$defines; do \
+	  status=0; grep -n -w "$${define%%=*}" $$files || status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "proof defines: FAIL ($${define%%=*} is tested in a source of $(PROOF_DEFINES_SBY))"; exit 1; \
+	  elif [ $$status -ne 1 ]; then \
+	    echo "proof defines: FAIL (cannot read every source of $(PROOF_DEFINES_SBY))"; exit 1; \
+	  fi; \
+	done; \
+	if [ -n "$$defines" ]; then echo "proof defines: PASS ($$defines in none of" $$files")"; \
+	else echo "proof defines: PASS (the level has no design define)"; fi
 
 # ----------------------------------------------------------------------------
 # Port mask of a taken set

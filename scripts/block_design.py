@@ -12,6 +12,7 @@ from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 FIELDS     = ("top", "beams", "prbs", "sram_master", "sram_words", "srams", "scan_chains")
+TIMING     = ("clk_period_ns", "clk_period_ps", "clk_half_ps", "defines")
 
 
 class DesignError(Exception):
@@ -82,15 +83,52 @@ def read_design(design_json):
     }
 
 
+# ----------------------------------------------------------------------------
+# Clock and defines
+# ----------------------------------------------------------------------------
+
+# The clk period in ps is rounded to 0.1 ps, and half of it down to a whole
+# ps, as constraints/period.tcl does for the stream and report budgets.
+def read_timing(design_json):
+    try:
+        description = json.loads(in_repository(design_json).read_text())
+        clocks = [clock for clock in description["clocks"] if clock.get("port") == "clk"]
+        defines = description.get("defines", [])
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        raise DesignError(f"cannot read {design_json}: {error.__class__.__name__}: {error}")
+    if len(clocks) != 1:
+        raise DesignError(f"{design_json}: {len(clocks)} clocks entries for the port clk")
+    period_ns = clocks[0].get("period_ns")
+    if isinstance(period_ns, bool) or not isinstance(period_ns, (int, float)) or period_ns <= 0:
+        raise DesignError(f"{design_json}: the clk entry has no positive period_ns")
+    if isinstance(defines, dict):
+        defines = [name if value in (None, "") else f"{name}={value}" for name, value in defines.items()]
+    if not isinstance(defines, list) or not all(isinstance(define, str) and re.fullmatch(r"\w+(=\S+)?", define)
+                                                for define in defines):
+        raise DesignError(f"{design_json}: defines must be a list of NAME or NAME=VALUE")
+
+    period_ps = round(period_ns * 10000.0) / 10.0
+    return {
+        "clk_period_ns": period_ns,
+        "clk_period_ps": period_ps,
+        "clk_half_ps": math.floor(period_ps / 2.0),
+        "defines": " ".join(defines),
+    }
+
+
 def main():
     parser = argparse.ArgumentParser(description="Print a figure of the block that a design description gives.")
-    parser.add_argument("field", choices=FIELDS + ("all",))
+    parser.add_argument("field", choices=FIELDS + TIMING + ("all",))
     parser.add_argument("--design", required=True, help="design description, design.json or its derivative's")
     arguments = parser.parse_args()
+    if arguments.field in TIMING:
+        print(read_timing(arguments.design)[arguments.field])
+        return 0
     design = read_design(arguments.design)
     if arguments.field == "all":
-        for field in FIELDS:
-            print(f"{field:<12} {design[field]}")
+        design.update(read_timing(arguments.design))
+        for field in FIELDS + TIMING:
+            print(f"{field:<14} {design[field]}")
     else:
         print(design[arguments.field])
     return 0

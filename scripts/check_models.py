@@ -19,7 +19,7 @@ def parse_arguments():
     parser.add_argument("--timer", required=True, help="command that runs one Tcl script and exits")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--block", required=True, help="the block's name, which its netlist and models carry")
+    parser.add_argument("--block", required=True, help="the top module, whose name the netlist and models carry")
     parser.add_argument("--views", required=True, help="folder of BLOCK_CORNER.lib")
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
                         help="a model to check in place of the one in --views")
@@ -54,19 +54,24 @@ def write_wrapper(path, block, ports, connected):
 
 
 def read_timing(path):
-    """{(port, kind): value or None}, and the drivers that lack parasitics."""
+    """{(port, kind): value or None}, the drivers that lack parasitics and the clock periods."""
     timing = {}
     unannotated = []
+    periods = {}
     for number, line in table_lines(path):
         fields = line.split("\t")
         if fields[0] == "unannotated" and len(fields) == 2:
             unannotated.append(fields[1])
+        elif fields[0] == "period" and len(fields) == 3:
+            periods[fields[1]] = float(fields[2])
         elif len(fields) == 4 and fields[1] in ("setup", "hold", "output_max", "output_min"):
             value = None if fields[3] == "untimed" else float(fields[3])
             timing[(fields[0], fields[1])] = value
         else:
             raise ValueError(f"{path}:{number}: cannot read '{line.rstrip()}'")
-    return timing, unannotated
+    if "clk" not in periods:
+        raise ValueError(f"{path} gives no clk period")
+    return timing, unannotated, periods
 
 
 def compare(flat, model, limit):
@@ -138,11 +143,13 @@ def check_corner(corner, arguments, block_ports, models):
         except ValueError as error:
             return None, failures + [f"{source} timing: {error}"]
 
-    flat, unannotated = results["flat"]
-    model_timing, _ = results["model"]
+    flat, unannotated, periods = results["flat"]
+    model_timing, _, model_periods = results["model"]
     failures += [f"{driver}: loaded net without parasitics" for driver in unannotated]
+    if model_periods != periods:
+        failures.append(f"clock periods {model_periods} with the model, {periods} flat")
     compared, worst, arc_failures = compare(flat, model_timing, arguments.limit)
-    return (compared, worst), failures + arc_failures
+    return (compared, worst, periods), failures + arc_failures
 
 
 def main():
@@ -164,17 +171,22 @@ def main():
     report = [f"{'corner':<8}{'arcs':>8}{'model - block (ps)':>20}  {'port and arc':<36}{'result':>8}"]
     failed = False
     details = []
+    periods = {}
     for corner in CORNERS:
         summary, failures = check_corner(corner, arguments, block_ports, models)
         if summary is None or summary[1] is None:
             report.append(f"{corner:<8}{'-':>8}{'-':>20}  {'-':<36}{'FAIL':>8}")
         else:
-            compared, (difference, port, kind, _, _) = summary
+            compared, (difference, port, kind, _, _), periods = summary
             result = "FAIL" if failures else "pass"
             report.append(f"{corner:<8}{compared:>8}{difference:>20.2f}  {port + ' ' + kind:<36}{result:>8}")
         if failures or summary is None or summary[1] is None:
             failed = True
             details += [f"{corner}: {failure}" for failure in failures] or [f"{corner}: no arc compared"]
+
+    if periods:
+        clocks = " and ".join(f"{clock} at {period:.1f} ps" for clock, period in sorted(periods.items()))
+        report += ["", f"Timed with {clocks}."]
 
     timed = [arguments.netlist, arguments.spef]
     timed += [models.get(corner, os.path.join(arguments.views, f"{arguments.block}_{corner}.lib")) for corner in CORNERS]

@@ -34,8 +34,11 @@ if {$source eq "flat"} {
 # ----------------------------------------------------------------------------
 
 # Both sources are timed alike: clocks propagated from their ports, no port
-# drivers, no uncertainty, and the functional mode's loads.
-create_clock -name clk  -period 888.8  [get_ports clk]
+# drivers, no uncertainty, and the functional mode's loads. The clk period is
+# the level's, from its design description.
+source constraints/period.tcl
+
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500.0 [get_ports hclk]
 set_propagated_clock [all_clocks]
 
@@ -66,7 +69,7 @@ if {$last_chain < 0} {
 }
 set hclk_ports [list hresetn "scan_in\[$last_chain\]" "scan_out\[$last_chain\]"]
 set skipped    {clk hclk rst_n scan_en scan_mode}
-set periods    {clk 888.8 hclk 2500.0}
+set periods    [dict create clk $clk_period hclk 2500.0]
 
 set checked {}
 foreach port [get_ports *] {
@@ -115,5 +118,8 @@ foreach item $checked {
   }
 }
 
+dict for {clock period} $periods {
+  puts $out_file "period\t$clock\t$period"
+}
 puts $out_file "end"
 close $out_file

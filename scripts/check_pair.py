@@ -24,7 +24,7 @@ def parse_arguments():
     parser.add_argument("--timer", required=True, help="command that runs one Tcl script and exits")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--block", required=True, help="the block's name, which its netlist, models and abstract carry")
+    parser.add_argument("--block", required=True, help="the top module, whose name the netlist, models and abstract carry")
     parser.add_argument("--views", required=True, help="folder of BLOCK_CORNER.lib and BLOCK.lef")
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
                         help="a model to use in place of the one in --views")
@@ -213,21 +213,26 @@ def write_pair(verilog, spef, block, ports):
 
 
 def read_slacks(path, pairs):
-    """{east output: slack or None} and the drivers that lack parasitics."""
+    """{east output: slack or None}, the drivers that lack parasitics, and the clk period and port budget."""
     slacks = {}
     unannotated = []
+    period = None
     for number, line in table_lines(path):
         fields = line.split("\t")
         if fields[0] == "unannotated" and len(fields) == 2:
             unannotated.append(fields[1])
         elif fields[0] == "edge" and len(fields) == 3:
             slacks[fields[1]] = None if fields[2] == "untimed" else float(fields[2])
+        elif fields[0] == "period" and fields[1:2] == ["clk"] and len(fields) == 4:
+            period = (float(fields[2]), float(fields[3]))
         else:
             raise ValueError(f"{path}:{number}: cannot read '{line.rstrip()}'")
     missing = [output for output, _ in pairs if output not in slacks]
     if missing:
         raise ValueError(f"{path} lacks {len(missing)} edge bits, {missing[0]} first")
-    return slacks, unannotated
+    if period is None:
+        raise ValueError(f"{path} gives no clk period")
+    return slacks, unannotated, period
 
 
 def read_path_report(path):
@@ -277,6 +282,7 @@ def main():
     rows = []
     slacks = {}
     paths = []
+    periods = set()
     for method, corner, check in SESSIONS:
         name = f"{method}_{corner}_{check}"
         out = os.path.join(arguments.work, f"{name}.tsv")
@@ -301,7 +307,8 @@ def main():
                             SESSION_TIMEOUT_S)
         if problem is None:
             try:
-                slacks[name], unannotated = read_slacks(out, pairs)
+                slacks[name], unannotated, period = read_slacks(out, pairs)
+                periods.add(period)
                 paths.append((name, read_path_report(path_report)))
             except ValueError as error:
                 problem = str(error)
@@ -338,6 +345,14 @@ def main():
                 gap, output = max(gaps, key=lambda item: abs(item[0]))
                 report.append(f"model less flat, {check} at {corner}: largest {gap:.2f} ps at {output}")
 
+    # The two copies are joined without port delays, so the edge path has the
+    # whole period, and the half-period budget of each copy's edge ports is
+    # stated beside it.
+    if len(periods) > 1:
+        problems.append(f"the sessions timed clk at different periods: {sorted(periods)}")
+    for period, budget in sorted(periods):
+        report += ["", f"clk at {period:.1f} ps across the shared edge, with {budget:.0f} ps (half the period) "
+                       f"the budget of each copy's edge ports."]
     report += [""] + directions
     report += ["", "Files timed (sha256):"]
     report += [f"{file_digest(path)}  {path}" for path in [arguments.netlist, arguments.spef, lef, models["ss"], models["ff"]]]

@@ -41,7 +41,10 @@ if {$method eq "flat"} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-create_clock -name clk  -period 888.8  [get_ports clk]
+# The clk period is the level's, from its design description.
+source constraints/period.tcl
+
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500.0 [get_ports hclk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 27.0 [all_clocks]
@@ -80,6 +83,7 @@ foreach pin $edge_pins {
   puts $out_file "edge\t$name\t[expr {$worst eq "" ? "untimed" : $worst}]"
 }
 
+puts $out_file "period\tclk\t$clk_period\t$stream_budget"
 puts $out_file "end"
 close $out_file
 

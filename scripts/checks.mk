@@ -3,6 +3,7 @@
 # ============================================================================
 
 BLOCK         ?= sorrel_bpe
+TOP           ?= $(BLOCK)
 BLOCK_BUILD   ?= build
 DESIGN_JSON   ?= design.json
 LAYOUT_DIR    ?= $(BLOCK_BUILD)/layout
@@ -145,25 +146,25 @@ SCAN_EARLY_GATES := $(shell sed -n 's/^set clock_early_gates *{\(.*\)}/\1/p' flo
 
 check-scan:
 	@test -n "$(SCAN_EARLY_GATES)" || { echo "scan shift: FAIL (no early clock gates in flow/settings.tcl)"; exit 1; }
-	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --top $(BLOCK) --design $(DESIGN_JSON) \
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --top $(TOP) --design $(DESIGN_JSON) \
 	  --work $(CHECKS_DIR)/scan $(addprefix --early-gate ,$(SCAN_EARLY_GATES))
 
 # Chain 12 of the bad netlist has its scan enable stuck, so the shift must
-# fail there and only there. The netlist takes the block's name, and a copy
+# fail there and only there. The netlist takes the top module's name, and a copy
 # with one chain port less must fail against the design's chains.
 test-scan:
 	@mkdir -p $(CHECKS_DIR)
-	sed 's/^module sorrel_bpe (/module $(BLOCK) (/' tests/cases/scan_chains_broken.v > $(CHECKS_DIR)/scan_chains_broken.v
-	! $(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_chains_broken.v --top $(BLOCK) \
+	sed 's/^module sorrel_bpe (/module $(TOP) (/' tests/cases/scan_chains_broken.v > $(CHECKS_DIR)/scan_chains_broken.v
+	! $(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_chains_broken.v --top $(TOP) \
 	  --design $(DESIGN_JSON) --work $(CHECKS_DIR)/scan_broken > $(CHECKS_DIR)/scan_broken.txt 2>&1
 	grep -q "^FAIL chain 12: first mismatch" $(CHECKS_DIR)/scan_broken.txt
 	test "$$(grep -c '^FAIL chain' $(CHECKS_DIR)/scan_broken.txt)" = 1
 	sed 's/\[15:0\]   scan_in,/[14:0]   scan_in,/' $(CHECKS_DIR)/scan_chains_broken.v > $(CHECKS_DIR)/scan_chains_narrow.v
-	! $(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_chains_narrow.v --top $(BLOCK) \
+	! $(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_chains_narrow.v --top $(TOP) \
 	  --design $(DESIGN_JSON) --work $(CHECKS_DIR)/scan_narrow > $(CHECKS_DIR)/scan_narrow.txt 2>&1
 	grep -q "scan_in has 15 bits, the design [0-9]* chains" $(CHECKS_DIR)/scan_narrow.txt
 	gates=$$(sed -n 's/^ *ICGx[0-9]*_ASAP7_75t_[A-Z]* \\\?\([^ ]*\) .*/\1/p' $(CHECK_NETLIST) | sed 's/\\//g'); \
-	! $(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --top $(BLOCK) --design $(DESIGN_JSON) \
+	! $(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --top $(TOP) --design $(DESIGN_JSON) \
 	  --work $(CHECKS_DIR)/scan_early $$(printf -- '--early-gate %s ' $$gates) > $(CHECKS_DIR)/scan_early.txt 2>&1
 	grep -q "^FAIL early gate: chain [0-9]* starts on" $(CHECKS_DIR)/scan_early.txt
 
@@ -176,7 +177,7 @@ check-four-state:
 test-four-state:
 	@test -n "$(FOUR_STATE_SIM)" || { echo "four state: FAIL (FOUR_STATE_SIM is unset)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
-	sed 's/^module sorrel_bpe (/module $(BLOCK) (/' tests/cases/four_state_unreset.sv > $(CHECKS_DIR)/four_state_unreset.sv
+	sed 's/^module sorrel_bpe (/module $(TOP) (/' tests/cases/four_state_unreset.sv > $(CHECKS_DIR)/four_state_unreset.sv
 	! $(FOUR_STATE_SIM) netlist $(CHECKS_DIR)/four_state_unreset $(CHECKS_DIR)/four_state_unreset.sv \
 	  > $(CHECKS_DIR)/four_state_unreset.txt 2>&1
 	grep -q "report_out_valid is unknown" $(CHECKS_DIR)/four_state_unreset/sim.log

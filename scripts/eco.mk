@@ -75,11 +75,17 @@ test-eco-patch: $(ECO_DIR)/6_eco.odb
 
 # An inverter pair of the nearest free island in front of the register input
 # of the unit with the most hold slack, among those with setup slack to
-# spare. The patch is committed, so this runs only on a new base layout.
+# spare. The patch is committed, so this runs only on a new base layout, or
+# where a level has none yet (the speed grade before its first layout).
+ECO_CHOOSE = $(PYTHON) scripts/eco_patch.py choose --timer "$(PNR)" --base $(ECO_BASE) \
+               --spef $(ECO_BASE_DIR)/final.spef --unit $(ECO_UNIT) --out eco/rehearsal_$(BLOCK).patch \
+               --work $(BLOCK_BUILD)/eco/choose
+
 eco-rehearsal-patch: $(ECO_BASE)
-	$(PYTHON) scripts/eco_patch.py choose --timer "$(PNR)" --base $(ECO_BASE) \
-	  --spef $(ECO_BASE_DIR)/final.spef --unit $(ECO_UNIT) --out eco/rehearsal_$(BLOCK).patch \
-	  --work $(BLOCK_BUILD)/eco/choose
+	$(ECO_CHOOSE)
+
+eco/rehearsal_$(BLOCK).patch: | $(ECO_BASE)
+	$(ECO_CHOOSE)
 
 # ----------------------------------------------------------------------------
 # Picture and sign-off

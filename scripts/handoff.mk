@@ -3,7 +3,9 @@
 # ============================================================================
 
 BLOCK            ?= sorrel_bpe
+TOP              ?= $(BLOCK)
 BLOCK_BUILD      ?= build
+DESIGN_JSON      ?= design.json
 LAYOUT_DIR       ?= $(BLOCK_BUILD)/layout
 VIEW_LAYOUT_DIR  ?= $(LAYOUT_DIR)
 HANDOFF_DIR      ?= $(BLOCK_BUILD)/handoff
@@ -12,14 +14,48 @@ HANDOFF_LAYOUT   ?= $(VIEW_LAYOUT_DIR)
 MANIFEST_ARGS    ?=
 PYTHON           ?= python3
 
+# ----------------------------------------------------------------------------
+# Levels that share a macro name
+# ----------------------------------------------------------------------------
+
+# The speed grade drops into the place of sorrel_bpe and hands off views of
+# the same macro name, so its abstract is held to the hand-off LEF of
+# sorrel_bpe, and both MANIFESTs name the other level.
+ifeq ($(BLOCK),sorrel_bpe_1g25)
+DROPIN_REFERENCE ?= build/handoff/sorrel_bpe.lef
+SHARED_MACRO     := sorrel_bpe
+else ifeq ($(BLOCK),sorrel_bpe)
+SHARED_MACRO     := sorrel_bpe_1g25
+endif
+DROPIN_REFERENCE ?=
+DROPIN_CANDIDATE ?= $(VIEW_LEF)
+DROPIN_DIR       ?= $(HANDOFF_WORK_DIR)/dropin
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+# The clk period of the level in ps and its stream budget, half the period
+# in whole ps, from the design description
+CLK_PERIOD_PS = $(or $(shell $(PYTHON) scripts/block_design.py clk_period_ps --design $(DESIGN_JSON)),\
+                  $(error no clk period in $(DESIGN_JSON)))
+STREAM_BUDGET = $(or $(shell $(PYTHON) scripts/block_design.py clk_half_ps --design $(DESIGN_JSON)),\
+                  $(error no clk period in $(DESIGN_JSON)))
+
+# ----------------------------------------------------------------------------
+# Hand-off files
+# ----------------------------------------------------------------------------
+
+# The files take the level's name, the views inside them the top module's.
 HANDOFF_MODES   := func shift
 HANDOFF_SDC_DIR := $(HANDOFF_WORK_DIR)/sdc
 HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SDC_DIR)/$(BLOCK)_$(mode)_$(corner).sdc))
-HANDOFF_REPORTS := $(BLOCK)_models.rpt $(BLOCK)_pair.rpt $(BLOCK)_pair_paths.rpt $(BLOCK)_sdc_check.rpt
+HANDOFF_REPORTS := $(BLOCK)_models.rpt $(BLOCK)_pair.rpt $(BLOCK)_pair_paths.rpt $(BLOCK)_sdc_check.rpt \
+                   $(if $(DROPIN_REFERENCE),$(BLOCK)_lef_dropin.rpt)
 HANDOFF_FILES   := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK).spef \
-                   $(notdir $(VIEW_LIBS)) $(notdir $(HANDOFF_SDCS)) $(HANDOFF_REPORTS)
+                   $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib) $(notdir $(HANDOFF_SDCS)) $(HANDOFF_REPORTS)
 
-.PHONY: handoff check-handoff-sdc test-check-handoff-sdc test-check-pair-edges
+.PHONY: handoff check-handoff-sdc test-check-handoff-sdc test-check-pair-edges check-lef-dropin test-check-lef-dropin
 
 # ----------------------------------------------------------------------------
 # Constraints by mode and corner
@@ -29,7 +65,7 @@ HANDOFF_FILES   := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK).spef \
 # chosen on the routed block at each corner, and it differs between SS, TT
 # and FF, so every mode is written once per corner.
 $(HANDOFF_SDC_DIR)/$(BLOCK)_%.sdc: $(VIEW_ODB) $(VIEW_SPEF) scripts/handoff_sdc.tcl flow/corners.tcl \
-                                   $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+                                   $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) constraints/period.tcl
 	@test -n "$(PNR)" || { echo "hand-off SDC: FAIL (PNR is unset)"; exit 1; }
 	@mkdir -p $(@D)
 	HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
@@ -65,20 +101,35 @@ handoff:
 # Nothing is copied until every check has passed, and the MANIFEST is written
 # last, so a folder without one is an unfinished hand-off.
 handoff-block: $(VIEW_LAYOUT_DIR)/final.gds $(VIEW_NETLIST) $(VIEW_SPEF) views $(HANDOFF_SDCS) \
-               check-handoff-sdc check-models check-pair scripts/manifest.py
+               check-handoff-sdc check-models check-pair $(if $(DROPIN_REFERENCE),check-lef-dropin test-check-lef-dropin) \
+               scripts/manifest.py
 	@mkdir -p $(HANDOFF_DIR)
 	rm -f $(HANDOFF_DIR)/MANIFEST
 	cp $(VIEW_LAYOUT_DIR)/final.gds  $(HANDOFF_DIR)/$(BLOCK).gds
 	cp $(VIEW_NETLIST)               $(HANDOFF_DIR)/$(BLOCK).v
 	cp $(VIEW_SPEF)                  $(HANDOFF_DIR)/$(BLOCK).spef
-	cp $(VIEW_LEF) $(VIEW_LIBS)      $(HANDOFF_DIR)/
+	cp $(VIEW_LEF)                   $(HANDOFF_DIR)/$(BLOCK).lef
+	for corner in $(VIEW_CORNERS); do cp $(VIEWS_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(BLOCK)_$$corner.lib || exit 1; done
 	cp $(HANDOFF_SDCS)               $(HANDOFF_DIR)/
 	cp $(VIEWS_DIR)/check/report.txt $(HANDOFF_DIR)/$(BLOCK)_models.rpt
 	cp $(PAIR_DIR)/report.txt        $(HANDOFF_DIR)/$(BLOCK)_pair.rpt
 	cp $(PAIR_DIR)/worst_paths.rpt   $(HANDOFF_DIR)/$(BLOCK)_pair_paths.rpt
 	cp $(SDC_CHECK_DIR)/report.txt   $(HANDOFF_DIR)/$(BLOCK)_sdc_check.rpt
-	$(PYTHON) scripts/manifest.py --block $(BLOCK) --layout $(HANDOFF_LAYOUT) $(MANIFEST_ARGS) \
+	$(if $(DROPIN_REFERENCE),cp $(DROPIN_DIR)/report.txt $(HANDOFF_DIR)/$(BLOCK)_lef_dropin.rpt)
+	$(PYTHON) scripts/manifest.py --block $(BLOCK) --macro $(TOP) --clk-period $(CLK_PERIOD_PS) \
+	  $(addprefix --shared-with ,$(SHARED_MACRO)) --layout $(HANDOFF_LAYOUT) $(MANIFEST_ARGS) \
 	  $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+# ----------------------------------------------------------------------------
+# Drop-in abstract
+# ----------------------------------------------------------------------------
+
+# Macro name, size, and every pin with its direction, use, layers and shapes,
+# supply pins included. DROPIN_REFERENCE and DROPIN_CANDIDATE may name two
+# DEF files instead, to hold a layout's pins and outline to an older one's.
+check-lef-dropin: scripts/check_lef_dropin.py | $(if $(DROPIN_REFERENCE),$(DROPIN_CANDIDATE))
+	@test -n "$(DROPIN_REFERENCE)" || { echo "drop-in: FAIL ($(BLOCK) drops into no other level's place, DROPIN_REFERENCE is unset)"; exit 1; }
+	$(PYTHON) scripts/check_lef_dropin.py $(DROPIN_REFERENCE) $(DROPIN_CANDIDATE) --report $(DROPIN_DIR)/report.txt
 
 # ----------------------------------------------------------------------------
 # Checks on bad inputs
@@ -88,11 +139,12 @@ handoff-block: $(VIEW_LAYOUT_DIR)/final.gds $(VIEW_NETLIST) $(VIEW_SPEF) views $
 # helper sourced again, a stream output 6 ps later and a hold check removed.
 # The FF constraints read at SS must fail too.
 SDC_BAD_DIR := $(HANDOFF_WORK_DIR)/sdc_bad
+STREAM_LATE  = $(shell echo $$(( $(STREAM_BUDGET) + 6 )))
 
 test-check-handoff-sdc: $(HANDOFF_SDC_DIR)/$(BLOCK)_func_ss.sdc $(HANDOFF_SDC_DIR)/$(BLOCK)_func_ff.sdc
 	@mkdir -p $(SDC_BAD_DIR)
 	{ echo "source /opt/signoff/sdc.tcl"; \
-	  sed -e '/-max .*{stream_out_iq\[5\]}\]$$/s/^set_output_delay 444\.0000 /set_output_delay 450.0000 /' $<; \
+	  sed -e '/-max .*{stream_out_iq\[5\]}\]$$/s/^set_output_delay $(STREAM_BUDGET)\.0000 /set_output_delay $(STREAM_LATE).0000 /' $<; \
 	  echo "set_false_path -hold -to [get_ports {ahb_resp}]"; } > $(SDC_BAD_DIR)/$(BLOCK)_func_ss.sdc
 	! $(SDC_CHECK) --only func_ss --handoff $(SDC_BAD_DIR) --work $(SDC_BAD_DIR)/faults > $(SDC_BAD_DIR)/faults.txt
 	grep -q "func ss: line 1: source is not an SDC command" $(SDC_BAD_DIR)/faults.txt
@@ -110,10 +162,34 @@ test-check-pair-edges: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_NETLIST) $(VIEW_SPEF)
 	@mkdir -p $(PAIR_BAD_DIR)
 	sed -e '/^  PIN stream_out_iq\[0\]$$/,/^  END stream_out_iq\[0\]$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' \
 	  $(VIEW_LEF) > $(PAIR_BAD_DIR)/$(BLOCK).lef
-	! $(PYTHON) scripts/check_pair.py --timer "$(PNR)" --block $(BLOCK) --netlist $(VIEW_NETLIST) --spef $(VIEW_SPEF) \
+	! $(PYTHON) scripts/check_pair.py --timer "$(PNR)" --block $(TOP) --netlist $(VIEW_NETLIST) --spef $(VIEW_SPEF) \
 	  --views $(VIEWS_DIR) --lef $(PAIR_BAD_DIR)/$(BLOCK).lef --work $(PAIR_BAD_DIR) > $(PAIR_BAD_DIR)/faults.txt
 	grep -q "stream_out_iq\[0\]: input on the east edge" $(PAIR_BAD_DIR)/faults.txt
 	grep -q "^east to west  *1 " $(PAIR_BAD_DIR)/faults.txt
+
+# A copy of the abstract with one east pin moved north by one routing track
+# of its layer, from the technology LEF, must fail the drop-in check on that
+# pin. The side pins are on horizontal layers (M4 and M6).
+DROPIN_BAD_DIR := $(HANDOFF_WORK_DIR)/dropin_bad
+DROPIN_BAD_PIN := stream_out_iq[0]
+TECH_LEF       ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+test-check-lef-dropin: scripts/check_lef_dropin.py | $(if $(DROPIN_REFERENCE),$(DROPIN_CANDIDATE))
+	@test -n "$(DROPIN_REFERENCE)" || { echo "drop-in: FAIL ($(BLOCK) drops into no other level's place, DROPIN_REFERENCE is unset)"; exit 1; }
+	@mkdir -p $(DROPIN_BAD_DIR)
+	layer=$$(awk '$$1 == "PIN" && $$2 == "$(DROPIN_BAD_PIN)" { inside = 1 } inside && $$1 == "LAYER" { print $$2; exit }' \
+	  $(DROPIN_CANDIDATE)) && \
+	pitch=$$(awk -v layer="$$layer" '$$1 == "LAYER" && $$2 == layer { inside = 1 } \
+	  inside && $$1 == "PITCH" { print $$2; exit }' $(TECH_LEF)) && \
+	test -n "$$pitch" && \
+	awk -v pitch="$$pitch" '$$1 == "PIN" && $$2 == "$(DROPIN_BAD_PIN)" { inside = 1 } \
+	  $$1 == "END" && $$2 == "$(DROPIN_BAD_PIN)" { inside = 0 } \
+	  inside && $$1 == "RECT" { $$0 = sprintf("        RECT  %s %.3f %s %.3f ;", $$2, $$3 + pitch, $$4, $$5 + pitch) } 1' \
+	  $(DROPIN_CANDIDATE) > $(DROPIN_BAD_DIR)/$(TOP).lef && \
+	echo "$(DROPIN_BAD_PIN) moved by $$pitch um on $$layer"
+	! $(PYTHON) scripts/check_lef_dropin.py $(DROPIN_REFERENCE) $(DROPIN_BAD_DIR)/$(TOP).lef > $(DROPIN_BAD_DIR)/report.txt
+	grep -qF "$(DROPIN_BAD_PIN): shapes differ" $(DROPIN_BAD_DIR)/report.txt
+	grep -q "^drop-in: FAIL" $(DROPIN_BAD_DIR)/report.txt
 
 # ----------------------------------------------------------------------------
 # Commits after a release

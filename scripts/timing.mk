@@ -3,6 +3,7 @@
 # ============================================================================
 
 BLOCK          ?= sorrel_bpe
+TOP            ?= $(BLOCK)
 BLOCK_BUILD    ?= build
 DESIGN_JSON    ?= design.json
 LAYOUT_DIR     ?= $(BLOCK_BUILD)/layout
@@ -48,7 +49,7 @@ WORST_PATHS_JOBS    ?= 2
 # layout in LAYOUT_DIR. The layout is not rebuilt first.
 worst-paths:
 	@test -n "$(PNR)" || { echo "worst paths: FAIL (no timer command, PNR is unset)"; exit 1; }
-	$(PYTHON) scripts/worst_paths.py --timer "$(PNR)" --top $(BLOCK) --netlist $(WORST_PATHS_NETLIST) \
+	$(PYTHON) scripts/worst_paths.py --timer "$(PNR)" --top $(TOP) --netlist $(WORST_PATHS_NETLIST) \
 	  --spef $(WORST_PATHS_SPEF) --sdc $(WORST_PATHS_SDC) --jobs $(WORST_PATHS_JOBS) --work $(WORST_PATHS_DIR)
 
 # ----------------------------------------------------------------------------
@@ -127,14 +128,14 @@ GATE_ENABLES_TEST_DIR ?= $(TIMING_DIR)/gate_enables_test
 # such as --sdc func=FILE[,FILE].
 gate-enables:
 	@test -n "$(PNR)" || { echo "gate enables: FAIL (no timer command, PNR is unset)"; exit 1; }
-	$(PYTHON) scripts/gate_enables.py --timer "$(PNR)" --top $(BLOCK) --netlist $(GATE_ENABLES_NETLIST) \
+	$(PYTHON) scripts/gate_enables.py --timer "$(PNR)" --top $(TOP) --netlist $(GATE_ENABLES_NETLIST) \
 	  --spef $(GATE_ENABLES_SPEF) --jobs $(GATE_ENABLES_JOBS) --work $(GATE_ENABLES_DIR) $(GATE_ENABLES_ARGS)
 
 # A false path to the enable of bank 3's gate must fail as untimed in func.
 test-gate-enables:
 	@test -n "$(PNR)" || { echo "gate enables: FAIL (no timer command, PNR is unset)"; exit 1; }
 	@mkdir -p $(GATE_ENABLES_TEST_DIR)
-	! $(PYTHON) scripts/gate_enables.py --timer "$(PNR)" --top $(BLOCK) --netlist $(GATE_ENABLES_NETLIST) \
+	! $(PYTHON) scripts/gate_enables.py --timer "$(PNR)" --top $(TOP) --netlist $(GATE_ENABLES_NETLIST) \
 	  --spef $(GATE_ENABLES_SPEF) --jobs $(GATE_ENABLES_JOBS) --work $(GATE_ENABLES_TEST_DIR) \
 	  --sdc func=constraints/func.sdc,tests/cases/gate_enables_false_path.sdc \
 	  > $(GATE_ENABLES_TEST_DIR)/output.txt 2>&1
@@ -160,7 +161,7 @@ sram-hold:
 	@test -n "$(PNR)" || { echo "SRAM hold: FAIL (PNR is unset)"; exit 1; }
 	@mkdir -p $(dir $(SRAM_HOLD_OUT))
 	srams=$(or $(SRAM_HOLD_SRAMS),$$($(PYTHON) scripts/block_design.py srams --design $(DESIGN_JSON))) || exit 1; \
-	SRAM_HOLD_CORNER=ff SRAM_HOLD_TOP=$(BLOCK) SRAM_HOLD_SRAMS=$$srams \
+	SRAM_HOLD_CORNER=ff SRAM_HOLD_TOP=$(TOP) SRAM_HOLD_SRAMS=$$srams \
 	  SRAM_HOLD_NETLIST=$(SRAM_HOLD_RUN)/layout/final.v SRAM_HOLD_SPEF=$(SRAM_HOLD_RUN)/parasitics/FF.spef \
 	  SRAM_HOLD_SDC=$(SRAM_HOLD_SDC) \
 	  $(PNR) scripts/sram_hold.tcl > $(SRAM_HOLD_OUT).log 2>&1 || { tail -5 $(SRAM_HOLD_OUT).log; exit 1; }

@@ -2,7 +2,9 @@
 # clock_tree_unlimited.sdc : clocks without a clock-path slew limit
 # ============================================================================
 
-create_clock -name clk  -period 888.8  [get_ports clk]
+source [file join [file dirname [info script]] ../../constraints/period.tcl]
+
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500.0 [get_ports hclk]
 set_propagated_clock [all_clocks]
 

@@ -6,7 +6,8 @@
 
 module four_state_tb;
 
-  localparam time CLK_HALF       = 444;
+  // Half the clk period of the level in whole ps, set by the run script
+  localparam time CLK_HALF       = `BPE_CLK_HALF_PS;
   localparam time HCLK_HALF      = 1250;
   localparam int  RESET_CYCLES   = 32;
   localparam int  CHECKED_CYCLES = 256;

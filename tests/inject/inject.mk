@@ -7,15 +7,20 @@ INJECT_RTL      ?= $(RTL_FILES)
 INJECT_SOURCES  := tb/bpe_tb_pkg.sv tb/sorrel_bpe_tb.sv tests/inject/bpe_inject_tb.sv
 INJECT_HEADERS  := $(wildcard tb/*.svh)
 INJECT_PLUSARGS := +test=inject
-INJECT_PERIOD   := +period_ns=0.8888
 INJECT_BENCH    := $(INJECT_DIR)/verilator/obj/bench
 
-# Block under test and case folder, as the design description's bench defines them
+# The clk period of the level, as the sign-off bench takes it
+INJECT_PERIOD    = +period_ns=$(or $(shell $(PYTHON) scripts/block_design.py clk_period_ns --design $(DESIGN_JSON)),\
+                     $(error inject: no clk period in $(DESIGN_JSON)))
+
+# Block under test and case folder, as the design description's bench defines
+# them, and the design defines of the level
 bench_define     = python3 -c "import json; print((json.load(open('$(DESIGN_JSON)'))['bench'].get('defines') \
                      or {}).get('$(1)', '$(2)'))"
-INJECT_DUT      := $(shell $(call bench_define,BPE_DUT,sorrel_bpe))
+INJECT_DUT      := $(shell $(call bench_define,BPE_DUT,$(TOP)))
 INJECT_CASES    := $(shell $(call bench_define,BPE_CASES,tests/cases))
-INJECT_DEFINES  := +define+BPE_DUT=$(INJECT_DUT) +define+BPE_CASES=$(INJECT_CASES)
+INJECT_DEFINES  := $(strip +define+BPE_DUT=$(INJECT_DUT) +define+BPE_CASES=$(INJECT_CASES) \
+                   $(addprefix +define+,$(shell python3 scripts/block_design.py defines --design $(DESIGN_JSON))))
 
 # A run passes on the line BENCH PASS with no failure anywhere in its log
 inject_passed = grep -qx 'BENCH PASS' $(1) && ! grep -qE 'FAIL|%Error|Assertion failed' $(1)
