@@ -23,12 +23,17 @@ rm -rf "$work"
 mkdir -p "$work/in"
 work=$(realpath "$work")
 
-# Reference
+# Reference, read with the design defines of the level as synthesis reads them
 remove_port=""
 if [ "$scan" = scan ]; then
   remove_port="--remove-port scan_out"
 fi
-gatesyn ref --top "$top" \
+defines=$(python3 scripts/block_design.py defines --design "${DESIGN_JSON:?DESIGN_JSON is not set}")
+define_options=""
+for define in $defines; do
+  define_options="$define_options -D $define"
+done
+gatesyn ref --top "$top" $define_options \
   --lib "$lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz" \
   --lib "$lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz" \
   --lib "$lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz" \

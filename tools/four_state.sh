@@ -33,10 +33,25 @@ rm -f "$file_list" "$log"
 python3 scripts/cell_models.py "$work/cells" > "$work/models.txt" || fail "cell models could not be built"
 cat "$work/models.txt" > "$file_list"
 
+# The bench instantiates the top module that the make include names, with
+# the design defines and the clk period of the level's design description.
+# The defines come before the RTL, so that they reach all of it.
+[ -n "${TOP:-}" ] || fail "TOP is not set"
+[ -n "${DESIGN_JSON:-}" ] || fail "DESIGN_JSON is not set"
+echo "+define+BPE_DUT=$TOP" >> "$file_list"
+defines=$(python3 scripts/block_design.py defines --design "$DESIGN_JSON") \
+  || fail "cannot read the design defines from $DESIGN_JSON"
+for define in $defines; do
+  echo "+define+$define" >> "$file_list"
+done
+clk_half=$(python3 scripts/block_design.py clk_half_ps --design "$DESIGN_JSON") \
+  || fail "cannot read the clk period from $DESIGN_JSON"
+echo "+define+BPE_CLK_HALF_PS=$clk_half" >> "$file_list"
+
 case "$view" in
   rtl)
-    python3 -c "import json; print('\n'.join(json.load(open('${DESIGN_JSON:-design.json}'))['files']))" >> "$file_list" \
-      || fail "cannot read the RTL list from ${DESIGN_JSON:-design.json}"
+    python3 -c "import json; print('\n'.join(json.load(open('$DESIGN_JSON'))['files']))" >> "$file_list" \
+      || fail "cannot read the RTL list from $DESIGN_JSON"
     ;;
   netlist)
     netlist=${3:?netlist}
@@ -47,10 +62,6 @@ case "$view" in
     fail "unknown view $view"
     ;;
 esac
-
-# The bench instantiates the block that the make include names
-[ -n "${BLOCK:-}" ] || fail "BLOCK is not set"
-echo "+define+BPE_DUT=$BLOCK" >> "$file_list"
 
 echo "$gate_model" >> "$file_list"
 echo "$sram_model" >> "$file_list"
