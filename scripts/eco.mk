@@ -21,7 +21,7 @@ ECO_SPARES    ?= spare_*
 # Checks of a metal-only change; empty runs the whole sign-off
 ECO_CHECKS    ?= frozen,equiv,parasitics,slack,electrical,routing,lvs,drc
 
-ECO_INPUTS    := flow/settings.tcl constraints/func.sdc $(PNR_HOOKS) $(FLOW_VARIANT) \
+ECO_INPUTS    := flow/settings.tcl constraints/func.sdc constraints/period.tcl $(DESIGN_JSON) $(PNR_HOOKS) $(FLOW_VARIANT) \
                  flow/eco_patch.tcl flow/merge_gds.py
 
 ECO_STAGE      = ECO_PATCH=$(1) ECO_BASE=$(2) ECO_DIR=$(3) ECO_CHECK_ONLY=$(4) $(PNR) flow/eco_patch.tcl
