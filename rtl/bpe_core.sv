@@ -28,6 +28,13 @@ module bpe_core
 
   localparam int SRAMS = (BEAMS * PRBS + 255) / 256;
 
+  // Pipeline of the 1.25 GHz speed grade
+`ifdef BPE_PIPELINE_1G25
+  localparam bit PIPELINE_1G25 = 1'b1;
+`else
+  localparam bit PIPELINE_1G25 = 1'b0;
+`endif
+
   // ==========================================================================
   // Control and sequence
   // ==========================================================================
@@ -52,7 +59,8 @@ module bpe_core
   logic [BEAMS-1:0][1:0]  seq_ab;
 
   bpe_ctrl #(
-    .BEAMS (BEAMS)
+    .BEAMS         (BEAMS),
+    .PIPELINE_1G25 (PIPELINE_1G25)
   ) u_ctrl (
     .clk           (clk),
     .rst           (rst),
@@ -117,7 +125,9 @@ module bpe_core
   );
 
   for (genvar l = 0; l < BEAMS; l++) begin : lane
-    bpe_lane u_lane (
+    bpe_lane #(
+      .PIPELINE_1G25 (PIPELINE_1G25)
+    ) u_lane (
       .clk            (clk),
       .rst            (rst),
       .scan_en        (scan_en),
@@ -177,7 +187,9 @@ module bpe_core
   logic             energy_last;
   logic [7:0][23:0] energy;
 
-  bpe_power u_power (
+  bpe_power #(
+    .PIPELINE_1G25 (PIPELINE_1G25)
+  ) u_power (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),

@@ -5,7 +5,8 @@
 module bpe_ctrl
   import bpe_pkg::*;
 #(
-  parameter int BEAMS = 8
+  parameter int BEAMS         = 8,
+  parameter bit PIPELINE_1G25 = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -34,7 +35,7 @@ module bpe_ctrl
   output logic [BEAMS-1:0] lane_kprime,
   output logic [BEAMS-1:0] lane_first,
 
-  // Stage 3, PRB end
+  // Stage 3 (stage 4 in the speed grade), PRB end
   output logic             prb_end,
   output logic             prb_write,
   output logic             prb_in_range,
@@ -348,6 +349,63 @@ module bpe_ctrl
   assign s2_sample = c2_valid;
 
   // ==========================================================================
+  // PRB end of the speed grade
+  // ==========================================================================
+
+  // The speed grade's lanes add in stage 4, so their sums are final one cycle
+  // later and the PRB end follows them.
+  logic       end_valid;
+  logic [3:0] end_pos;
+  logic       end_write;
+  logic       end_in_range;
+  logic       end_first_sum;
+  logic       end_last;
+  logic       end_zero;
+
+  if (PIPELINE_1G25) begin : end_stage
+    logic       c3_valid;
+    logic [3:0] c3_pos;
+    logic       c3_write;
+    logic       c3_in_range;
+    logic       c3_first_sum;
+    logic       c3_last;
+    logic       c3_zero;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        c3_valid <= 1'b0;
+      end else begin
+        c3_valid <= c2_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      c3_pos       <= c2_pos;
+      c3_write     <= c2_write;
+      c3_in_range  <= c2_in_range;
+      c3_first_sum <= c2_first_sum;
+      c3_last      <= c2_last;
+      c3_zero      <= c2_zero;
+    end
+
+    assign end_valid     = c3_valid;
+    assign end_pos       = c3_pos;
+    assign end_write     = c3_write;
+    assign end_in_range  = c3_in_range;
+    assign end_first_sum = c3_first_sum;
+    assign end_last      = c3_last;
+    assign end_zero      = c3_zero;
+  end else begin : end_direct
+    assign end_valid     = c2_valid;
+    assign end_pos       = c2_pos;
+    assign end_write     = c2_write;
+    assign end_in_range  = c2_in_range;
+    assign end_first_sum = c2_first_sum;
+    assign end_last      = c2_last;
+    assign end_zero      = c2_zero;
+  end
+
+  // ==========================================================================
   // Stage 3 registers
   // ==========================================================================
 
@@ -358,7 +416,7 @@ module bpe_ctrl
       prb_end    <= 1'b0;
     end else begin
       lane_valid <= {BEAMS{c2_valid}};
-      prb_end    <= c2_valid & (c2_pos == 4'd11);
+      prb_end    <= end_valid & (end_pos == 4'd11);
     end
   end
 
@@ -366,11 +424,11 @@ module bpe_ctrl
     lane_comb     <= {BEAMS{c2_pos[0]}};
     lane_kprime   <= {BEAMS{c2_pos[1]}};
     lane_first    <= {BEAMS{c2_pos < 4'd2}};
-    prb_write     <= c2_write;
-    prb_in_range  <= c2_in_range;
-    prb_first_sum <= c2_first_sum;
-    prb_last      <= c2_last;
-    prb_zero      <= c2_zero;
+    prb_write     <= end_write;
+    prb_in_range  <= end_in_range;
+    prb_first_sum <= end_first_sum;
+    prb_last      <= end_last;
+    prb_zero      <= end_zero;
   end
 
 endmodule

@@ -2,7 +2,9 @@
 // bpe_power.sv : time-domain cover, narrowing and code energies
 // ============================================================================
 
-module bpe_power (
+module bpe_power #(
+  parameter bit PIPELINE_1G25 = 1'b0
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
@@ -26,17 +28,20 @@ module bpe_power (
   // Valid and tag pipeline
   // ==========================================================================
 
-  logic [3:0] valid;
-  logic [2:0] lane      [4];
-  logic       in_range  [4];
-  logic       first_sum [4];
-  logic       last      [4];
+  // The speed grade sums the energies over one more stage
+  localparam int STAGES = PIPELINE_1G25 ? 5 : 4;
+
+  logic [STAGES-1:0] valid;
+  logic [2:0]        lane      [STAGES];
+  logic              in_range  [STAGES];
+  logic              first_sum [STAGES];
+  logic              last      [STAGES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[2:0], code_valid};
+      valid <= {valid[STAGES-2:0], code_valid};
     end
   end
 
@@ -45,7 +50,7 @@ module bpe_power (
     in_range[0]  <= code_in_range;
     first_sum[0] <= code_first_sum;
     last[0]      <= code_last;
-    for (int s = 1; s < 4; s++) begin
+    for (int s = 1; s < STAGES; s++) begin
       lane[s]      <= lane[s-1];
       in_range[s]  <= in_range[s-1];
       first_sum[s] <= first_sum[s-1];
@@ -53,13 +58,14 @@ module bpe_power (
     end
   end
 
-  assign energy_valid     = valid[3];
-  assign energy_lane      = lane[3];
-  assign energy_in_range  = in_range[3];
-  assign energy_first_sum = first_sum[3];
-  assign energy_last      = last[3];
+  assign energy_valid     = valid[STAGES-1];
+  assign energy_lane      = lane[STAGES-1];
+  assign energy_in_range  = in_range[STAGES-1];
+  assign energy_first_sum = first_sum[STAGES-1];
+  assign energy_last      = last[STAGES-1];
 
-  // One clock gate per stage, opened by the valid bit entering it
+  // One clock gate per stage, opened by the valid bit entering it. The
+  // speed grade's last stage has its gate beside its registers.
   logic [3:0] stage_clk;
   logic [3:0] stage_load;
 
@@ -138,7 +144,7 @@ module bpe_power (
   end
 
   // ==========================================================================
-  // Stage 2: squarer rows in carry-save form
+  // Squarer rows
   // ==========================================================================
 
   function automatic logic [23:0] square_row(input logic [10:0] u, input int i);
@@ -152,41 +158,147 @@ module bpe_power (
   logic [7:0][23:0] row_sum;
   logic [7:0][23:0] row_carry;
 
-  for (genvar p = 0; p < 8; p++) begin : squarer
-    logic [23:0][23:0] rows;
+  if (PIPELINE_1G25) begin : sum_1g25
 
-    always_comb begin
-      for (int i = 0; i < 11; i++) begin
-        rows[i]      = square_row(magnitude_real[p], i);
-        rows[11 + i] = square_row(magnitude_imag[p], i);
+    // ========================================================================
+    // Stage 2: each square in carry-save form
+    // ========================================================================
+
+    // Two trees of 12 rows take five adder levels where one of 24 takes seven
+    logic [7:0][3:0][23:0] square_rows;
+    logic [7:0][3:0][23:0] square_next;
+
+    for (genvar p = 0; p < 8; p++) begin : squarer
+      logic [11:0][23:0] real_rows;
+      logic [11:0][23:0] imag_rows;
+
+      always_comb begin
+        for (int i = 0; i < 11; i++) begin
+          real_rows[i] = square_row(magnitude_real[p], i);
+          imag_rows[i] = square_row(magnitude_imag[p], i);
+        end
+        real_rows[11] = sign_real[p] ? {12'd0, magnitude_real[p], 1'b1} : 24'd0;
+        imag_rows[11] = sign_imag[p] ? {12'd0, magnitude_imag[p], 1'b1} : 24'd0;
       end
-      rows[22] = sign_real[p] ? {12'd0, magnitude_real[p], 1'b1} : 24'd0;
-      rows[23] = sign_imag[p] ? {12'd0, magnitude_imag[p], 1'b1} : 24'd0;
+
+      bpe_csa_tree #(
+        .ROWS  (12),
+        .WIDTH (24)
+      ) u_real_tree (
+        .rows  (real_rows),
+        .sum   (square_next[p][0]),
+        .carry (square_next[p][1])
+      );
+
+      bpe_csa_tree #(
+        .ROWS  (12),
+        .WIDTH (24)
+      ) u_imag_tree (
+        .rows  (imag_rows),
+        .sum   (square_next[p][2]),
+        .carry (square_next[p][3])
+      );
     end
 
-    bpe_csa_tree #(
-      .ROWS  (24),
-      .WIDTH (24)
-    ) u_tree (
-      .rows  (rows),
-      .sum   (partial_sum[p]),
-      .carry (partial_carry[p])
+    always_ff @(posedge stage_clk[2]) begin
+      square_rows <= square_next;
+    end
+
+    // ========================================================================
+    // Stage 3: energy rows and the low half of their sum
+    // ========================================================================
+
+    logic [7:0][12:0] low_next;
+    logic [7:0][12:0] low_sum;
+    logic [7:0][11:0] high_sum;
+    logic [7:0][11:0] high_carry;
+
+    for (genvar p = 0; p < 8; p++) begin : energy_rows
+      bpe_csa_tree #(
+        .ROWS  (4),
+        .WIDTH (24)
+      ) u_tree (
+        .rows  (square_rows[p]),
+        .sum   (partial_sum[p]),
+        .carry (partial_carry[p])
+      );
+
+      assign low_next[p] = {1'b0, partial_sum[p][11:0]} + {1'b0, partial_carry[p][11:0]};
+    end
+
+    always_ff @(posedge stage_clk[3]) begin
+      for (int p = 0; p < 8; p++) begin
+        low_sum[p]    <= low_next[p];
+        high_sum[p]   <= partial_sum[p][23:12];
+        high_carry[p] <= partial_carry[p][23:12];
+      end
+    end
+
+    // ========================================================================
+    // Stage 4: code energies
+    // ========================================================================
+
+    logic high_load;
+    logic high_clk;
+
+    assign high_load = valid[3] | rst;
+
+    bpe_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (high_load),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
     );
-  end
 
-  always_ff @(posedge stage_clk[2]) begin
-    row_sum   <= partial_sum;
-    row_carry <= partial_carry;
-  end
-
-  // ==========================================================================
-  // Stage 3: code energies
-  // ==========================================================================
-
-  always_ff @(posedge stage_clk[3]) begin
-    for (int p = 0; p < 8; p++) begin
-      energy[p] <= row_sum[p] + row_carry[p];
+    always_ff @(posedge high_clk) begin
+      for (int p = 0; p < 8; p++) begin
+        energy[p] <= {high_sum[p] + high_carry[p] + 12'(low_sum[p][12]), low_sum[p][11:0]};
+      end
     end
+
+  end else begin : sum_base
+
+    // ========================================================================
+    // Stage 2: squarer rows in carry-save form
+    // ========================================================================
+
+    for (genvar p = 0; p < 8; p++) begin : squarer
+      logic [23:0][23:0] rows;
+
+      always_comb begin
+        for (int i = 0; i < 11; i++) begin
+          rows[i]      = square_row(magnitude_real[p], i);
+          rows[11 + i] = square_row(magnitude_imag[p], i);
+        end
+        rows[22] = sign_real[p] ? {12'd0, magnitude_real[p], 1'b1} : 24'd0;
+        rows[23] = sign_imag[p] ? {12'd0, magnitude_imag[p], 1'b1} : 24'd0;
+      end
+
+      bpe_csa_tree #(
+        .ROWS  (24),
+        .WIDTH (24)
+      ) u_tree (
+        .rows  (rows),
+        .sum   (partial_sum[p]),
+        .carry (partial_carry[p])
+      );
+    end
+
+    always_ff @(posedge stage_clk[2]) begin
+      row_sum   <= partial_sum;
+      row_carry <= partial_carry;
+    end
+
+    // ========================================================================
+    // Stage 3: code energies
+    // ========================================================================
+
+    always_ff @(posedge stage_clk[3]) begin
+      for (int p = 0; p < 8; p++) begin
+        energy[p] <= row_sum[p] + row_carry[p];
+      end
+    end
+
   end
 
 endmodule
