@@ -530,22 +530,63 @@ and taken at the next slot start. Without HELD the compute side stays
 unconfigured until the next APPLY.
 
 ``rst_n`` must be low for at least 16 ``clk`` cycles and at least 4 ``hclk``
-cycles. The lengths are derived as follows.
+cycles. Assertion and release pass the same synchronizer, so its latency
+delays the internal reset without shortening it. The internal reset lasts as
+many cycles as ``rst_n`` is low, or one cycle less when ``rst_n`` changes
+within the synchronizer's sampling window.
 
-* The synchronizer takes up to 3 ``clk`` edges to assert the internal reset
-  (two stages and one edge for the asynchronous arrival), and the internal
-  reset then acts at one edge.
-* The fabric side sees the compute reset through its own two-stage
-  synchronizer (COMPUTE_RESET). To be caught for certain, the internal reset
-  must span two ``hclk`` edges, which takes 2 ``hclk`` periods.
-* The fabric side must then see the cleared acknowledge through the two stages
-  of its synchronizer before the compute reset ends, so that the request is
-  raised again on a clean handshake. This takes 2 more ``hclk`` periods.
+The longest requirement comes from a take at the ``clk`` edge at which the
+internal reset rises. ``ack`` is then high for one cycle, and the fabric side
+can sample it at an ``hclk`` edge as late as the edge at which it falls.
+``req`` is cleared two ``hclk`` periods later, although the compute side has
+lost the take. ``req_sync`` has no reset and shows the withdrawn request until
+both of its stages have sampled the low ``req``. If the internal reset ends
+first, the slot start of the first valid sample takes the holding set with no
+request open, while PENDING can read 0 and APPLY can change the set, and the
+request that is raised again after the reset gives a second take. The
+internal reset must therefore last until ``req_sync`` has fallen, which takes
+the following ``clk`` cycles from its first edge:
 
-This gives 4 ``hclk`` periods (10 ns in ``func``, 11.25 ``clk`` cycles) and,
-with the 3 + 1 ``clk`` cycles of the compute synchronizer, 15.25 ``clk``
-cycles, rounded up to 16. In ``func`` 16 ``clk`` cycles (14.2 ns) cover the 4
-``hclk`` cycles. Both conditions are stated because either clock may be slowed.
+* 1 cycle until ``ack`` falls,
+* floor(r) + 1 cycles until the first ``clk`` edge after ``req`` falls, with
+  r = 2 T\ :sub:`hclk` / T\ :sub:`clk`,
+* 1 cycle, because that edge may resolve to the old value,
+* 1 cycle for the second stage.
+
+This gives floor(r) + 4 cycles of internal reset and floor(r) + 5 cycles of
+``rst_n``. The other conditions are shorter. The fabric side sees the compute
+reset for certain when the internal reset spans two ``hclk`` edges (r
+cycles), and it sees the cleared acknowledge before it raises the request
+again when the internal reset lasts 1 + r cycles. The table gives the figures
+for both clock settings.
+
+==========================================  ===========  ===========
+Item                                        888.8 ps     800 ps
+==========================================  ===========  ===========
+r                                           5.63         6.25
+Internal reset in simulation                8 cycles     9 cycles
+Internal reset                              9 cycles     10 cycles
+``rst_n`` low                               10 cycles    11 cycles
+Margin of 16 cycles                         6 cycles     5 cycles
+                                            (5.3 ns)     (4.0 ns)
+==========================================  ===========  ===========
+
+For every ratio of the two periods, 16 T\ :sub:`clk` or 4 T\ :sub:`hclk`,
+whichever is longer, is at least 2 T\ :sub:`hclk` + 5 T\ :sub:`clk`, so the
+rule holds when either clock is slowed.
+
+The reset phase sweep (``make reset-phase``) holds ``rst_n`` low for 16
+cycles and moves ``hclk`` against ``clk`` in 250 steps of 10 ps over one
+``hclk`` period. At each phase the set is taken long before the reset, or 0,
+1 or 2 edges before the internal reset rises. The sweep checks that
+COMPUTE_RESET reads 1, that no take happens without an open request, that the
+held set is taken exactly once after the reset, and that the handshake,
+STATUS and the counters are at rest afterwards. It passes at both settings.
+Simulation has no metastability, so its minimum is the row "Internal reset in
+simulation". At 800 ps, 8 cycles fail at 21 of the 250 phases, where the
+``hclk`` edge falls 600 to 800 ps after the edge at which the internal reset
+rises, and 9 cycles pass. At 888.8 ps, 7 cycles fail and 8 pass.
+``make test-reset-phase`` runs the failing length.
 
 9.3 Fabric reset
 ----------------
@@ -1693,12 +1734,147 @@ r24 and b4_6 with the locked bench.
 15.7 Rebuilding the base and the ECO layouts
 --------------------------------------------
 
-The base layouts rebuild from ``rtl/``, the synthesis script and the flow
-scripts, which are those of release 1.5 (section 14.8). The ECO layouts
-rebuild from the base databases and the committed patches: ``make
-fix-source`` makes the patched copy, ``make fix-synth`` its reference
-netlist, and ``make fix-layout`` applies the spare patch to a copy of the
-routed base. No netlist, database or layout is committed. ``make signoff``
-runs, for each block, the base sign-off and checks and then the ECO's
-sign-off and checks, and ``make handoff`` writes the hand-off from the ECO
-layout.
+Release 1.6 rebuilds from its own commit, where the base layouts come from
+``rtl/``, the synthesis script and the flow scripts of release 1.5 (section
+14.8) and the ECO layouts from the base databases and the committed patches
+(``make fix-source``, ``make fix-synth``, ``make fix-layout``). From release
+1.7 on, ``rtl/``, ``model/`` and the testbench hold the three patches of
+``eco/beam_group_range/`` as they stand, and both blocks synthesize with the
+unchanged script to the ECO's reference netlists of release 1.6, byte for
+byte. The folder stays as the record of release 1.6, and ``make signoff``
+no longer applies it. The metal-only ECO stage (section 14.5) and its
+rehearsal patch run on the new base layouts.
+
+16 Speed Grade ``sorrel_bpe_1g25``
+==================================
+
+16.1 Design
+-----------
+
+The speed grade ``sorrel_bpe_1g25`` is ``sorrel_bpe`` for an SoC bin whose
+compute clock runs at 1.25 GHz. It drops into the place of ``sorrel_bpe`` in
+the same row of four, so it keeps the macro name, the outline (die 187.7 x
+236.3 um, 44,345.2 um\ :sup:`2`), the pins with their shapes, layers, edges
+and order, the supply pins, the ports, the registers, the ID value
+0x5B9E0908, the function and every cycle count at the ports. Only ``clk`` is
+faster. Every copy of a row runs on one clock, so a row is built of one
+grade. Its views share the macro name with those of ``sorrel_bpe`` and must
+never be mixed in one netlist or library set (Sorrel-BPE Integration Notes).
+
+The top module stays ``sorrel_bpe``. The design description
+``design_1g25.json`` sets the clk period to 800 ps and adds the design define
+``BPE_PIPELINE_1G25``, which ``rtl/bpe_core.sv`` turns into the parameter
+``PIPELINE_1G25`` of the control, the lanes and the power unit. Without the
+define the RTL gives the 1.125 GHz pipeline, and the netlists of
+``sorrel_bpe`` and ``sorrel_bpe_b4`` are unchanged. The limits are
+``signoff/sorrel_bpe_1g25.limits.toml``, those of ``sorrel_bpe`` with the
+period and the stream and report budgets of section 16.2.
+
+16.2 Clocks and port budgets
+----------------------------
+
+The level's design description holds the one period setting, and the
+constraints derive every figure that follows from it (``constraints/
+period.tcl``). The table gives the figures at both settings. ``hclk``, scan
+shift and the AHB-Lite budgets do not change.
+
+=====================================  ==============  ==============
+Figure                                 ``sorrel_bpe``  Speed grade
+=====================================  ==============  ==============
+``clk`` period in ``func``             888.8 ps        800 ps
+``stream_*``, ``report_*`` in and out  444 ps          400 ps
+Scan chains 0 to 14, ``rst_n``         444.4 ps        400 ps
+Crossing and ``rst_n`` bound           888.8 ps        800 ps
+Crossing bound in ``shift``            888.8 ps        800 ps
+``ahb_*``, ``hresetn``                 1,375 ps        1,375 ps
+Scan chain 15                          1,250 ps        1,250 ps
+``hclk``, ``shift`` clocks             2.5 ns, 10 ns   2.5 ns, 10 ns
+=====================================  ==============  ==============
+
+The stream and report budgets are half the period in whole ps, the figures
+of the limits. Each side of an abutted edge keeps half the period, so the
+stream input has (800 - 400 - 27 - 10) / 1.05 = 346 ps to its west register
+and the east register 800 - 400 - 27 = 373 ps to its pin.
+
+16.3 Pipeline
+-------------
+
+At 800 ps every ``clk`` path loses 88.8 ps. A placed trial of the 1.125 GHz
+pipeline at 800 ps (t1, ``runs/speed_grade_1_7.rst``) met setup at SS after
+placement, with ideal clocks, by 35.9 ps on a lane's comb sum and 38.0 ps in
+the power unit's squarer rows, less than 5% of the period (40 ps). The
+define adds these stages, and the trial with them (t2) placed at 44.4 ps,
+with its worst path in the merge and the power unit at 88.1 ps.
+
+===============  ==================================================  ========
+Unit             Change                                              Flops
+===============  ==================================================  ========
+Lanes            A register stage ahead of the descrambling and      154 and
+                 despreading adders: the descrambled choice with     one gate
+                 its negation, the carries in, and the comb sum      per lane
+                 read one cycle early with ``first`` applied. Each
+                 comb's write follows its load by one cycle.
+Control          PRB end and its tags one cycle later, so that the   10
+                 store reads final lane sums
+Power unit       Five stages instead of four: I\ :sup:`2` and        687
+                 Q\ :sup:`2` as two 12-row trees, a 4-to-2 stage
+                 with the low 12 bits added, then the energy sum
+===============  ==================================================  ========
+
+The early read needs no bypass, because consecutive samples of a lane
+alternate combs and a comb repeats only at a PRB start, where ``first``
+clears the sum. The accumulator, the slot end, the ranking and the merge
+follow valid and tag bits, so none depends on the deeper lane or power
+unit. The merge already takes up to 6 cycles of its 6, so it has no added
+stage. Synthesis of the speed grade holds 15,977 registers against 14,048
+(1,929 more) and 50,980 cells against 49,728 for the 1.125 GHz pipeline at
+800 ps.
+
+16.4 Latencies
+--------------
+
+The speed grade keeps every figure of section 4.2 in cycles but R, which is
+two cycles later (one in the lanes and one in the power unit). The table
+gives the figures that the testbench measures on both settings, in cycles
+and in ns.
+
+==========================  ====================  ====================
+Figure                      888.8 ps              800 ps
+==========================  ====================  ====================
+Stream pass-through         2 cycles, 1.78 ns     2 cycles, 1.60 ns
+DMRS symbol                 3,276 cycles,         3,276 cycles,
+                            2.91 us               2.62 us
+Own list ready (R)          95 cycles, 84.4 ns    97 cycles, 77.6 ns
+Merged report word          5 cycles (6 at        5 cycles (6 at
+                            worst), 5.3 ns        worst), 4.8 ns
+==========================  ====================  ====================
+
+A row's report timeouts and HEAD timing count cycles, and R stays below 128,
+so a row of speed grades behaves at the ports as a row of ``sorrel_bpe`` on
+a faster clock.
+
+16.5 Resets
+-----------
+
+The rule of section 9.2 holds at 800 ps: ``rst_n`` low for at least 16
+``clk`` cycles (12.8 ns) and 4 ``hclk`` cycles. The derivation there gives 11
+cycles at 800 ps, and the reset phase sweep passes with 16 cycles at every
+phase of ``hclk`` against ``clk``. The handshake is unchanged.
+
+16.6 Floorplan, clock and power
+-------------------------------
+
+The outline, the SRAM row, the pin script, the regions and the power grid
+are those of ``sorrel_bpe`` (section 11), and ``flow/sorrel_bpe_1g25.tcl``
+changes none of them. Sign-off holds the speed grade's pins, pin order,
+ports and outline to the ``sorrel_bpe`` layout of the same release, which
+make builds first, and an own check holds its hand-off abstract to that of
+``sorrel_bpe``. The clock aims stay: insertion delay 350 ps, skew 80 ps and
+pin slew 60 ps at SS, and the port registers within 5% of the period (40
+ps) of their mean arrival at SS, TT and FF.
+
+Power on the workload at TT was planned at about 55 mW, 1.11 times the
+47.97 mW of r24 plus the added flops, within the 100 mW plan, and the static
+IR drop at 3% per rail. SLVT cells may be at most 35% of the cells. The cell
+count was estimated at about 61,000 as placed, under the ceiling of
+100,000. The figures of the layout are in the README.
