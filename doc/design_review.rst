@@ -15,7 +15,9 @@ of the derivative ``sorrel_bpe_b4`` before its design work, across ordinary
 operation, limits and mode changes, and budgets. Items DR-17 to DR-21 come
 from a review of the plan for spare islands and metal-only ECOs in both
 blocks (release 1.5). Items DR-22 to DR-24 come from a review of the plan
-for the BEAM_GROUP range ECO of release 1.6. Every fix is part of the
+for the BEAM_GROUP range ECO of release 1.6. Items DR-25 to DR-29 come from
+a review of the plan for the speed grade ``sorrel_bpe_1g25`` (release 1.7).
+Every fix is part of the
 Sorrel-BPE Specification, and
 those of DR-13 and DR-14 also lie in the derivative's layout settings and in
 the testbench.
@@ -234,6 +236,35 @@ DR-24   serious    Taken into the nearest scan chain, the  The flop is cut into 
                    there. Shift hold between ``clk`` and   section 15.4).                          sign-off slack in shift at FF.
                    ``hclk`` is cut, so that link would
                    never be timed.
+DR-25   serious    The testbench knows a block's ID by     The speed grade's top module stays      Whole sign-off run of the speed
+                   its top module name, so a top module    ``sorrel_bpe``, and the design define   grade (lock, design, bench,
+                   named ``sorrel_bpe_1g25`` would read    ``BPE_PIPELINE_1G25`` of its design     coverage, mutants at 800 ps with
+                   no ID and fail the ID checks of every   description selects its pipeline        the define, runs/signoff_1_7.rst)
+                   run.                                    (specification, section 16.1).
+DR-26   serious    Only the clock, the stream and report   One period setting in the design        Placed worst paths at 800 ps
+                   budgets and two bounds were to follow   description drives every derived        with the crossings group at or
+                   the period. ``rst_n`` at 444.4 ps       figure (``constraints/period.tcl``):    above 0 (runs/speed_grade_1_7.rst);
+                   fails its 800 ps bound by about 18 ps,  both SDCs, synthesis, the hand-off      model and pair reports at 800
+                   the shift crossing bound, the model     SDC and its bad input, the model,       ps; ``make BLOCK=sorrel_bpe_1g25
+                   and pair checks and the hand-off SDC's  pair, injection and four-state runs.    test-check-handoff-sdc``; no
+                   bad input stay at 888.8 and 444 ps.                                             888.8 or 444 left in a script
+DR-27   serious    The frozen check against the new        make builds ``sorrel_bpe`` before the   Frozen check (pins, pin order,
+                   ``sorrel_bpe`` layout proves no         speed grade's sign-off. An own check    ports, outline) in the speed
+                   drop-in for the row that holds r24e1,   compares the two hand-off LEFs (size,   grade's whole run; ``make
+                   and its start file does not exist on    every pin's layers and shapes, supply   check-lef-dropin
+                   a clean build unless ``sorrel_bpe`` is  pins), and the release record holds     test-check-lef-dropin``; the r24
+                   built first.                            the new layout's pins to r24's.         comparison in
+                                                                                                   runs/release_1_7.rst
+DR-28   serious    The draft ceiling of 120,000 cells was  The ceiling is 100,000, twice the       ``signoff validate`` of the
+                   twice an estimate that is already       planned 50,000 of ``sorrel_bpe``, and   locked limits; they differ from
+                   r24's count with spares.                the placed trial gives the estimate.    ``sorrel_bpe``'s only in the
+                                                                                                   period, the stream and report
+                                                                                                   budgets and the header
+DR-29   serious    4 ``hclk`` periods plus 3 + 1 ``clk``   Derived again with the overlap of the   Bench run ``test=resets`` at 800
+                   cycles give 16.5 cycles at 800 ps,      synchronizers (specification, section   ps in the whole run; reset phase
+                   while the SoC and the testbench hold    9.2): 11 cycles at 800 ps, so 16 hold   sweep of 16 cycles over 250
+                   ``rst_n`` low for 16.                   at every phase and the handshake        phases of ``hclk`` (``make
+                                                           stays.                                  reset-phase test-reset-phase``)
 ======  =========  ======================================  ======================================  ===============================
 
 
