@@ -264,7 +264,7 @@ $(addprefix ci-,$(BLOCKS)): ci-%:
 	$(call block_make,$*) ci-block
 
 ci: model-test check-derived-top test-derived-top
-	$(MAKE) -j2 $(addprefix ci-,$(BLOCKS))
+	$(MAKE) -j3 $(addprefix ci-,$(BLOCKS))
 
 # The whole sign-off on the routed layout, then the block's own checks, views,
 # the bad inputs of the hand-off checks, the function checks and the
@@ -276,6 +276,17 @@ signoff-block: $(LAYOUT_DIR)/final.gds
 
 signoff:
 	$(call for_blocks,signoff-block)
+
+# The speed grade's frozen check and its drop-in check start from the
+# sorrel_bpe layout, which is built first.
+ifeq ($(BLOCK),sorrel_bpe_1g25)
+.PHONY: dropin-start
+
+dropin-start:
+	$(call block_make,sorrel_bpe) layout
+
+signoff-block: dropin-start
+endif
 
 # ----------------------------------------------------------------------------
 # Pictures for the documents
