@@ -24,7 +24,8 @@ endif
 # 98 in sorrel_bpe, and 98, 104 and 110 in sorrel_bpe_b4, whose chain for 98
 # runs with miters at 4 beams. The survivor proofs belong to those two draws.
 # The speed grade runs the register file's proofs, whose sources its design
-# define must not reach, because the sby files read the RTL without it.
+# define must not reach, because the sby files read the RTL without it. Its
+# lane proof sets the pipeline parameter itself and catches its survivor 100.
 ifeq ($(BLOCK),sorrel_bpe)
 proofs: proof-mask-legality proof-mask-reach proof-lane-ctrl proof-store proof-power proof-accum proof-cone
 
@@ -37,9 +38,9 @@ proofs: proof-mask-legality proof-mask-reach proof-lane-ctrl proof-store proof-p
 test-proofs: test-proof-mask-legality test-proof-lane-outputs test-proof-lane-ctrl test-proof-store \
              test-proof-power test-proof-accum test-proof-cone test-proof-rank-last-free test-proof-rank-last-passed
 else
-proofs: proof-defines proof-mask-legality proof-mask-reach
+proofs: proof-defines proof-mask-legality proof-mask-reach proof-lane-pipeline
 
-test-proofs: test-proof-mask-legality
+test-proofs: test-proof-mask-legality test-proof-lane-pipeline
 endif
 
 # ----------------------------------------------------------------------------
@@ -48,13 +49,13 @@ endif
 
 # Every source of the sby file but the copies made at run time, searched for
 # each design define of the level.
-PROOF_DEFINES_SBY ?= formal/mask_legality.sby
+PROOF_DEFINES_SBY ?= formal/mask_legality.sby formal/lane_pipeline.sby
 
 .PHONY: proof-defines
 
 proof-defines:
 	defines=$$($(PYTHON) scripts/block_design.py defines --design $(DESIGN_JSON)) || exit 1; \
-	files=$$(awk '/^\[/ { inside = ($$0 == "[files]"); next } inside && NF && $$NF !~ /^\$$/ { print $$NF }' \
+	files=$$(awk 'FNR == 1 { inside = 0 } /^\[/ { inside = ($$0 == "[files]"); next } inside && NF && $$NF !~ /^\$$/ { print $$NF }' \
 	  $(PROOF_DEFINES_SBY) | sort -u); \
 	test -n "$$files" || { echo "proof defines: FAIL (no source in $(PROOF_DEFINES_SBY))"; exit 1; }; \
 	for define in $$defines; do \
@@ -99,6 +100,14 @@ $(FORMAL_MUTANTS)/comb_reset/bpe_lane_mutant.sv: rtl/bpe_lane.sv
 	sed -e 's/^module bpe_lane (/module bpe_lane_mutant (/' \
 	    -e "s/(valid & (comb == 1'(d))) | rst;/(valid \& (comb == 1'(d))) | (rst \& (d == 0));/" $< > $@.new
 	grep -q "(rst & (d == 0))" $@.new
+	mv $@.new $@
+
+# Survivor 100 of the speed grade's draw: comb 1's sums are written in every
+# cycle
+$(FORMAL_MUTANTS)/comb1_write/bpe_lane.sv: rtl/bpe_lane.sv
+	@mkdir -p $(@D)
+	sed "s/assign write = pending | rst;/assign write = pending | rst | (d == 1);/" $< > $@.new
+	grep -q "assign write = pending | rst | (d == 1);" $@.new
 	mv $@.new $@
 
 # The first sample of a PRB no longer clears the sums
@@ -262,5 +271,24 @@ test-proof-rank-last-free: $(FORMAL_MUTANTS)/last_free/bpe_rank_mutant.sv $(FORM
 test-proof-rank-last-passed: $(FORMAL_MUTANTS)/last_passed/bpe_rank_mutant.sv $(FORMAL_MUTANTS)/every_port/bpe_slot_end.sv
 	$(FORMAL_PROOF) rank_last_passed_every_port formal/rank.sby --task last_passed_every_port \
 	  --expect fail --assertion rank_outputs
+
+endif
+
+ifeq ($(BLOCK),sorrel_bpe_1g25)
+
+.PHONY: proof-lane-pipeline test-proof-lane-pipeline
+
+# ----------------------------------------------------------------------------
+# Speed grade lane against the default lane, survivor 100
+# ----------------------------------------------------------------------------
+
+proof-lane-pipeline:
+	$(FORMAL_PROOF) lane_pipeline$(BEAMS_TASK) formal/lane_pipeline.sby --task design$(BEAMS_TASK)
+
+# The mutant's comb 1 sum differs at a PRB end only where the stream has a gap
+# between a comb 0 sample and the next comb 1 sample that reads its sum.
+test-proof-lane-pipeline: $(FORMAL_MUTANTS)/comb1_write/bpe_lane.sv
+	$(FORMAL_PROOF) lane_pipeline_comb1_write$(BEAMS_TASK) formal/lane_pipeline.sby --task comb1_write$(BEAMS_TASK) \
+	  --expect fail --assertion sums_at_prb_end
 
 endif
