@@ -16,6 +16,23 @@ sorrel_bpe,setup_slack_ns,0.027322
 sorrel_bpe,synth_cells,49945
 sorrel_bpe,timed_endpoints,61170
 sorrel_bpe,wire_length_um,720844
+sorrel_bpe_1g25,bench_list_ready_cycles,97
+sorrel_bpe_1g25,bench_merge_cycles,5
+sorrel_bpe_1g25,bench_passthrough_cycles,2
+sorrel_bpe_1g25,bench_symbol_cycles,3276
+sorrel_bpe_1g25,cell_area_um2,10956
+sorrel_bpe_1g25,core_area_um2,27202.6
+sorrel_bpe_1g25,die_area_um2,44345.1
+sorrel_bpe_1g25,excepted_endpoints,2907
+sorrel_bpe_1g25,exceptions,17
+sorrel_bpe_1g25,hold_slack_ns,0.008505
+sorrel_bpe_1g25,max_delays_ns,10.8
+sorrel_bpe_1g25,period_ns,0.8
+sorrel_bpe_1g25,power_mw,54.5124
+sorrel_bpe_1g25,setup_slack_ns,0.024281
+sorrel_bpe_1g25,synth_cells,50971
+sorrel_bpe_1g25,timed_endpoints,68696
+sorrel_bpe_1g25,wire_length_um,738575
 sorrel_bpe_b4,bench_list_ready_cycles,59
 sorrel_bpe_b4,bench_merge_cycles,5
 sorrel_bpe_b4,bench_passthrough_cycles,2
