@@ -445,10 +445,12 @@ within that load.
 ----------
 
 ``make handoff`` collects the views of the routed block and the reports of
-its checks. From release 1.6 the handed-off layout of each block is its ECO
-layout (r24e1 and b4_6e1), the base layout of release 1.5 with the BEAM_GROUP
-range ECO in metal, and the MANIFEST names the ECO, its spare patch and the
-base layout. The table gives each file and the corner it holds.
+its checks. From release 1.7 the handed-off layouts are r25 of
+``sorrel_bpe``, b4_7 of ``sorrel_bpe_b4`` and g2 of the speed grade (section
+13), laid out from the RTL with the BEAM_GROUP fix. Release 1.6 handed off
+the ECO layouts r24e1 and b4_6e1, whose MANIFESTs name the ECO, its spare
+patch and the base layout. The table gives each file and the corner it
+holds.
 
 =========================  ==============  ==================================
 View                       Corner          Content
@@ -740,3 +742,80 @@ instead of four. The report reaches the receiver 16 cycles sooner after the
 last DMRS sample at the head, because the own list is ready 36 cycles sooner
 and the four added copies add 20 cycles of merge. The stream reaches the
 receiver 8 cycles later, which the receiver must allow for.
+
+13 Speed Grade ``sorrel_bpe_1g25``
+==================================
+
+13.1 Row of four at 1.25 GHz
+----------------------------
+
+The speed grade drops into the place of ``sorrel_bpe`` for an SoC bin whose
+compute clock runs at 1.25 GHz (Sorrel-BPE Specification, section 16). Its
+macro name, outline, pins, ports, registers, ID value and cycle counts at the
+ports are those of ``sorrel_bpe``, so the chip's netlist, the abutment of
+section 3 and the register programming stay as they are. Every copy of a
+row runs on one ``clk``, so a row holds four speed grades or four
+``sorrel_bpe``, never a mix. ``clk`` runs at 800 ps, and ``hclk``, scan shift
+and the AHB-Lite budgets do not change. Each side of an abutted edge keeps
+half the period, 400 ps, and the chip must bound ``rst_n`` to one period,
+800 ps, from its pin.
+
+The own list is ready 97 cycles after the last DMRS sample instead of 95,
+because the lanes and the power unit have one stage more. The merge and the
+stream keep their cycle counts. With the table of section 2.2 shifted by two
+cycles from copy 0 on, the receiver gets the report word of port p in cycle
+L + 113 + p. The timeouts of the copies move with R and keep their margins.
+The reset lengths of section 5.1 hold: 16 ``clk`` cycles (12.8 ns) and 4
+``hclk`` cycles.
+
+13.2 Views never mixed
+----------------------
+
+The speed grade's views carry the macro name ``sorrel_bpe``, the same cell
+name in Liberty and the same module name in the netlist as those of
+``sorrel_bpe``, and they are timed at 800 ps. A library set must therefore
+hold the views of one grade. ``make BLOCK=sorrel_bpe_1g25 handoff`` writes
+them to ``build/sorrel_bpe_1g25/handoff``, with each file named after the
+grade (``sorrel_bpe_1g25.lef``, ``sorrel_bpe_1g25_ss.lib`` and so on), and the
+MANIFEST names the grade, its clk period and the level that shares its macro
+name. The MANIFEST of ``sorrel_bpe`` names the speed grade in the same way.
+
+The hand-off holds the views and reports of section 10 at 800 ps: the model
+check and the abutted pair of two speed-grade copies with 400 ps budgets, the
+constraint check, and the drop-in report. The drop-in check
+(``scripts/check_lef_dropin.py``) compares the speed grade's LEF with that of
+``sorrel_bpe`` (size, every pin's direction, use, layers and shapes, and the
+supply pins) and fails on any difference. Its bad-input test moves one east
+pin by a track and must see the check fail.
+
+13.3 Two rows compared
+----------------------
+
+The table compares a row of four ``sorrel_bpe`` at 1.125 GHz with a row of
+four speed grades at 1.25 GHz, each as four times the figures of one copy
+from the whole sign-off runs of layouts r25 and g2 and their testbench
+figures.
+
+=============================  ==========================  ==========================
+Figure                         Four ``sorrel_bpe``, r25    Four speed grades, g2
+=============================  ==========================  ==========================
+``clk``                        888.8 ps                    800 ps
+Row length, height             750.8 um, 236.3 um          750.8 um, 236.3 um
+SRAMs                          36                          36
+Standard cells, placed         240,020                     246,728
+Registers, synthesized         56,192                      63,908
+Power, workload at TT          191.3 mW                    218.0 mW
+Energy of one workload run     13.47 uJ                    13.83 uJ
+Stream, head west pins to      8 cycles, 7.1 ns            8 cycles, 6.4 ns
+receiver
+Report word of port p at the   L + 111 + p cycles,         L + 113 + p cycles,
+receiver                       98.7 + 0.89 p ns            90.4 + 0.80 p ns
+=============================  ==========================  ==========================
+
+The row of speed grades draws 14% more power and holds 3% more placed cells
+and 14% more registers. Its report reaches the receiver 8.3 ns sooner after
+the last DMRS sample, although it takes two cycles more, and the stream 0.7
+ns sooner. Of the 6.7 mW more of one copy, 4.3 mW are sequential and 1.8 mW
+the clock tree, from the faster clock and the 1,929 added flops, while the
+SRAMs' figure stays at 20.6 and 20.8 mW. One workload run
+takes 2.7% more energy, because the same work ends 10% sooner.
