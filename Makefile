@@ -214,6 +214,18 @@ test_check_floorplan:
 	grep -q "expected the frozen outline" $(LAYOUT_DIR)/check_floorplan_bad.txt
 endif
 
+# The sign-off DRC samples a fifth of the windows; further seeds draw others.
+# Each run empties its own folder, so each seed has one of its own.
+DRC_SEEDS ?= 19 20 21 22
+
+.PHONY: drc-seeds
+
+drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
+
+drc-seed-%: $(LAYOUT_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j 2 --out $(SIGNOFF_DIR)/drc_seed$* \
+	  > $(SIGNOFF_DIR)/drc_seed$*.log 2>&1; status=$$?; tail -3 $(SIGNOFF_DIR)/drc_seed$*.log; exit $$status
+
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def -j 4 --out $(SIGNOFF_DIR)/early
 
