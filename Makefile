@@ -214,6 +214,14 @@ test_check_floorplan:
 	grep -q "expected the frozen outline" $(LAYOUT_DIR)/check_floorplan_bad.txt
 endif
 
+# Worst setup path of each group after placement, for trials
+.PHONY: placed-paths
+
+placed-paths: $(LAYOUT_DIR)/2_place.odb
+	$(PNR) flow/placed_paths.tcl > $(LAYOUT_DIR)/placed_paths.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/placed_paths.log; exit 1; }
+	cut -f 1-5 $(LAYOUT_DIR)/placed_paths/paths.tsv
+
 # The sign-off DRC samples a fifth of the windows; further seeds draw others.
 # Each run empties its own folder, so each seed has one of its own.
 DRC_SEEDS ?= 19 20 21 22
