@@ -2,7 +2,125 @@
 Sorrel-BPE Release Notes
 ==============================
 
-1 Release 1.6
+1 Release 1.7
+=============
+
+Release 1.7 is a spin of all layers. It takes the BEAM_GROUP range fix of
+release 1.6 into the RTL of every block and adds the speed grade
+``sorrel_bpe_1g25``, ``sorrel_bpe`` at 1.25 GHz, as a drop-in for the same
+row. ``rtl/``, ``model/`` and the testbench hold the three patches of
+``eco/beam_group_range/`` as they stand, the locked testbench is the bench
+of release 1.6 with its bench patch, and both 1.125 GHz blocks synthesize
+with the unchanged script to the ECO's reference netlists of release 1.6,
+byte for byte (``runs/rtl_fold_1_7.rst``). They were laid out again with
+their flows unchanged, as the new base layouts r25 and b4_7 with spare
+islands. The speed grade's design description sets ``clk`` to 800 ps and
+the design define ``BPE_PIPELINE_1G25``, which adds a stage to the lanes and
+the power unit. Its trials, t1 without the stages and t2 with them, and its
+layouts g1 and g2 are in ``runs/speed_grade_1_7.rst``, and g2 is handed off.
+
+The whole sign-off runs with ``--record`` gave SIGNOFF PASS on r25 and b4_7,
+28 checks each, and on g2, 29 checks with the frozen check that holds its
+pins, pin order, ports and outline to r25 (``runs/signoff_1_7.rst``). Every
+own check passed on r25 and b4_7. RELEASE_CLEAN_CLONE
+
+2 Changes Since Release 1.6
+===========================
+
+The table lists the changes and what each gained.
+
+=====================================  ========================================================
+Change                                 Effect
+=====================================  ========================================================
+Lock                                   The bench of release 1.6 with its bench patch; the
+                                       speed grade's limits (``clk`` 0.8 ns, stream and
+                                       report budgets 0.4 ns), copied unchanged
+BEAM_GROUP fix in the RTL              ``rtl/``, ``model/`` and ``tb/`` take the patches;
+                                       the ECO rules leave ``make signoff`` and CI
+One period setting                     ``constraints/period.tcl`` derives the clock, the
+(DR-26)                                stream, report, scan and ``rst_n`` budgets and the
+                                       crossing bounds from the design description; the
+                                       synthesis, the model, pair, hand-off SDC, injection
+                                       and four-state checks follow it
+Level ``sorrel_bpe_1g25``              Design description, configuration with the frozen
+                                       drop-in section, flow settings, ECO configuration;
+                                       ``TOP`` apart from ``BLOCK`` in every make rule
+Speed grade's pipeline (DR-25)         Lanes and power unit one stage deeper behind the
+                                       define; 1,929 flops; own list ready 97 cycles
+Proof ``lane_pipeline``                The speed grade's lane equals the 1.125 GHz lane one
+                                       cycle later; catches survivor 100
+Reset derivation and phase sweep       11 cycles at 800 ps, 10 at 888.8 ps; the rule of 16
+(DR-29)                                stands; ``make reset-phase test-reset-phase``
+Drop-in check (DR-27)                  ``make check-lef-dropin``, with one east pin moved by a
+                                       track as its bad input; part of the speed grade's
+                                       hand-off
+New base layouts                       r25 and b4_7, and g2 of the speed grade; new rehearsal
+                                       patches on each
+``make placed-paths``, ``drc-seeds``   Worst placed path of each group; DRC on four further
+                                       seeds
+CI                                     The three levels side by side; NumPy and pytest from
+                                       Debian where pip is refused
+=====================================  ========================================================
+
+3 Figures
+=========
+
+The table gives the main figures of the three layouts from their whole
+sign-off runs and the project's checks on them, with release 1.6's layouts
+for comparison.
+
+=========================================  ===================  ===================  ===================
+Figure                                     ``sorrel_bpe`` r25   ``sorrel_bpe_b4``    ``sorrel_bpe_1g25``
+                                           (r24e1)              b4_7 (b4_6e1)        g2
+=========================================  ===================  ===================  ===================
+``clk``                                    888.8 ps             888.8 ps             800 ps
+Setup, func, SS                            +27.3 ps (+22.5)     +37.9 ps (+41.1)     +24.3 ps
+Hold, worst over both modes, FF            +9.0 ps (+9.0)       +8.3 ps (+5.2)       +8.5 ps
+Port register skew, SS                     15.0 ps              29.6 ps              14.9 ps
+Power, workload at TT                      47.83 mW (47.97)     34.43 mW (34.45)     54.51 mW
+Cells placed, with spares                  60,005 (59,574)      50,437 (50,909)      61,682
+Registers                                  14,048 (14,048)      11,104 (11,104)      15,977
+SLVT share                                 5.0% (7.7%)          6.1% (12.9%)         5.9%
+Mutants, all / control                     100% / 95%           96.7% / 85%          100% / 95%
+Own list ready                             95 cycles            59 cycles            97 cycles
+=========================================  ===================  ===================  ===================
+
+4 Open Items
+============
+
+The items below stay open in release 1.7, each with its cause. Those of
+earlier releases that the README names stay as they were.
+
+=====================================  ========================================================
+Item                                   Cause
+=====================================  ========================================================
+Clock-pin slew of r25 at SS, 59.9 ps   Within the 60 ps limit, above the 50 ps aim; the flow of
+                                       release 1.6 is unchanged
+Speed grade's stages and the routed    The repair meets every path to its margin, so both
+slack                                  pipelines signed off at about +24 ps; the stages gave
+                                       fewer SLVT cells instead
+Survivor 100 of the speed grade        Counted by the sign-off command; caught by the proof
+                                       of one lane, not by the locked testbench
+Placed cells                           60,005 in r25 against the planned 50,000
+                                       (``tb/pending``); 61,682 in g2 against the estimate of
+                                       61,000
+=====================================  ========================================================
+
+5 Rebuilding Releases 1.0 to 1.6
+================================
+
+Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
+``839b13b`` for release 1.1, ``18bdf0e`` for release 1.2, ``0c68f07`` for
+release 1.3, ``747bdea`` for release 1.4, ``9d0051e`` for release 1.5 and
+``4aeb83f`` (or any later commit up to ``dec4ecf``) for release 1.6. A clean
+clone of the commit, with the locked files of that release beside it, runs
+``make signoff`` and then ``make handoff``. For release 1.6 the locked
+files are those that its own commit holds (``tb/``, both case folders and
+both limits files), with a ``tb/pending`` of one row ``*``. Release 1.7
+changes the locked testbench and adds the speed grade's limits, so the lock
+beside an older commit must be that release's, not this one.
+
+6 Release 1.6
 =============
 
 Release 1.6 fixes the range of BEAM_GROUP in both blocks by a functional
@@ -31,7 +149,7 @@ A clean clone of commit ``4aeb83f``, with the locked files beside it, ran
 base and both ECO configurations, every own check passed, and both
 hand-offs were written, in 2 h 41 min and 2 h 7 min side by side.
 
-2 Changes Since Release 1.5
+7 Changes Since Release 1.5
 ===========================
 
 The table lists the changes and what each gained.
@@ -64,7 +182,7 @@ Review items DR-22 to DR-24            Bench patch apart from the RTL patch, the
                                        16, the new register in chain 15
 =====================================  ========================================================
 
-3 Figures
+8 Figures
 =========
 
 The table gives the main figures of the ECO layouts, from the whole sign-off
@@ -90,7 +208,7 @@ Models, SS / TT / FF                       0.54 / 0.33 / 0.33 ps     0.57 / 0.37
 Abutted pair, setup / hold, models         +398.5 / +74.2 ps         +403.4 / +70.2 ps
 =========================================  ========================  ========================
 
-4 Open Items
+9 Open Items
 ============
 
 The items below stay open in release 1.6, each with its cause. Those of
@@ -108,8 +226,8 @@ Rerouted nets bounded, not equal       A named neighbour can come back on its ol
 Joined paths read by the flow's timer  The sign-off reports only the worst path of a check
 =====================================  ========================================================
 
-5 Rebuilding Releases 1.0 to 1.5
-================================
+10 Rebuilding Releases 1.0 to 1.5
+=================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
 ``839b13b`` for release 1.1, ``18bdf0e`` for release 1.2, ``0c68f07`` for
@@ -121,8 +239,8 @@ byte, but hand off the ECO layouts. Release 1.6 itself is rebuilt the same
 way from commit ``4aeb83f`` or any later commit of the release, since the
 commits after it change no input of a layout or a run.
 
-6 Release 1.5
-=============
+11 Release 1.5
+==============
 
 Release 1.5 is commit ``9d0051e``. It lays out both blocks again with
 spare islands in their base layers, so that a late change of function can be
@@ -157,8 +275,8 @@ steps of ``make signoff``, SIGNOFF PASS with 29 checks each, own checks,
 function checks and ECO rehearsals passed, and ``make handoff`` wrote both
 hand-offs (``runs/release_1_5.rst``).
 
-7 Changes Since Release 1.4
-===========================
+12 Changes Since Release 1.4
+============================
 
 The table lists the changes and what each gained.
 
@@ -190,8 +308,8 @@ Metal-only ECO stage                   Patch format, validation, reroute of touc
 (``make eco-patch``, ``eco-signoff``)  rehearsal patches and ECO sign-off configurations
 =====================================  ========================================================
 
-8 Figures
-=========
+13 Figures
+==========
 
 The table gives the main figures of both layouts, from the whole sign-off
 runs and the project's checks on them, against release 1.4.
@@ -215,8 +333,8 @@ SLVT share                                 7.7% (7.4%)               12.9% (6.3%
 Mutants, all / control                     96.7% / 95%               96.7% / 85%
 =========================================  ========================  ========================
 
-9 Open Items
-============
+14 Open Items
+=============
 
 The items below stay open in release 1.5, each with its cause. Those of
 release 1.4 that this release does not name stay as they were.
@@ -238,7 +356,7 @@ only                                   is specified, not rehearsed; no make rule
 Derivative's SLVT share 12.9%          Up from 6.3%, within the 35% limit; not broken down
 =====================================  ========================================================
 
-10 Rebuilding Releases 1.0 to 1.4
+15 Rebuilding Releases 1.0 to 1.4
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -248,7 +366,7 @@ with the locked files of that release beside it, runs ``make signoff`` and
 then ``make handoff``. The locked files of release 1.5 hold a die goal and a
 list of open items that the older commits predate.
 
-11 Release 1.4
+16 Release 1.4
 ==============
 
 Release 1.4 is commit ``747bdea``. It adds a second hardened block,
@@ -287,7 +405,7 @@ PASS for each with the lock and the record among 29 checks and passed their
 own and function checks, and ``make handoff`` wrote both hand-offs
 (``runs/release_1_4.rst``).
 
-12 Changes Since Release 1.3
+17 Changes Since Release 1.3
 ============================
 
 The table lists the changes and what each gained.
@@ -322,7 +440,7 @@ Own checks by block                    Names, SRAM and scan-chain counts from th
 Release-inputs check                   ``--derivative`` lists a derivative's own files apart
 =====================================  ========================================================
 
-13 Figures
+18 Figures
 ==========
 
 The table gives the main figures of both blocks, from the whole sign-off runs
@@ -352,7 +470,7 @@ Models, SS / TT / FF                       0.53 / 0.35 / 0.33 ps     0.53 / 0.37
 Abutted pair, setup at SS / hold at FF     +390.8 / +80.2 ps         +392.1 / +62.4 ps
 =========================================  ========================  ========================
 
-14 Open Items
+19 Open Items
 =============
 
 The items below stay open in release 1.4, each with its cause. The items of
@@ -380,7 +498,7 @@ Group 8 cannot be written              BEAM_GROUP is a 3-bit field, so a write o
                                        group 0 and no APPLY refuses it
 =====================================  ========================================================
 
-15 Rebuilding Releases 1.0 to 1.3
+20 Rebuilding Releases 1.0 to 1.3
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -390,7 +508,7 @@ runs ``make signoff`` and then ``make handoff``. Release 1.3's and release
 1.2's layout is r23, release 1.1's r22 and release 1.0's r21. Their figures
 are those of sections 11 to 30.
 
-16 Release 1.3
+21 Release 1.3
 ==============
 
 Release 1.3 strengthens the testbench of ``sorrel_bpe`` and signs off layout
@@ -413,7 +531,7 @@ show it equivalent to the design at the block's ports.
 The same kind of hole was looked for in every counter, status bit and
 register field, and a ninth bench run closes the gaps that were found.
 
-17 Changes Since Release 1.2
+22 Changes Since Release 1.2
 ============================
 
 The table lists the changes and what each gained.
@@ -439,12 +557,12 @@ Release-inputs check, bench mode       ``RELEASE_ARGS=--bench-release`` allows c
                                        bench and its cases, and fails on any other input
 =====================================  ========================================================
 
-18 Figures
+23 Figures
 ==========
 
 The table gives the figures of the bench in the whole sign-off runs of
 release 1.2 and release 1.3 on r23. Every figure of the layout is unchanged
-(section 23).
+(section 28).
 
 =========================================  ========================  ========================
 Figure                                     Release 1.2               Release 1.3
@@ -453,13 +571,13 @@ Bench runs                                 8                         9
 RTL simulation of all runs                 10.6 s                    11.1 s
 Coverage, lines and branches               100% / 100%               100% / 100%
 Mutants, all / control                     96.7% / 95%               96.7% / 95%
-Survivors                                  31, 98                    31, 98 (see section 16)
+Survivors                                  31, 98                    31, 98 (see section 21)
 Counters taken to 255 by a run             UNMERGED                  UNMERGED, SHORT, SKIPPED,
                                                                      UNPAIRED, DUPLICATE, LATE,
                                                                      MASK_REJECT (injection)
 =========================================  ========================  ========================
 
-19 Open Items
+24 Open Items
 =============
 
 The items below stay open in release 1.3, each with its cause. The items of
@@ -485,7 +603,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-20 Rebuilding Releases 1.0 to 1.2
+25 Rebuilding Releases 1.0 to 1.2
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -494,7 +612,7 @@ the commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Release 1.2's layout is r23, release 1.1's r22 and release
 1.0's r21. Their figures are those of sections 16 to 30.
 
-21 Release 1.2
+26 Release 1.2
 ==============
 
 Release 1.2 recovers power of ``sorrel_bpe`` without a change of function,
@@ -514,7 +632,7 @@ pins, port budgets and cycle figures are unchanged. The clock insertion and
 skew rose within their limits, and the integration notes give the new
 figures of the clock, scan chains, power and the abutted pair.
 
-22 Changes Since Release 1.1
+27 Changes Since Release 1.1
 ============================
 
 The table lists the changes and what each gained, in the order of the
@@ -540,7 +658,7 @@ Four checks of the release             ``make power-classes``, ``gate-enables``,
                                        fail on a bad input
 =====================================  ========================================================
 
-23 Figures
+28 Figures
 ==========
 
 The table gives the main figures of the whole sign-off runs on r22 and r23
@@ -575,7 +693,7 @@ Hold cells                                 1,557                     514
 SLVT share                                 6.7%                      7.4%
 =========================================  ========================  ========================
 
-24 Open Items
+29 Open Items
 =============
 
 The items below stay open in release 1.2, each with its cause.
@@ -600,7 +718,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-25 Rebuilding Releases 1.0 and 1.1
+30 Rebuilding Releases 1.0 and 1.1
 ==================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0 and
@@ -609,7 +727,7 @@ files beside it, runs ``make signoff`` and then ``make handoff``. Release
 1.1's layout is r22 and release 1.0's is r21. Their figures are those of
 sections 21 to 24 and 26 to 30.
 
-26 Release 1.1
+31 Release 1.1
 ==============
 
 Release 1.1 recovers cells, area and power of ``sorrel_bpe`` without a
@@ -623,12 +741,12 @@ cells fell from 75,584 to 64,107 and the cell area from 11,663.7 to
 10,628.1 um2. The planned 50,000 cells are still missed by 28%, and the
 pending row ``placed_cells`` keeps the figure with its classes.
 
-The hand-off holds the same files as in release 1.0 (section 32). The own list
+The hand-off holds the same files as in release 1.0 (section 37). The own list
 is now ready 95 cycles after the last DMRS sample instead of 50, so the
 report words of a row leave 45 cycles later (Sorrel-BPE Integration Notes,
 Report timing). Every other port figure is unchanged.
 
-27 Changes Since Release 1.0
+32 Changes Since Release 1.0
 ============================
 
 The table lists the changes and what each gained, in the order of the
@@ -650,7 +768,7 @@ wires                                  sees
                                        cell it cannot class
 =====================================  ========================================================
 
-28 Figures
+33 Figures
 ==========
 
 The table gives the main figures of the whole sign-off runs on r21 and r22
@@ -681,7 +799,7 @@ Hold cells                                 497                       1,557
 SLVT share                                 3.6%                      6.7%
 =========================================  ========================  ========================
 
-29 Open Items
+34 Open Items
 =============
 
 The items below stay open in release 1.1, each with its cause.
@@ -706,7 +824,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The lane and power units keep their own copies
 =====================================  ========================================================
 
-30 Rebuilding Release 1.0
+35 Rebuilding Release 1.0
 =========================
 
 Release 1.0 is rebuilt from its commit, ``8d35492``. A clean clone of that
@@ -714,7 +832,7 @@ commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Its layout is r21, and its figures are those of sections
 11 to 15.
 
-31 Release 1.0
+36 Release 1.0
 ==============
 
 Release 1.0 hands ``sorrel_bpe`` to chip integration. The block is the uplink
@@ -726,7 +844,7 @@ SIGNOFF PASS. A clean clone of the release commit rebuilt the same layout,
 passed the whole sign-off and the block's own checks, and wrote the same
 hand-off. The RTL is the one frozen at commit ``a7955f4``.
 
-32 Content of Release 1.0
+37 Content of Release 1.0
 =========================
 
 ``make handoff`` writes the hand-off into ``build/handoff``, and its MANIFEST
@@ -753,7 +871,7 @@ The Sorrel-BPE Specification, the Sorrel-BPE Interface Specification and the
 Sorrel-BPE Integration Notes describe the block, its ports and registers, and
 its use in the row.
 
-33 Changes of Release 1.0 Since Layout r8
+38 Changes of Release 1.0 Since Layout r8
 =========================================
 
 The table lists the changes of this release against layout r8, the first
@@ -776,7 +894,7 @@ Pair and model reports in the          Worst edge paths, models and flat, per co
 hand-off
 =====================================  ========================================================
 
-34 Figures of Release 1.0
+39 Figures of Release 1.0
 =========================
 
 The table gives the main figures of the whole sign-off run on r21 and of the
@@ -804,7 +922,7 @@ SLVT share                                 3.6%
 Die                                        187.704 x 236.250 um (44,345.1 um2)
 =========================================  ==================================
 
-35 Open Items of Release 1.0
+40 Open Items of Release 1.0
 ============================
 
 The items below stay open in this release, each with its cause.

@@ -157,6 +157,38 @@ r24e1   r24 + ECO     metal ECO   +22.5      0      +9.0       29              0
 b4_6e1  b4_6 + ECO    metal ECO   +41.1      0      +5.2       30              0       8,447.8    50,909
 ======  ============  ==========  =========  =====  =========  ==============  ======  =========  ==================
 
+Release 1.7 folds the BEAM_GROUP fix into the RTL and lays out both blocks
+again from it with their flows unchanged, r25 and b4_7, and adds the speed
+grade ``sorrel_bpe_1g25`` at 800 ps (``rtl_fold_1_7.rst``,
+``speed_grade_1_7.rst``, ``signoff_1_7.rst``). t1 and t2 are the speed
+grade's placed trials without and with its pipeline, judged by the worst
+placed path with ideal clocks; g1 and g2 are their routed layouts. The slack
+of r25, b4_7 and g2 is the sign-off figure, that of g1 the sign-off slack
+check alone (``--only slack,electrical``); the area is the sign-off cell
+area, or the placement's design area for the trials.
+
+======  ============  ==========  =========  =====  =========  ==============  ======  =========  ==================
+Run     Netlist       Stage       WNS        TNS    Hold WNS   Overflow        Router  Area       Placed cells
+                                                                               DRC     um2
+======  ============  ==========  =========  =====  =========  ==============  ======  =========  ==================
+r25     syn7 + scan   GDS         +27.3      0      +9.0       0               0       10,190     60,005
+b4_7    syn_b4_2 +    GDS         +37.9      0      +8.3       0               0       8,427      50,437
+        scan
+t1      syn_g1 +      placement   +35.9      0      n/a        n/a             n/a     22,619     57,565
+        scan
+t2      syn_g2 +      placement   +44.4      0      n/a        n/a             n/a     23,326     59,290
+        scan
+g1      syn_g1 +      GDS         +24.0      0      +7.5       0               0       n/a        59,681
+        scan
+g2      syn_g2 +      GDS         +24.3      0      +8.5       0               0       10,956     61,682
+        scan
+======  ============  ==========  =========  =====  =========  ==============  ======  =========  ==================
+
+syn7 and syn_b4_2 are the netlists of the RTL with the BEAM_GROUP fix, equal
+to the ECO's reference netlists of release 1.6 (49,954 and 41,318 cells as
+synthesis counts them). syn_g1 is the speed grade's RTL without its stages
+at 800 ps (49,728 cells), syn_g2 with them (50,980 cells).
+
 2 Records
 =========
 
@@ -218,4 +250,8 @@ Record                           Subject
 ``release_1_5.rst``              Clean clone of release 1.5, CI and DRC with four further seeds
 ``eco_1_6.rst``                  BEAM_GROUP range ECO: change, bench hunks, mapping and joined paths
 ``signoff_1_6.rst``              Whole sign-off runs, own checks and hand-off of r24e1 and b4_6e1
+``rtl_fold_1_7.rst``             BEAM_GROUP fix in the RTL, netlists against the ECO's references
+``speed_grade_1_7.rst``          Speed grade's placed trials t1 and t2, routed layouts g1 and g2
+``signoff_1_7.rst``              Whole sign-off runs of r25, b4_7 and g2, and their own checks
+``release_1_7.rst``              Clean clone of release 1.7, drop-in against r24, DRC seeds, CI
 ================================ ===================================================

@@ -2,9 +2,9 @@
 .. speed_grade_1_7.rst : trials and layout of the speed grade
 .. ============================================================================
 
-==========================================
+============================================
 Speed Grade ``sorrel_bpe_1g25``, Release 1.7
-==========================================
+============================================
 
 1 Setting
 =========
@@ -84,8 +84,9 @@ Worst power unit path              cover,          cover,
                                    16 stages       20 stages
 Cells, 1,200 spares included       59,681          61,682
 SLVT share                         7.6%            5.9%
-Sign-off slack and electrical      +24.0 / +7.5,   see the whole run
-(setup SS / hold FF)               pass
+Sign-off slack (setup SS / hold    +24.0 / +7.5,   +24.3 / +8.5,
+FF)                                slack and       whole run
+                                   electrical      SIGNOFF PASS
 =================================  ==============  ==============
 
 On the routed layouts the repair again brought both pipelines to about
