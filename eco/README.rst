@@ -202,43 +202,17 @@ modes at every corner equalled those of the base layout.
 A functional ECO has a folder of its own, ``eco/FIX/``, with three source
 patches and one spare patch for each block. The source patches are unified
 diffs for ``patch -p1`` against the repository's root: ``rtl.patch``,
-``model.patch`` and ``bench.patch``. They are never applied to ``rtl/``,
-``model/`` or ``tb/``. The spare patches, ``sorrel_bpe.patch`` and
+``model.patch`` and ``bench.patch``. They are applied to a copy, never to
+``rtl/``, ``model/`` or ``tb/`` of the release they patch. The spare patches, ``sorrel_bpe.patch`` and
 ``sorrel_bpe_b4.patch``, have the format of section 2 and are written by hand
 from the base netlist (Sorrel-BPE Specification, section 14.4).
 
-``FIX`` defaults to ``beam_group_range``, the ECO of release 1.6. Its build
-folder is ``BUILD/eco/FIX/``. The make targets are given in the table below.
-
-========================  ====================================================
-Target                    Result
-========================  ====================================================
-``fix-source``            ``src/``: a copy of ``rtl/``, ``tb/`` and
-                          ``model/`` with the three source patches applied
-                          with no fuzz, and its design description
-``test-fix-source``       A copy of the patches with one context line
-                          changed must stop ``fix-source``
-``fix-model-test``        The model tests of the patched copy
-``fix-synth``             ``synth/BLOCK.v``, the patched copy synthesized
-                          with the unchanged synthesis script: the reference
-                          netlist of the ECO
-``fix-bench``             Lock, design description and the patched bench on
-                          the patched RTL, by the sign-off command
-``fix-layout``            ``layout/``: the spare patch applied to the routed
-                          base by the patch stage
-``fix-paths``             ``paths/``: the slacks of the paths that the ECO
-                          joins, on the base and the ECO layout
-``fix-signoff``           The whole sign-off of the ECO layout under
-                          ``signoff/BLOCK_FIX.toml`` into ``signoff/``
-``fix-checks``            Every own check of the project on the ECO layout,
-                          with the patched design description and the spare
-                          check in its patch mode, and the bad inputs
-                          ``test-fix-spares`` and ``test-fix-four-state``
-``fix-drc-seeds``         The sign-off DRC on four further seeds
-``fix-picture``           ``layout/6_eco.png`` and ``6_eco_close.png``, the
-                          used spares and the new nets
-========================  ====================================================
-
-``make handoff`` writes each block's hand-off from its ECO layout, and the
-MANIFEST names the ECO, its spare patch and the base layout with their
-checksums.
+The only functional ECO so far, ``beam_group_range``, is that of release 1.6
+(Sorrel-BPE Specification, section 15). From release 1.7 on, ``rtl/``,
+``model/`` and ``tb/`` hold its three source patches, so nothing is left for
+them to patch on this branch, and its folder stays as the record of release
+1.6. The make rules that applied it (``fix-source``, ``fix-synth``,
+``fix-layout``, ``fix-signoff``, ``fix-checks`` and the rest) and its two
+sign-off configurations are those of the release 1.6 commit, which rebuilds
+the ECO layouts r24e1 and b4_6e1 with them. A later functional ECO on the
+base layers of release 1.7 would bring its own folder and rules back.
