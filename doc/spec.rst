@@ -1395,7 +1395,10 @@ the ECO's build folder, applies the three patches with no fuzz and writes a
 design description that points at the copy. A hunk that does not apply stops
 the build. ``make fix-synth`` synthesizes the copy with the block's own
 synthesis script, and the new netlist is the reference of the ECO's
-equivalence check.
+equivalence check. These make rules stand in the commits of release 1.6,
+which made the one functional ECO so far (section 15). Release 1.7 holds
+that ECO in its RTL and has no functional ECO of its own, so its branch
+carries no such rules.
 
 The new netlist is compared with the base netlist register by register, since
 registers keep their RTL names through synthesis and layout. For each register
