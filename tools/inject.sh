@@ -5,24 +5,17 @@
 
 set -eu
 
-work=${1:?work folder}
-file_list=${2:?file list}
-shift 2
-
 fail() {
   echo "inject (simulator): FAIL ($1)"
   exit 1
 }
 
-[ -f "$file_list" ] || fail "missing $file_list"
-mkdir -p "$work"
-log=$work/sim.log
-rm -f "$log"
+. "$(dirname "$0")/sim_run.sh"
 
-# Registers start unknown, and the SRAM model's specify block is dropped.
-status=0
-timeout 900 poppy sim -f "$file_list" --top bpe_inject_tb --seed 1 -nospecify \
-  --threads 2 --build-threads 2 "$@" > "$log" 2>&1 || status=$?
+work=${1:?work folder}
+file_list=${2:?file list}
+shift 2
+run_sim "$work" "$file_list" bpe_inject_tb 900 "$@"
 
 grep -E "^(FAIL|RESULT)" "$log" | head -20 || true
 if [ "$status" -ne 0 ]; then

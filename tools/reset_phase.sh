@@ -5,28 +5,21 @@
 
 set -eu
 
-work=${1:?work folder}
-file_list=${2:?file list}
-shift 2
-
 fail() {
   echo "RESET_PHASE FAIL: $1"
   exit 1
 }
 
-[ -f "$file_list" ] || fail "missing $file_list"
-mkdir -p "$work"
-log=$work/sim.log
-rm -f "$log"
+. "$(dirname "$0")/sim_run.sh"
 
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
-# Registers start unknown, and the SRAM model's specify block is dropped.
-status=0
-timeout 600 poppy sim -f "$file_list" --top reset_phase_tb --seed 1 -nospecify \
-  --threads 2 --build-threads 2 "$@" > "$log" 2>&1 || status=$?
+work=${1:?work folder}
+file_list=${2:?file list}
+shift 2
+run_sim "$work" "$file_list" reset_phase_tb 600 "$@"
 
 # ----------------------------------------------------------------------------
 # Result

@@ -1,0 +1,24 @@
+# ============================================================================
+# sim_run.sh : one run of an own testbench in the simulator
+# ============================================================================
+
+# Sourced by the run scripts, which define fail first. run_sim WORK FILE_LIST
+# TOP SECONDS [PLUSARGS..] leaves the log in WORK/sim.log, its path in log
+# and the simulator's exit status in status.
+run_sim() {
+  work=$1
+  file_list=$2
+  top=$3
+  seconds=$4
+  shift 4
+
+  [ -f "$file_list" ] || fail "missing $file_list"
+  mkdir -p "$work"
+  log=$work/sim.log
+  rm -f "$log"
+
+  # Registers start unknown, and the SRAM model's specify block is dropped.
+  status=0
+  timeout "$seconds" poppy sim -f "$file_list" --top "$top" --seed 1 -nospecify \
+    --threads 2 --build-threads 2 "$@" > "$log" 2>&1 || status=$?
+}
