@@ -583,9 +583,10 @@ COMPUTE_RESET reads 1, that no take happens without an open request, that the
 held set is taken exactly once after the reset, and that the handshake,
 STATUS and the counters are at rest afterwards. It passes at both settings.
 Simulation has no metastability, so its minimum is the row "Internal reset in
-simulation". At 800 ps, 8 cycles fail at 21 of the 250 phases, where the
-``hclk`` edge falls 600 to 800 ps after the edge at which the internal reset
-rises, and 9 cycles pass. At 888.8 ps, 7 cycles fail and 8 pass.
+simulation". At 800 ps, 8 cycles fail at 63 of the 250 phases, 21 for each
+case of a take just before the reset, where the ``hclk`` edge falls 600 to
+800 ps after the edge at which the internal reset rises, and 9 cycles pass.
+At 888.8 ps, 7 cycles fail at 112 phases and 8 pass.
 ``make test-reset-phase`` runs the failing length.
 
 9.3 Fabric reset

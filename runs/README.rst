@@ -252,6 +252,7 @@ Record                           Subject
 ``signoff_1_6.rst``              Whole sign-off runs, own checks and hand-off of r24e1 and b4_6e1
 ``rtl_fold_1_7.rst``             BEAM_GROUP fix in the RTL, netlists against the ECO's references
 ``speed_grade_1_7.rst``          Speed grade's placed trials t1 and t2, routed layouts g1 and g2
+``reset_1_7.rst``                Minimum compute reset at 800 ps and the reset phase sweep
 ``signoff_1_7.rst``              Whole sign-off runs of r25, b4_7 and g2, and their own checks
 ``release_1_7.rst``              Clean clone of release 1.7, drop-in against r24, DRC seeds, CI
 ================================ ===================================================
