@@ -22,7 +22,12 @@ layouts g1 and g2 are in ``runs/speed_grade_1_7.rst``, and g2 is handed off.
 The whole sign-off runs with ``--record`` gave SIGNOFF PASS on r25 and b4_7,
 28 checks each, and on g2, 29 checks with the frozen check that holds its
 pins, pin order, ports and outline to r25 (``runs/signoff_1_7.rst``). Every
-own check passed on r25 and b4_7. RELEASE_CLEAN_CLONE
+own check passed on all three. A clean clone of commit ``0ce4e4b``, with the
+locked files beside it, ran ``make signoff`` for the three levels and
+``make handoff``: SIGNOFF PASS for all three with the record check, every
+own check passed and the three hand-offs were written, in 1 h 37 min
+(``runs/release_1_7.rst``). The speed grade's hand-off names the grade, and
+its LEF equals that of ``sorrel_bpe``.
 
 2 Changes Since Release 1.6
 ===========================

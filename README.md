@@ -36,9 +36,12 @@ from the `clk` period now comes from the level's design description
 Whole sign-off runs with `--record` gave **SIGNOFF PASS** on all three
 layouts: 28 checks for r25 and b4_7, 29 for g2 with the frozen check that
 holds its pins, pin order, ports and outline to r25 (`runs/signoff_1_7.rst`).
-A clean clone of commit `0ce4e4b`, with the locked files beside it, is running
-`make signoff` for the three levels and then `make handoff`; until it ends, the
-speed grade's own checks and every hand-off of release 1.7 are open.
+A clean clone of commit `0ce4e4b`, with the locked files beside it, ran
+`make signoff` for the three levels side by side and then `make handoff`:
+SIGNOFF PASS for all three (29, 29 and 30 checks with the record check),
+every own check passed, and the three hand-offs were written, in 1 h 37 min
+in all (`runs/release_1_7.rst`). Its layouts are byte for byte those of the
+recorded runs.
 The figures below come from those runs, on the files of commit `4513d43`
 (r25, b4_7) and `e630dee` (g2), and from the own checks named in each row.
 The commits after them change no input of those layouts; the later RTL
@@ -86,6 +89,7 @@ Every figure comes from the whole sign-off run of r25 with `--record`
 | Report merge per west word | <= 6 cycles | 5 (workload), 6 at worst |
 | Liberty models against the block, SS / TT / FF | <= 10 ps | 0.51 / 0.33 / 0.31 ps |
 | Abutted pair, setup at SS / hold at FF | >= 0 | +414.2 / +65.6 ps (models), +414.7 / +65.5 ps (flat) |
+| Hand-off SDC against `constraints/`, every port | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF (clean clone, `make handoff`) |
 | Coverage, lines and branches | >= 90% | 100%, 100% |
 | Mutants caught, all / control | >= 85% / 70% | 100% / 95%; survivor 98 proved equivalent (`runs/mutants_1_3.rst`) |
 | Reset phase sweep, `rst_n` low 16 cycles over 250 phases of `hclk` | pass | pass; 7 cycles fail (`make reset-phase test-reset-phase`) |
@@ -115,6 +119,7 @@ The sources of the figures are those of r25.
 | Own list ready / report merge | <= 128 / 6 cycles | 59 / 5 (6 at worst) cycles |
 | Liberty models against the block, SS / TT / FF | <= 10 ps | 1.14 / 0.91 / 0.83 ps |
 | Abutted pair, setup at SS / hold at FF | >= 0 | +378.7 / +60.9 ps (models), +379.2 / +61.0 ps (flat) |
+| Hand-off SDC against `constraints/`, every port | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF (clean clone, `make handoff`) |
 | Coverage / mutants, all / control | >= 90% / 85% / 70% | 100% / 96.7% / 85%; survivors 32, 98, 104 and 110 as in release 1.4 (`runs/proofs_1_4.rst`) |
 | Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass |
 | Standard cells | about 50,000 as placed | 41,313 synthesized, 50,437 placed with the spares, 49,493 without |
@@ -147,8 +152,17 @@ unless the row names another.
 | Mutants caught, all / control | >= 85% / 70% | 100% / 95%; survivor 100 caught by the proof `lane_pipeline` |
 | Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass |
 | Standard cells | about 61,000 as placed, ceiling 100,000 | 50,971 synthesized, 61,682 placed with the spares, 60,482 without |
-| Own checks of g2 (clock tree, gate enables, SRAM hold, scan, four-state, spares, models, pair, hand-off SDC, drop-in, ECO rehearsal) | pass | open: running in the clean clone |
-| DRC on four further seeds | pass | open: running |
+| Clock insertion / skew / pin slew, `clk`, SS | <= 350 / 80 / 60 ps, aim 50 ps slew | 315.9 / 36.8 / 53.0 ps (own clock tree check); TT 233.4 / 28.6 / 46.8, FF 187.5 / 24.3 / 45.2 ps |
+| Clock gate enables, all 90, func and shift | >= 0 | +95.5 ps setup at SS, +90.8 ps hold at FF |
+| SRAM input hold at FF | >= 0 | +8.4 ps |
+| Scan shift through every chain, four-state | pass | pass, 15,967 flops on the chains; four-state pass on the RTL and the netlist |
+| Spare islands | each type within about 18 um | 75 islands, 1,200 cells; worst distance 15.5 um |
+| Liberty models against the block at 800 ps, SS / TT / FF | <= 10 ps | 0.51 / 0.33 / 0.31 ps |
+| Abutted pair of two speed grades at 800 ps, setup at SS / hold at FF | >= 0 | +352.3 / +56.8 ps (models), +352.9 / +56.7 ps (flat) |
+| Proofs, injection run, reset phase sweep, ECO stage rehearsal | pass | pass, each with its bad inputs |
+| DRC on four further seeds | pass | seeds 19 to 22 pass, 92 of 456 windows each (`make BLOCK=sorrel_bpe_1g25 drc-seeds`) |
+| Hand-off SDC against `constraints/`, every port, at 800 ps | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF |
+| Hand-off LEF against that of `sorrel_bpe` (size, every pin's layers and shapes, supply pins) | equal | equal, 2,486 pins; the check fails on a copy with `stream_out_iq[0]` moved by one M4 track |
 
 ## Open items
 
@@ -207,7 +221,10 @@ Of every level:
 - The SRAMs have a typical-only timing and power view, so every path through
   them and the power and IR figures are estimates.
 - The sign-off DRC samples a fifth of the windows a run. Four further seeds
-  of g2 are running; r25 and b4_7 had none in this release.
+  passed on g2 (`runs/release_1_7.rst`); r25 and b4_7 had none in this
+  release, only the seed of their whole runs.
+- The clock-pin slew of g2 at SS is 53.0 ps, within the limit of 60 ps and
+  above the aim of 50 ps, at the same SRAM gate as in r25.
 - The stream and report inputs are padded to a hold margin of 5 ps instead of
   10 ps. A layout whose flow-to-sign-off difference is larger would show it
   as a thinner sign-off hold figure there.
@@ -239,7 +256,7 @@ synthesis, layout, simulation and equivalence tools listed in
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
 | `make eco` | One timing repair round on the routed database |
 | `make eco-patch test-eco-patch eco-signoff` | The metal-only ECO stage on the patch that `PATCH` names (default the level's rehearsal patch), its bad patches, and the ECO sign-off run; `eco-check` validates a patch against the base alone, and `eco-rehearsal-patch` chooses the rehearsal net anew |
-| `make signoff` | For each level, the whole sign-off of its layout, then its own checks, the views, the hand-off checks' bad inputs, the function checks and the ECO rehearsal with its bad patches. The speed grade's run builds the `sorrel_bpe` layout first. The run takes `SIGNOFF_JOBS` cores (6). |
+| `make signoff` | For each level, the whole sign-off of its layout, then its own checks, the views, the hand-off checks' bad inputs, the function checks and the ECO rehearsal with its bad patches. The speed grade's run builds the `sorrel_bpe` layout first. The run takes `SIGNOFF_JOBS` cores (6). A clean clone of `0ce4e4b` ran it for the three levels side by side at 5 cores each, and then `make handoff`, in 1 h 37 min |
 | `make drc-seeds` | The sign-off DRC on four further seeds of windows (`DRC_SEEDS`, 19 to 22) |
 | `make checks` | Clock tree with clock-pin slew and its bad-input tests, SLVT share, scan shift with the chain ends and its broken-chain tests (`test-scan`), four-state checks and their bad input, clock gate enables, SRAM input hold, power by class, the spare check (`check-spares`), and the bad-input tests of these and of `cell-classes` and `release-inputs` |
 | `make views check-models check-pair` | LEF and Liberty views, model check, abutted pair, at the level's `clk` period |
