@@ -133,3 +133,19 @@ Debian. It passed in 1,237 s (21 minutes), with the three levels side by
 side and the whole sign-off run of g2 beside it for most of that time. A
 first clone of the commit before it stopped after one second, because pip
 was refused and ``.ci/run`` had no other source of the packages.
+
+5 Final Commit
+==============
+
+A fresh clone of commit ``2bbf392``, the first after the clean clone's
+records, repeated what the later commits could move. ``make inject
+inject-verilator test-inject reset-phase test-reset-phase`` passed for the
+three levels with the folded simulator scripts, each bad input failing as it
+must, and ``signoff run --only lock`` passed for the three configurations
+with the pending row's new text. ``scripts/release_inputs.py`` against
+``0ce4e4b``, with the clean clone's stamps and report, listed 16 changed
+files: one input of the sign-off (``tb/pending``, the text of its one row),
+four build scripts that neither run reads (``Makefile`` and the simulator
+scripts in ``tools/``) and the documents. It reports FAIL for the pending
+row, which the sign-off reads only to decide the verdict of a failing
+check, and no check failed.

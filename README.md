@@ -41,7 +41,9 @@ A clean clone of commit `0ce4e4b`, with the locked files beside it, ran
 SIGNOFF PASS for all three (29, 29 and 30 checks with the record check),
 every own check passed, and the three hand-offs were written, in 1 h 37 min
 in all (`runs/release_1_7.rst`). Its layouts are byte for byte those of the
-recorded runs.
+recorded runs. The later commits change only the pending row's text, add two
+make targets, fold two simulator scripts, whose runs were repeated, and the
+documents.
 The figures below come from those runs, on the files of commit `4513d43`
 (r25, b4_7) and `e630dee` (g2), and from the own checks named in each row.
 The commits after them change no input of those layouts; the later RTL
