@@ -98,6 +98,12 @@ placement and leaves the lane and power unit with margin that the repair
 need not buy with SLVT cells. g1 and its sign-off run of slack and
 electrical (``--only slack,electrical``) stay in this record only.
 
+The placement and the routed layout of g2 are drawn in
+``doc/images/placement_1g25.png`` (units coloured) and
+``doc/images/layout_1g25.png``, from ``make BLOCK=sorrel_bpe_1g25 pictures``.
+The SRAM row, the register columns and the pins stand as in r25
+(``doc/images/placement.png``, ``doc/images/layout.png``).
+
 4 Partial run of g1
 ===================
 
