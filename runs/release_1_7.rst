@@ -120,8 +120,17 @@ short beside the clean clone's three sign-off runs, and ran again after.
    PASS  drc          3 of 3 items passed, 1601 s   (seed 21)
    PASS  drc          3 of 3 items passed, 1528 s   (seed 22)
 
-r25 and b4_7 had no further seeds in this release, only the seed of their
-whole runs.
+On r25 and b4_7 of the clean clone, byte for byte the recorded layouts, the
+same four seeds ran with ``signoff run signoff/BLOCK.toml --only drc --seed
+N -j 2``, eight side by side, and each passed: 92 of r25's 456 windows and
+57 of b4_7's 285 windows a seed.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1658 s   (r25, seed 19)
+   PASS  drc          3 of 3 items passed, 1662 s   (r25, seed 22)
+   PASS  drc          3 of 3 items passed, 1043 s   (b4_7, seed 19)
+   PASS  drc          3 of 3 items passed, 1049 s   (b4_7, seed 22)
 
 4 Continuous Integration
 ========================
@@ -132,7 +141,9 @@ that the system's Python, which refuses pip, took NumPy and pytest from
 Debian. It passed in 1,237 s (21 minutes), with the three levels side by
 side and the whole sign-off run of g2 beside it for most of that time. A
 first clone of the commit before it stopped after one second, because pip
-was refused and ``.ci/run`` had no other source of the packages.
+was refused and ``.ci/run`` had no other source of the packages. A fresh
+clone of ``00040de``, after the records of this release, passed the same way
+in 1,022 s (17 minutes), beside eight DRC runs.
 
 5 Final Commit
 ==============

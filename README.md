@@ -95,7 +95,7 @@ Every figure comes from the whole sign-off run of r25 with `--record`
 | Coverage, lines and branches | >= 90% | 100%, 100% |
 | Mutants caught, all / control | >= 85% / 70% | 100% / 95%; survivor 98 proved equivalent (`runs/mutants_1_3.rst`) |
 | Reset phase sweep, `rst_n` low 16 cycles over 250 phases of `hclk` | pass | pass; 7 cycles fail (`make reset-phase test-reset-phase`) |
-| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass; DRC seeds 19 to 22 pass (92 of 456 windows each) |
 | Nine 256x128 SRAMs | 9 | 9 |
 | Standard cells | about 50,000 | 49,945 synthesized, 60,005 placed with the spares, 58,805 without (**missed** as placed) |
 
@@ -123,7 +123,7 @@ The sources of the figures are those of r25.
 | Abutted pair, setup at SS / hold at FF | >= 0 | +378.7 / +60.9 ps (models), +379.2 / +61.0 ps (flat) |
 | Hand-off SDC against `constraints/`, every port | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF (clean clone, `make handoff`) |
 | Coverage / mutants, all / control | >= 90% / 85% / 70% | 100% / 96.7% / 85%; survivors 32, 98, 104 and 110 as in release 1.4 (`runs/proofs_1_4.rst`) |
-| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass; DRC seeds 19 to 22 pass (57 of 285 windows each) |
 | Standard cells | about 50,000 as placed | 41,313 synthesized, 50,437 placed with the spares, 49,493 without |
 
 ## Targets and results of `sorrel_bpe_1g25`, layout g2
@@ -223,8 +223,8 @@ Of every level:
 - The SRAMs have a typical-only timing and power view, so every path through
   them and the power and IR figures are estimates.
 - The sign-off DRC samples a fifth of the windows a run. Four further seeds
-  passed on g2 (`runs/release_1_7.rst`); r25 and b4_7 had none in this
-  release, only the seed of their whole runs.
+  passed on each of r25, b4_7 and g2 (`runs/release_1_7.rst`), but which
+  windows the draws share is not in the command's output.
 - The clock-pin slew of g2 at SS is 53.0 ps, within the limit of 60 ps and
   above the aim of 50 ps, at the same SRAM gate as in r25.
 - The stream and report inputs are padded to a hold margin of 5 ps instead of
@@ -251,7 +251,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for the three levels side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `6570ae8` ran it in 21 minutes (1,237 s) with an empty HOME and only the system's paths, beside a whole sign-off run |
+| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for the three levels side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. Fresh clones with an empty HOME and only the system's paths ran it in 21 minutes (1,237 s, commit `6570ae8`, beside a whole sign-off run) and 17 minutes (1,022 s, commit `00040de`, beside eight DRC runs) |
 | `make BLOCK=sorrel_bpe_b4 ...`, `make BLOCK=sorrel_bpe_1g25 ...` | Any target below for the derivative or the speed grade, in `build/sorrel_bpe_b4/` or `build/sorrel_bpe_1g25/`; without `BLOCK`, a target acts on `sorrel_bpe` in `build/`, except `ci`, `signoff` and `handoff`, which run every level |
 | `make function-checks` | `proofs test-proofs`, `inject inject-verilator test-inject` and `reset-phase test-reset-phase`: for `sorrel_bpe` the mask proof, the chain for mutant 98 and the structural check; for the derivative the mask proof at 4 beams and the proofs of its survivors 98, 104 and 110; for the speed grade the mask proofs and the proof of its lane pipeline, which its survivor 100 fails; each with a bad input that must fail; then the fault-injection run in the simulator and in Verilator, and the reset phase sweep, with their bad inputs |
 | `make synth` | Netlist in `build/synth/` |
