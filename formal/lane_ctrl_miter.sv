@@ -27,6 +27,7 @@ module lane_ctrl_miter
   logic             ready;
   logic [5:0]       events;
   logic [7:0]       trigger_slot;
+  logic             s0_load;
   logic             s1_sample;
   logic             s1_new_symbol;
   logic             s2_sample;
@@ -50,6 +51,7 @@ module lane_ctrl_miter
     .rst           (rst),
     .west_side     (west_side),
     .slot_start    (slot_start),
+    .s0_load       (s0_load),
     .cfg_take      (cfg_take),
     .cfg_hold      (cfg_hold),
     .jump_done     (jump_done),

@@ -9,7 +9,7 @@ module bpe_beam_select #(
   input  logic                  rst,
   input  logic                  scan_en,
   input  logic [1023:0]         west_iq,
-  input  logic [15:0]           west_side,
+  input  logic                  s0_load,
   input  logic [2:0]            beam_group,
   output logic [BEAMS-1:0][31:0] lane_iq
 );
@@ -20,8 +20,8 @@ module bpe_beam_select #(
   logic                   gated_clk;
   logic [BEAMS-1:0][31:0] selected;
 
-  // Only DMRS samples are taken
-  assign load = (west_side[0] & west_side[1]) | rst;
+  // DMRS samples are taken (the control's stage 0 load)
+  assign load = s0_load | rst;
 
   bpe_clock_gate u_gate (
     .clk         (clk),

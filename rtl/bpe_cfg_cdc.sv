@@ -138,12 +138,11 @@ module bpe_cfg_cdc
     .q   (toggle_sync)
   );
 
+  // toggle_seen follows the synchronized toggle through a fabric reset, so
+  // the first copy after it waits for a toggle: the status fields read zero
+  // until the next snapshot, and no copy meets a reload in flight.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      toggle_seen <= 1'b0;
-    end else begin
-      toggle_seen <= toggle_sync;
-    end
+    toggle_seen <= toggle_sync;
   end
 
   always_ff @(posedge hclk) begin

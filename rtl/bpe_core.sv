@@ -43,6 +43,7 @@ module bpe_core
   logic                   take_ok;
   logic                   jump_done;
   logic [7:0]             trigger_slot;
+  logic                   s0_load;
   logic                   s1_sample;
   logic                   s1_new_symbol;
   logic                   s2_sample;
@@ -66,6 +67,7 @@ module bpe_core
     .rst           (rst),
     .west_side     (west_side),
     .slot_start    (slot_start),
+    .s0_load       (s0_load),
     .cfg_take      (cfg_take),
     .cfg_hold      (cfg_hold),
     .jump_done     (jump_done),
@@ -97,6 +99,7 @@ module bpe_core
     .rst           (rst),
     .scan_en       (scan_en),
     .west_side     (west_side),
+    .s0_load       (s0_load),
     .take_ok       (take_ok),
     .cfg_hold      (cfg_hold),
     .s1_sample     (s1_sample),
@@ -119,7 +122,7 @@ module bpe_core
     .rst        (rst),
     .scan_en    (scan_en),
     .west_iq    (west_iq),
-    .west_side  (west_side),
+    .s0_load    (s0_load),
     .beam_group (cfg_front.beam_group),
     .lane_iq    (lane_iq)
   );

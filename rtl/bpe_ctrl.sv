@@ -12,6 +12,9 @@ module bpe_ctrl
   input  logic             rst,
   input  logic [15:0]      west_side,
   output logic             slot_start,
+
+  // Stage 0
+  output logic             s0_load,
   input  logic             cfg_take,
   input  bpe_cfg_t         cfg_hold,
   input  logic             jump_done,
@@ -60,6 +63,8 @@ module bpe_ctrl
   logic [7:0] prev_slot;
   logic       new_slot0;
   logic       new_symbol0;
+  logic       sym0_dmrs;
+  logic       flag0;
   logic       take_reject;
 
   assign valid0      = west_side[0];
@@ -70,15 +75,27 @@ module bpe_ctrl
   assign new_symbol0 = new_slot0 | (valid0 & (symbol0 != prev_symbol));
   assign slot_start  = new_slot0;
 
+  // The DMRS flag of a symbol is that of its first sample, whatever its
+  // later samples carry.
+  assign flag0       = new_symbol0 ? dmrs0 : sym0_dmrs;
+
+  // The stage 0 registers load on a sample with either flag, which keeps the
+  // symbol compare off the clock gates' enables. The extra loads are
+  // overwritten by the next DMRS symbol's first sample before stage 1 reads
+  // them, and stage 1 loads on the symbol's flag alone.
+  assign s0_load     = valid0 & (dmrs0 | sym0_dmrs);
+
   // A mask of eight ports leaves no unused code for the noise estimate
   assign take_ok     = cfg_take & ~(&cfg_hold.port_mask);
   assign take_reject = cfg_take & (&cfg_hold.port_mask);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      seen <= 1'b0;
+      seen      <= 1'b0;
+      sym0_dmrs <= 1'b0;
     end else if (valid0) begin
-      seen <= 1'b1;
+      seen      <= 1'b1;
+      sym0_dmrs <= flag0;
     end
   end
 
@@ -136,11 +153,12 @@ module bpe_ctrl
   end
 
   always_ff @(posedge clk) begin
-    c1_dmrs   <= dmrs0;
+    c1_dmrs   <= flag0;
     c1_symbol <= symbol0;
     c1_slot   <= slot0;
   end
 
+  // c1_dmrs holds the symbol's flag on every sample
   assign s1_sample     = c1_valid & c1_dmrs;
   assign s1_new_symbol = c1_new_symbol;
 
@@ -150,6 +168,7 @@ module bpe_ctrl
 
   // Symbol state
   logic       sym_taken;
+  logic       sym_live;
   logic       sym_write;
   logic       sym_last;
   logic       sym_first_pair;
@@ -184,6 +203,7 @@ module bpe_ctrl
 
   // Per sample
   logic       cur_taken;
+  logic       cur_live;
   logic       cur_write;
   logic       cur_last;
   logic       cur_first_pair;
@@ -222,6 +242,7 @@ module bpe_ctrl
   always_comb begin
     if (c1_new_symbol) begin
       cur_taken      = take_first | take_second;
+      cur_live       = take_first | (take_second & ~void_before);
       cur_write      = take_first;
       cur_last       = last_pair;
       cur_first_pair = take_second & ~paired_before;
@@ -231,6 +252,7 @@ module bpe_ctrl
       prb_cur        = '0;
     end else begin
       cur_taken      = sym_taken;
+      cur_live       = sym_live;
       cur_write      = sym_write;
       cur_last       = sym_last;
       cur_first_pair = sym_first_pair;
@@ -242,7 +264,11 @@ module bpe_ctrl
 
     range_end = {1'b0, cfg_front.prb_start} + {1'b0, cfg_front.prb_count};
     in_symbol = prb_cur != PRB_OVER;
-    processed = c1_valid & cur_taken & in_symbol;
+    // A second symbol taken into a slot that is already void is still
+    // counted, but its data stays out of the lanes, the store's reads, the
+    // power unit and the sums: those may still belong to the previous slot's
+    // end (section 8).
+    processed = c1_valid & cur_live & in_symbol;
     extra_now = c1_valid & cur_dmrs & ~in_symbol & ~cur_extra;
     trigger   = processed & cur_last & (prb_cur == PRB_LAST) & (pos_cur == 4'd11);
     in_range  = (prb_cur >= cfg_front.prb_start) & ({1'b0, prb_cur} < range_end);
@@ -251,6 +277,7 @@ module bpe_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       sym_taken   <= 1'b0;
+      sym_live    <= 1'b0;
       sym_dmrs    <= 1'b0;
       sym_extra   <= 1'b0;
       pos         <= '0;
@@ -263,6 +290,7 @@ module bpe_ctrl
     end else if (c1_valid) begin
       if (c1_new_symbol) begin
         sym_taken   <= cur_taken;
+        sym_live    <= cur_live;
         sym_dmrs    <= cur_dmrs;
         pair_open   <= opens;
         pair_taken  <= take_first;

@@ -11,6 +11,7 @@ module bpe_gold
   input  logic                  rst,
   input  logic                  scan_en,
   input  logic [15:0]           west_side,
+  input  logic                  s0_load,
   input  logic                  take_ok,
   input  bpe_cfg_t              cfg_hold,
   input  logic                  s1_sample,
@@ -168,7 +169,7 @@ module bpe_gold
     .carry (product_carry)
   );
 
-  assign front_load = (west_side[0] & west_side[1]) | rst;
+  assign front_load = s0_load | rst;
 
   bpe_clock_gate u_front_gate (
     .clk         (clk),
