@@ -6,9 +6,11 @@
 # pin script, regions and grid, so it keeps every setting of flow/settings.tcl
 # that places them. Its top module is sorrel_bpe, built with the design
 # define of its pipeline (design_1g25.json), and its constraints take the
-# 800 ps period from that description. The settings below change only
-# placement density, repair, sizing and the clock tree's aims, each with its
-# reason.
+# 800 ps period from that description. It changes no setting of
+# flow/settings.tcl: placement density, repair, sizing and the clock tree's
+# aims are those of sorrel_bpe, and the layout differs only through the
+# netlist and the period. The lines below name the design and pin the thread
+# count at the values that flow/settings.tcl gives.
 
 # ----------------------------------------------------------------------------
 # Design
