@@ -81,14 +81,15 @@ are given in the table.
 Bits   Field      Description
 =====  =========  ==========================================================
 0      valid      The cycle carries a sample
-1      DMRS       The symbol carries DMRS
+1      DMRS       The symbol carries DMRS, read on its first sample
 5:2    symbol     Symbol number in the slot
 13:6   slot       Slot number
 15:14  reserved   Passed east, otherwise ignored
 =====  =========  ==========================================================
 
-Each stream bit appears at the east pins 2 cycles after it is at the west
-pins. Only ``stream_out_side[0]`` is changed, by a compute reset
+The DMRS flag of a symbol's later samples does not change the result, so a
+source may set it on the first sample alone or on every sample. Each stream bit appears at
+the east pins 2 cycles after it is at the west pins. Only ``stream_out_side[0]`` is changed, by a compute reset
 (section 7.1).
 
 2.3 Report format

@@ -491,6 +491,14 @@ SRAM words. A second symbol cannot be skipped after a first that was taken,
 because READY falls only at a take, which is a slot start. Extra samples do
 not void the slot.
 
+A second symbol that arrives in a slot that is already void, such as the
+partner of a short first symbol, is paired and counted as usual but reaches
+neither the lanes nor the sums. After a short first symbol its PRBs would
+otherwise load the sums as the slot's first pair within a few cycles of the
+previous slot's last sample, while that slot's end still reads them (from S +
+8, section 4.3). Only a second symbol of a slot that is not void, whose
+partner therefore had all 3,276 samples, is processed.
+
 9 Clocks and resets
 ===================
 
@@ -596,7 +604,10 @@ At 888.8 ps, 7 cycles fail at 112 phases and 8 pass.
 it. It has no synchronizer and is timed like the AHB inputs, so the first
 transfer after its release is taken by logic that is already out of reset.
 Every ``hclk`` register resets synchronously from it, except the holding set,
-which has no reset.
+which has no reset, and the status mirror's edge register, which follows the
+synchronized toggle through the reset. The first copy after a fabric reset
+therefore waits for a toggle, so the status fields read zero until the next
+snapshot and no copy is taken while a snapshot is being reloaded.
 
 A fabric reset clears the register file to its reset values, the request, HELD
 and the fabric copy of the status. The holding set keeps its value, so a fabric
@@ -673,9 +684,10 @@ symbols take 0.661 of the cycles.
 Group                Enable                                     Open on the
                                                                 workload (r23)
 ===================  =========================================  ===================
-Beam select          Sideband flags of a DMRS sample            0.662
-Sequence             Sideband flags and valid bits, and the     0.662, engine
-                     jump-ahead engine's own steps              0.0055
+Beam select          Stage 0 load of the control                0.662
+Sequence             Stage 0 load, the symbol's DMRS flag from  0.662, engine
+                     stage 1 on, and the jump-ahead engine's    0.0055
+                     own steps
 Lanes                Valid bits that travel with the lane data  0.662, comb sums
                                                                 0.331
 Store                Valid bits of the held words and accesses  Word 0.441, read
@@ -689,6 +701,14 @@ Slot end, ranker     Slot end in progress                       0.0042, 0.0009
 Merge                West word arriving or buffered, own list   0.0048, entries
                      pending or held                            below 0.0001
 ===================  =========================================  ===================
+
+The stage 0 load opens on a valid sample that carries the DMRS flag or
+follows a sample of a DMRS symbol, so the symbol compare stays off the
+clock gates' enables. Its extra loads (the first sample after a DMRS symbol,
+and a flagged sample of a symbol without DMRS) are overwritten before stage 1
+takes them. From stage 1 on, the lane sample registers and the sequence load
+on the symbol's DMRS flag, which is that of its first sample (section 2.1),
+whatever the flag of later samples is.
 
 Every functional enable of a register group is ORed with the internal compute
 reset, so that the synchronous reset reaches every gated register. An SRAM
