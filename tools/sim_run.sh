@@ -22,3 +22,29 @@ run_sim() {
   timeout "$seconds" poppy sim -f "$file_list" --top "$top" --seed 1 -nospecify \
     --threads 2 --build-threads 2 "$@" > "$log" 2>&1 || status=$?
 }
+
+# judge_summary PREFIX passes on a last line "PREFIX PASS..." with exit status
+# 0 and no failure line in the log, and prints the summary line.
+judge_summary() {
+  prefix=$1
+
+  grep -E "^FAIL" "$log" | head -10 || true
+  summary=$(grep -E "^$prefix (PASS|FAIL)" "$log" | tail -1 || true)
+  [ -n "$summary" ] || fail "no summary line, simulator exited with $status, see $log"
+
+  if [ "$status" -ne 0 ]; then
+    case "$summary" in
+      "$prefix FAIL"*) echo "$summary"; exit 1 ;;
+      *) fail "simulator exited with $status after a pass line, see $log" ;;
+    esac
+  fi
+  case "$summary" in
+    "$prefix PASS"*) ;;
+    *) fail "failure summary with exit status 0, see $log" ;;
+  esac
+  if grep -qE "^FAIL|Assertion failed" "$log"; then
+    fail "failure lines under a pass line, see $log"
+  fi
+
+  echo "$summary"
+}
