@@ -57,6 +57,7 @@ include scripts/handoff.mk
 include scripts/timing.mk
 include tests/inject/inject.mk
 include tests/reset_phase/reset_phase.mk
+include tests/faults/faults.mk
 include formal/formal.mk
 include scripts/eco.mk
 
@@ -254,12 +255,13 @@ model-test:
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_DIR)/bench
 
-# Proofs, the injection run and the reset phase sweep, each with its bad
-# inputs
+# Proofs, the injection run, the reset phase sweep and the fault tests, each
+# with its bad inputs
 function-checks:
 	$(MAKE) -j2 proofs test-proofs
 	$(MAKE) inject inject-verilator test-inject
 	$(MAKE) reset-phase test-reset-phase
+	$(MAKE) faults test-faults
 
 # Each block's folders follow from BLOCK, so a sub-make for another block
 # must not inherit this one's layout folder.

@@ -253,7 +253,7 @@ synthesis, layout, simulation and equivalence tools listed in
 |---|---|
 | `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for the three levels side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. Fresh clones with an empty HOME and only the system's paths ran it in 21 minutes (1,237 s, commit `6570ae8`, beside a whole sign-off run) and 17 minutes (1,022 s, commit `00040de`, beside eight DRC runs) |
 | `make BLOCK=sorrel_bpe_b4 ...`, `make BLOCK=sorrel_bpe_1g25 ...` | Any target below for the derivative or the speed grade, in `build/sorrel_bpe_b4/` or `build/sorrel_bpe_1g25/`; without `BLOCK`, a target acts on `sorrel_bpe` in `build/`, except `ci`, `signoff` and `handoff`, which run every level |
-| `make function-checks` | `proofs test-proofs`, `inject inject-verilator test-inject` and `reset-phase test-reset-phase`: for `sorrel_bpe` the mask proof, the chain for mutant 98 and the structural check; for the derivative the mask proof at 4 beams and the proofs of its survivors 98, 104 and 110; for the speed grade the mask proofs and the proof of its lane pipeline, which its survivor 100 fails; each with a bad input that must fail; then the fault-injection run in the simulator and in Verilator, and the reset phase sweep, with their bad inputs |
+| `make function-checks` | `proofs test-proofs`, `inject inject-verilator test-inject`, `reset-phase test-reset-phase` and `faults test-faults`: for `sorrel_bpe` the mask proof, the chain for mutant 98 and the structural check; for the derivative the mask proof at 4 beams and the proofs of its survivors 98, 104 and 110; for the speed grade the mask proofs and the proof of its lane pipeline, which its survivor 100 fails; each with a bad input that must fail; then the fault-injection run in the simulator and in Verilator, the reset phase sweep, and the tests of the DMRS flag of a symbol's later samples, of a short first DMRS symbol directly behind a slot's last DMRS sample and of the status copy after a fabric reset, with their bad inputs (for these three tests, a copy of the RTL with the faults put back) |
 | `make synth` | Netlist in `build/synth/` |
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
 | `make eco` | One timing repair round on the routed database |
