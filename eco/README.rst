@@ -196,6 +196,25 @@ moved and four nets routed again (the original net, the two new nets and the
 island's low tie net), and the sign-off's worst setup and hold slack in both
 modes at every corner equalled those of the base layout.
 
+Each new base layout gets a rehearsal patch of its own, because a patch names
+nets of its netlist. The table gives the current patches on the base layouts
+r26, b4_8 and g3, in the same terms.
+
+=====================  ====================================  ======  ========  ============  ===========  ===========  ==========
+Block                  Register input                        Island  Distance  Setup before  Setup after  Hold before  Hold after
+=====================  ====================================  ======  ========  ============  ===========  ===========  ==========
+``sorrel_bpe``         ``u_ahb.ahb_rdata\[1\]$_DFFE_PP_``     074     3.5 um    496.4         455.2        55.0         69.7
+``sorrel_bpe_b4``      ``u_ahb.ahb_rdata\[11\]$_DFFE_PP_``    058     3.2 um    571.6         531.3        43.3         57.6
+``sorrel_bpe_1g25``    ``u_ahb.ahb_rdata\[0\]$_DFFE_PP_``     074     2.5 um    639.9         602.2        55.4         69.0
+=====================  ====================================  ======  ========  ============  ===========  ===========  ==========
+
+The patches of release 1.7's layouts r25, b4_7 and g2 are kept in
+``eco/release_1_7/``. They apply only to those layouts, which commit
+``c15ab26`` rebuilds, and there they are the levels' default patches at
+their old paths (``make eco-patch test-eco-patch``, with ``BLOCK`` for the
+derivative and the speed grade). No build, sign-off or CI target of later
+commits reads that folder.
+
 7 Functional ECOs
 =================
 
