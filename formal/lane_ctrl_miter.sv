@@ -148,7 +148,7 @@ module lane_ctrl_miter
   logic       comb1_fresh;
 
   // Samples in flight: stage 3 at the lane inputs, stage 2, and the position
-  // that stage 1 takes next within a symbol that is being taken
+  // that stage 1 takes next within a symbol whose samples enter the lanes
   always_comb begin
     stage3        = lane_valid[LANE];
     stage3_first  = lane_first[LANE];
@@ -156,7 +156,7 @@ module lane_ctrl_miter
     stage2        = u_ctrl.c2_valid;
     stage2_pos    = u_ctrl.c2_pos;
     stage1_pos    = u_ctrl.pos;
-    taking        = u_ctrl.sym_taken & (u_ctrl.prb != PRB_OVER);
+    taking        = u_ctrl.sym_live & (u_ctrl.prb != PRB_OVER);
     comb0_differs = sums_design[79:0] != sums_mutant[79:0];
     comb1_differs = sums_design[159:80] != sums_mutant[159:80];
 
@@ -180,7 +180,7 @@ module lane_ctrl_miter
         assert (stage3 & stage3_comb & ~stage3_first);
       end
       if (stage2) begin
-        assert (u_ctrl.sym_taken);
+        assert (u_ctrl.sym_live);
         assert (stage1_pos == ((stage2_pos == 4'd11) ? 4'd0 : stage2_pos + 4'd1));
       end
       if (stage3 & stage2) begin

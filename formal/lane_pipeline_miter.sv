@@ -201,7 +201,7 @@ module lane_pipeline_miter
     stage2     = u_ctrl.c2_valid;
     stage2_pos = u_ctrl.c2_pos;
     stage1_pos = u_ctrl.pos;
-    taking     = u_ctrl.sym_taken & (u_ctrl.prb != PRB_OVER);
+    taking     = u_ctrl.sym_live & (u_ctrl.prb != PRB_OVER);
     later_prb  = u_ctrl.prb != 9'd0;
   end
 
@@ -228,7 +228,7 @@ module lane_pipeline_miter
       // Samples in flight
       assert (stage1_pos <= 4'd11);
       if (stage2) begin
-        assert (u_ctrl.sym_taken);
+        assert (u_ctrl.sym_live);
         assert (stage1_pos == ((stage2_pos == 4'd11) ? 4'd0 : stage2_pos + 4'd1));
       end
       if (valid & stage2) begin
