@@ -1,5 +1,5 @@
 // ============================================================================
-// faults_tb.sv : DMRS flag, short symbol and status copy tests
+// faults_tb.sv : DMRS flag, short symbol, status copy and rank tests
 // ============================================================================
 
 `timescale 1ns / 10fs
@@ -218,8 +218,18 @@ module bpe_faults_tb;
     return value[15:0];
   endfunction
 
+  // Port 7 levels of the port_seven_order test in slots 5 and 6. A ranker
+  // slot that takes every candidate lists the last beams in reverse order,
+  // so neither row ranks that way at 4 or at 8 beams.
+  localparam int SEVEN_LEVEL [2][SIGNAL_BEAMS] = '{'{1600,  400, 2800, 1000, 2200, 3400,  700, 1900},
+                                                   '{2500, 3100,  700, 1900,  400, 1300, 2800, 1000}};
+
+  bit seven_signal = 0;
+
   // Ports 0 to 3 carry a signal whose amplitude is distinct on each beam
-  function automatic int amplitude(int beam, int port);
+  function automatic int amplitude(int beam, int port, int slot = TEST_SLOT);
+    if (port == 7 && seven_signal)
+      return SEVEN_LEVEL[slot == FOLLOWING_SLOT][beam];
     if (port > 3)
       return 0;
     return 400 + 300 * ((5 * beam + 3 * port) % 8);
@@ -239,7 +249,7 @@ module bpe_faults_tb;
     for (int port = 0; port < PORTS; port++)
       if (k % 2 == (port >> 1) % 2) begin
         negate = ((port % 2) & ((k / 2) % 2)) ^ ((port >> 2) & second);
-        value  = amplitude(beam, port);
+        value  = amplitude(beam, port, slot);
         level  = negate ? level - value : level + value;
       end
 
@@ -916,6 +926,93 @@ module bpe_faults_tb;
   endtask
 
   // ==========================================================================
+  // Test port_seven_order
+  // ==========================================================================
+
+  // Port 7 is scheduled with ports 0 to 3, and codes 4 to 6 carry the noise
+  localparam logic [7:0] SEVEN_MASK = 8'h8F;
+
+  // Each word must hold the beams in the order of the amplitudes that its
+  // slot applied, ties to the lower beam index, with power on the scheduled
+  // ports and power 0 on the others.
+  function automatic void check_order(int run, int slot, logic [7:0] port_mask);
+    counts_t none;
+    int      order [SIGNAL_BEAMS];
+    int      held;
+    int      beam  [4];
+    int      power [4];
+    string   expected;
+    bit      wrong;
+    bit      unranked;
+
+    none = '{default: 0};
+    if (!counts_equal(run_counts[run], none))
+      fail($sformatf("%s: counters rose by %s", run_name[run], counts_text(run_counts[run])));
+    if (run_words[run] != PORTS) begin
+      fail($sformatf("%s: %0d of %0d list words came out", run_name[run], run_words[run], PORTS));
+      return;
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < beams; index++)
+        order[index] = index;
+      for (int i = 1; i < beams; i++)
+        for (int j = i; j > 0 && amplitude(order[j], port, slot) > amplitude(order[j - 1], port, slot); j--) begin
+          held         = order[j];
+          order[j]     = order[j - 1];
+          order[j - 1] = held;
+        end
+
+      expected = "";
+      wrong    = 0;
+      unranked = 0;
+      for (int entry = 0; entry < 4; entry++) begin
+        beam[entry]  = int'(run_list[run][port][31*entry+26 +: 5]);
+        power[entry] = int'(run_list[run][port][31*entry +: 26]);
+        expected     = {expected, $sformatf(" %0d", order[entry])};
+        if (beam[entry] != order[entry])
+          wrong = 1;
+        if (port_mask[port] ? power[entry] == 0 : power[entry] != 0)
+          wrong = 1;
+        if (entry > 0 && (power[entry] > power[entry - 1]
+                          || (power[entry] == power[entry - 1] && beam[entry] <= beam[entry - 1])))
+          unranked = 1;
+      end
+
+      if (unranked)
+        fail($sformatf("%s port %0d list %s is not ranked strongest first, ties to the lower beam",
+                       run_name[run], port, list_text(run_list[run][port])));
+      if (wrong)
+        fail($sformatf("%s port %0d list %s, expected beams%s %s", run_name[run], port,
+                       list_text(run_list[run][port]), expected, port_mask[port] ? "with power" : "at power 0"));
+    end
+  endfunction
+
+  // Two slots with different port 7 orders, so that a list left over from
+  // the first slot also fails
+  task automatic test_port_seven_order();
+    int slots [2];
+    int last_id;
+
+    slots        = '{TEST_SLOT, FOLLOWING_SLOT};
+    seven_signal = 1;
+    configure(SEVEN_MASK);
+
+    for (int run = 0; run < 2; run++) begin
+      run_name[run] = $sformatf("slot %0d", slots[run]);
+      void'(queue_symbol(make_symbol(slots[run], 0, SUBCARRIERS, 1'b1)));
+      last_id = queue_symbol(make_symbol(slots[run], 3, SUBCARRIERS, 1'b1, LATER_SAME, 1'b1));
+      wait_symbol_end(last_id);
+      collect_run(run, slots[run], last_cycle[last_id]);
+    end
+
+    check_quiet();
+    for (int run = 0; run < 2; run++)
+      check_order(run, slots[run], SEVEN_MASK);
+    summary = $sformatf("2 slots with PORT_MASK 0x%02h, %0d words each", SEVEN_MASK, PORTS);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -943,6 +1040,7 @@ module bpe_faults_tb;
       "first_flag":          test_first_flag();
       "short_after_slot":    test_short_after_slot();
       "fabric_reset_status": test_fabric_reset_status();
+      "port_seven_order":    test_port_seven_order();
       default:               fail("unknown test");
     endcase
 
