@@ -564,33 +564,46 @@ module bpe_faults_tb;
                      counts_text(expected_counts), counts_text(run_counts[run])));
   endfunction
 
-  // The reference must hold a list in which the beams of ports 0 to 3 rank
-  // as their signal amplitudes do
-  function automatic void check_reference(int run);
+  // A run with no counter risen and all eight words out
+  function automatic bit run_complete(int run);
     counts_t none;
-    int      order [SIGNAL_BEAMS];
-    int      held;
-    string   expected;
-    bit      wrong;
 
     none = '{default: 0};
     if (!counts_equal(run_counts[run], none))
       fail($sformatf("%s: counters rose by %s", run_name[run], counts_text(run_counts[run])));
     if (run_words[run] != PORTS) begin
-      fail($sformatf("%s: %0d of %0d list words of slot %0d came out", run_name[run], run_words[run], PORTS,
-                     TEST_SLOT));
-      return;
+      fail($sformatf("%s: %0d of %0d list words came out", run_name[run], run_words[run], PORTS));
+      return 0;
     end
+    return 1;
+  endfunction
+
+  // Beams by falling amplitude, ties to the lower beam index
+  function automatic void amplitude_order(int port, int slot, output int order [SIGNAL_BEAMS]);
+    int held;
+
+    for (int beam = 0; beam < beams; beam++)
+      order[beam] = beam;
+    for (int i = 1; i < beams; i++)
+      for (int j = i; j > 0 && amplitude(order[j], port, slot) > amplitude(order[j - 1], port, slot); j--) begin
+        held         = order[j];
+        order[j]     = order[j - 1];
+        order[j - 1] = held;
+      end
+  endfunction
+
+  // The reference must hold a list in which the beams of ports 0 to 3 rank
+  // as their signal amplitudes do
+  function automatic void check_reference(int run);
+    int      order [SIGNAL_BEAMS];
+    string   expected;
+    bit      wrong;
+
+    if (!run_complete(run))
+      return;
 
     for (int port = 0; port < 4; port++) begin
-      for (int beam = 0; beam < beams; beam++)
-        order[beam] = beam;
-      for (int i = 1; i < beams; i++)
-        for (int j = i; j > 0 && amplitude(order[j], port) > amplitude(order[j - 1], port); j--) begin
-          held         = order[j];
-          order[j]     = order[j - 1];
-          order[j - 1] = held;
-        end
+      amplitude_order(port, TEST_SLOT, order);
 
       expected = "";
       wrong    = 0;
@@ -936,32 +949,18 @@ module bpe_faults_tb;
   // slot applied, ties to the lower beam index, with power on the scheduled
   // ports and power 0 on the others.
   function automatic void check_order(int run, int slot, logic [7:0] port_mask);
-    counts_t none;
     int      order [SIGNAL_BEAMS];
-    int      held;
     int      beam  [4];
     int      power [4];
     string   expected;
     bit      wrong;
     bit      unranked;
 
-    none = '{default: 0};
-    if (!counts_equal(run_counts[run], none))
-      fail($sformatf("%s: counters rose by %s", run_name[run], counts_text(run_counts[run])));
-    if (run_words[run] != PORTS) begin
-      fail($sformatf("%s: %0d of %0d list words came out", run_name[run], run_words[run], PORTS));
+    if (!run_complete(run))
       return;
-    end
 
     for (int port = 0; port < PORTS; port++) begin
-      for (int index = 0; index < beams; index++)
-        order[index] = index;
-      for (int i = 1; i < beams; i++)
-        for (int j = i; j > 0 && amplitude(order[j], port, slot) > amplitude(order[j - 1], port, slot); j--) begin
-          held         = order[j];
-          order[j]     = order[j - 1];
-          order[j - 1] = held;
-        end
+      amplitude_order(port, slot, order);
 
       expected = "";
       wrong    = 0;
