@@ -22,26 +22,20 @@ FAULTS_DEFINES := $(shell $(call faults_json,print(' '.join('+define+' + name fo
 # Sources
 # ----------------------------------------------------------------------------
 
-# The kit's SRAM model ORs each write into the old word, and the tests write
-# the same words more than once, so the runs use a copy with plain writes.
-$(FAULTS_DIR)/models/models.f: scripts/cell_models.py tests/scan/icg_model.v
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	python3 scripts/cell_models.py $(@D)/cells > $(@D)/cells.txt
-	sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' $(PLATFORM_DIR)/verilog/fakeram_256x128.v > $(@D)/fakeram_256x128.v
-	grep -q 'mem\[addr_in\] <= (wd_in);' $(@D)/fakeram_256x128.v \
-	  || { echo "FAULTS FAIL: no write found in the SRAM model"; exit 1; }
-	{ cat $(@D)/cells.txt; echo tests/scan/icg_model.v; echo $(@D)/fakeram_256x128.v; } > $@
+# The models are those of the injection run, whose SRAM model writes plainly,
+# because the tests write the same words more than once.
+FAULTS_MODELS  := $(INJECT_DIR)/models/models.f
 
 # File list of the models, the design defines, an RTL copy and the bench
 define faults_files
 	@test -n "$(FAULTS_PERIOD)" || { echo "FAULTS FAIL: no clk period in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(@D)
 	{ cat $<; echo +define+BPE_DUT=$(TOP); for define in $(FAULTS_DEFINES); do echo $$define; done; \
 	  for file in $(1) $(FAULTS_BENCH); do echo $$file; done; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FAULTS_DIR)/files.f: $(FAULTS_DIR)/models/models.f $(DESIGN_JSON) FORCE
+$(FAULTS_DIR)/files.f: $(FAULTS_MODELS) $(DESIGN_JSON) FORCE
 	$(call faults_files,$(FAULTS_RTL))
 
 # ----------------------------------------------------------------------------
@@ -77,7 +71,7 @@ FAULTS_FLAG_LINE   := ^FAIL first_flag: later flags 0: slot 5 port [0-7] list ex
 FAULTS_SHORT_LINE  := ^FAIL short_after_slot: short symbol at L+1, 1 sample: slot 5 port [0-7] list expected
 FAULTS_STATUS_LINE := ^FAIL fabric_reset_status: toggle 1, .* before the next snapshot, expected 0x00000000
 
-$(FAULTS_REVERTED)/files.f: $(FAULTS_DIR)/models/models.f $(DESIGN_JSON) $(FAULTS_PATCH) $(RTL_FILES) FORCE
+$(FAULTS_REVERTED)/files.f: $(FAULTS_MODELS) $(DESIGN_JSON) $(FAULTS_PATCH) $(RTL_FILES) FORCE
 	$(call faults_patched,$(FAULTS_REVERTED),$(FAULTS_PATCH))
 
 # A copy of the RTL in which the ranker's port 7 list ignores its held
@@ -86,7 +80,7 @@ $(FAULTS_REVERTED)/files.f: $(FAULTS_DIR)/models/models.f $(DESIGN_JSON) $(FAULT
 FAULTS_RANK        := $(FAULTS_DIR)/rank_port7
 FAULTS_ORDER_LINE  := ^FAIL port_seven_order: slot [56] port 7 list .*, expected beams
 
-$(FAULTS_RANK)/files.f: $(FAULTS_DIR)/models/models.f $(DESIGN_JSON) $(FAULTS_MUTANT) $(RTL_FILES) FORCE
+$(FAULTS_RANK)/files.f: $(FAULTS_MODELS) $(DESIGN_JSON) $(FAULTS_MUTANT) $(RTL_FILES) FORCE
 	$(call faults_patched,$(FAULTS_RANK),$(FAULTS_MUTANT))
 
 test-faults: $(FAULTS_REVERTED)/files.f $(FAULTS_RANK)/files.f
