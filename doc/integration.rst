@@ -445,9 +445,10 @@ within that load.
 ----------
 
 ``make handoff`` collects the views of the routed block and the reports of
-its checks. From release 1.7 the handed-off layouts are r25 of
-``sorrel_bpe``, b4_7 of ``sorrel_bpe_b4`` and g2 of the speed grade (section
-13), laid out from the RTL with the BEAM_GROUP fix. Release 1.6 handed off
+its checks. From release 1.8 the handed-off layouts are r26 of
+``sorrel_bpe``, b4_8 of ``sorrel_bpe_b4`` and g3 of the speed grade (section
+13), laid out from the RTL with the fixes of that release. Their pins and
+outlines equal those of release 1.7's r25, b4_7 and g2. Release 1.6 handed off
 the ECO layouts r24e1 and b4_6e1, whose MANIFESTs name the ECO, its spare
 patch and the base layout. The table gives each file and the corner it
 holds.
@@ -793,29 +794,29 @@ pin by a track and must see the check fail.
 
 The table compares a row of four ``sorrel_bpe`` at 1.125 GHz with a row of
 four speed grades at 1.25 GHz, each as four times the figures of one copy
-from the whole sign-off runs of layouts r25 and g2 and their testbench
+from the whole sign-off runs of layouts r26 and g3 and their testbench
 figures.
 
 =============================  ==========================  ==========================
-Figure                         Four ``sorrel_bpe``, r25    Four speed grades, g2
+Figure                         Four ``sorrel_bpe``, r26    Four speed grades, g3
 =============================  ==========================  ==========================
 ``clk``                        888.8 ps                    800 ps
 Row length, height             750.8 um, 236.3 um          750.8 um, 236.3 um
 SRAMs                          36                          36
-Standard cells, placed         240,020                     246,728
-Registers, synthesized         56,192                      63,908
-Power, workload at TT          191.3 mW                    218.0 mW
-Energy of one workload run     13.47 uJ                    13.83 uJ
+Standard cells, placed         240,224                     247,608
+Registers, synthesized         56,200                      63,916
+Power, workload at TT          191.6 mW                    219.5 mW
+Energy of one workload run     13.49 uJ                    13.93 uJ
 Stream, head west pins to      8 cycles, 7.1 ns            8 cycles, 6.4 ns
 receiver
 Report word of port p at the   L + 111 + p cycles,         L + 113 + p cycles,
 receiver                       98.7 + 0.89 p ns            90.4 + 0.80 p ns
 =============================  ==========================  ==========================
 
-The row of speed grades draws 14% more power and holds 3% more placed cells
+The row of speed grades draws 15% more power and holds 3% more placed cells
 and 14% more registers. Its report reaches the receiver 8.3 ns sooner after
 the last DMRS sample, although it takes two cycles more, and the stream 0.7
-ns sooner. Of the 6.7 mW more of one copy, 4.3 mW are sequential and 1.8 mW
+ns sooner. Of the 7.0 mW more of one copy, 4.4 mW are sequential and 1.8 mW
 the clock tree, from the faster clock and the 1,929 added flops, while the
 SRAMs' figure stays at 20.6 and 20.8 mW. One workload run
-takes 2.7% more energy, because the same work ends 10% sooner.
+takes 3.2% more energy, because the same work ends 10% sooner.

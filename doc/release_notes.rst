@@ -2,7 +2,106 @@
 Sorrel-BPE Release Notes
 ==============================
 
-1 Release 1.7
+1 Release 1.8
+=============
+
+Release 1.8 fixes three faults of the RTL that every level shares and lays
+out all three levels again from it, with the flows of release 1.7. The
+control now takes a symbol's DMRS flag from its first sample for every load
+of the data path, so a source may set the flag on the first sample alone. A
+second DMRS symbol that arrives in a slot that is already void, such as the
+partner of a short first symbol, is counted but no longer enters the lanes
+and the sums, where it overwrote the previous slot's sums while that slot's
+end still read them. After a fabric reset the status copy waits for the
+next snapshot, so the status fields read zero until then. The new layouts
+are r26, b4_8 and g3 (``runs/rtl_faults_1_8.rst``, ``runs/signoff_1_8.rst``).
+
+The whole sign-off runs with ``--record`` gave SIGNOFF PASS on r26 and b4_8,
+28 checks each, and on g3, 29 checks with the frozen check that holds its
+pins, pin order, ports and outline to r26. Every own check passed on all
+three. r26 keeps the pins and outline of r25, so every level stays a drop-in
+for its release 1.7 macro.
+
+2 Changes Since Release 1.7
+===========================
+
+The table lists the changes and what each gained.
+
+=====================================  ========================================================
+Change                                 Effect
+=====================================  ========================================================
+DMRS flag of a symbol                  Stage 1 loads (lane sample registers, sequence) follow
+                                       the flag of the symbol's first sample; stage 0 loads on
+                                       a flagged sample or one after a DMRS symbol
+Second symbol of a void slot           Counted, kept out of the lanes, the store's reads, the
+                                       power unit and the sums
+Status copy after a fabric reset       Reads zero until the next snapshot; no copy meets a
+                                       reload in flight
+Own fault tests                        ``make faults test-faults``: the three faults and port
+                                       7's ranking, each failing on a faulty copy of the RTL;
+                                       part of the function checks
+Proofs ``lane_ctrl``,                  Induction lemmas follow the samples that enter the
+``lane_pipeline``                      lanes
+New base layouts                       r26, b4_8 and g3, with new rehearsal patches; those of
+                                       release 1.7 kept in ``eco/release_1_7/``
+Speed grade's settings file            Its header says what it sets
+=====================================  ========================================================
+
+3 Figures
+=========
+
+The table gives the main figures of the three layouts from their whole
+sign-off runs and the project's checks on them, with release 1.7's layouts
+in parentheses.
+
+=========================================  ===================  ===================  ===================
+Figure                                     ``sorrel_bpe`` r26   ``sorrel_bpe_b4``    ``sorrel_bpe_1g25``
+                                           (r25)                b4_8 (b4_7)          g3 (g2)
+=========================================  ===================  ===================  ===================
+``clk``                                    888.8 ps             888.8 ps             800 ps
+Setup, func, SS                            +46.4 ps (+27.3)     +47.9 ps (+37.9)     +21.9 ps (+24.3)
+Hold, worst over both modes, FF            +9.0 ps (+9.0)       +5.7 ps (+8.3)       +9.3 ps (+8.5)
+Port register skew, SS                     34.9 ps (15.0)       20.4 ps (29.6)       35.2 ps (14.9)
+Clock-pin slew, SS                         48.4 ps (59.9)       47.1 ps (46.0)       52.6 ps (53.0)
+Power, workload at TT                      47.91 mW (47.83)     34.34 mW (34.43)     54.88 mW (54.51)
+Cells placed, with spares                  60,056 (60,005)      50,101 (50,437)      61,902 (61,682)
+Registers                                  14,050 (14,048)      11,106 (11,104)      15,979 (15,977)
+SLVT share                                 6.7% (5.0%)          8.4% (6.1%)          6.9% (5.9%)
+Mutants, all / control                     100% / 95%           100% / 90%           100% / 95%
+Own list ready                             95 cycles            59 cycles            97 cycles
+=========================================  ===================  ===================  ===================
+
+4 Open Items
+============
+
+The items below stay open in release 1.8, each with its cause. Those of
+earlier releases that the README names stay as they were.
+
+=====================================  ========================================================
+Item                                   Cause
+=====================================  ========================================================
+Port register skew of r26 and g3       About 35 ps at SS, within 44.4 and 40 ps; one leaf of
+                                       the single port region arrives early. The derivative's
+                                       split into two segments was not tried, since the flows
+                                       are unchanged
+Survivor 106 of the derivative         Counted by the sign-off command; a real fault in port
+                                       7's ranking that the locked testbench does not catch,
+                                       caught by the own test ``port_seven_order``
+Clock-pin slew of g3 at SS, 52.6 ps    Within the 60 ps limit, above the 50 ps aim
+Placed cells                           60,056 in r26 against the planned 50,000
+                                       (``tb/pending``); 61,902 in g3 against the estimate of
+                                       61,000
+=====================================  ========================================================
+
+5 Rebuilding Releases 1.0 to 1.7
+================================
+
+Each release is rebuilt from its commit as section 10 describes for
+releases 1.0 to 1.6, and release 1.7 from commit ``c15ab26`` with the
+locked files of this release. Its rehearsal patches are the default patches
+at that commit and are kept in ``eco/release_1_7/`` here.
+
+6 Release 1.7
 =============
 
 Release 1.7 is a spin of all layers. It takes the BEAM_GROUP range fix of
@@ -29,7 +128,7 @@ own check passed and the three hand-offs were written, in 1 h 37 min
 (``runs/release_1_7.rst``). The speed grade's hand-off names the grade, and
 its LEF equals that of ``sorrel_bpe``.
 
-2 Changes Since Release 1.6
+7 Changes Since Release 1.6
 ===========================
 
 The table lists the changes and what each gained.
@@ -67,7 +166,7 @@ CI                                     The three levels side by side; NumPy and 
                                        Debian where pip is refused
 =====================================  ========================================================
 
-3 Figures
+8 Figures
 =========
 
 The table gives the main figures of the three layouts from their whole
@@ -90,7 +189,7 @@ Mutants, all / control                     100% / 95%           96.7% / 85%     
 Own list ready                             95 cycles            59 cycles            97 cycles
 =========================================  ===================  ===================  ===================
 
-4 Open Items
+9 Open Items
 ============
 
 The items below stay open in release 1.7, each with its cause. Those of
@@ -111,8 +210,8 @@ Placed cells                           60,005 in r25 against the planned 50,000
                                        61,000
 =====================================  ========================================================
 
-5 Rebuilding Releases 1.0 to 1.6
-================================
+10 Rebuilding Releases 1.0 to 1.6
+=================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
 ``839b13b`` for release 1.1, ``18bdf0e`` for release 1.2, ``0c68f07`` for
@@ -125,8 +224,8 @@ both limits files), with a ``tb/pending`` of one row ``*``. Release 1.7
 changes the locked testbench and adds the speed grade's limits, so the lock
 beside an older commit must be that release's, not this one.
 
-6 Release 1.6
-=============
+11 Release 1.6
+==============
 
 Release 1.6 fixes the range of BEAM_GROUP in both blocks by a functional
 metal-only ECO, ``beam_group_range``, on the base layers of release 1.5.
@@ -154,8 +253,8 @@ A clean clone of commit ``4aeb83f``, with the locked files beside it, ran
 base and both ECO configurations, every own check passed, and both
 hand-offs were written, in 2 h 41 min and 2 h 7 min side by side.
 
-7 Changes Since Release 1.5
-===========================
+12 Changes Since Release 1.5
+============================
 
 The table lists the changes and what each gained.
 
@@ -187,8 +286,8 @@ Review items DR-22 to DR-24            Bench patch apart from the RTL patch, the
                                        16, the new register in chain 15
 =====================================  ========================================================
 
-8 Figures
-=========
+13 Figures
+==========
 
 The table gives the main figures of the ECO layouts, from the whole sign-off
 runs and the project's checks on them, against their base layouts of release
@@ -213,8 +312,8 @@ Models, SS / TT / FF                       0.54 / 0.33 / 0.33 ps     0.57 / 0.37
 Abutted pair, setup / hold, models         +398.5 / +74.2 ps         +403.4 / +70.2 ps
 =========================================  ========================  ========================
 
-9 Open Items
-============
+14 Open Items
+=============
 
 The items below stay open in release 1.6, each with its cause. Those of
 release 1.5 that this release does not name stay as they were.
@@ -231,7 +330,7 @@ Rerouted nets bounded, not equal       A named neighbour can come back on its ol
 Joined paths read by the flow's timer  The sign-off reports only the worst path of a check
 =====================================  ========================================================
 
-10 Rebuilding Releases 1.0 to 1.5
+15 Rebuilding Releases 1.0 to 1.5
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -244,7 +343,7 @@ byte, but hand off the ECO layouts. Release 1.6 itself is rebuilt the same
 way from commit ``4aeb83f`` or any later commit of the release, since the
 commits after it change no input of a layout or a run.
 
-11 Release 1.5
+16 Release 1.5
 ==============
 
 Release 1.5 is commit ``9d0051e``. It lays out both blocks again with
@@ -280,7 +379,7 @@ steps of ``make signoff``, SIGNOFF PASS with 29 checks each, own checks,
 function checks and ECO rehearsals passed, and ``make handoff`` wrote both
 hand-offs (``runs/release_1_5.rst``).
 
-12 Changes Since Release 1.4
+17 Changes Since Release 1.4
 ============================
 
 The table lists the changes and what each gained.
@@ -313,7 +412,7 @@ Metal-only ECO stage                   Patch format, validation, reroute of touc
 (``make eco-patch``, ``eco-signoff``)  rehearsal patches and ECO sign-off configurations
 =====================================  ========================================================
 
-13 Figures
+18 Figures
 ==========
 
 The table gives the main figures of both layouts, from the whole sign-off
@@ -338,7 +437,7 @@ SLVT share                                 7.7% (7.4%)               12.9% (6.3%
 Mutants, all / control                     96.7% / 95%               96.7% / 85%
 =========================================  ========================  ========================
 
-14 Open Items
+19 Open Items
 =============
 
 The items below stay open in release 1.5, each with its cause. Those of
@@ -361,7 +460,7 @@ only                                   is specified, not rehearsed; no make rule
 Derivative's SLVT share 12.9%          Up from 6.3%, within the 35% limit; not broken down
 =====================================  ========================================================
 
-15 Rebuilding Releases 1.0 to 1.4
+20 Rebuilding Releases 1.0 to 1.4
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -371,7 +470,7 @@ with the locked files of that release beside it, runs ``make signoff`` and
 then ``make handoff``. The locked files of release 1.5 hold a die goal and a
 list of open items that the older commits predate.
 
-16 Release 1.4
+21 Release 1.4
 ==============
 
 Release 1.4 is commit ``747bdea``. It adds a second hardened block,
@@ -410,7 +509,7 @@ PASS for each with the lock and the record among 29 checks and passed their
 own and function checks, and ``make handoff`` wrote both hand-offs
 (``runs/release_1_4.rst``).
 
-17 Changes Since Release 1.3
+22 Changes Since Release 1.3
 ============================
 
 The table lists the changes and what each gained.
@@ -445,7 +544,7 @@ Own checks by block                    Names, SRAM and scan-chain counts from th
 Release-inputs check                   ``--derivative`` lists a derivative's own files apart
 =====================================  ========================================================
 
-18 Figures
+23 Figures
 ==========
 
 The table gives the main figures of both blocks, from the whole sign-off runs
@@ -475,7 +574,7 @@ Models, SS / TT / FF                       0.53 / 0.35 / 0.33 ps     0.53 / 0.37
 Abutted pair, setup at SS / hold at FF     +390.8 / +80.2 ps         +392.1 / +62.4 ps
 =========================================  ========================  ========================
 
-19 Open Items
+24 Open Items
 =============
 
 The items below stay open in release 1.4, each with its cause. The items of
@@ -503,7 +602,7 @@ Group 8 cannot be written              BEAM_GROUP is a 3-bit field, so a write o
                                        group 0 and no APPLY refuses it
 =====================================  ========================================================
 
-20 Rebuilding Releases 1.0 to 1.3
+25 Rebuilding Releases 1.0 to 1.3
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -513,7 +612,7 @@ runs ``make signoff`` and then ``make handoff``. Release 1.3's and release
 1.2's layout is r23, release 1.1's r22 and release 1.0's r21. Their figures
 are those of sections 11 to 30.
 
-21 Release 1.3
+26 Release 1.3
 ==============
 
 Release 1.3 strengthens the testbench of ``sorrel_bpe`` and signs off layout
@@ -536,7 +635,7 @@ show it equivalent to the design at the block's ports.
 The same kind of hole was looked for in every counter, status bit and
 register field, and a ninth bench run closes the gaps that were found.
 
-22 Changes Since Release 1.2
+27 Changes Since Release 1.2
 ============================
 
 The table lists the changes and what each gained.
@@ -562,7 +661,7 @@ Release-inputs check, bench mode       ``RELEASE_ARGS=--bench-release`` allows c
                                        bench and its cases, and fails on any other input
 =====================================  ========================================================
 
-23 Figures
+28 Figures
 ==========
 
 The table gives the figures of the bench in the whole sign-off runs of
@@ -582,7 +681,7 @@ Counters taken to 255 by a run             UNMERGED                  UNMERGED, S
                                                                      MASK_REJECT (injection)
 =========================================  ========================  ========================
 
-24 Open Items
+29 Open Items
 =============
 
 The items below stay open in release 1.3, each with its cause. The items of
@@ -608,7 +707,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-25 Rebuilding Releases 1.0 to 1.2
+30 Rebuilding Releases 1.0 to 1.2
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -617,7 +716,7 @@ the commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Release 1.2's layout is r23, release 1.1's r22 and release
 1.0's r21. Their figures are those of sections 16 to 30.
 
-26 Release 1.2
+31 Release 1.2
 ==============
 
 Release 1.2 recovers power of ``sorrel_bpe`` without a change of function,
@@ -637,7 +736,7 @@ pins, port budgets and cycle figures are unchanged. The clock insertion and
 skew rose within their limits, and the integration notes give the new
 figures of the clock, scan chains, power and the abutted pair.
 
-27 Changes Since Release 1.1
+32 Changes Since Release 1.1
 ============================
 
 The table lists the changes and what each gained, in the order of the
@@ -663,7 +762,7 @@ Four checks of the release             ``make power-classes``, ``gate-enables``,
                                        fail on a bad input
 =====================================  ========================================================
 
-28 Figures
+33 Figures
 ==========
 
 The table gives the main figures of the whole sign-off runs on r22 and r23
@@ -698,7 +797,7 @@ Hold cells                                 1,557                     514
 SLVT share                                 6.7%                      7.4%
 =========================================  ========================  ========================
 
-29 Open Items
+34 Open Items
 =============
 
 The items below stay open in release 1.2, each with its cause.
@@ -723,7 +822,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-30 Rebuilding Releases 1.0 and 1.1
+35 Rebuilding Releases 1.0 and 1.1
 ==================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0 and
@@ -732,7 +831,7 @@ files beside it, runs ``make signoff`` and then ``make handoff``. Release
 1.1's layout is r22 and release 1.0's is r21. Their figures are those of
 sections 21 to 24 and 26 to 30.
 
-31 Release 1.1
+36 Release 1.1
 ==============
 
 Release 1.1 recovers cells, area and power of ``sorrel_bpe`` without a
@@ -751,7 +850,7 @@ is now ready 95 cycles after the last DMRS sample instead of 50, so the
 report words of a row leave 45 cycles later (Sorrel-BPE Integration Notes,
 Report timing). Every other port figure is unchanged.
 
-32 Changes Since Release 1.0
+37 Changes Since Release 1.0
 ============================
 
 The table lists the changes and what each gained, in the order of the
@@ -773,7 +872,7 @@ wires                                  sees
                                        cell it cannot class
 =====================================  ========================================================
 
-33 Figures
+38 Figures
 ==========
 
 The table gives the main figures of the whole sign-off runs on r21 and r22
@@ -804,7 +903,7 @@ Hold cells                                 497                       1,557
 SLVT share                                 3.6%                      6.7%
 =========================================  ========================  ========================
 
-34 Open Items
+39 Open Items
 =============
 
 The items below stay open in release 1.1, each with its cause.
@@ -829,7 +928,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The lane and power units keep their own copies
 =====================================  ========================================================
 
-35 Rebuilding Release 1.0
+40 Rebuilding Release 1.0
 =========================
 
 Release 1.0 is rebuilt from its commit, ``8d35492``. A clean clone of that
@@ -837,7 +936,7 @@ commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Its layout is r21, and its figures are those of sections
 11 to 15.
 
-36 Release 1.0
+41 Release 1.0
 ==============
 
 Release 1.0 hands ``sorrel_bpe`` to chip integration. The block is the uplink
@@ -849,7 +948,7 @@ SIGNOFF PASS. A clean clone of the release commit rebuilt the same layout,
 passed the whole sign-off and the block's own checks, and wrote the same
 hand-off. The RTL is the one frozen at commit ``a7955f4``.
 
-37 Content of Release 1.0
+42 Content of Release 1.0
 =========================
 
 ``make handoff`` writes the hand-off into ``build/handoff``, and its MANIFEST
@@ -876,7 +975,7 @@ The Sorrel-BPE Specification, the Sorrel-BPE Interface Specification and the
 Sorrel-BPE Integration Notes describe the block, its ports and registers, and
 its use in the row.
 
-38 Changes of Release 1.0 Since Layout r8
+43 Changes of Release 1.0 Since Layout r8
 =========================================
 
 The table lists the changes of this release against layout r8, the first
@@ -899,7 +998,7 @@ Pair and model reports in the          Worst edge paths, models and flat, per co
 hand-off
 =====================================  ========================================================
 
-39 Figures of Release 1.0
+44 Figures of Release 1.0
 =========================
 
 The table gives the main figures of the whole sign-off run on r21 and of the
@@ -927,7 +1026,7 @@ SLVT share                                 3.6%
 Die                                        187.704 x 236.250 um (44,345.1 um2)
 =========================================  ==================================
 
-40 Open Items of Release 1.0
+45 Open Items of Release 1.0
 ============================
 
 The items below stay open in this release, each with its cause.

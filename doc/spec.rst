@@ -1113,8 +1113,8 @@ SRAM words used                    2,184                1,092                5
 SRAM accesses per PRB              8                    4                    5
 Largest timeout T                  WEST_TIMEOUT + 48    WEST_TIMEOUT + 112   6.5
 ID register                        0x5B9E0908           0x5B9E0504           Interface, 4
-Standard cells, placed             58,805 (r25)         49,493 (b4_7)        12.4, 13.2
-Spare islands, cells               75, 1,200 (r25)      59, 944 (b4_7)       14.1
+Standard cells, placed             58,856 (r26)         49,157 (b4_8)        12.4, 13.2
+Spare islands, cells               75, 1,200 (r26)      59, 944 (b4_8)       14.1
 Cell ceiling                       100,000              92,000               13.2
 =================================  ===================  ===================  ============
 

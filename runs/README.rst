@@ -189,6 +189,25 @@ to the ECO's reference netlists of release 1.6 (49,954 and 41,318 cells as
 synthesis counts them). syn_g1 is the speed grade's RTL without its stages
 at 800 ps (49,728 cells), syn_g2 with them (50,980 cells).
 
+Release 1.8 fixes three faults of the shared RTL and lays out every level
+again from it with the flows unchanged, as r26, b4_8 and g3
+(``rtl_faults_1_8.rst``, ``signoff_1_8.rst``). The slack is the sign-off
+figure; the area is the sign-off cell area.
+
+======  ============  ==========  =========  =====  =========  ==============  ======  =========  ==================
+Run     Netlist       Stage       WNS        TNS    Hold WNS   Overflow        Router  Area       Placed cells
+                                                                               DRC     um2
+======  ============  ==========  =========  =====  =========  ==============  ======  =========  ==================
+r26     syn8 + scan   GDS         +46.4      0      +9.0       0               0       10,245     60,056
+b4_8    syn_b4_3 +    GDS         +47.9      0      +5.7       0               0       8,396      50,101
+        scan
+g3      syn_g3 +      GDS         +21.9      0      +9.3       0               0       10,978     61,902
+        scan
+======  ============  ==========  =========  =====  =========  ==============  ======  =========  ==================
+
+syn8, syn_b4_3 and syn_g3 are the netlists of the fixed RTL (50,563, 41,374
+and 51,186 cells as synthesis counts them).
+
 2 Records
 =========
 
@@ -255,4 +274,6 @@ Record                           Subject
 ``reset_1_7.rst``                Minimum compute reset at 800 ps and the reset phase sweep
 ``signoff_1_7.rst``              Whole sign-off runs of r25, b4_7 and g2, and their own checks
 ``release_1_7.rst``              Clean clone of release 1.7, drop-in against r24, DRC seeds, CI
+``rtl_faults_1_8.rst``           Three RTL faults of release 1.7, their fix and own tests
+``signoff_1_8.rst``              Layouts r26, b4_8 and g3, whole sign-off runs and own checks
 ================================ ===================================================
