@@ -16,173 +16,169 @@ with a deeper pipeline, a drop-in for the same row: same macro name,
 outline, pins, ports, registers and cycle counts. All three have the same
 clocks, modes, registers and AHB-Lite budgets.
 
-| `sorrel_bpe`, layout r25 | `sorrel_bpe_b4`, layout b4_7 | `sorrel_bpe_1g25`, layout g2 |
+| `sorrel_bpe`, layout r26 | `sorrel_bpe_b4`, layout b4_8 | `sorrel_bpe_1g25`, layout g3 |
 |---|---|---|
-| ![Routed layout of sorrel_bpe (r25)](doc/images/layout.png) | ![Routed layout of sorrel_bpe_b4 (b4_7)](doc/images/layout_b4.png) | ![Routed layout of sorrel_bpe_1g25 (g2)](doc/images/layout_1g25.png) |
+| ![Routed layout of sorrel_bpe (r26)](doc/images/layout.png) | ![Routed layout of sorrel_bpe_b4 (b4_8)](doc/images/layout_b4.png) | ![Routed layout of sorrel_bpe_1g25 (g3)](doc/images/layout_1g25.png) |
 
-This is release 1.7. It is a spin of all layers, so the BEAM_GROUP range
-fix of release 1.6, a metal-only ECO there, is now in the RTL of every
-block: BEAM_GROUP is a 4-bit field, and APPLY answers ERROR for 4 to 15 in
-the 8-beam blocks and 8 to 15 in `sorrel_bpe_b4` (interface specification,
-section 5.1). With the unchanged synthesis script both 1.125 GHz blocks
-synthesize byte for byte to the ECO's reference netlists of release 1.6, and
-they were laid out again with their flows unchanged, as r25 and b4_7, with
-spare islands. The speed grade is new: its design description sets `clk` to
-800 ps and the design define `BPE_PIPELINE_1G25`, which adds a stage to the
-lanes and the power unit (specification, section 16). Every figure derived
-from the `clk` period now comes from the level's design description
-(`constraints/period.tcl`).
+This is release 1.8. It fixes three faults of the RTL that every level
+shares, and all three levels were laid out again from it with the flows of
+release 1.7, as r26, b4_8 and g3 (`runs/rtl_faults_1_8.rst`). The control
+takes a symbol's DMRS flag from its first sample for every load of the data
+path, so a source may set the flag on the first sample alone (interface
+specification, section 2.2). A second DMRS symbol that arrives in a slot
+that is already void, such as the partner of a short first symbol, is
+counted but stays out of the lanes and the sums, where it overwrote the
+previous slot's sums while that slot's end still read them (specification,
+section 8). After a fabric reset the status fields read zero until the next
+snapshot (interface specification, section 7.2). The own tests of
+`make faults test-faults` expose each fault on a copy of the RTL with the
+fault put back. Every level stays a drop-in for its release 1.7 macro:
+r26 keeps r25's pins and outline, and g3 is frozen to r26.
 
 Whole sign-off runs with `--record` gave **SIGNOFF PASS** on all three
-layouts: 28 checks for r25 and b4_7, 29 for g2 with the frozen check that
-holds its pins, pin order, ports and outline to r25 (`runs/signoff_1_7.rst`).
-A clean clone of commit `0ce4e4b`, with the locked files beside it, ran
-`make signoff` for the three levels side by side and then `make handoff`:
-SIGNOFF PASS for all three (29, 29 and 30 checks with the record check),
-every own check passed, and the three hand-offs were written, in 1 h 37 min
-in all (`runs/release_1_7.rst`). Its layouts are byte for byte those of the
-recorded runs. The later commits change only the pending row's text, add two
-make targets, fold two simulator scripts, whose runs were repeated, and the
-documents.
-The figures below come from those runs, on the files of commit `4513d43`
-(r25, b4_7) and `e630dee` (g2), and from the own checks named in each row.
-The commits after them change no input of those layouts; the later RTL
-change is the speed grade's pipeline behind its define, with both 1.125 GHz
-netlists unchanged. The release notes are in
+layouts: 28 checks for r26 and b4_8, 29 for g3 with the frozen check that
+holds its pins, pin order, ports and outline to r26 (`runs/signoff_1_8.rst`).
+Every own check passed on all three. The figures below come from those
+runs, on the files of commit `9fb70e6` (no input of the layouts or the
+runs changed up to `16ec59b`), and from the own checks named in each row,
+on the files of `8af6ed9`. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
-Release 1.6 is commit `4aeb83f` or later up to `dec4ecf` (ECO layouts r24e1
-and b4_6e1), release 1.5 commit `9d0051e`, release 1.4 commit `747bdea`,
-release 1.3 commit `0c68f07`, release 1.2 commit `18bdf0e`, release 1.1
-commit `839b13b` and release 1.0 commit `8d35492`. A clean clone of any of
+Release 1.7 is commit `c15ab26` (layouts r25, b4_7 and g2, whose ECO
+rehearsal patches are kept in `eco/release_1_7/`), release 1.6 commit
+`4aeb83f` or later up to `dec4ecf` (ECO layouts r24e1 and b4_6e1), release
+1.5 commit `9d0051e`, release 1.4 commit `747bdea`, release 1.3 commit
+`0c68f07`, release 1.2 commit `18bdf0e`, release 1.1 commit `839b13b` and
+release 1.0 commit `8d35492`. A clean clone of any of
 these commits, with the locked files of its release beside it, rebuilds
 that release with `make signoff` and `make handoff`, as the release notes
 describe. Release 1.6 needs the locked files of its own commit with the
 locked `tb/pending` of one row `*`.
 
-## Targets and results of `sorrel_bpe`, layout r25
+## Targets and results of `sorrel_bpe`, layout r26
 
-Every figure comes from the whole sign-off run of r25 with `--record`
-(`runs/signoff_1_7.rst`, section 2) and the project's own checks on it
-(section 3 there), unless the row names another.
+Every figure comes from the whole sign-off run of r26 with `--record`
+(`runs/signoff_1_8.rst`, section 2) and the project's own checks on it
+(section 4 there), unless the row names another.
 
 | Target | Limit | Result |
 |---|---|---|
 | Clock `clk` / `hclk` | 888.8 ps / 2.5 ns | met |
-| BEAM_GROUP range, ERROR for 4 to 15, 16 taken as group 0 | bench | pass (locked bench of release 1.7 on the RTL and both netlists) |
-| Setup, func, SS / TT / FF (5% OCV, 27 ps) | >= 0 | +27.3 / +192.2 / +240.0 ps |
-| Hold, func, SS / TT / FF (8 ps) | >= 0 | +29.1 / +17.1 / +9.0 ps |
-| Setup / hold, shift (100 MHz) | >= 0 | +177.2 ps at SS / +9.0 ps at FF |
-| Port register skew, `clk`, SS / TT / FF | <= 44.4 ps | 15.0 / 12.3 / 13.4 ps |
-| Clock insertion / skew / pin slew, `clk`, SS | <= 350 / 80 / 60 ps, aim 50 ps slew | 313.3 / 40.7 / 59.9 ps (own clock tree check); pin slew above the aim, at SRAM 8's gate |
-| Clock gate enables, all 81, func and shift | >= 0 | +165.0 ps setup at SS, +97.8 ps hold at FF |
-| SRAM input hold at FF | >= 0 | +12.4 ps |
+| DMRS flag of a symbol's first sample alone, short first symbol behind a slot, status after a fabric reset | list and status as specified | pass (`make faults`); each test fails on the RTL with its fault put back (`make test-faults`) |
+| Setup, func, SS / TT / FF (5% OCV, 27 ps) | >= 0 | +46.4 / +187.3 / +236.0 ps |
+| Hold, func, SS / TT / FF (8 ps) | >= 0 | +22.2 / +17.0 / +9.0 ps |
+| Setup / hold, shift (100 MHz) | >= 0 | +175.9 ps at SS / +9.0 ps at FF |
+| Port register skew, `clk`, SS / TT / FF | <= 44.4 ps | 34.9 / 25.5 / 19.4 ps |
+| Clock insertion / skew / pin slew, `clk`, SS | <= 350 / 80 / 60 ps, aim 50 ps slew | 324.8 / 62.6 / 48.4 ps (own clock tree check) |
+| Clock gate enables, all 81, func and shift | >= 0 | +169.7 ps setup at SS, +61.8 ps hold at FF |
+| SRAM input hold at FF | >= 0 | +8.8 ps |
 | Stream and report ports, 444 ps in and out; AHB-Lite 1.375 ns | budget | met (sign-off `sdc`, `slack`) |
 | Slew, capacitance, fanout | Liberty and SDC | pass |
-| Die area (frozen outline of r8) | <= 44,345.2 um2 | 44,345.1 um2; pins and outline equal to r24's (`runs/release_1_7.rst`) |
-| SLVT share of cells | <= 35% | 5.0% |
-| Static IR drop per rail, 2 mW per SRAM | <= 3% | 0.54% VDD, 0.70% VSS (4.9 mV), estimate: typical-only SRAM view |
-| Power, workload at TT | about 100 mW planned | 47.83 mW, estimate |
-| Spare islands | each type within about 18 um | 75 islands, 1,200 cells; worst distance 15.5 um |
+| Die area (frozen outline of r8) | <= 44,345.2 um2 | 44,345.1 um2; pins and outline equal to r25's (`make check-lef-dropin` against the floorplan of `c15ab26`) |
+| SLVT share of cells | <= 35% | 6.7% |
+| Static IR drop per rail, 2 mW per SRAM | <= 3% | 0.54% VDD, 0.59% VSS (4.1 mV), estimate: typical-only SRAM view |
+| Power, workload at TT | about 100 mW planned | 47.91 mW, estimate |
+| Spare islands | each type within about 18 um | 75 islands, 1,200 cells; worst distance 15.7 um |
 | Metal-only ECO stage rehearsal | 0 cells added, moved or removed | pass, with its bad patches (`make eco-patch test-eco-patch`) |
 | Stream pass-through | fixed, <= 4 cycles | 2 cycles, every bit |
 | DMRS symbol, back to back | 3,276 cycles | 3,276 cycles |
 | Own list ready after the last DMRS sample | <= 128 cycles | 95 cycles |
 | Report merge per west word | <= 6 cycles | 5 (workload), 6 at worst |
-| Liberty models against the block, SS / TT / FF | <= 10 ps | 0.51 / 0.33 / 0.31 ps |
-| Abutted pair, setup at SS / hold at FF | >= 0 | +414.2 / +65.6 ps (models), +414.7 / +65.5 ps (flat) |
-| Hand-off SDC against `constraints/`, every port | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF (clean clone, `make handoff`) |
+| Liberty models against the block, SS / TT / FF | <= 10 ps | 0.55 / 0.46 / 0.32 ps |
+| Abutted pair, setup at SS / hold at FF | >= 0 | +430.8 / +67.7 ps (models), +431.1 / +67.6 ps (flat) |
+| Hand-off SDC against `constraints/`, every port | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF (`make handoff`) |
 | Coverage, lines and branches | >= 90% | 100%, 100% |
-| Mutants caught, all / control | >= 85% / 70% | 100% / 95%; survivor 98 proved equivalent (`runs/mutants_1_3.rst`) |
+| Mutants caught, all / control | >= 85% / 70% | 100% / 95%; survivor 99 (mutant 98 of earlier releases) proved equivalent (`runs/mutants_1_3.rst`) |
 | Reset phase sweep, `rst_n` low 16 cycles over 250 phases of `hclk` | pass | pass; 7 cycles fail (`make reset-phase test-reset-phase`) |
-| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass; DRC seeds 19 to 22 pass (92 of 456 windows each) |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside, 92 of 456 windows), pass |
 | Nine 256x128 SRAMs | 9 | 9 |
-| Standard cells | about 50,000 | 49,945 synthesized, 60,005 placed with the spares, 58,805 without (**missed** as placed) |
+| Standard cells | about 50,000 | 50,554 synthesized, 60,056 placed with the spares, 58,856 without (**missed**) |
 
-## Targets and results of `sorrel_bpe_b4`, layout b4_7
+## Targets and results of `sorrel_bpe_b4`, layout b4_8
 
-The sources of the figures are those of r25.
+The sources of the figures are those of r26.
 
 | Target | Limit | Result |
 |---|---|---|
 | Clock `clk` / `hclk` | 888.8 ps / 2.5 ns | met |
-| BEAM_GROUP range, ERROR for 8 to 15, 16 taken as group 0 | bench | pass |
-| Setup, func, SS / TT / FF | >= 0 | +37.9 / +168.4 / +223.6 ps |
-| Hold, func, SS / TT / FF | >= 0 | +25.3 / +16.4 / +8.3 ps |
-| Setup / hold, shift (100 MHz) | >= 0 | +212.8 ps at SS / +8.3 ps at FF |
-| Port register skew, `clk`, SS / TT / FF | <= 44.4 ps | 29.6 / 20.8 / 15.4 ps |
-| Clock insertion / skew / pin slew, `clk`, SS | <= 350 / 80 / 60 ps | 336.4 / 71.6 / 46.0 ps |
-| Clock gate enables, all 53 / SRAM input hold at FF | >= 0 | +178.9 ps setup at SS, +93.7 ps hold at FF / +8.2 ps |
+| DMRS flag, short first symbol, status after a fabric reset, port 7 ranking | as specified | pass (`make BLOCK=sorrel_bpe_b4 faults test-faults`) |
+| Setup, func, SS / TT / FF | >= 0 | +47.9 / +197.2 / +244.8 ps |
+| Hold, func, SS / TT / FF | >= 0 | +25.9 / +16.8 / +5.7 ps |
+| Setup / hold, shift (100 MHz) | >= 0 | +193.0 ps at SS / +5.7 ps at FF |
+| Port register skew, `clk`, SS / TT / FF | <= 44.4 ps | 20.4 / 12.4 / 11.2 ps |
+| Clock insertion / skew / pin slew, `clk`, SS | <= 350 / 80 / 60 ps | 303.8 / 57.7 / 47.1 ps |
+| Clock gate enables, all 53 / SRAM input hold at FF | >= 0 | +145.7 ps setup at SS, +90.1 ps hold at FF / +12.1 ps |
 | Die area (frozen outline of b4_5) | <= 27,334.6 um2 | 27,334.6 um2 |
-| SLVT share of cells | <= 35% | 6.1% |
-| Static IR drop per rail | <= 3% | 0.70% VDD, 1.26% VSS (8.9 mV), estimate |
-| Power, workload at TT | about 33 mW planned | 34.43 mW, estimate |
-| Spare islands | each type within about 18 um | 59 islands, 944 cells; worst distance 15.4 um |
+| SLVT share of cells | <= 35% | 8.4% |
+| Static IR drop per rail | <= 3% | 0.75% VDD, 1.27% VSS (8.9 mV), estimate |
+| Power, workload at TT | about 33 mW planned | 34.34 mW, estimate |
+| Spare islands | each type within about 18 um | 59 islands, 944 cells; worst distance 15.5 um |
 | Own list ready / report merge | <= 128 / 6 cycles | 59 / 5 (6 at worst) cycles |
-| Liberty models against the block, SS / TT / FF | <= 10 ps | 1.14 / 0.91 / 0.83 ps |
-| Abutted pair, setup at SS / hold at FF | >= 0 | +378.7 / +60.9 ps (models), +379.2 / +61.0 ps (flat) |
-| Hand-off SDC against `constraints/`, every port | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF (clean clone, `make handoff`) |
-| Coverage / mutants, all / control | >= 90% / 85% / 70% | 100% / 96.7% / 85%; survivors 32, 98, 104 and 110 as in release 1.4 (`runs/proofs_1_4.rst`) |
-| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass; DRC seeds 19 to 22 pass (57 of 285 windows each) |
-| Standard cells | about 50,000 as placed | 41,313 synthesized, 50,437 placed with the spares, 49,493 without |
+| Liberty models against the block, SS / TT / FF | <= 10 ps | -0.54 / -0.50 / -0.40 ps |
+| Abutted pair, setup at SS / hold at FF | >= 0 | +410.0 / +57.0 ps (models), +410.8 / +57.0 ps (flat) |
+| Hand-off SDC against `constraints/`, every port | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF (`make handoff`) |
+| Pins and outline | equal to b4_7 | equal, 2,486 pins (`make check-lef-dropin` against the floorplan of `c15ab26`) |
+| Coverage / mutants, all / control | >= 90% / 85% / 70% | 100% / 100% / 90%; survivors 98 (proved equivalent, `runs/proofs_1_4.rst`) and 106 (caught by the own test `port_seven_order`) |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside, 57 of 285 windows), pass |
+| Standard cells | about 50,000 as placed | 41,369 synthesized, 50,101 placed with the spares, 49,157 without |
 
-## Targets and results of `sorrel_bpe_1g25`, layout g2
+## Targets and results of `sorrel_bpe_1g25`, layout g3
 
-Every figure comes from the whole sign-off run of g2 with `--record`
-(`runs/signoff_1_7.rst`), the trials (`runs/speed_grade_1_7.rst`) and the
-project's own checks on g2 in the clean clone (`runs/release_1_7.rst`),
-unless the row names another.
+Every figure comes from the whole sign-off run of g3 with `--record`
+(`runs/signoff_1_8.rst`) and the project's own checks on g3, unless the row
+names another.
 
 | Target | Limit | Result |
 |---|---|---|
 | Clock `clk` / `hclk` | 800 ps / 2.5 ns | met |
-| Drop-in for `sorrel_bpe`: pins, pin order, ports, outline | equal to r25 | frozen check, 0 changes; hand-off LEFs equal (drop-in check), fails with one east pin moved by a track |
+| Drop-in for `sorrel_bpe`: pins, pin order, ports, outline | equal to r26 | frozen check, 0 changes |
 | Top module, ID value | `sorrel_bpe`, 0x5B9E0908 | as stated; locked bench passes at 800 ps with the define |
-| Setup, func, SS / TT / FF | >= 0 | +24.3 / +148.8 / +198.9 ps |
-| Hold, func, SS / TT / FF | >= 0 | +25.3 / +14.6 / +8.5 ps |
-| Setup / hold, shift (100 MHz) | >= 0 | +129.7 ps at SS / +8.5 ps at FF |
+| DMRS flag, short first symbol, status after a fabric reset, port 7 ranking | as specified | pass at 800 ps (`make BLOCK=sorrel_bpe_1g25 faults test-faults`) |
+| Setup, func, SS / TT / FF | >= 0 | +21.9 / +146.8 / +197.3 ps |
+| Hold, func, SS / TT / FF | >= 0 | +22.5 / +15.2 / +9.3 ps |
+| Setup / hold, shift (100 MHz) | >= 0 | +108.2 ps at SS / +9.3 ps at FF |
 | Stream and report ports, 400 ps in and out; `rst_n` and crossings bounded at 800 ps | budget | met (sign-off `sdc`, `slack`) |
-| Port register skew, `clk`, SS / TT / FF | <= 40 ps | 14.9 / 11.0 / 9.2 ps |
-| Placed trial at 800 ps, worst setup at SS | within 40 ps (5%) | t1 (1.125 GHz pipeline) +35.9 ps, t2 (speed grade's pipeline) +44.4 ps |
-| SLVT share of cells | <= 35% | 5.9% |
-| Static IR drop per rail | <= 3% | 0.74% VDD, 0.72% VSS (5.2 mV), estimate |
-| Power, workload at TT, 1.25 GHz | about 55 mW planned | 54.51 mW, estimate |
+| Port register skew, `clk`, SS / TT / FF | <= 40 ps | 35.2 / 27.2 / 22.2 ps |
+| SLVT share of cells | <= 35% | 6.9% |
+| Static IR drop per rail | <= 3% | 0.71% VDD, 0.59% VSS (5.0 mV), estimate |
+| Power, workload at TT, 1.25 GHz | about 55 mW planned | 54.88 mW, estimate |
 | Own list ready after the last DMRS sample | <= 128 cycles | 97 cycles (77.6 ns) |
 | Stream pass-through / DMRS symbol / merge | 2 / 3,276 / <= 6 cycles | 2 / 3,276 / 5 (6 at worst) |
-| Reset, `rst_n` low 16 cycles (12.8 ns) over 250 phases of `hclk` | pass | pass; 8 cycles fail (`make BLOCK=sorrel_bpe_1g25 reset-phase test-reset-phase`); bench run `resets` at 800 ps passes |
+| Reset, `rst_n` low 16 cycles (12.8 ns) over 250 phases of `hclk` | pass | pass; 8 cycles fail (`make BLOCK=sorrel_bpe_1g25 reset-phase test-reset-phase`) |
 | Coverage, lines and branches | >= 90% | 100%, 100% |
-| Mutants caught, all / control | >= 85% / 70% | 100% / 95%; survivor 100 caught by the proof `lane_pipeline` |
-| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside), pass |
-| Standard cells | about 61,000 as placed, ceiling 100,000 | 50,971 synthesized, 61,682 placed with the spares, 60,482 without |
-| Clock insertion / skew / pin slew, `clk`, SS | <= 350 / 80 / 60 ps, aim 50 ps slew | 315.9 / 36.8 / 53.0 ps (own clock tree check); TT 233.4 / 28.6 / 46.8, FF 187.5 / 24.3 / 45.2 ps |
-| Clock gate enables, all 90, func and shift | >= 0 | +95.5 ps setup at SS, +90.8 ps hold at FF |
-| SRAM input hold at FF | >= 0 | +8.4 ps |
-| Scan shift through every chain, four-state | pass | pass, 15,967 flops on the chains; four-state pass on the RTL and the netlist |
+| Mutants caught, all / control | >= 85% / 70% | 100% / 95%; survivor 101 (survivor 100 of release 1.7) caught by the proof `lane_pipeline` |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside, 92 of 456 windows), pass |
+| Standard cells | about 61,000 as placed, ceiling 100,000 | 51,177 synthesized, 61,902 placed with the spares, 60,702 without |
+| Clock insertion / skew / pin slew, `clk`, SS | <= 350 / 80 / 60 ps, aim 50 ps slew | 328.3 / 62.9 / 52.6 ps (own clock tree check); TT 242.9 / 47.3 / 46.7, FF 197.2 / 40.7 / 45.1 ps |
+| Clock gate enables, all 90, func and shift | >= 0 | +122.9 ps setup at SS, +67.7 ps hold at FF |
+| SRAM input hold at FF | >= 0 | +11.5 ps |
+| Scan shift through every chain, four-state | pass | pass, 15,969 flops on the chains; four-state pass on the RTL and the netlist |
 | Spare islands | each type within about 18 um | 75 islands, 1,200 cells; worst distance 15.5 um |
-| Liberty models against the block at 800 ps, SS / TT / FF | <= 10 ps | 0.51 / 0.33 / 0.31 ps |
-| Abutted pair of two speed grades at 800 ps, setup at SS / hold at FF | >= 0 | +352.3 / +56.8 ps (models), +352.9 / +56.7 ps (flat) |
-| Proofs, injection run, reset phase sweep, ECO stage rehearsal | pass | pass, each with its bad inputs |
-| DRC on four further seeds | pass | seeds 19 to 22 pass, 92 of 456 windows each (`make BLOCK=sorrel_bpe_1g25 drc-seeds`) |
+| Liberty models against the block at 800 ps, SS / TT / FF | <= 10 ps | 0.49 / 0.33 / 0.31 ps |
+| Abutted pair of two speed grades at 800 ps, setup at SS / hold at FF | >= 0 | +346.5 / +63.8 ps (models), +347.1 / +63.8 ps (flat) |
+| Proofs, injection run, reset phase sweep, own fault tests, ECO stage rehearsal | pass | pass, each with its bad inputs |
 | Hand-off SDC against `constraints/`, every port, at 800 ps | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF |
-| Hand-off LEF against that of `sorrel_bpe` (size, every pin's layers and shapes, supply pins) | equal | equal, 2,486 pins; the check fails on a copy with `stream_out_iq[0]` moved by one M4 track |
+| Hand-off LEF against that of `sorrel_bpe` (size, every pin's layers and shapes, supply pins) | equal | equal, 2,486 pins (drop-in report of `make handoff`) |
 
 ## Open items
 
 Of `sorrel_bpe`:
 
-- The cell count is 18% above the planned 50,000 as placed (58,805 without
-  the 1,200 spare cells, 60,005 with them), though the synthesized netlist
-  (49,945) is below it (`placed_cells` in `tb/pending`, the project's list of
-  open items at the path of the locked list). The locked ceiling of 100,000
-  holds.
-- The clock-pin slew of r25 reached 59.9 ps at SS, at the clock pin of SRAM
-  8's gate, within the limit of 60 ps but above the aim of 50 ps (r24: 44.9
-  ps). The flow is that of release 1.6, unchanged as the release asks, and
-  its tree came out with 2,297 buffers against 2,451 in r24.
-- The sign-off command still counts mutant 98 as a survivor. It is proved
-  equivalent at the ports, with three points that rest on reading the RTL
-  (`runs/proofs_1_3.rst`, section 5). The proof of the power unit was decided
-  by Yices alone.
+- The cell count is 18% above the planned 50,000 as placed (58,856 without
+  the 1,200 spare cells, 60,056 with them), and the synthesized netlist
+  (50,554) is 1% above it after the fix (`placed_cells` in `tb/pending`, the
+  project's list of open items at the path of the locked list). The locked
+  ceiling of 100,000 holds.
+- The port register skew of r26 is 34.9 ps at SS, within the limit of 44.4
+  ps, where r25 had 15.0 ps. One leaf of the port registers' single clock
+  region arrives about 35 ps before their mean. The derivative's split of
+  that region into two segments was not tried, because the flows stay as
+  they are in this release. The speed grade has the same cause, at 35.2 ps
+  against its limit of 40 ps.
+- The sign-off command still counts survivor 99, mutant 98 of earlier
+  releases. It is proved equivalent at the ports, with three points that
+  rest on reading the RTL (`runs/proofs_1_3.rst`, section 5). The proof of
+  the power unit was decided by Yices alone.
 - EXTRA, CUT and TIMEOUT are not taken to 255 by any run (255 events cost
   210,000 to 1,670,000 cycles), so the upper bits of their read paths are
   unchecked. This holds for the other levels too.
@@ -192,9 +188,13 @@ Of `sorrel_bpe_b4`:
 - The columns beside the SRAM row are 20.2 um wide instead of about 23 um,
   because the synthesized cells came out smaller than planned. They hold the
   register columns.
-- The sign-off command counts survivors 32, 98, 104 and 110. 32 is caught by
-  the injection run at 4 beams, and the proofs of 98, 104 and 110 run on RTL
-  copies with the same change, not on the command's mutated netlist.
+- The sign-off command counts survivors 98 and 106. 98 is proved to change
+  no output (`runs/proofs_1_4.rst`). 106 is a real fault in port 7's
+  ranking, which the locked testbench does not catch. The own test
+  `port_seven_order` catches it at every level, but the command runs the
+  locked testbench alone.
+- The sign-off's equivalence of the RTL and the netlist rests one of 35,228
+  compare points (`u_core.u_gold.row_sum[13]`) on 20,000 random cycles.
 - At 4 beams some 3-bit lane indices can point past the 4-entry arrays of the
   accumulator, slot end and store (lanes 4 to 7). Read by hand, the RTL never
   uses such a value (`runs/proofs_1_4.rst`). Simulation gives x there, and
@@ -202,31 +202,31 @@ Of `sorrel_bpe_b4`:
 
 Of `sorrel_bpe_1g25`:
 
-- The added stages did not raise the routed worst slack. Both pipelines
-  routed to about +20 ps in the flow, and signed off at +24.0 ps (g1, slack
-  and electrical only) and +24.3 ps (g2), because the repair meets every
-  path to its margin. They lowered the SLVT share from 7.6% to 5.9%, for
-  2,000 cells more (`runs/speed_grade_1_7.rst`).
-- The sign-off command counts survivor 100, a real fault that the locked
-  testbench cannot expose. The proof `lane_pipeline` catches it, but covers
-  one lane behind the real control; the speed grade's core wiring, store and
-  power unit are covered by the bench, the equivalence and the mutants
-  alone.
+- The added stages did not raise the routed worst slack in release 1.7, and
+  g3 signed off at +21.9 ps (`runs/speed_grade_1_7.rst`).
+- The sign-off command counts survivor 101 (survivor 100 of release 1.7), a
+  real fault that the locked testbench cannot expose. The proof
+  `lane_pipeline` catches it, but covers one lane behind the real control;
+  the speed grade's core wiring, store and power unit are covered by the
+  bench, the equivalence and the mutants alone.
+- The clock-pin slew of g3 at SS is 52.6 ps, within the limit of 60 ps and
+  above the aim of 50 ps, at the same SRAM gate branch as in g2.
 - The reset derivation's extra cycles for metastability (one for
   `req_sync`, one for the pin) come from the derivation; simulation shows
   the other cycles (specification, section 9.2).
-- The placed count, 61,682 with the spares, is 1% above the estimate of
+- The placed count, 61,902 with the spares, is 1% above the estimate of
   61,000, under the ceiling of 100,000.
 
 Of every level:
 
+- The own fault tests compare slot lists against the design's own reference
+  run, not the model, with one set of settings (DMRS_LAST 3, N_ID 0, beam
+  group 0, head instance), and the status test finds its reset points by a
+  signal inside the design (`runs/rtl_faults_1_8.rst`, section 3).
 - The SRAMs have a typical-only timing and power view, so every path through
   them and the power and IR figures are estimates.
-- The sign-off DRC samples a fifth of the windows a run. Four further seeds
-  passed on each of r25, b4_7 and g2 (`runs/release_1_7.rst`), but which
-  windows the draws share is not in the command's output.
-- The clock-pin slew of g2 at SS is 53.0 ps, within the limit of 60 ps and
-  above the aim of 50 ps, at the same SRAM gate as in r25.
+- The sign-off DRC samples a fifth of the windows a run, and no further
+  seeds were run on r26, b4_8 and g3.
 - The stream and report inputs are padded to a hold margin of 5 ps instead of
   10 ps. A layout whose flow-to-sign-off difference is larger would show it
   as a thinner sign-off hold figure there.
@@ -235,12 +235,9 @@ Of every level:
 - A write of 16 or more to BEAM_GROUP wraps modulo 16, so firmware must
   refuse groups from 16 up itself (DR-23).
 
-Closed in release 1.7: the BEAM_GROUP range in the RTL of every block, the
-speed grade at 1.25 GHz with its drop-in checks, one period setting for every
-figure derived from the `clk` period (DR-26), and the minimum compute reset
-at 800 ps (DR-29). The open items of release 1.6 that concerned the ECO
-itself (rerouted nets, joined paths read by the flow's timer, hand-written
-spare patches) end with it, since no layout of release 1.7 carries the ECO.
+Closed in release 1.8: the DMRS flag of later samples, the voided partner
+that overwrote the previous slot's sums, the status copy after a fabric
+reset, and r25's clock-pin slew above the aim (r26 48.4 ps).
 
 ## Building
 
@@ -253,7 +250,7 @@ synthesis, layout, simulation and equivalence tools listed in
 |---|---|
 | `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for the three levels side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. Fresh clones with an empty HOME and only the system's paths ran it in 21 minutes (1,237 s, commit `6570ae8`, beside a whole sign-off run) and 17 minutes (1,022 s, commit `00040de`, beside eight DRC runs) |
 | `make BLOCK=sorrel_bpe_b4 ...`, `make BLOCK=sorrel_bpe_1g25 ...` | Any target below for the derivative or the speed grade, in `build/sorrel_bpe_b4/` or `build/sorrel_bpe_1g25/`; without `BLOCK`, a target acts on `sorrel_bpe` in `build/`, except `ci`, `signoff` and `handoff`, which run every level |
-| `make function-checks` | `proofs test-proofs`, `inject inject-verilator test-inject`, `reset-phase test-reset-phase` and `faults test-faults`: for `sorrel_bpe` the mask proof, the chain for mutant 98 and the structural check; for the derivative the mask proof at 4 beams and the proofs of its survivors 98, 104 and 110; for the speed grade the mask proofs and the proof of its lane pipeline, which its survivor 100 fails; each with a bad input that must fail; then the fault-injection run in the simulator and in Verilator, the reset phase sweep, and the tests of the DMRS flag of a symbol's later samples, of a short first DMRS symbol directly behind a slot's last DMRS sample and of the status copy after a fabric reset, with their bad inputs (for these three tests, a copy of the RTL with the faults put back) |
+| `make function-checks` | `proofs test-proofs`, `inject inject-verilator test-inject`, `reset-phase test-reset-phase` and `faults test-faults`: for `sorrel_bpe` the mask proof, the chain for mutant 98 and the structural check; for the derivative the mask proof at 4 beams and the proofs of its survivors 98, 104 and 110; for the speed grade the mask proofs and the proof of its lane pipeline, which its survivor 101 fails; each with a bad input that must fail; then the fault-injection run in the simulator and in Verilator, the reset phase sweep, and the own fault tests (`tests/faults/`) of the DMRS flag of a symbol's later samples, of a short first DMRS symbol directly behind a slot's last DMRS sample, of the status copy after a fabric reset and of port 7's ranking, with their bad inputs (copies of the RTL with the three faults put back, and with the derivative's survivor 106) |
 | `make synth` | Netlist in `build/synth/` |
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
 | `make eco` | One timing repair round on the routed database |
