@@ -33,7 +33,8 @@ section 8). After a fabric reset the status fields read zero until the next
 snapshot (interface specification, section 7.2). The own tests of
 `make faults test-faults` expose each fault on a copy of the RTL with the
 fault put back. Every level stays a drop-in for its release 1.7 macro:
-r26 keeps r25's pins and outline, and g3 is frozen to r26.
+r26 and b4_8 keep the pins and outlines of r25 and b4_7, and g3 is frozen
+to r26.
 
 Whole sign-off runs with `--record` gave **SIGNOFF PASS** on all three
 layouts: 28 checks for r26 and b4_8, 29 for g3 with the frozen check that
