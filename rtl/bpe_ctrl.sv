@@ -266,8 +266,8 @@ module bpe_ctrl
     in_symbol = prb_cur != PRB_OVER;
     // A second symbol taken into a slot that is already void is still
     // counted, but its data stays out of the lanes, the store's reads, the
-    // power unit and the sums: those may still belong to the previous slot's
-    // end (section 8).
+    // power unit and the sums, because the previous slot's end may still be
+    // reading them.
     processed = c1_valid & cur_live & in_symbol;
     extra_now = c1_valid & cur_dmrs & ~in_symbol & ~cur_extra;
     trigger   = processed & cur_last & (prb_cur == PRB_LAST) & (pos_cur == 4'd11);
