@@ -19,8 +19,10 @@ are r26, b4_8 and g3 (``runs/rtl_faults_1_8.rst``, ``runs/signoff_1_8.rst``).
 The whole sign-off runs with ``--record`` gave SIGNOFF PASS on r26 and b4_8,
 28 checks each, and on g3, 29 checks with the frozen check that holds its
 pins, pin order, ports and outline to r26. Every own check passed on all
-three. r26 keeps the pins and outline of r25, so every level stays a drop-in
-for its release 1.7 macro.
+three. r26 and b4_8 keep the pins and outlines of r25 and b4_7, so every
+level stays a drop-in for its release 1.7 macro. A clean clone rebuilt the
+three layouts byte for byte, gave SIGNOFF PASS with the record check at
+every level and wrote the three hand-offs (``runs/release_1_8.rst``).
 
 2 Changes Since Release 1.7
 ===========================

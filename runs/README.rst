@@ -276,4 +276,5 @@ Record                           Subject
 ``release_1_7.rst``              Clean clone of release 1.7, drop-in against r24, DRC seeds, CI
 ``rtl_faults_1_8.rst``           Three RTL faults of release 1.7, their fix and own tests
 ``signoff_1_8.rst``              Layouts r26, b4_8 and g3, whole sign-off runs and own checks
+``release_1_8.rst``              Clean clone of release 1.8 and CI
 ================================ ===================================================

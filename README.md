@@ -39,7 +39,9 @@ to r26.
 Whole sign-off runs with `--record` gave **SIGNOFF PASS** on all three
 layouts: 28 checks for r26 and b4_8, 29 for g3 with the frozen check that
 holds its pins, pin order, ports and outline to r26 (`runs/signoff_1_8.rst`).
-Every own check passed on all three. The figures below come from those
+Every own check passed on all three. A clean clone rebuilt the three
+layouts byte for byte and passed the whole sign-off with the record check
+at every level (`runs/release_1_8.rst`). The figures below come from those
 runs, on the files of commit `9fb70e6` (no input of the layouts or the
 runs changed up to `16ec59b`), and from the own checks named in each row,
 on the files of `8af6ed9`. The release notes are in
@@ -249,14 +251,14 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for the three levels side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. Fresh clones with an empty HOME and only the system's paths ran it in 21 minutes (1,237 s, commit `6570ae8`, beside a whole sign-off run) and 17 minutes (1,022 s, commit `00040de`, beside eight DRC runs) |
+| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for the three levels side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `182b4b6` with an empty HOME and only the system's paths ran it in 22 minutes (1,306 s), beside the layouts of a clean clone; the later commits change documents, the pending row's text and one RTL comment, with the netlists unchanged |
 | `make BLOCK=sorrel_bpe_b4 ...`, `make BLOCK=sorrel_bpe_1g25 ...` | Any target below for the derivative or the speed grade, in `build/sorrel_bpe_b4/` or `build/sorrel_bpe_1g25/`; without `BLOCK`, a target acts on `sorrel_bpe` in `build/`, except `ci`, `signoff` and `handoff`, which run every level |
 | `make function-checks` | `proofs test-proofs`, `inject inject-verilator test-inject`, `reset-phase test-reset-phase` and `faults test-faults`: for `sorrel_bpe` the mask proof, the chain for mutant 98 and the structural check; for the derivative the mask proof at 4 beams and the proofs of its survivors 98, 104 and 110; for the speed grade the mask proofs and the proof of its lane pipeline, which its survivor 101 fails; each with a bad input that must fail; then the fault-injection run in the simulator and in Verilator, the reset phase sweep, and the own fault tests (`tests/faults/`) of the DMRS flag of a symbol's later samples, of a short first DMRS symbol directly behind a slot's last DMRS sample, of the status copy after a fabric reset and of port 7's ranking, with their bad inputs (copies of the RTL with the three faults put back, and with the derivative's survivor 106) |
 | `make synth` | Netlist in `build/synth/` |
 | `make layout` | Floorplan to GDS in `build/layout/`, one database per stage |
 | `make eco` | One timing repair round on the routed database |
 | `make eco-patch test-eco-patch eco-signoff` | The metal-only ECO stage on the patch that `PATCH` names (default the level's rehearsal patch), its bad patches, and the ECO sign-off run; `eco-check` validates a patch against the base alone, and `eco-rehearsal-patch` chooses the rehearsal net anew |
-| `make signoff` | For each level, the whole sign-off of its layout, then its own checks, the views, the hand-off checks' bad inputs, the function checks and the ECO rehearsal with its bad patches. The speed grade's run builds the `sorrel_bpe` layout first. The run takes `SIGNOFF_JOBS` cores (6). A clean clone of `0ce4e4b` ran it for the three levels side by side at 5 cores each, and then `make handoff`, in 1 h 37 min |
+| `make signoff` | For each level, the whole sign-off of its layout, then its own checks, the views, the hand-off checks' bad inputs, the function checks and the ECO rehearsal with its bad patches. The speed grade's run builds the `sorrel_bpe` layout first. The run takes `SIGNOFF_JOBS` cores (6). A clean clone of `c7832d8` ran it for the three levels side by side at 5 cores each, and then `make handoff`, in 1 h 40 min: SIGNOFF PASS for all three with the record check, and every own check passed except the fault tests' bad input, whose patch was stale; with it made again (`53796ed`) the function checks and the ECO rehearsal passed in the same clone (`runs/release_1_8.rst`) |
 | `make drc-seeds` | The sign-off DRC on four further seeds of windows (`DRC_SEEDS`, 19 to 22) |
 | `make checks` | Clock tree with clock-pin slew and its bad-input tests, SLVT share, scan shift with the chain ends and its broken-chain tests (`test-scan`), four-state checks and their bad input, clock gate enables, SRAM input hold, power by class, the spare check (`check-spares`), and the bad-input tests of these and of `cell-classes` and `release-inputs` |
 | `make views check-models check-pair` | LEF and Liberty views, model check, abutted pair, at the level's `clk` period |
