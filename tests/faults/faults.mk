@@ -5,7 +5,7 @@
 FAULTS_DIR     ?= $(BLOCK_BUILD)/faults
 FAULTS_SIM     ?= sh tools/faults.sh
 FAULTS_RTL     ?= $(RTL_FILES)
-FAULTS_BENCH   := tests/faults/faults_tb.sv
+FAULTS_BENCH   := tb/bpe_tb_pkg.sv tests/faults/faults_tb.sv
 FAULTS_TESTS   := first_flag short_after_slot fabric_reset_status port_seven_order
 FAULTS_PATCH   := tests/cases/faults_reverted.patch
 FAULTS_MUTANT  := tests/cases/rank_port7_mutant.patch

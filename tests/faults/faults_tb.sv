@@ -183,40 +183,17 @@ module bpe_faults_tb;
     return x;
   endfunction
 
-  // c_init with N_ID 0 and N_SCID 0 (Sorrel-BPE Specification, section 2.3)
-  function automatic logic [30:0] initial_state(int slot, int symbol);
-    longint unsigned value;
-    value = (64'd14 * slot + symbol + 64'd1) << 17;
-    return value[30:0];
-  endfunction
-
-  // c(n) from n = 0 on, after the 1,600 skipped bits at CRB_OFFSET 0
-  bit code [SUBCARRIERS];
+  // c(n) of the symbol at N_ID 0, N_SCID 0 and CRB_OFFSET 0, from the
+  // testbench's package
+  logic [SUBCARRIERS-1:0] code;
 
   function automatic void load_code(int slot, int symbol);
-    logic [30:0] x1;
-    logic [30:0] x2;
-    x1 = 31'd1;
-    x2 = initial_state(slot, symbol);
-    for (int n = 0; n < 1600 + SUBCARRIERS; n++) begin
-      if (n >= 1600)
-        code[n - 1600] = x1[0] ^ x2[0];
-      x1 = {x1[3] ^ x1[0], x1[30:1]};
-      x2 = {x2[3] ^ x2[2] ^ x2[1] ^ x2[0], x2[30:1]};
-    end
+    code = bpe_tb_pkg::symbol_sequence(bpe_tb_pkg::c_init(8'(slot), 4'(symbol), 16'd0, 1'b0), 12'd0);
   endfunction
 
   // --------------------------------------------------------------------------
   // Samples
   // --------------------------------------------------------------------------
-
-  function automatic logic [15:0] saturate(int value);
-    if (value > 32767)
-      return 16'h7FFF;
-    if (value < -32768)
-      return 16'h8000;
-    return value[15:0];
-  endfunction
 
   // Port 7 levels of the port_seven_order test in slots 5 and 6. A ranker
   // slot that takes every candidate lists the last beams in reverse order,
@@ -256,8 +233,8 @@ module bpe_faults_tb;
     a = code[2 * (k / 2)]     ? -1 : 1;
     b = code[2 * (k / 2) + 1] ? -1 : 1;
     noise = mix({beam[7:0], slot[7:0], symbol[3:0], k[11:0]} ^ 32'h3C6E_F372);
-    return {saturate(b * level + (int'($signed(noise[31:16])) >>> 3)),
-            saturate(a * level + (int'($signed(noise[15:0])) >>> 3))};
+    return {bpe_tb_pkg::saturate16(b * level + (int'($signed(noise[31:16])) >>> 3)),
+            bpe_tb_pkg::saturate16(a * level + (int'($signed(noise[15:0])) >>> 3))};
   endfunction
 
   // --------------------------------------------------------------------------
