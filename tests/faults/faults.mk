@@ -30,7 +30,7 @@ FAULTS_MODELS  := $(INJECT_DIR)/models/models.f
 define faults_files
 	@test -n "$(FAULTS_PERIOD)" || { echo "FAULTS FAIL: no clk period in $(DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(@D)
-	{ cat $<; echo +define+BPE_DUT=$(TOP); for define in $(FAULTS_DEFINES); do echo $$define; done; \
+	{ cat $<; echo +incdir+tests; echo +define+BPE_DUT=$(TOP); for define in $(FAULTS_DEFINES); do echo $$define; done; \
 	  for file in $(1) $(FAULTS_BENCH); do echo $$file; done; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef

@@ -34,7 +34,7 @@ $(RESET_PHASE_DIR)/models/models.f: scripts/cell_models.py tests/scan/icg_model.
 
 $(RESET_PHASE_DIR)/files.f: $(RESET_PHASE_DIR)/models/models.f $(DESIGN_JSON) FORCE
 	@test -n "$(RESET_PHASE_PERIOD)" || { echo "RESET_PHASE FAIL: no clk period in $(DESIGN_JSON)"; exit 1; }
-	{ cat $<; echo +define+BPE_DUT=$(TOP); for define in $(RESET_PHASE_DEFINES); do echo $$define; done; \
+	{ cat $<; echo +incdir+tests; echo +define+BPE_DUT=$(TOP); for define in $(RESET_PHASE_DEFINES); do echo $$define; done; \
 	  for file in $(RESET_PHASE_RTL) $(RESET_PHASE_BENCH); do echo $$file; done; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
