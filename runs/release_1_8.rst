@@ -52,8 +52,11 @@ SDC, model and pair checks passed, and the speed grade's LEF equals that of
 2 CI
 ====
 
-``.ci/run`` ran on a fresh clone of commit ``182b4b6`` with an empty HOME and
-only the system's paths, beside the clean clone's layouts, and passed in
-1,306 s (22 minutes). The later commits change documents, the pending row's
-text and one comment of ``rtl/bpe_ctrl.sv``, after which all three netlists
-synthesized byte for byte as before.
+``.ci/run`` ran on fresh clones with an empty HOME and only the system's
+paths. Commit ``182b4b6`` passed in 1,306 s beside the clean clone's
+layouts. The own testbenches were then folded (the fault tests take the
+Gold sequence and saturation from the testbench's package, and both own
+benches share ``tests/bench_ports.svh``), and the bad input's patch was made
+again. The fault tests and the reset phase sweep passed with their bad
+inputs at every level after each step, and commit ``38e707f`` passed CI in
+1,331 s (22 minutes). The later commits change documents alone.

@@ -44,7 +44,8 @@ layouts byte for byte and passed the whole sign-off with the record check
 at every level (`runs/release_1_8.rst`). The figures below come from those
 runs, on the files of commit `9fb70e6` (no input of the layouts or the
 runs changed up to `16ec59b`), and from the own checks named in each row,
-on the files of `8af6ed9`. The release notes are in
+on the files of `8af6ed9` (the own fault tests and the reset phase sweep
+repeated on `38e707f`, after their testbenches were folded). The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 Release 1.7 is commit `c15ab26` (layouts r25, b4_7 and g2, whose ECO
@@ -251,7 +252,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for the three levels side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `182b4b6` with an empty HOME and only the system's paths ran it in 22 minutes (1,306 s), beside the layouts of a clean clone; the later commits change documents, the pending row's text and one RTL comment, with the netlists unchanged |
+| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for the three levels side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `38e707f` with an empty HOME and only the system's paths ran it in 22 minutes (1,331 s); the later commits change documents alone |
 | `make BLOCK=sorrel_bpe_b4 ...`, `make BLOCK=sorrel_bpe_1g25 ...` | Any target below for the derivative or the speed grade, in `build/sorrel_bpe_b4/` or `build/sorrel_bpe_1g25/`; without `BLOCK`, a target acts on `sorrel_bpe` in `build/`, except `ci`, `signoff` and `handoff`, which run every level |
 | `make function-checks` | `proofs test-proofs`, `inject inject-verilator test-inject`, `reset-phase test-reset-phase` and `faults test-faults`: for `sorrel_bpe` the mask proof, the chain for mutant 98 and the structural check; for the derivative the mask proof at 4 beams and the proofs of its survivors 98, 104 and 110; for the speed grade the mask proofs and the proof of its lane pipeline, which its survivor 101 fails; each with a bad input that must fail; then the fault-injection run in the simulator and in Verilator, the reset phase sweep, and the own fault tests (`tests/faults/`) of the DMRS flag of a symbol's later samples, of a short first DMRS symbol directly behind a slot's last DMRS sample, of the status copy after a fabric reset and of port 7's ranking, with their bad inputs (copies of the RTL with the three faults put back, and with the derivative's survivor 106) |
 | `make synth` | Netlist in `build/synth/` |
