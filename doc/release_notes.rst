@@ -22,7 +22,8 @@ pins, pin order, ports and outline to r26. Every own check passed on all
 three. r26 and b4_8 keep the pins and outlines of r25 and b4_7, so every
 level stays a drop-in for its release 1.7 macro. A clean clone rebuilt the
 three layouts byte for byte, gave SIGNOFF PASS with the record check at
-every level and wrote the three hand-offs (``runs/release_1_8.rst``).
+every level and wrote the three hand-offs (``runs/release_1_8.rst``). The
+sign-off DRC passed on four further seeds of windows on each layout.
 
 2 Changes Since Release 1.7
 ===========================

@@ -204,8 +204,12 @@ lemmas of ``lane_ctrl`` and ``lane_pipeline`` were changed to follow
 5 Not Run
 =========
 
-The DRC of the sign-off command sampled a fifth of the windows in each run,
-and no further seeds were run on these layouts. The equivalence of the
+The DRC of the sign-off command samples a fifth of the windows in each run.
+``make drc-seeds`` ran it with seeds 19 to 22 on each of the three layouts
+after the whole runs, twelve runs side by side at 2 cores each, and all
+passed (92 of 456 windows each for r26 and g3, 57 of 285 for b4_8, 32 to 50
+minutes a run). Which windows the draws share is not in the command's
+output. The equivalence of the
 derivative's RTL and netlist rests one of 35,228 compare points
 (``u_core.u_gold.row_sum[13]``, a register of the c_init product whose load
 enable is the new ``s0_load``) on 20,000 random cycles, as the note above

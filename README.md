@@ -94,7 +94,7 @@ Every figure comes from the whole sign-off run of r26 with `--record`
 | Coverage, lines and branches | >= 90% | 100%, 100% |
 | Mutants caught, all / control | >= 85% / 70% | 100% / 95%; survivor 99 (mutant 98 of earlier releases) proved equivalent (`runs/mutants_1_3.rst`) |
 | Reset phase sweep, `rst_n` low 16 cycles over 250 phases of `hclk` | pass | pass; 7 cycles fail (`make reset-phase test-reset-phase`) |
-| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside, 92 of 456 windows), pass |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside, 92 of 456 windows), pass; DRC seeds 19 to 22 pass, 92 windows each (`make drc-seeds`) |
 | Nine 256x128 SRAMs | 9 | 9 |
 | Standard cells | about 50,000 | 50,554 synthesized, 60,056 placed with the spares, 58,856 without (**missed**) |
 
@@ -123,7 +123,7 @@ The sources of the figures are those of r26.
 | Hand-off SDC against `constraints/`, every port | <= 1 ps | 0.000 ps in func and shift at SS, TT and FF (`make handoff`) |
 | Pins and outline | equal to b4_7 | equal, 2,486 pins (`make check-lef-dropin` against the floorplan of `c15ab26`) |
 | Coverage / mutants, all / control | >= 90% / 85% / 70% | 100% / 100% / 90%; survivors 98 (proved equivalent, `runs/proofs_1_4.rst`) and 106 (caught by the own test `port_seven_order`) |
-| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside, 57 of 285 windows), pass |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside, 57 of 285 windows), pass; DRC seeds 19 to 22 pass, 57 windows each |
 | Standard cells | about 50,000 as placed | 41,369 synthesized, 50,101 placed with the spares, 49,157 without |
 
 ## Targets and results of `sorrel_bpe_1g25`, layout g3
@@ -151,7 +151,7 @@ names another.
 | Reset, `rst_n` low 16 cycles (12.8 ns) over 250 phases of `hclk` | pass | pass; 8 cycles fail (`make BLOCK=sorrel_bpe_1g25 reset-phase test-reset-phase`) |
 | Coverage, lines and branches | >= 90% | 100%, 100% |
 | Mutants caught, all / control | >= 85% / 70% | 100% / 95%; survivor 101 (survivor 100 of release 1.7) caught by the proof `lane_pipeline` |
-| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside, 92 of 456 windows), pass |
+| Router DRC, kit DRC, LVS | 0 | 0, 0 (stock rules aside, 92 of 456 windows), pass; DRC seeds 19 to 22 pass, 92 windows each |
 | Standard cells | about 61,000 as placed, ceiling 100,000 | 51,177 synthesized, 61,902 placed with the spares, 60,702 without |
 | Clock insertion / skew / pin slew, `clk`, SS | <= 350 / 80 / 60 ps, aim 50 ps slew | 328.3 / 62.9 / 52.6 ps (own clock tree check); TT 242.9 / 47.3 / 46.7, FF 197.2 / 40.7 / 45.1 ps |
 | Clock gate enables, all 90, func and shift | >= 0 | +122.9 ps setup at SS, +67.7 ps hold at FF |
@@ -229,8 +229,9 @@ Of every level:
   signal inside the design (`runs/rtl_faults_1_8.rst`, section 3).
 - The SRAMs have a typical-only timing and power view, so every path through
   them and the power and IR figures are estimates.
-- The sign-off DRC samples a fifth of the windows a run, and no further
-  seeds were run on r26, b4_8 and g3.
+- The sign-off DRC samples a fifth of the windows a run. Four further seeds
+  (19 to 22) passed on each of r26, b4_8 and g3 (`runs/signoff_1_8.rst`),
+  but which windows the draws share is not in the command's output.
 - The stream and report inputs are padded to a hold margin of 5 ps instead of
   10 ps. A layout whose flow-to-sign-off difference is larger would show it
   as a thinner sign-off hold figure there.
