@@ -50,8 +50,8 @@ Every other setting (SCRAMBLE, CRB_OFFSET, PRB_RANGE, PORT_MASK, DMRS_LAST
 and SHIFTS) must be the same in all four copies. They see the same carrier,
 and the merge compares powers across copies, which must be on one scale.
 
-The head ignores ``report_in_*``. Its report inputs must still be tied off,
-for example to 0.
+The head ignores ``report_in_*``. Its report inputs must still be tied off
+with ``report_in_valid`` low.
 
 In a full row any WEST_TIMEOUT works, even 0, because each copy's latest west
 word arrives well before its timeout (section 2.2). The value sets how long
@@ -289,8 +289,9 @@ any order. At power-up the following order brings a copy into operation:
 4. Write the settings of section 2.1, then write APPLY. APPLY is answered
    with ERROR while PENDING reads 1, so read PENDING first, or repeat APPLY
    after an ERROR.
-5. The copy takes the set at the next slot start and sets STATUS.READY when
-   the jump-ahead ends, at most 3,110 ``clk`` cycles later.
+5. The copy takes the set at the first slot start at which it sees the
+   request (Sorrel-BPE Interface Specification, section 5.2) and sets
+   STATUS.READY when the jump-ahead ends, at most 3,110 ``clk`` cycles later.
 
 5.2 Reset of one domain
 -----------------------
@@ -306,8 +307,8 @@ Reset        Stream and report ports        AHB-Lite ports
 ===========  =============================  ================================
 ``rst_n``    Inputs in cycles a + 1 to m    Unaffected. STATUS.COMPUTE_RESET
              are ignored.                   reads 1 from 2 to 3 ``hclk``
-             ``stream_out_side[0]`` and     cycles after the reset asserts.
-             ``report_out_valid`` are low
+             ``stream_out_side[0]`` and     cycles after the synchronized
+             ``report_out_valid`` are low   reset asserts.
              in cycles a + 3 to m + 2.
              Every other stream bit
              passes.
@@ -752,14 +753,15 @@ receiver 8 cycles later, which the receiver must allow for.
 
 The speed grade drops into the place of ``sorrel_bpe`` for an SoC bin whose
 compute clock runs at 1.25 GHz (Sorrel-BPE Specification, section 16). Its
-macro name, outline, pins, ports, registers, ID value and cycle counts at the
-ports are those of ``sorrel_bpe``, so the chip's netlist, the abutment of
-section 3 and the register programming stay as they are. Every copy of a
-row runs on one ``clk``, so a row holds four speed grades or four
-``sorrel_bpe``, never a mix. ``clk`` runs at 800 ps, and ``hclk``, scan shift
-and the AHB-Lite budgets do not change. Each side of an abutted edge keeps
-half the period, 400 ps, and the chip must bound ``rst_n`` to one period,
-800 ps, from its pin.
+macro name, outline, pins, ports, registers and ID value are those of
+``sorrel_bpe``, and so is every cycle count at the ports but the own list,
+which is ready two cycles later (Sorrel-BPE Specification, section 16.4). The
+chip's netlist, the abutment of section 3 and the register programming
+therefore stay as they are. Every copy of a row runs on one ``clk``, so a row
+holds four speed grades or four ``sorrel_bpe``, never a mix. ``clk`` runs at
+800 ps, and ``hclk``, scan shift and the AHB-Lite budgets do not change. Each
+side of an abutted edge keeps half the period, 400 ps, and the chip must bound
+``rst_n`` to one period, 800 ps, from its pin.
 
 The own list is ready 97 cycles after the last DMRS sample instead of 95,
 because the lanes and the power unit have one stage more. The merge and the

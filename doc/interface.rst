@@ -204,8 +204,9 @@ Address  Register        Bits   Field           Access  Reset    Description
 The events are defined in the Sorrel-BPE Specification, section 8. The reset
 words of the settings are 0x00000000, except PRB_RANGE (0x01110000),
 PORT_MASK (0x0000000F), DMRS_LAST (0x00000003), SHIFTS (0x00000854) and
-WEST_TIMEOUT (0x00000040). COMPUTE_RESET follows the compute reset 2 to 3
-``hclk`` cycles late.
+WEST_TIMEOUT (0x00000040). COMPUTE_RESET follows the synchronized compute
+reset, from ``clk`` edge a + 1 to edge m + 1 of section 7.1 (the pin in
+``scan_mode``), 2 to 3 ``hclk`` cycles late.
 
 No field changes its width with ``BEAMS``. The table gives the values and
 ranges that depend on it. Lane l of an instance takes beam
@@ -299,8 +300,9 @@ checks it as the Sorrel-BPE Specification, section 7.1, describes. Without a
 slot start PENDING stays 1.
 
 After a compute reset, when COMPUTE_RESET falls with HELD 1 and ``req`` 0, the
-fabric side sets ``req`` again, and the held set is taken at the next slot
-start. With HELD 0 the compute side stays unconfigured until the next APPLY.
+fabric side sets ``req`` again, and the held set is taken at the first slot
+start at which the compute side sees the request. With HELD 0 the compute
+side stays unconfigured until the next APPLY.
 
 6 Status and counters
 =====================
@@ -409,7 +411,8 @@ APPLY answered with ERROR, then a transfer     The transfer's address phase ends
 APPLY during a compute reset                   OKAY when PENDING is 0. For up to 3 ``hclk``
                                                cycles after the reset clears ``ack``, PENDING can
                                                still read 1 and APPLY gets ERROR. An accepted set
-                                               is taken at the first slot start after the reset.
+                                               is taken at the first slot start at which the
+                                               compute side sees the request (section 5.2).
 APPLY in the cycle in which the fabric side    One request. The new set is taken once.
 re-requests the held set
 Slot start in the cycle in which ``req_sync``  The set is taken at that slot start or at the next.
@@ -422,13 +425,17 @@ Fabric reset after step 3                      PENDING can read 1 until ``ack_sy
                                                APPLY gets ERROR until then.
 Compute reset between steps 2 and 5            ``ack`` is cleared. The held set is requested again
                                                (or still is) and taken once at the first slot
-                                               start after the reset.
+                                               start at which the compute side sees the request
+                                               (section 5.2).
 Both resets together                           Everything is cleared except the holding set.
                                                HELD is 0, so the compute side stays unconfigured
                                                until APPLY.
 Compute reset and the status mirror            The fabric copy keeps the last snapshot until the
-                                               first snapshot after the reset, which shows the
-                                               cleared counters. No read mixes two snapshots.
+                                               first snapshot of the cleared state. No read mixes
+                                               two snapshots. The first snapshot of the cleared state can arrive
+                                               while the reset is still asserted, and arrives at
+                                               most 40 ``clk`` cycles plus 3 ``hclk`` cycles after
+                                               it ends.
 Fabric reset and the status mirror             The fabric copy reads zero until the next snapshot,
                                                which shows the uncleared counters.
 =============================================  ===================================================
@@ -452,15 +459,18 @@ West word after that sample and before R - 1   Buffered and merged, or left unme
                                                UNMERGED. The order is free.
 West word from R - 1 to R + T - 2              Merged within the bound of the Sorrel-BPE
                                                Specification, section 6.3.
-West word from R + T - 1 on, before its port   Merged, or dropped as LATE with the port's own list
-timed out at the east pins                     sent alone and counted TIMEOUT. The order is free.
-West word after its port's own list left       Dropped and counted LATE.
-alone at the east pins
+West word from R + T - 1 on                    Merged when it is at the west pins at least 5
+                                               cycles before its port's word leaves at the east
+                                               pins, and otherwise dropped as LATE, with the
+                                               port's own list sent alone and counted TIMEOUT.
 Second word of the same port and slot          Dropped and counted DUPLICATE.
 West word of a slot with no own list           Leaves unchanged within 6 cycles and is counted
                                                UNMERGED. This includes a void slot, ENABLE clear,
                                                an unconfigured compute side and the slot of a
                                                compute reset.
-Unmerged word and merged word due together     Both leave, one per cycle. The order is free.
+Unmerged word and merged word due together     Both leave, one per cycle. The order is free. The
+                                               word that leaves second may leave one cycle after
+                                               its bound for each word of the other kind that
+                                               leaves before it.
 West words with HEAD set                       Ignored and not counted.
 =============================================  ===================================================

@@ -2,7 +2,49 @@
 Sorrel-BPE Release Notes
 ==============================
 
-1 Release 1.8
+1 Documents of Release 1.8
+==========================
+
+The specification, the interface specification and the integration notes of
+release 1.8 were corrected where they disagreed with the design, and now state
+ten behaviours that they left open. The RTL, the layouts, the hand-offs and
+every figure are those of release 1.8. The table lists each item and where it
+now stands.
+
+=====================================  ========================================================
+Item                                   Where and what
+=====================================  ========================================================
+Skipped first symbol left unpaired     Specification 8: counted SKIPPED only, not UNPAIRED
+Speed grade's cycle counts             Specification 16.1 and 16.4, integration notes 13.1,
+                                       README: every count at the ports but the own list,
+                                       which is ready two cycles later
+Status mirror across a compute reset   Interface 8.1: the cleared snapshot can arrive during
+                                       the reset, and at most 40 ``clk`` plus 3 ``hclk``
+                                       cycles after it
+Unmerged and merged word due together  Specification 6.3, interface 8.2: the second word may
+                                       leave one cycle late for each word of the other kind
+                                       before it
+Partner of a skipped first symbol      Specification 8: UNPAIRED only, also while READY is 0
+HEAD outside a held list               Specification 6.2: HEAD of the back settings, clear
+                                       after a compute reset until READY; integration notes
+                                       2.1: the head's ``report_in_valid`` tied low
+Head with ENABLE clear                 Specification 7.3: west words ignored
+Take of the held set after a compute   Interface 5.2 and 8.1, integration notes 5.1: at the
+reset                                  first slot start at which the compute side sees the
+                                       request
+Sample from which R counts             Specification 4.2: the 3,276th sample of the last DMRS
+                                       symbol; extra samples do not move R
+Events of skipped and dropped          Specification 8: SHORT only for a taken symbol, EXTRA
+symbols, and at a take                 for every DMRS symbol while ENABLE is set, slot-end
+                                       events whatever the next set
+COMPUTE_RESET timing                   Interface 4, integration notes 5.2: follows the
+                                       synchronized reset, 2 to 3 ``hclk`` cycles late
+West word from R + T - 1 on            Specification 6.5, interface 8.2: merged when at the
+                                       west pins at least 5 cycles before its port's word
+                                       leaves, otherwise LATE with the port counted TIMEOUT
+=====================================  ========================================================
+
+2 Release 1.8
 =============
 
 Release 1.8 fixes three faults of the RTL that every level shares and lays
@@ -25,7 +67,7 @@ three layouts byte for byte, gave SIGNOFF PASS with the record check at
 every level and wrote the three hand-offs (``runs/release_1_8.rst``). The
 sign-off DRC passed on four further seeds of windows on each layout.
 
-2 Changes Since Release 1.7
+3 Changes Since Release 1.7
 ===========================
 
 The table lists the changes and what each gained.
@@ -50,7 +92,7 @@ New base layouts                       r26, b4_8 and g3, with new rehearsal patc
 Speed grade's settings file            Its header says what it sets
 =====================================  ========================================================
 
-3 Figures
+4 Figures
 =========
 
 The table gives the main figures of the three layouts from their whole
@@ -74,7 +116,7 @@ Mutants, all / control                     100% / 95%           100% / 90%      
 Own list ready                             95 cycles            59 cycles            97 cycles
 =========================================  ===================  ===================  ===================
 
-4 Open Items
+5 Open Items
 ============
 
 The items below stay open in release 1.8, each with its cause. Those of
@@ -96,7 +138,7 @@ Placed cells                           60,056 in r26 against the planned 50,000
                                        61,000
 =====================================  ========================================================
 
-5 Rebuilding Releases 1.0 to 1.7
+6 Rebuilding Releases 1.0 to 1.7
 ================================
 
 Each release is rebuilt from its commit as section 10 describes for
@@ -104,7 +146,7 @@ releases 1.0 to 1.6, and release 1.7 from commit ``c15ab26`` with the
 locked files of this release. Its rehearsal patches are the default patches
 at that commit and are kept in ``eco/release_1_7/`` here.
 
-6 Release 1.7
+7 Release 1.7
 =============
 
 Release 1.7 is a spin of all layers. It takes the BEAM_GROUP range fix of
@@ -131,7 +173,7 @@ own check passed and the three hand-offs were written, in 1 h 37 min
 (``runs/release_1_7.rst``). The speed grade's hand-off names the grade, and
 its LEF equals that of ``sorrel_bpe``.
 
-7 Changes Since Release 1.6
+8 Changes Since Release 1.6
 ===========================
 
 The table lists the changes and what each gained.
@@ -169,7 +211,7 @@ CI                                     The three levels side by side; NumPy and 
                                        Debian where pip is refused
 =====================================  ========================================================
 
-8 Figures
+9 Figures
 =========
 
 The table gives the main figures of the three layouts from their whole
@@ -192,8 +234,8 @@ Mutants, all / control                     100% / 95%           96.7% / 85%     
 Own list ready                             95 cycles            59 cycles            97 cycles
 =========================================  ===================  ===================  ===================
 
-9 Open Items
-============
+10 Open Items
+=============
 
 The items below stay open in release 1.7, each with its cause. Those of
 earlier releases that the README names stay as they were.
@@ -213,7 +255,7 @@ Placed cells                           60,005 in r25 against the planned 50,000
                                        61,000
 =====================================  ========================================================
 
-10 Rebuilding Releases 1.0 to 1.6
+11 Rebuilding Releases 1.0 to 1.6
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -227,7 +269,7 @@ both limits files), with a ``tb/pending`` of one row ``*``. Release 1.7
 changes the locked testbench and adds the speed grade's limits, so the lock
 beside an older commit must be that release's, not this one.
 
-11 Release 1.6
+12 Release 1.6
 ==============
 
 Release 1.6 fixes the range of BEAM_GROUP in both blocks by a functional
@@ -256,7 +298,7 @@ A clean clone of commit ``4aeb83f``, with the locked files beside it, ran
 base and both ECO configurations, every own check passed, and both
 hand-offs were written, in 2 h 41 min and 2 h 7 min side by side.
 
-12 Changes Since Release 1.5
+13 Changes Since Release 1.5
 ============================
 
 The table lists the changes and what each gained.
@@ -289,7 +331,7 @@ Review items DR-22 to DR-24            Bench patch apart from the RTL patch, the
                                        16, the new register in chain 15
 =====================================  ========================================================
 
-13 Figures
+14 Figures
 ==========
 
 The table gives the main figures of the ECO layouts, from the whole sign-off
@@ -315,7 +357,7 @@ Models, SS / TT / FF                       0.54 / 0.33 / 0.33 ps     0.57 / 0.37
 Abutted pair, setup / hold, models         +398.5 / +74.2 ps         +403.4 / +70.2 ps
 =========================================  ========================  ========================
 
-14 Open Items
+15 Open Items
 =============
 
 The items below stay open in release 1.6, each with its cause. Those of
@@ -333,7 +375,7 @@ Rerouted nets bounded, not equal       A named neighbour can come back on its ol
 Joined paths read by the flow's timer  The sign-off reports only the worst path of a check
 =====================================  ========================================================
 
-15 Rebuilding Releases 1.0 to 1.5
+16 Rebuilding Releases 1.0 to 1.5
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -346,7 +388,7 @@ byte, but hand off the ECO layouts. Release 1.6 itself is rebuilt the same
 way from commit ``4aeb83f`` or any later commit of the release, since the
 commits after it change no input of a layout or a run.
 
-16 Release 1.5
+17 Release 1.5
 ==============
 
 Release 1.5 is commit ``9d0051e``. It lays out both blocks again with
@@ -382,7 +424,7 @@ steps of ``make signoff``, SIGNOFF PASS with 29 checks each, own checks,
 function checks and ECO rehearsals passed, and ``make handoff`` wrote both
 hand-offs (``runs/release_1_5.rst``).
 
-17 Changes Since Release 1.4
+18 Changes Since Release 1.4
 ============================
 
 The table lists the changes and what each gained.
@@ -415,7 +457,7 @@ Metal-only ECO stage                   Patch format, validation, reroute of touc
 (``make eco-patch``, ``eco-signoff``)  rehearsal patches and ECO sign-off configurations
 =====================================  ========================================================
 
-18 Figures
+19 Figures
 ==========
 
 The table gives the main figures of both layouts, from the whole sign-off
@@ -440,7 +482,7 @@ SLVT share                                 7.7% (7.4%)               12.9% (6.3%
 Mutants, all / control                     96.7% / 95%               96.7% / 85%
 =========================================  ========================  ========================
 
-19 Open Items
+20 Open Items
 =============
 
 The items below stay open in release 1.5, each with its cause. Those of
@@ -463,7 +505,7 @@ only                                   is specified, not rehearsed; no make rule
 Derivative's SLVT share 12.9%          Up from 6.3%, within the 35% limit; not broken down
 =====================================  ========================================================
 
-20 Rebuilding Releases 1.0 to 1.4
+21 Rebuilding Releases 1.0 to 1.4
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -473,7 +515,7 @@ with the locked files of that release beside it, runs ``make signoff`` and
 then ``make handoff``. The locked files of release 1.5 hold a die goal and a
 list of open items that the older commits predate.
 
-21 Release 1.4
+22 Release 1.4
 ==============
 
 Release 1.4 is commit ``747bdea``. It adds a second hardened block,
@@ -512,7 +554,7 @@ PASS for each with the lock and the record among 29 checks and passed their
 own and function checks, and ``make handoff`` wrote both hand-offs
 (``runs/release_1_4.rst``).
 
-22 Changes Since Release 1.3
+23 Changes Since Release 1.3
 ============================
 
 The table lists the changes and what each gained.
@@ -547,7 +589,7 @@ Own checks by block                    Names, SRAM and scan-chain counts from th
 Release-inputs check                   ``--derivative`` lists a derivative's own files apart
 =====================================  ========================================================
 
-23 Figures
+24 Figures
 ==========
 
 The table gives the main figures of both blocks, from the whole sign-off runs
@@ -577,7 +619,7 @@ Models, SS / TT / FF                       0.53 / 0.35 / 0.33 ps     0.53 / 0.37
 Abutted pair, setup at SS / hold at FF     +390.8 / +80.2 ps         +392.1 / +62.4 ps
 =========================================  ========================  ========================
 
-24 Open Items
+25 Open Items
 =============
 
 The items below stay open in release 1.4, each with its cause. The items of
@@ -605,7 +647,7 @@ Group 8 cannot be written              BEAM_GROUP is a 3-bit field, so a write o
                                        group 0 and no APPLY refuses it
 =====================================  ========================================================
 
-25 Rebuilding Releases 1.0 to 1.3
+26 Rebuilding Releases 1.0 to 1.3
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -615,7 +657,7 @@ runs ``make signoff`` and then ``make handoff``. Release 1.3's and release
 1.2's layout is r23, release 1.1's r22 and release 1.0's r21. Their figures
 are those of sections 11 to 30.
 
-26 Release 1.3
+27 Release 1.3
 ==============
 
 Release 1.3 strengthens the testbench of ``sorrel_bpe`` and signs off layout
@@ -638,7 +680,7 @@ show it equivalent to the design at the block's ports.
 The same kind of hole was looked for in every counter, status bit and
 register field, and a ninth bench run closes the gaps that were found.
 
-27 Changes Since Release 1.2
+28 Changes Since Release 1.2
 ============================
 
 The table lists the changes and what each gained.
@@ -664,7 +706,7 @@ Release-inputs check, bench mode       ``RELEASE_ARGS=--bench-release`` allows c
                                        bench and its cases, and fails on any other input
 =====================================  ========================================================
 
-28 Figures
+29 Figures
 ==========
 
 The table gives the figures of the bench in the whole sign-off runs of
@@ -684,7 +726,7 @@ Counters taken to 255 by a run             UNMERGED                  UNMERGED, S
                                                                      MASK_REJECT (injection)
 =========================================  ========================  ========================
 
-29 Open Items
+30 Open Items
 =============
 
 The items below stay open in release 1.3, each with its cause. The items of
@@ -710,7 +752,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-30 Rebuilding Releases 1.0 to 1.2
+31 Rebuilding Releases 1.0 to 1.2
 =================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0,
@@ -719,7 +761,7 @@ the commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Release 1.2's layout is r23, release 1.1's r22 and release
 1.0's r21. Their figures are those of sections 16 to 30.
 
-31 Release 1.2
+32 Release 1.2
 ==============
 
 Release 1.2 recovers power of ``sorrel_bpe`` without a change of function,
@@ -739,7 +781,7 @@ pins, port budgets and cycle figures are unchanged. The clock insertion and
 skew rose within their limits, and the integration notes give the new
 figures of the clock, scan chains, power and the abutted pair.
 
-32 Changes Since Release 1.1
+33 Changes Since Release 1.1
 ============================
 
 The table lists the changes and what each gained, in the order of the
@@ -765,7 +807,7 @@ Four checks of the release             ``make power-classes``, ``gate-enables``,
                                        fail on a bad input
 =====================================  ========================================================
 
-33 Figures
+34 Figures
 ==========
 
 The table gives the main figures of the whole sign-off runs on r22 and r23
@@ -800,7 +842,7 @@ Hold cells                                 1,557                     514
 SLVT share                                 6.7%                      7.4%
 =========================================  ========================  ========================
 
-34 Open Items
+35 Open Items
 =============
 
 The items below stay open in release 1.2, each with its cause.
@@ -825,7 +867,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The store and the power unit keep their own copies
 =====================================  ========================================================
 
-35 Rebuilding Releases 1.0 and 1.1
+36 Rebuilding Releases 1.0 and 1.1
 ==================================
 
 Each release is rebuilt from its commit: ``8d35492`` for release 1.0 and
@@ -834,7 +876,7 @@ files beside it, runs ``make signoff`` and then ``make handoff``. Release
 1.1's layout is r22 and release 1.0's is r21. Their figures are those of
 sections 21 to 24 and 26 to 30.
 
-36 Release 1.1
+37 Release 1.1
 ==============
 
 Release 1.1 recovers cells, area and power of ``sorrel_bpe`` without a
@@ -853,7 +895,7 @@ is now ready 95 cycles after the last DMRS sample instead of 50, so the
 report words of a row leave 45 cycles later (Sorrel-BPE Integration Notes,
 Report timing). Every other port figure is unchanged.
 
-37 Changes Since Release 1.0
+38 Changes Since Release 1.0
 ============================
 
 The table lists the changes and what each gained, in the order of the
@@ -875,7 +917,7 @@ wires                                  sees
                                        cell it cannot class
 =====================================  ========================================================
 
-38 Figures
+39 Figures
 ==========
 
 The table gives the main figures of the whole sign-off runs on r21 and r22
@@ -906,7 +948,7 @@ Hold cells                                 497                       1,557
 SLVT share                                 3.6%                      6.7%
 =========================================  ========================  ========================
 
-39 Open Items
+40 Open Items
 =============
 
 The items below stay open in release 1.1, each with its cause.
@@ -931,7 +973,7 @@ x of the RTL taken as free             The equivalence job compares with don't-c
 Narrowing logic repeats in shape       The lane and power units keep their own copies
 =====================================  ========================================================
 
-40 Rebuilding Release 1.0
+41 Rebuilding Release 1.0
 =========================
 
 Release 1.0 is rebuilt from its commit, ``8d35492``. A clean clone of that
@@ -939,7 +981,7 @@ commit, with the locked files beside it, runs ``make signoff`` and then
 ``make handoff``. Its layout is r21, and its figures are those of sections
 11 to 15.
 
-41 Release 1.0
+42 Release 1.0
 ==============
 
 Release 1.0 hands ``sorrel_bpe`` to chip integration. The block is the uplink
@@ -951,7 +993,7 @@ SIGNOFF PASS. A clean clone of the release commit rebuilt the same layout,
 passed the whole sign-off and the block's own checks, and wrote the same
 hand-off. The RTL is the one frozen at commit ``a7955f4``.
 
-42 Content of Release 1.0
+43 Content of Release 1.0
 =========================
 
 ``make handoff`` writes the hand-off into ``build/handoff``, and its MANIFEST
@@ -978,7 +1020,7 @@ The Sorrel-BPE Specification, the Sorrel-BPE Interface Specification and the
 Sorrel-BPE Integration Notes describe the block, its ports and registers, and
 its use in the row.
 
-43 Changes of Release 1.0 Since Layout r8
+44 Changes of Release 1.0 Since Layout r8
 =========================================
 
 The table lists the changes of this release against layout r8, the first
@@ -1001,7 +1043,7 @@ Pair and model reports in the          Worst edge paths, models and flat, per co
 hand-off
 =====================================  ========================================================
 
-44 Figures of Release 1.0
+45 Figures of Release 1.0
 =========================
 
 The table gives the main figures of the whole sign-off run on r21 and of the
@@ -1029,7 +1071,7 @@ SLVT share                                 3.6%
 Die                                        187.704 x 236.250 um (44,345.1 um2)
 =========================================  ==================================
 
-45 Open Items of Release 1.0
+46 Open Items of Release 1.0
 ============================
 
 The items below stay open in this release, each with its cause.

@@ -246,7 +246,9 @@ Figure                     Value
 Stream pass-through        Exactly 2 cycles for every stream bit
 DMRS symbol                3,276 cycles, back to back, no gap needed
 Own list ready (R)         A fixed number of cycles after the slot's last
-                           DMRS sample, at most 128, independent of HEAD
+                           DMRS sample, the 3,276th of its last DMRS symbol
+                           (extra samples do not move R), at most 128,
+                           independent of HEAD
 Head report word, port p   Cycle R + 1 + p
 Merged report word         At most 6 cycles after its west word
                            (section 6.3)
@@ -345,7 +347,9 @@ bit layout is given in the Sorrel-BPE Interface Specification, section 2.
 The own list of slot s is pending from the start of the slot end until it is
 ready (cycle R), and held from then until its eight words have left. The merge
 latches HEAD, WEST_TIMEOUT and BEAM_GROUP from the back settings (section 7.2)
-at R and uses them until the next own list is ready.
+at R and uses them while that list is held. Otherwise west words follow HEAD
+of the back settings, which is clear after a compute reset until the first
+set taken is READY.
 
 6.3 Merge
 ---------
@@ -380,7 +384,8 @@ A west word is handled by the first of these rules that matches.
 The merge remembers the sent and timed-out ports of its most recent own list
 until the next own list becomes pending. A word that leaves unmerged and a
 merged word may be due in the same cycle. Their order is then free, and
-neither is lost.
+neither is lost. The word that leaves second may leave one cycle after its
+bound for each word of the other kind that leaves before it.
 
 6.4 Head instance
 -----------------
@@ -399,7 +404,9 @@ The merge waits for west words until cycle R + T, with
 
 From then on the ports still waiting leave with their own lists alone, in port
 order, and each is counted TIMEOUT. A port times out when its word leaves
-alone, and a west word that arrives before its port's turn is still merged.
+alone. A west word from R + T - 1 on is merged when it is at the west pins at
+least 5 cycles before its port's word leaves at the east pins, and otherwise
+dropped as LATE, with the port's own list sent alone and counted TIMEOUT.
 The timeout acts as the arrival of every missing west word, so the bound of
 section 6.3 holds with W\ :sub:`p` = R + T. BEAM_GROUP must rise by one per
 instance from west to east, as it does in the row. It reaches 3 at 8 beams
@@ -455,8 +462,8 @@ the values it latched at R.
 After a compute reset the compute side is unconfigured until it takes a set.
 It then treats ENABLE as clear and READY as 0. An instance with ENABLE clear,
 or unconfigured, still passes the stream, counts no stream events and forwards
-west words unmerged. While ENABLE is set and READY is 0, DMRS symbols are
-skipped.
+west words unmerged, or ignores them when HEAD is set. While ENABLE is set and
+READY is 0, DMRS symbols are skipped.
 
 8 Errors and slot voiding
 =========================
@@ -471,8 +478,8 @@ Counter      Event
 SHORT        A DMRS symbol ends with fewer than 3,276 samples
 EXTRA        A DMRS symbol has more than 3,276 samples, counted once per
              symbol. The extra samples are dropped.
-UNPAIRED     A first symbol is left unpaired (section 2.1), or a DMRS symbol
-             follows a skipped first symbol and is dropped
+UNPAIRED     A first symbol that was taken is left unpaired (section 2.1), or
+             a DMRS symbol follows a skipped first symbol and is dropped
 SKIPPED      A DMRS symbol starts while ENABLE is set and READY is 0
 CUT          A slot that was not voided ends with at least one complete pair
              and no list started
@@ -483,11 +490,18 @@ DUPLICATE    A west word is dropped as a duplicate (section 6.3)
 LATE         A west word arrives after its port timed out (section 6.3)
 ===========  ================================================================
 
+A skipped first symbol that is left unpaired is counted SKIPPED only. SHORT
+counts only a symbol that was taken. EXTRA counts every DMRS symbol that
+starts while ENABLE is set, a skipped or dropped one too. The events that end
+a slot (SHORT of its last symbol, UNPAIRED and CUT) count whatever the set
+taken at the next slot start.
+
 A skipped, short or unpaired DMRS symbol voids the whole slot in this
 instance. The slot gets no own list, and its west words leave unmerged. A
 skipped DMRS symbol also opens its pair, so the next DMRS symbol of the slot
 is its partner, which is dropped and counted UNPAIRED instead of reading stale
-SRAM words. A second symbol cannot be skipped after a first that was taken,
+SRAM words. The partner is counted UNPAIRED only, even when it starts while
+READY is 0. A second symbol cannot be skipped after a first that was taken,
 because READY falls only at a take, which is a slot start. Extra samples do
 not void the slot.
 
@@ -1780,8 +1794,8 @@ compute clock runs at 1.25 GHz. It drops into the place of ``sorrel_bpe`` in
 the same row of four, so it keeps the macro name, the outline (die 187.7 x
 236.3 um, 44,345.2 um\ :sup:`2`), the pins with their shapes, layers, edges
 and order, the supply pins, the ports, the registers, the ID value
-0x5B9E0908, the function and every cycle count at the ports. Only ``clk`` is
-faster. Every copy of a row runs on one clock, so a row is built of one
+0x5B9E0908, the function and every cycle count at the ports but the own
+list, which is ready two cycles later (section 16.4). Only ``clk`` is faster. Every copy of a row runs on one clock, so a row is built of one
 grade. Its views share the macro name with those of ``sorrel_bpe`` and must
 never be mixed in one netlist or library set (Sorrel-BPE Integration Notes).
 
@@ -1875,7 +1889,7 @@ Merged report word          5 cycles (6 at        5 cycles (6 at
 
 A row's report timeouts and HEAD timing count cycles, and R stays below 128,
 so a row of speed grades behaves at the ports as a row of ``sorrel_bpe`` on
-a faster clock.
+a faster clock, two cycles later.
 
 16.5 Resets
 -----------

@@ -13,8 +13,9 @@ with nine 256x128 SRAMs at 1.125 GHz, and four copies make a row. Its
 derivative `sorrel_bpe_b4` serves 4 beams with five SRAMs, and eight copies
 make a row. The speed grade `sorrel_bpe_1g25` is `sorrel_bpe` at 1.25 GHz
 with a deeper pipeline, a drop-in for the same row: same macro name,
-outline, pins, ports, registers and cycle counts. All three have the same
-clocks, modes, registers and AHB-Lite budgets.
+outline, pins, ports and registers, and every cycle count at the ports but
+the own list, which is ready two cycles later (specification, section 16.4).
+All three have the same clocks, modes, registers and AHB-Lite budgets.
 
 | `sorrel_bpe`, layout r26 | `sorrel_bpe_b4`, layout b4_8 | `sorrel_bpe_1g25`, layout g3 |
 |---|---|---|
@@ -34,7 +35,11 @@ snapshot (interface specification, section 7.2). The own tests of
 `make faults test-faults` expose each fault on a copy of the RTL with the
 fault put back. Every level stays a drop-in for its release 1.7 macro:
 r26 and b4_8 keep the pins and outlines of r25 and b4_7, and g3 is frozen
-to r26.
+to r26. After the release, the documents were corrected in two statements
+that disagreed with the design and now state ten behaviours that they left
+open, such as the counting of a skipped first symbol and the speed grade's
+own list timing (release notes, section 1). The design and every figure are
+unchanged.
 
 Whole sign-off runs with `--record` gave **SIGNOFF PASS** on all three
 layouts: 28 checks for r26 and b4_8, 29 for g3 with the frozen check that
@@ -283,7 +288,7 @@ placement (`flow/placed_paths.tcl`), as the speed grade's trials used it.
 - [doc/spec.rst](doc/spec.rst): the specification, with floorplan, clocking, budgets and the speed grade (section 16)
 - [doc/interface.rst](doc/interface.rst): ports, registers and outcomes
 - [doc/integration.rst](doc/integration.rst): integration notes for the row of four `sorrel_bpe`, the row of eight `sorrel_bpe_b4` and the row of four speed grades
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.7 to 1.0, their content, figures and open items
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.8 to 1.0, their content, figures and open items
 - [eco/README.rst](eco/README.rst): metal-only ECO patches and their format
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [runs/README.rst](runs/README.rst): every layout run and its record
