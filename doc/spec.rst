@@ -1793,11 +1793,12 @@ The speed grade ``sorrel_bpe_1g25`` is ``sorrel_bpe`` for an SoC bin whose
 compute clock runs at 1.25 GHz. It drops into the place of ``sorrel_bpe`` in
 the same row of four, so it keeps the macro name, the outline (die 187.7 x
 236.3 um, 44,345.2 um\ :sup:`2`), the pins with their shapes, layers, edges
-and order, the supply pins, the ports, the registers, the ID value
-0x5B9E0908, the function and every cycle count at the ports but the own
-list, which is ready two cycles later (section 16.4). Only ``clk`` is faster. Every copy of a row runs on one clock, so a row is built of one
-grade. Its views share the macro name with those of ``sorrel_bpe`` and must
-never be mixed in one netlist or library set (Sorrel-BPE Integration Notes).
+and order, the supply pins, the ports, the registers, the ID value 0x5B9E0908,
+the function and every cycle count at the ports but the own list, which is
+ready two cycles later (section 16.4). Only ``clk`` is faster. Every copy of a
+row runs on one clock, so a row is built of one grade. Its views share the
+macro name with those of ``sorrel_bpe`` and must never be mixed in one netlist
+or library set (Sorrel-BPE Integration Notes).
 
 The top module stays ``sorrel_bpe``. The design description
 ``design_1g25.json`` sets the clk period to 800 ps and adds the design define
