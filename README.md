@@ -258,7 +258,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for the three levels side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `38e707f` with an empty HOME and only the system's paths ran it in 22 minutes (1,331 s); the later commits change documents alone |
+| `make ci` | The test command (run by `.ci/run`): model tests, the derived top's check and its bad input, then for the three levels side by side the sign-off of lock, design, bench, mutants and coverage, the function checks, synthesis, equivalence, placement, equivalence of the placed netlist, early sign-off and the floorplan targets with their bad-input test. A fresh clone of commit `d97973a` with an empty HOME and only the system's paths ran it in 21 minutes (1,288 s), as one of `38e707f` did in 1,331 s; the later commits change documents alone |
 | `make BLOCK=sorrel_bpe_b4 ...`, `make BLOCK=sorrel_bpe_1g25 ...` | Any target below for the derivative or the speed grade, in `build/sorrel_bpe_b4/` or `build/sorrel_bpe_1g25/`; without `BLOCK`, a target acts on `sorrel_bpe` in `build/`, except `ci`, `signoff` and `handoff`, which run every level |
 | `make function-checks` | `proofs test-proofs`, `inject inject-verilator test-inject`, `reset-phase test-reset-phase` and `faults test-faults`: for `sorrel_bpe` the mask proof, the chain for mutant 98 and the structural check; for the derivative the mask proof at 4 beams and the proofs of its survivors 98, 104 and 110; for the speed grade the mask proofs and the proof of its lane pipeline, which its survivor 101 fails; each with a bad input that must fail; then the fault-injection run in the simulator and in Verilator, the reset phase sweep, and the own fault tests (`tests/faults/`) of the DMRS flag of a symbol's later samples, of a short first DMRS symbol directly behind a slot's last DMRS sample, of the status copy after a fabric reset and of port 7's ranking, with their bad inputs (copies of the RTL with the three faults put back, and with the derivative's survivor 106) |
 | `make synth` | Netlist in `build/synth/` |
